@@ -20,6 +20,22 @@ repair_timing -setup -hold -hold_margin 15
 add_hold_modes
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 15
+
+# Port buffers
+# The repairs take a scan input's port buffer out again where its path has slack to spare, so
+# after the last repair each scan input and scan_en whose pin meets anything but one buffer gets
+# a buffer of its own.
+foreach port [get_ports {scan_en scan_in*}] {
+    set net [get_nets -of_objects $port]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+        continue
+    }
+    set name [regsub -all {[][]} [get_full_name $port] _]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] -buffer_name groute_port_$name \
+        -net_name groute_port_$name
+    puts "port buffer on [get_full_name $port]"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/groute.congestion.rpt
