@@ -37,7 +37,8 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
-# The hardened lane partition; its views come from the placed partition until it is routed
+# The hardened lane partition; its views come from the routed partition, with the arcs of both
+# lane sources
 [[macro]]
 name = "lane_rx"
 lef = "build/lane_rx/lane_rx.lef"
@@ -71,6 +72,7 @@ modes = ["hi", "lo"]
 output_ns = [0.0, 0.0]
 
 # The PHY ports keep their HI budgets against lane_hi, by which the partitions' views time them
+# in shift
 [[timing.port]]
 name = ["phy*_data", "phy*_valid"]
 modes = ["shift"]
@@ -136,13 +138,13 @@ reason = "asserted asynchronously for 200 ns at least; each reset_sync releases 
 scheme = "other"
 modes = ["lo", "shift"]
 from = ["phy*_data", "phy*_valid", "u_lane*.phy_cdr_rst"]
-reason = "the partition's timing views are written in HI, where its PHY registers take lane_hi; in LO and in shift the same registers take lane_lo or scan_clk through the partition's mux, which the partition's own runs time"
+reason = "the partition's timing views carry arcs from both lane sources at these pins, and the top's constraints set aside the source whose gate in the partition's mux is shut in the mode; in shift the PHY registers take scan_clk through that mux, which the views leave out and the partition's own runs time"
 
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
 from = ["u_lane*.scan_out"]
-reason = "the partitions' views are written in hi, where a chain's last flop is clocked by lane_hi; in shift that flop runs on scan_clk through the partition's own mux, which a view cannot show"
+reason = "the partitions' views are written in the functional modes, where a chain's last flop is clocked by a lane source; in shift that flop runs on scan_clk through the partition's own mux, which a view cannot show"
 
 [[crossing]]
 scheme = "other"

@@ -47,8 +47,13 @@ set mux_gates [dict create \
     lo [get_pins -quiet u_clock_mux.u_gate_hi.u_cell/ENA]]
 if {$mode ne "shift"} {
     if {![llength [dict get $mux_gates $mode]]} { error "lane_rx constraints: no lane mux gate enable found" }
-    # Rate of the mode: the other source's gate stays shut
-    set_case_analysis 0 [dict get $mux_gates $mode]
+    if {![info exists ::env(TIMING_VIEW)]} {
+        # Rate of the mode: the other source's gate stays shut
+        set_case_analysis 0 [dict get $mux_gates $mode]
+    }
+    # A timing view serves the top in both rates, so it leaves both gates open: its arcs at the
+    # south pins and scan_out then count from lane_hi and from lane_lo, and the top's constraints
+    # of each mode set aside those of the other source.
 }
 
 # Drivers and loads

@@ -87,7 +87,8 @@ set_output_delay {*}$ring_side -max 4500 $ring_outputs
 set_output_delay {*}$ring_side -min 0 $ring_outputs
 
 # South: each lane's PHY word and CDR reset in its lane clock. In shift they keep the HI budgets
-# against lane_hi, because the partitions' views, written in hi, time their south pins by it.
+# against lane_hi, because the partitions' views, written in the functional modes, time their
+# south pins by the lane sources.
 foreach lane $lanes {
     if {$mode eq "shift"} {
         set lane_side [at_mean_arrival lane_hi$lane]
@@ -103,6 +104,17 @@ foreach lane $lanes {
     set_input_delay {*}$lane_side -min 100 $phy_inputs
     set_output_delay {*}$lane_side -max $cdr_max [get_ports phy${lane}_cdr_rst]
     set_output_delay {*}$lane_side -min 0 [get_ports phy${lane}_cdr_rst]
+}
+
+# The partitions' views carry arcs at their south pins from both lane sources, because each
+# partition's mux passes either. In a mode only one reaches the PHY registers: lane_hi in HI and
+# in shift, whose budgets are the HI ones, and lane_lo in LO. The other source's gate in the mux
+# stays shut for the whole mode (the partition's own constraints hold it by case analysis), so
+# its arcs at these pins are set aside.
+set idle_prefix [dict get {hi lane_lo lo lane_hi shift lane_lo} $mode]
+foreach lane $lanes {
+    set_false_path -from [get_ports [list phy${lane}_data* phy${lane}_valid]] -to [get_clocks $idle_prefix$lane]
+    set_false_path -from [get_clocks $idle_prefix$lane] -to [get_ports phy${lane}_cdr_rst]
 }
 
 # West and east: scan chains
@@ -179,8 +191,8 @@ foreach lane $lanes {
     }
 }
 
-# The partitions' views are written in hi, where a chain's last flop is clocked by lane_hi. In
-# shift that flop runs on scan_clk through the partition's own mux, so each partition's scan_out
+# The partitions' views are written in the functional modes, where a chain's last flop is clocked
+# by a lane source. In shift that flop runs on scan_clk through the partition's own mux, so each partition's scan_out
 # gets one scan_clk period, with the output's budget inside it, in place of the one core period
 # of the lane crossings above.
 if {$mode eq "shift"} {
