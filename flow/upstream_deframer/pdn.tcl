@@ -1,5 +1,5 @@
 # Top power grid: M1 and M2 rails, M5 straps over the logic and the SRAMs, M6 straps over all
-# that meet the partitions' M5 pins, and an M8 and M9 mesh for the bumps
+# that meet the partitions' M5 pins, M7 straps across them, and an M8 and M9 mesh for the bumps
 
 source flow/load.tcl
 
@@ -16,13 +16,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.2
+# M6 and M8 both run across, so they meet only where two straps happen to overlap: M7 straps
+# run upright between them, every 12.8 um, to carry the bumps' current down to every M6 strap.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.576 -pitch 12.8 -offset 3.2
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Via arrays at the default pitch break the cut spacing above M6
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: the top's M6 straps drop onto their M5 supply pins
