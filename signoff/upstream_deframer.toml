@@ -65,11 +65,12 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 # In the functional modes nothing reads scan_out, whose chains end on flops that keep toggling
-# with the logic, so it takes the whole period of its last flop's clock
+# with the logic, so it takes the period of its last flop's clock but for a token budget outside
+# (the constraints give 50 ps)
 [[timing.port]]
 name = ["scan_out"]
 modes = ["hi", "lo"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.04]
 
 # The PHY ports keep their HI budgets against lane_hi, by which the partitions' views time them
 # in shift

@@ -102,8 +102,9 @@ if {$mode ne "shift"} {
     set_case_analysis 0 [get_ports scan_in*]
 
     # The chains end on lane-clock flops, which keep toggling with the logic. Nothing reads
-    # scan_out in these modes, so each output takes the lane clock's whole period.
-    set_output_delay {*}$lane_side -max 0 [get_ports scan_out*]
+    # scan_out in these modes, so each output takes the lane clock's period but for a token
+    # 50 ps outside.
+    set_output_delay {*}$lane_side -max 50 [get_ports scan_out*]
     set_output_delay {*}$lane_side -min 0 [get_ports scan_out*]
 } else {
     set scan_side [at_mean_arrival scan_clk]

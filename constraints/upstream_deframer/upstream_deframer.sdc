@@ -123,7 +123,8 @@ if {$mode ne "shift"} {
     set_case_analysis 0 [get_ports scan_in*]
 
     # The last flops of the chains keep toggling with the logic. Nothing reads scan_out in these
-    # modes, so each output takes the whole period of the clock of its chain's last flop:
+    # modes, so each output takes the period of the clock of its chain's last flop, but for a
+    # token 50 ps outside:
     # ring_clk for the top's chain 7, which ends in the ring domain, and core_clk for the rest.
     # The partitions' chains end on lane-clock flops, so theirs cross into core_clk under the
     # lane crossings' bound below.
@@ -133,9 +134,9 @@ if {$mode ne "shift"} {
             lappend core_tails "scan_out\[$port\]"
         }
     }
-    set_output_delay {*}$core_side -max 0 [get_ports $core_tails]
+    set_output_delay {*}$core_side -max 50 [get_ports $core_tails]
     set_output_delay {*}$core_side -min 0 [get_ports $core_tails]
-    set_output_delay {*}$ring_side -max 0 [get_ports {scan_out[7]}]
+    set_output_delay {*}$ring_side -max 50 [get_ports {scan_out[7]}]
     set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[7]}]
 } else {
     set scan_side [at_mean_arrival scan_clk]
