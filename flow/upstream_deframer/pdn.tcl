@@ -9,18 +9,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Mesh and straps
-# The SRAM groups draw up to 3.4 W/mm2, so the M8 and M9 mesh runs at 25 um to match bump
-# points 25 um apart. M6 straps every 10.8 um cross each partition's M5 straps.
+# The SRAM groups draw up to 3.4 W/mm2. At a 25 um mesh with M6 every 10.8 um and M7 every
+# 12.8 um, sign-off read 2.56% static drop on VDD at the codeword buffers' SRAMs and 1.7% among
+# the context banks' logic, most of it laterally along M6 and M7, whose straps are thin (0.29 and
+# 0.54 um). The mesh runs at 12.5 um, M7 every 6.4 um and M6 every 5.4 um, which halves each of
+# those runs. M6 straps cross each partition's M5 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
 # M6 and M8 both run across, so they meet only where two straps happen to overlap: M7 straps
-# run upright between them, every 12.8 um, to carry the bumps' current down to every M6 strap.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.576 -pitch 12.8 -offset 3.2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# run upright between them to carry the bumps' current down to every M6 strap.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.576 -pitch 6.4 -offset 3.2
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
