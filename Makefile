@@ -65,8 +65,8 @@ early-ci: lane_rx-place upstream_deframer-synth
 # The project's own checks, each seen to fail on a bad input, and the simulations that pass on
 # what CI builds
 own-checks-ci: lane_rx-stitch upstream_deframer-synth
-	$(MAKE) --no-print-directory checks-bad sim-reset sim-reset-bad sim-latency-bad sim-rate-switch-bad \
-	    lane_rx-scan-shift scan-shift-faults
+	$(MAKE) --no-print-directory checks-bad sim-reset sim-reset-bad sim-latency-bad sim-rate-switch-bad
+	$(MAKE) --no-print-directory SCAN_STAGE=stitch lane_rx-scan-shift scan-shift-faults
 
 # Sign-off of both levels from their routed layouts, then the project's own checks and
 # simulations. Every part runs; the target fails at the end if one of them failed.
