@@ -24,6 +24,13 @@ repair_timing -setup -hold -hold_margin 15
 add_hold_modes
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 15
+
+# The shift mode's hold buffers sit on functional paths too, and with the legalization and
+# the routes after them they took the main mode from +24 ps after its repair to -17 ps at the
+# end of this stage, and -27 ps extracted. A last setup repair in the main mode keeps 30 ps in
+# hand for that.
+set_mode $main_mode
+repair_timing -setup -setup_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/groute.congestion.rpt
