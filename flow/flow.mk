@@ -128,8 +128,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call corner_stage_rule,$(level),groute,\
     $(FLOW_BUILD)/$(level)/cts.odb,flow/$(level)/groute.tcl)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call corner_stage_rule,$(level),droute,\
     $(FLOW_BUILD)/$(level)/groute.odb,flow/$(level)/droute.tcl)))
+# A level with an ECO script repairs its routed database on the extracted wires before the final
+# stage
+eco_levels = $(foreach level,$(FLOW_LEVELS),$(if $(wildcard flow/$(level)/eco.tcl),$(level)))
+final_start = $(if $(filter $(1),$(eco_levels)),eco,droute)
+$(foreach level,$(eco_levels),$(eval $(call corner_stage_rule,$(level),eco,\
+    $(FLOW_BUILD)/$(level)/droute.odb,flow/$(level)/eco.tcl)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call corner_stage_rule,$(level),final,\
-    $(FLOW_BUILD)/$(level)/droute.odb,flow/final.tcl)))
+    $(FLOW_BUILD)/$(level)/$(call final_start,$(level)).odb,flow/final.tcl)))
 
 # GDS: the routed DEF with the kit's cell layouts, merged by KLayout. The SRAMs have no layout
 # in the kit and stay empty.
