@@ -67,8 +67,40 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 say [format "  %-21s %d drivers have none" "nets without RC" $unannotated]
 
+# The layouts have their trees, so the port budgets count from the registers' mean clock
+# arrival, as in the flow and at sign-off
+set ::clock_tree_built 1
 read_sdc [dict get $inputs constraints]
 set_propagated_clock [all_clocks]
+
+# The partitions' own exceptions at their pins
+# Each partition bounds its delimiter settings to 3 ns from its ports. The top's constraints name
+# those pins as the views' endpoints; flat they are hierarchical pins inside the paths, so the
+# bound goes through them here.
+foreach instance $partitions {
+    set name [get_full_name $instance]
+    set settings [get_pins -quiet [list $name/cfg_delimiter* $name/cfg_threshold* $name/cfg_search_words*]]
+    if {![llength $settings]} {
+        error "no delimiter setting pins on $name"
+    }
+    set_max_delay 3000 -ignore_clock_latency -through $settings
+}
+# In shift the top's constraints keep the PHY ports' HI budgets against lane_hi, by which the
+# views time those pins. Flat, the PHY registers run on scan_clk through each partition's mux,
+# so the ports take the same budgets against scan_clk, as in the partition's own shift
+# constraints.
+if {$mode eq "shift"} {
+    set scan_side [at_mean_arrival scan_clk]
+    set phy_inputs [get_ports {phy*_data* phy*_valid}]
+    set cdr_outputs [get_ports {phy*_cdr_rst}]
+    if {![llength $phy_inputs] || ![llength $cdr_outputs]} {
+        error "no PHY ports in the top"
+    }
+    set_input_delay {*}$scan_side -max 1290 $phy_inputs
+    set_input_delay {*}$scan_side -min 100 $phy_inputs
+    set_output_delay {*}$scan_side -max 1286 $cdr_outputs
+    set_output_delay {*}$scan_side -min 0 $cdr_outputs
+}
 
 # Lane muxes
 # The top's constraints leave each partition's lane mux to the partition's own constraints,
