@@ -57,7 +57,7 @@ First review
      - The latency figure was not defined for bytes that wait for a later codeword, and the FIFO read port is invisible to the bench.
      - high
      - The figure ends at the last beat that the codeword completes, and the project's latency simulation watches the FIFO read port.
-     - ``make sim-latency``: misses, 127 cycles at t = 16 for codewords of short SDUs (103 at t = 8), listed as pending
+     - ``make sim-latency``: misses, 126 cycles at t = 16 for codewords of short SDUs (103 at t = 8), listed as pending
    * - R9
      - A HEC failure drops an SDU's last fragment, and the next SDU of that Port-ID is appended to it without an error.
      - medium
@@ -76,7 +76,7 @@ First review
    * - R12
      - The SRAM groups draw 3.4 to 5.5 W/mm2, so bumps 50 um apart give about 2.8% drop.
      - medium
-     - 0.4% in the partition and 1.6% at the top, bumps about 25 um apart over the SRAMs.
+     - 0.4% in the partition and 1.6% at the top; an M8 and M9 mesh at 12.5 um with M7 every 6.4 um and M6 every 5.4 um down to the SRAMs' straps.
      - sign-off ``ir`` at each level and the IR sum check (``make check-ir-sum``)
    * - R13
      - The HI half period is only 7.5 ps above the 1.6 ns phase floor, and a gate can distort the duty cycle by 8 to 17 ps.

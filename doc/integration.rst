@@ -12,7 +12,9 @@ Liberty at the slow, typical and fast corners, the routed netlist, SPEF and the
 constraints of the three modes. The top's views include the four partitions. The
 Liberty views are written from constraints without ``set_driving_cell``, each corner
 in a timer run of its own, so that the fast view does not carry the slow corner's
-clock-to-output delays.
+clock-to-output delays. The partition's views hold arcs from both lane sources at its
+south pins and ``scan_out``, since its clock mux passes either; the top's constraints
+of each mode set aside the arcs of the source that the mode does not use.
 
 Clocks
 ------
@@ -34,8 +36,9 @@ Power
 
 The block takes power on M8 and M9 from the chip's bumps. The static drop budget
 of 2% per rail is shared as 0.4% inside each partition and 1.6% at the top, with
-the SRAMs at 2, 3 and 5 mW. The chip's grid above the block must keep bump points
-about 25 um apart over the SRAM groups.
+the SRAMs at 2, 3 and 5 mW. The block's own M8 and M9 mesh runs at 12.5 um; the
+chip's bumps must feed it over the SRAM groups at least as densely as the sign-off
+runs assume (every M9 strap a source).
 
 Test
 ----

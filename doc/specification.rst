@@ -550,10 +550,11 @@ rows under 14 um get no taps. Partition pins are placed by query: PHY and lane
 clock pins on the south edge, everything core-side on the north edge, on M3 and M5.
 
 Partitions route on M1 to M5 and bring power up on M5. The top routes on M1 to M7
-and carries power on M8 and M9, down to M6 straps over the partitions' M5 pins,
-and M5 straps over the SRAMs' M4 pins. The 2% static drop is shared as 0.4% in the
-partition and 1.6% at the top, measured from bump points on M9. The SRAM groups
-draw up to 3.4 W/mm2, so bump points over them are about 25 um apart.
+and carries power on an M8 and M9 mesh at 12.5 um, down through M7 straps every
+6.4 um to M6 straps every 5.4 um, which cross the partitions' M5 pins and the M5
+straps over the SRAMs' M4 pins. The 2% static drop is shared as 0.4% in the
+partition and 1.6% at the top, measured from the M9 straps. The SRAM groups draw up
+to 3.4 W/mm2, so the M6 and M7 runs between the mesh and the SRAMs are kept short.
 
 Budgets
 -------

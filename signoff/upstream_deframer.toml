@@ -137,9 +137,9 @@ reason = "asserted asynchronously for 200 ns at least; each reset_sync releases 
 
 [[crossing]]
 scheme = "other"
-modes = ["lo", "shift"]
-from = ["phy*_data", "phy*_valid", "u_lane*.phy_cdr_rst"]
-reason = "the partition's timing views carry arcs from both lane sources at these pins, and the top's constraints set aside the source whose gate in the partition's mux is shut in the mode; in shift the PHY registers take scan_clk through that mux, which the views leave out and the partition's own runs time"
+from = ["phy*_data", "phy*_valid"]
+to = ["u_lane*.phy_data", "u_lane*.phy_valid"]
+reason = "the PHY word is sampled by the partition's PHY registers in the port's own lane clock; the partition's views carry arcs from both lane sources at these pins, because its mux passes either, and in each mode the top's constraints set aside the source whose gate in that mux is shut; in shift the PHY registers take scan_clk through the mux, which the views leave out and the partition's own runs time"
 
 [[crossing]]
 scheme = "other"
