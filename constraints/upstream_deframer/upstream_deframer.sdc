@@ -110,11 +110,15 @@ foreach lane $lanes {
 # partition's mux passes either. In a mode only one reaches the PHY registers: lane_hi in HI and
 # in shift, whose budgets are the HI ones, and lane_lo in LO. The other source's gate in the mux
 # stays shut for the whole mode (the partition's own constraints hold it by case analysis), so
-# its arcs at these pins are set aside.
+# no path runs through its arcs at these pins. They are bound to one LO period, the longer of
+# the two, with the port's budget inside it, in place of the one HI period between the sources
+# below, which the LO budgets alone exceed.
 set idle_prefix [dict get {hi lane_lo lo lane_hi shift lane_lo} $mode]
 foreach lane $lanes {
-    set_false_path -from [get_ports [list phy${lane}_data* phy${lane}_valid]] -to [get_clocks $idle_prefix$lane]
-    set_false_path -from [get_clocks $idle_prefix$lane] -to [get_ports phy${lane}_cdr_rst]
+    set_max_delay 12860 -ignore_clock_latency \
+        -from [get_ports [list phy${lane}_data* phy${lane}_valid]] -to [get_clocks $idle_prefix$lane]
+    set_max_delay 12860 -ignore_clock_latency \
+        -from [get_clocks $idle_prefix$lane] -to [get_ports phy${lane}_cdr_rst]
 }
 
 # West and east: scan chains
