@@ -8,7 +8,10 @@ cells with buffers. Hold, overflow and DRC count are not measured before
 routing. For the routed runs of the record 'First full pass and RTL freeze', worst
 hold at FF is +13.4 ps (partition) and +8.6 ps (top), no gcell edge is short of
 tracks, and the router left no DRC violation at either level; each row holds every
-mode, whose figures the record gives. The record of each run is the file named in
+mode, whose figures the record gives. For those of 'Second full pass: grid, views of
+both rates and an ECO stage', worst hold at FF is +13.4 ps (partition) and +15.1 ps
+(top), the top's global route ended with 216 gcell edges over the adjusted capacity
+and none short of tracks, and the router left no DRC violation. The record of each run is the file named in
 the first column.
 
 .. list-table::
@@ -110,4 +113,20 @@ the first column.
      - +37.0
      - 0.0
      - 159,900
+     -
+   * - ``r08_second_full_pass``
+     - lane_rx
+     - GDS and full sign-off (PASS)
+     - 8a766d4
+     - +125.5
+     - 0.0
+     - 22,351
+     -
+   * - ``r08_second_full_pass``
+     - upstream_deframer
+     - GDS after ECO and full sign-off
+     - ffc8132
+     - +6.1
+     - 0.0
+     - 157,603
      -

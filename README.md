@@ -19,11 +19,14 @@ and the decoder, parsers and crossbar in the middle. The routed partition is in
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and the sign-off
-command has been run in full on each, in all three modes; its misses and those of
-the project's own checks are listed in `signoff/pending` with figures and causes.
-The RTL is frozen (see below). Figures below come from the layouts of commit cf9feea (run record
-'First full pass and RTL freeze') unless a row names another source.
+The design is **not signed off**. The partition is signed off (SIGNOFF PASS, all
+three modes, every corner). The top is routed to GDS, and a full run of the
+sign-off command on it, in all three modes, was still under way at this landing;
+the misses it had reported and those of the project's own checks are listed in
+`signoff/pending` with figures and causes. The RTL is
+frozen (see below). Figures below come from the layouts of the run record 'Second
+full pass: grid, views of both rates and an ECO stage' (partition built at commit
+8a766d4, top at ffc8132) unless a row names another source.
 
 Closed work:
 
@@ -32,44 +35,63 @@ Closed work:
 - the full RTL of both levels, with scan chains stitched by location (40 chains)
 - the self-checking testbench (twelve runs), its coverage and its mutants, in CI
 - constraints of both levels in `hi`, `lo` and `shift`
-- the flow of both levels to GDS, with the partition's views from its routed layout
+- the flow of both levels to GDS, with the partition's views (both lane sources) from
+  its routed layout, and an ECO stage on the top's routed database
+- the partition's sign-off
 - the project's own checks and simulations, each seen to fail on a bad input
 
-Open work, each with a row in `signoff/pending`: the top's cell count against its
-locked limit, the latency of codewords full of short SDUs, the items of the sign-off
-runs listed there, and the sign-off of the top, which needs the partition's run to
-pass first.
+Open work: in `signoff/pending`, the top's cell count against its locked limit,
+the latency of codewords full of short SDUs and the flat shift-mode hold inside the
+partitions on the top's scan clock feed; and the top's sign-off itself, whose full
+run (on the layout of commit ffc8132) had not ended when this was written, with the
+design-rule and mutant checks still running. What it had reported is below.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | testbench, twelve runs | all pass | all pass, sustained 39.813 Gb/s | sign-off `bench` of both levels |
 | line and branch coverage | 90% | passes at both levels | sign-off `coverage`, in CI |
 | mutants | 85% of 30 drawn | bar met at both levels | sign-off `mutants`, in CI |
-| core_clk setup, hold (partition, routed, extracted) | 0 ps | +125.4 ps at SS, +10.5 ps at FF, all scenes | `final.timing.rpt` |
-| core_clk setup, hold (top, routed, extracted) | 0 ps | +37.0 ps at SS, +8.6 ps at FF, all scenes | `final.timing.rpt` |
-| partition clock trees (SS, derate, driver) | about 180 and 350 ps | core_clk 170.5 ps, lane clock 258.6 ps with the mux | `final.clocks.rpt` |
+| core_clk setup, hold (partition, routed, extracted) | 0 ps | +125.5 ps at SS, +12.2 ps at FF, all scenes | `final.timing.rpt` |
+| core_clk setup, hold (top, routed, after ECO) | 0 ps | +6.1 ps at SS, +15.1 ps at FF, all scenes | `final.timing.rpt` |
+| setup, hold at sign-off (partition) | 0 ps | +127.7 ps, +8.3 ps | sign-off `slack` |
+| setup, hold at sign-off (top) | 0 ps | passes in every mode and corner (54 of 54 items) | sign-off `slack` |
+| flat timing across the hierarchy | 0 ps | hi and lo pass (+15.3 ps setup SS, +13.4 ps hold FF); shift hold -153.1 ps SS (pending) | `make check-flat-timing` |
+| core_clk insertion and skew across the hierarchy (SS, derate) | 560 ps, 100 ps | 429.0 ps, 76.6 ps | `make check-insertion` |
+| lane clock insertion and skew with the mux | 400 ps, 80 ps | 297.8 to 330.5 ps, 9.5 ps | `make check-insertion` |
 | mux output duty error (R13) | phases of 1.6 ns at least | +4.9 ps at SS, +0.6 ps at FF | `final.clocks.rpt` |
-| partition cells | 48,000 at most | 19,909 | sign-off `size` |
-| top's own cells at synthesis | 60,000 at most (1.5 x 40,000) | 102,063 with 16 macros, over | sign-off `size` (pending) |
+| static drop, partition and top added (R12) | 2% per rail | top 1.21% VDD, 1.58% VSS (sign-off `ir`, 1.6% share); partition 0.21%, 0.24%; added by hand 1.42% and 1.82%; the check itself not yet run (it reads the top run's report) | `make check-ir-sum` |
+| partition cells | 48,000 at most | 19,797 at synthesis | sign-off `size` |
+| top's own cells | 60,000 at most (1.5 x 40,000) | 102,220 with 16 macros, over | sign-off `size` (pending) |
 | partition utilization | 58% | 56.6% routed | `make check-utilization` |
 | channels between partitions | 10 um at most | 4.27 to 4.41 um, no rows | `make check-channels` |
-| SLVT share | 28% at most | 0.1% partition, 6.7% top, 4.3% block | `make check-slvt` |
-| latency, last FIFO entry to egress | 120 cycles at most | 127 at t = 16 with short SDUs, missed (pending); 103 at t = 8 | `make sim-latency` |
+| SLVT share | 28% at most | 0.1% partition, 7.9% top, 5.1% block | `make check-slvt` |
+| latency, last FIFO entry to egress | 120 cycles at most | 126 at t = 16 with short SDUs, missed (pending); 103 at t = 8 | `make sim-latency` |
 | four-state reset | no unknown control output | passes on RTL and netlist | `make sim-reset` |
 | rate switch on the routed partition | no phase under 1.6 ns, no error | 1.6014 ns shortest phase, no error | `make sim-rate-switch` |
-| scan shift, 40 chains | every chain shifts | partition passes; top in `make signoff` | `make scan-shift` |
+| scan shift, 40 chains, final netlists | every chain shifts | all 40 pass | `make scan-shift` |
 
-Sign-off runs of that pass (full, all modes and corners):
+Sign-off runs of that pass (full, all modes and corners; check lines in
+`runs/excerpts/`):
 
-    SIGNOFF FAIL lane_rx (not signed off): 23 passed; failed: mutants, electrical, sdc
+    SIGNOFF PASS lane_rx: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    upstream_deframer: run not ended at this landing (see below)
 
-The partition's `mutants` failure was a stale pending row (28 of 30 are caught) and
-its `sdc` failure a missing scan_out budget; both are mended in the configuration and
-not yet re-run. Its `electrical` miss is pending. The top's run had not ended when
-these figures were taken; the items it had reported are in the run record, among
-them a failing IR drop (pending) and two items mended in the configuration since.
-The project's flat timing, insertion and skew, and IR sum checks need both runs
-complete and have not been run on this pass.
+The top's full run (`signoff run signoff/upstream_deframer.toml --record -j 4`)
+had reported by this landing: size open (102,220 cells against 60,000, pending);
+crossings failed on the PHY pins in hi, whose entry covered only lo and shift, mended
+in the configuration since and passing in a run of its own (`--only crossings`, 15 of
+15); ir failed only on a stale pending row (1.21% and 1.58% now pass, row removed);
+design, structure, placement, grid, equiv, lvs, bench, coverage, rtl, parasitics,
+electrical, slack, corners, power, macros, gatesim and routing passed. Its
+design-rule, mutant, clock, constraint and record checks were still running. CI's
+early run of the top then showed that the false paths which set the idle lane
+source aside at the PHY pins fail the `constrained` check; they are bounds now
+(commit e48fdf8), and the early run passes `constrained` with them. The top's layout
+was built with the false paths; the bounds change no logic.
+
+`make signoff` runs the layouts, both sign-off runs, the checks, the simulations and
+the scan shift in turn. On this pass its parts were run as make calls of their own,
+side by side, rather than as the one target.
 
 ## RTL freeze
 
