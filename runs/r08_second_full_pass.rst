@@ -100,7 +100,7 @@ Sign-off of the top
 
 ``signoff run signoff/upstream_deframer.toml --record -j 4`` on the top built at
 commit ffc8132, started at 16:39 UTC. It had not ended when this record was written
-(the design-rule, mutant, clock, constraint and record checks were still running), so
+(the design-rule, mutant and record checks were still running), so
 it has no verdict here. Its items so far (check lines in
 ``runs/excerpts/upstream_deframer_signoff.txt``):
 
@@ -111,6 +111,12 @@ it has no verdict here. Its items so far (check lines in
   ``--only crossings`` on the same layout passed 15 of 15.
 - ``ir`` failed only on the pending row, which had nothing left under it: VDD 1.21%
   and VSS 1.58% against 1.6%. The row was removed.
+- ``sdc``, ``exceptions``, ``constrained`` and ``clocks`` stopped with an error
+  after 11,592 s: their shared constraint audit in shift at SS had not finished
+  after 60 minutes (patience 3). Its log repeats STA-1010 (no common period between
+  scan_clk at 10 ns and each lane_lo at 12.86 ns). The cause is not proven; the views'
+  new lane_lo arcs at the partitions' pins may bring those clock pairs into shift. The
+  four checks passed on the synthesized netlist in the early run of e48fdf8. Pending.
 - passed: design, structure, placement, grid, equiv, lvs, bench (25 of 25), coverage,
   rtl, parasitics, electrical, slack (54 of 54, every mode and corner), corners,
   power, macros, gatesim (24 of 24) and routing.

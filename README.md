@@ -42,7 +42,8 @@ Closed work:
 
 Open work: in `signoff/pending`, the top's cell count against its locked limit,
 the latency of codewords full of short SDUs and the flat shift-mode hold inside the
-partitions on the top's scan clock feed; and the top's sign-off itself, whose full
+partitions on the top's scan clock feed, the top's constraint audit in shift, which
+did not finish; and the top's sign-off itself, whose full
 run (on the layout of commit ffc8132) had not ended when this was written, with the
 design-rule and mutant checks still running. What it had reported is below.
 
@@ -82,8 +83,11 @@ crossings failed on the PHY pins in hi, whose entry covered only lo and shift, m
 in the configuration since and passing in a run of its own (`--only crossings`, 15 of
 15); ir failed only on a stale pending row (1.21% and 1.58% now pass, row removed);
 design, structure, placement, grid, equiv, lvs, bench, coverage, rtl, parasitics,
-electrical, slack, corners, power, macros, gatesim and routing passed. Its
-design-rule, mutant, clock, constraint and record checks were still running. CI's
+electrical, slack, corners, power, macros, gatesim and routing passed. sdc,
+exceptions, constrained and clocks stopped with an error: their shared constraint
+audit in shift at SS had not finished after 60 minutes (pending, cause not proven;
+its log repeats that scan_clk and lane_lo have no common period). The design-rule,
+mutant and record checks were still running. CI's
 early run of the top then showed that the false paths which set the idle lane
 source aside at the PHY pins fail the `constrained` check; they are bounds now
 (commit e48fdf8), and the early run passes `constrained` with them. The top's layout
