@@ -1,8 +1,10 @@
 // Fragment contexts of the Port-IDs whose bits 1:0 select this bank, one SRAM row each.
 // Every beat is a read-modify-write of its row: the read goes out in the cycle the crossbar
 // grants the beat, the merge with the residue follows, and the row is written back a cycle
-// later unless the beat left it unchanged. A beat is taken only in a cycle with no write, and
-// the second of two back-to-back beats of one row reads its context from the write stage.
+// later unless the beat left it unchanged. The second of two back-to-back beats of one row
+// reads its context from the write stage, so it needs no read: such a beat (follow_one,
+// follow_two) is taken in any cycle, and the write that its merge will redo is dropped,
+// which frees the port for a read. Any other beat is taken only in a cycle with no write.
 // After reset every row is written closed before any beat is taken.
 module context_bank
   import reassembly_pkg::*;
@@ -14,6 +16,9 @@ module context_bank
   input  fragment_beat_t in_beat,
   output logic           accept_one,
   output logic           accept_two,
+  output logic           follow_one,
+  output logic           follow_two,
+  output logic [7:0]     follow_row,
   output logic           out_valid,
   output egress_beat_t   out_beat,
   input  logic           out_pop,
@@ -64,8 +69,21 @@ module context_bank
   assign merge_reserve = merge_valid ? ((merge_beat.last && merge_beat.lf && !merge_beat.error) ? 2'd2 : 2'd1)
                                      : 2'd0;
   assign budget = 3'(fifo_count) + 3'(merge_reserve);
-  assign accept_one = swept && !write_valid && (budget <= 3'(FIFO_DEPTH - 1));
-  assign accept_two = swept && !write_valid && (budget <= 3'(FIFO_DEPTH - 2));
+
+  // A write whose row is in the merge stage is dropped: the merge reads the context from the
+  // write stage and writes the row again a cycle later, whether or not its beat changes it.
+  logic write_dropped;
+  logic write_active;
+
+  assign write_dropped = write_valid && merge_valid && merge_bypass;
+  assign write_active = write_valid && !write_dropped;
+  assign accept_one = swept && !write_active && (budget <= 3'(FIFO_DEPTH - 1));
+  assign accept_two = swept && !write_active && (budget <= 3'(FIFO_DEPTH - 2));
+
+  // A beat of the row in the merge stage takes its context from the write stage next cycle
+  assign follow_one = swept && merge_valid && (budget <= 3'(FIFO_DEPTH - 1));
+  assign follow_two = swept && merge_valid && (budget <= 3'(FIFO_DEPTH - 2));
+  assign follow_row = merge_beat.port_id[9:2];
 
   // SRAM port: sweep, write-back, or the granted beat's read
   logic         sram_enable;
@@ -74,9 +92,9 @@ module context_bank
   logic [127:0] sram_write_data;
   logic [127:0] sram_read_data;
 
-  assign sram_enable = !swept || write_valid || in_valid;
-  assign sram_write = !swept || write_valid;
-  assign sram_address = !swept ? sweep_row : (write_valid ? write_row : in_beat.port_id[9:2]);
+  assign sram_enable = !swept || write_active || in_valid;
+  assign sram_write = !swept || write_active;
+  assign sram_address = !swept ? sweep_row : (write_active ? write_row : in_beat.port_id[9:2]);
   assign sram_write_data = write_context;
 
   sram_256x128 u_sram (
@@ -96,7 +114,7 @@ module context_bank
       write_valid <= 1'b0;
     end else begin
       merge_valid <= in_valid;
-      write_valid <= merge_valid && write_needed;
+      write_valid <= merge_valid && (write_needed || write_dropped);
     end
   end
 

@@ -2,7 +2,9 @@
 // The decoder sends one codeword at a time and its flag comes partway through it, so the beats
 // that wait at any moment nearly all belong to one lane, and a shared pool serves that lane
 // with more entries than a queue of its own. Beats leave in the order they came, each once its
-// lane's flag count has passed its codeword, back into the ready queue of its lane.
+// lane's flag count has passed its codeword, or at once if it waits only behind an earlier
+// beat of its Port-ID. The oldest beat asks the crossbar for its bank beside the lanes' own
+// beats, once its lane's ready queue holds no beat of its Port-ID.
 module hold_pool
   import reassembly_pkg::*;
 #(
@@ -13,12 +15,15 @@ module hold_pool
   input  logic [3:0]            deposit_request,
   input  fragment_beat_t [3:0]  deposit_beat,
   input  logic [3:0][3:0]       deposit_codeword,
+  input  logic [3:0]            deposit_wait,
   output logic [3:0]            deposit_grant,
   input  logic [3:0][3:0]       flag_count,
   input  logic [3:0][15:0]      flag_seen,
-  input  logic [3:0]            release_room,
-  output logic [3:0]            release_valid,
+  input  logic [3:0]            release_blocked,
+  output logic                  release_request,
+  output logic [1:0]            release_lane,
   output fragment_beat_t        release_beat,
+  input  logic                  release_grant,
   output logic [DEPTH-1:0]      pooled_valid,
   output logic [DEPTH-1:0][1:0] pooled_lane,
   output logic [DEPTH-1:0][9:0] pooled_port
@@ -30,6 +35,7 @@ module hold_pool
     fragment_beat_t beat;
     logic [1:0]     lane;
     logic [3:0]     codeword;
+    logic           wait_flag;
   } pooled_t;
 
   pooled_t [DEPTH-1:0]   entries;
@@ -42,15 +48,15 @@ module hold_pool
   logic [COUNT_BITS-1:0] place;
 
   assign head = entries[0];
-  assign release_head = (count != '0) && (flag_count[head.lane] != head.codeword) && release_room[head.lane];
+  assign release_request = (count != '0) && (!head.wait_flag || (flag_count[head.lane] != head.codeword)) &&
+                           !release_blocked[head.lane];
+  assign release_head = release_request && release_grant;
+  assign release_lane = head.lane;
   assign place = count - COUNT_BITS'(release_head);
 
   always_comb begin
     release_beat = head.beat;
-    release_beat.error = head.beat.error || flag_seen[head.lane][head.codeword];
-    for (int lane = 0; lane < 4; lane++) begin
-      release_valid[lane] = release_head && (head.lane == 2'(lane));
-    end
+    release_beat.error = head.beat.error || (head.wait_flag && flag_seen[head.lane][head.codeword]);
   end
 
   // One deposit a cycle, round robin from the lane after the last one served
@@ -68,6 +74,7 @@ module hold_pool
     arriving.beat = deposit_beat[chosen];
     arriving.lane = chosen;
     arriving.codeword = deposit_codeword[chosen];
+    arriving.wait_flag = deposit_wait[chosen];
   end
 
   always_ff @(posedge clock) begin

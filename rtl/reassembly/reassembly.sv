@@ -41,22 +41,27 @@ module reassembly
   payload_step_t [3:0]  payload;
   logic [3:0]           hold;
 
-  // A lane stops while the pool is full, or while its next beat has a pooled beat of the same
-  // Port-ID ahead of it, until the codeword's flag comes about 17 entries into the codeword. The
-  // queue and the pool together hold that much of the stream, and the queue takes most of it
-  // because an entry costs half as much as a pooled beat.
+  // A last beat waits in the pool for its codeword's flag, which comes about 17 entries into
+  // the codeword, and a later beat of the same Port-ID joins it there. The parser stops only
+  // while the pool is full. Every cycle that it stops before the codeword's last entry delays
+  // that entry, since the queue drains at the rate that the decoder fills it. With six entries
+  // the latency simulation meets 120 cycles at t = 16 with short SDUs (118 over twelve seeds,
+  // 121 with four entries); the queue holds the rest of the stream.
   localparam int QUEUE_DEPTH = 18;
-  localparam int POOL_DEPTH = 2;
+  localparam int POOL_DEPTH = 6;
 
   logic [3:0][3:0]              flag_count;
   logic [3:0][15:0]             flag_seen;
   logic [3:0]                   deposit_request;
   fragment_beat_t [3:0]         deposit_beat;
   logic [3:0][3:0]              deposit_codeword;
+  logic [3:0]                   deposit_wait;
   logic [3:0]                   deposit_grant;
-  logic [3:0]                   release_room;
-  logic [3:0]                   release_valid;
+  logic [3:0]                   release_blocked;
+  logic                         release_request;
+  logic [1:0]                   release_lane;
   fragment_beat_t               release_beat;
+  logic                         release_grant;
   logic [POOL_DEPTH-1:0]        pooled_valid;
   logic [POOL_DEPTH-1:0][1:0]   pooled_lane;
   logic [POOL_DEPTH-1:0][9:0]   pooled_port;
@@ -65,6 +70,9 @@ module reassembly
   logic [3:0]           request_grant;
   logic [3:0]           accept_one;
   logic [3:0]           accept_two;
+  logic [3:0]           follow_one;
+  logic [3:0]           follow_two;
+  logic [3:0][7:0]      follow_row;
   logic [3:0]           bank_valid;
   logic [3:0][1:0]      bank_lane;
   fragment_beat_t [3:0] bank_beat;
@@ -122,10 +130,9 @@ module reassembly
       .deposit_request    (deposit_request[lane]),
       .deposit_beat       (deposit_beat[lane]),
       .deposit_codeword   (deposit_codeword[lane]),
+      .deposit_wait       (deposit_wait[lane]),
       .deposit_grant      (deposit_grant[lane]),
-      .release_room       (release_room[lane]),
-      .release_valid      (release_valid[lane]),
-      .release_beat       (release_beat),
+      .release_blocked    (release_blocked[lane]),
       .pooled_valid       (pooled_valid),
       .pooled_lane        (pooled_lane),
       .pooled_port        (pooled_port),
@@ -141,12 +148,15 @@ module reassembly
     .deposit_request  (deposit_request),
     .deposit_beat     (deposit_beat),
     .deposit_codeword (deposit_codeword),
+    .deposit_wait     (deposit_wait),
     .deposit_grant    (deposit_grant),
     .flag_count       (flag_count),
     .flag_seen        (flag_seen),
-    .release_room     (release_room),
-    .release_valid    (release_valid),
+    .release_blocked  (release_blocked),
+    .release_request  (release_request),
+    .release_lane     (release_lane),
     .release_beat     (release_beat),
+    .release_grant    (release_grant),
     .pooled_valid     (pooled_valid),
     .pooled_lane      (pooled_lane),
     .pooled_port      (pooled_port)
@@ -158,8 +168,15 @@ module reassembly
     .request_valid (request_valid),
     .request_beat  (request_beat),
     .request_grant (request_grant),
+    .pool_valid    (release_request),
+    .pool_lane     (release_lane),
+    .pool_beat     (release_beat),
+    .pool_grant    (release_grant),
     .accept_one    (accept_one),
     .accept_two    (accept_two),
+    .follow_one    (follow_one),
+    .follow_two    (follow_two),
+    .follow_row    (follow_row),
     .bank_valid    (bank_valid),
     .bank_lane     (bank_lane),
     .bank_beat     (bank_beat)
@@ -175,6 +192,9 @@ module reassembly
       .in_beat    (bank_beat[bank]),
       .accept_one (accept_one[bank]),
       .accept_two (accept_two[bank]),
+      .follow_one (follow_one[bank]),
+      .follow_two (follow_two[bank]),
+      .follow_row (follow_row[bank]),
       .out_valid  (out_valid[bank]),
       .out_beat   (out_beat[bank]),
       .out_pop    (out_pop[bank]),

@@ -21,10 +21,9 @@ module reassembly_lane
   output logic                       deposit_request,
   output fragment_beat_t             deposit_beat,
   output logic [3:0]                 deposit_codeword,
+  output logic                       deposit_wait,
   input  logic                       deposit_grant,
-  output logic                       release_room,
-  input  logic                       release_valid,
-  input  fragment_beat_t             release_beat,
+  output logic                       release_blocked,
   input  logic [POOL_DEPTH-1:0]      pooled_valid,
   input  logic [POOL_DEPTH-1:0][1:0] pooled_lane,
   input  logic [POOL_DEPTH-1:0][9:0] pooled_port,
@@ -188,18 +187,20 @@ module reassembly_lane
   logic           message_exists;
   fragment_beat_t message;
   logic           message_to_hold;
+  logic           flag_wait;
   logic           conflict;
   logic           placed;
   logic           consume_in;
 
   assign message_exists = pend || packed_exists;
   assign message = pend ? pend_beat : packed_beat;
-  assign message_to_hold = pend ? (!pend_cut && !pend_known) : (packed_last && !step.cut && !packed_known);
+  assign flag_wait = pend ? (!pend_cut && !pend_known) : (packed_last && !step.cut && !packed_known);
+  assign message_to_hold = flag_wait || conflict;
 
   // A pooled beat carries the error of its earlier codewords; the pool adds its own flag
   always_comb begin
     deposit_beat = message;
-    deposit_beat.error = pend ? pend_error : current_error;
+    deposit_beat.error = flag_wait ? (pend ? pend_error : current_error) : message.error;
     conflict = 1'b0;
     for (int index = 0; index < POOL_DEPTH; index++) begin
       conflict = conflict || (pooled_valid[index] && (pooled_lane[index] == LANE) &&
@@ -209,9 +210,8 @@ module reassembly_lane
 
   assign deposit_request = message_exists && message_to_hold;
   assign deposit_codeword = pend ? pend_codeword : current_codeword;
-  assign release_room = (ready_count != 2'd2);
-  assign placed = message_exists &&
-                  (message_to_hold ? deposit_grant : ((ready_count != 2'd2) && !release_valid && !conflict));
+  assign deposit_wait = flag_wait;
+  assign placed = message_exists && (message_to_hold ? deposit_grant : (ready_count != 2'd2));
   assign consume_in = in_any && !pend && (!packed_exists || placed);
 
   // The parser's stop is a copy of skid_valid, so that its fan-out into the parser stays apart
@@ -279,8 +279,8 @@ module reassembly_lane
   fragment_beat_t ready_data;
   logic           ready_write;
 
-  assign ready_push = release_valid || (placed && !message_to_hold);
-  assign ready_data = release_valid ? release_beat : message;
+  assign ready_push = placed && !message_to_hold;
+  assign ready_data = message;
   assign ready_write = ready_read ^ ready_count[0];
 
   always_ff @(posedge clock) begin
@@ -297,6 +297,17 @@ module reassembly_lane
     if (ready_count != 2'd2) begin
       ready_slot[ready_write] <= ready_data;
     end
+  end
+
+  // The pool's oldest beat waits while this lane's ready queue holds a beat of its Port-ID,
+  // which came first
+  always_comb begin
+    release_blocked = 1'b0;
+    for (int index = 0; index < 2; index++) begin
+      release_blocked = release_blocked ||
+                        ((2'(index) < ready_count) && (ready_slot[ready_read ^ 1'(index)].port_id == pooled_port[0]));
+    end
+    release_blocked = release_blocked && pooled_valid[0] && (pooled_lane[0] == LANE);
   end
 
   assign request_valid = (ready_count != 2'd0);

@@ -1376,25 +1376,32 @@ module reassembly_tb;
     codeword_spacing = 160;
   endtask
 
-  // Beyond the sizing: the lane records a loss, egress framing stays whole, and all drains
+  // Beyond the sizing: the lanes record a loss, egress framing stays whole, and all drains.
+  // Two lanes' codewords of 1-byte SDUs come mixed item by item, with their flags after their
+  // last entries, so that the pool fills from both and the queue overflows.
   task automatic test_overflow();
     reset_all();
     run_traffic("overflow warm-up");
     allow_overflow = 1'b1;
     overflows = 0;
     codeword_spacing = 0;
+    interleave = 1'b1;
     for (int round = 0; round < 3; round++) begin
-      burst_begin(1, 19);
-      alloc_begin(1'b0);
-      for (int index = 0; index < 150; index++) begin
-        add_frame(1008, 1'b1, 1);
+      for (int lane = 1; lane < 3; lane++) begin
+        burst_begin(lane, 18 + lane);
+        alloc_begin(1'b0);
+        for (int index = 0; index < 150; index++) begin
+          add_frame(1004 + 4 * lane, 1'b1, 1);
+        end
+        alloc_end(0);
+        burst_end(0, 1'b0, 27, FLAG_LATE);
       end
-      alloc_end(0);
-      burst_end(0, 1'b0, 27, FLAG_LATE);
     end
     run_traffic("overflow");
-    $display("overflow: %0d items dropped, loss count %0d, %0d beats", overflows, loss_count[1], beats_seen);
-    if ((overflows == 0) || (loss_count[1] == 16'd0)) begin
+    interleave = 1'b0;
+    $display("overflow: %0d items dropped, loss counts %0d and %0d, %0d beats", overflows, loss_count[1],
+             loss_count[2], beats_seen);
+    if ((overflows == 0) || ((loss_count[1] == 16'd0) && (loss_count[2] == 16'd0))) begin
       fail("overflow: the queue never overflowed, or no loss was recorded");
     end
     for (int port = 0; port < 1024; port++) begin
