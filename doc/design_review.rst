@@ -57,7 +57,7 @@ First review
      - The latency figure was not defined for bytes that wait for a later codeword, and the FIFO read port is invisible to the bench.
      - high
      - The figure ends at the last beat that the codeword completes, and the project's latency simulation watches the FIFO read port.
-     - ``make sim-latency``: misses, 126 cycles at t = 16 for codewords of short SDUs (103 at t = 8), listed as pending
+     - ``make sim-latency``: 118 cycles at t = 16 for codewords of short SDUs, 92 at t = 8
    * - R9
      - A HEC failure drops an SDU's last fragment, and the next SDU of that Port-ID is appended to it without an error.
      - medium
@@ -135,7 +135,7 @@ Second review
      - A codeword of 13 short SDUs holds 13 EOP beats until the flag at cycle 109, and the last leaves at about 124.
      - medium
      - The corrector counts roots at 16 positions a cycle ahead of the correction, so the flag is known by entry 16.
-     - ``make sim-latency``: the flag no longer holds the beats back, but the banks' pace does, 127 cycles at t = 16 (open, pending)
+     - ``make sim-latency``: 118 cycles at t = 16, once the hold pool took six entries and the later beats of a pooled Port-ID, its head went to the crossbar beside the lanes and the banks took a fragment's beats at one a cycle
 
 The reviewers found the partition size, the top's height, the partition's pin
 room, the SRAM read timing, the port budgets with registers at the pins and the

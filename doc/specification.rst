@@ -379,8 +379,12 @@ them to the context bank of Port-ID bits 1:0 over the crossbar. It tracks which
 codewords carried each fragment and its header (flags are indexed by codeword
 number modulo 16), keeps the OR of their flags, and holds each fragment's last
 beat until the flag of the codeword that completed it is known. Last beats that
-wait for a flag share one pool of two entries across the four lanes, and the
-stream queue holds the items behind them. When
+wait for a flag share one pool of six entries across the four lanes, and a later
+beat of the same lane and Port-ID joins them there, so that it cannot pass them;
+the parser stops only while the pool is full, and the stream queue holds the items
+behind it. The pool's oldest beat goes to its bank over the crossbar beside the
+lanes' own beats, ahead of them at that bank, once its flag is known and its lane's
+ready queue holds no beat of its Port-ID. When
 ``lane_ready`` falls the lane's burst ends at once.
 
 Each context row holds the state of one Port-ID (rows are Port-ID bits 9:2):
@@ -426,10 +430,13 @@ the context closes. Otherwise the residue, the first-sent bit and the fragment's
 loss count are written back.
 
 The bank reads a row when the crossbar grants a beat, merges in the next cycle and
-writes the cycle after, and it takes a beat only in a cycle without a write. The
-write is skipped when the row is unchanged (a whole SDU at a closed row, or a
-discarded beat before LF), so such beats go at one a cycle and the rest at one
-every two. Back-to-back beats of one row take the row from the write stage. A beat
+writes the cycle after, and it takes a beat of a new row only in a cycle without a
+write. The write is skipped when the row is unchanged (a whole SDU at a closed row,
+or a discarded beat before LF), so such beats go at one a cycle. Back-to-back
+beats of one row take the row from the write stage and need no read, so a beat of
+the row that the bank took in the cycle before is taken in any cycle; the earlier
+beat's write is then dropped, since the later one writes the row again, and the
+port is free for a read. The beats of one fragment therefore go at one a cycle. A beat
 is granted only when the bank's four-entry egress queue has room for every beat in
 its pipeline, because a last beat can make two egress beats. A Port-ID's fragments
 must arrive on one lane, since the loss count belongs to it. After a core reset the
@@ -598,12 +605,15 @@ the bank adds a saved residue to it. In the decoder's unit bench the last correc
 entry leaves 101 cycles after the last FIFO pop at t = 16, with the stream's two
 relay stages.
 
-The whole path does not meet the figure for every codeword. The latency simulation
-reads 127 cycles at t = 16 and 103 at t = 8 for codewords full of short SDUs. The
-banks take a beat every second cycle for such fragments, so the stream queue ahead
-of the parsers fills to about 13 entries and drains only after the decoder's last
-entry. Mixed traffic reads up to 122 cycles. This is an open miss of the 120-cycle
-figure.
+The stream queue drains at the rate that the decoder fills it, one item a cycle,
+so every cycle in which a parser stops during a codeword delays that codeword's
+last entry by a cycle. A parser stops while the hold pool is full, which happens
+when a codeword full of short SDUs leaves more last beats than the pool holds
+before its flag is known. A context bank takes a new row's beat only in a cycle
+without a write, but takes a beat of the row that it took in the cycle before in
+any cycle, since that beat needs no read. The latency simulation reads at most 118
+cycles at t = 16 for codewords full of short SDUs, 112 for mixed traffic and 92 at
+t = 8.
 
 Sustained throughput is four lanes at HI with no loss, 39.8 Gb/s at least as
 measured by the workload run. No codeword is dropped while, on every lane,
