@@ -37,8 +37,11 @@ define_pdn_grid -name partitions -macro -cells lane_rx -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # SRAMs: M5 straps over their M4 supply pins, under the M6 straps
+# The halo below them is 0.54 um. At 2.16 um the core's M5 straps ended 0.5 um short of the top
+# row of the logic band under the SRAMs, whose rails then reached the grid only between the SRAM
+# columns, and sign-off read 2.03% of VSS drop there.
 define_pdn_grid -name srams -macro -cells {fakeram7_128x64 fakeram_256x64 fakeram_256x128} \
-    -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
+    -voltage_domains CORE -halo {2.16 0.54 2.16 2.16}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
