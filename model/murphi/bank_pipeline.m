@@ -14,6 +14,8 @@ const
   BYPASS : 1;
   READ_STALL : 1;
   EGRESS_QUEUE : 1;
+  FOLLOW : 1;
+  REDO : 1;
 
   -- fewest payload bytes of a fragment, 1 because the parser drops PLI 0
   MIN_BYTES : 1;
@@ -64,6 +66,7 @@ type
     offset : offset_t;
     expect : context_t;
     result : context_t;
+    redo : boolean;
     outs : outs_t;
     out : array [outs_t] of out_t;
   end;
@@ -222,7 +225,11 @@ begin
     undefine w;
     w.valid := false;
   else
-    undefine b.result;
+    if b.redo then
+      b.result := c;
+    else
+      undefine b.result;
+    endif;
     w.valid := true;
     w.port := b.port;
     w.context := c;
@@ -234,12 +241,20 @@ begin
   return b.valid & (b.first | PER_BEAT = 1);
 end;
 
--- a beat that leaves its row unchanged skips the write
+-- a beat that leaves its row unchanged skips the write, unless it took over a dropped one
 function writes(b : beat_t) : boolean;
 begin
   if !b.valid then return false; endif;
+  if b.redo then return true; endif;
   if PER_BEAT = 1 then return b.result != b.expect; endif;
   return b.last;
+end;
+
+-- A beat right behind one of its own Port-ID takes the context from the write stage, so it
+-- needs no read, and the write of the beat ahead is left to it.
+function follows(b : beat_t; ahead : beat_t) : boolean;
+begin
+  return FOLLOW = 1 & b.valid & ahead.valid & b.port = ahead.port;
 end;
 
 -- egress checks
@@ -351,6 +366,7 @@ ruleset l : lane_t; last : boolean; bytes : MIN_BYTES..BEAT; lf : boolean; damag
     b.loss := sources[l].loss;
     b.bytes := bytes;
     b.offset := sources[l].offset;
+    b.redo := false;
     if b.first | PER_BEAT = 1 then
       b.expect := golden[p];
     endif;
@@ -432,12 +448,18 @@ begin
       m := bank.modify_stage;
       r := bank.read_stage;
 
-      -- write stage
+      -- write stage, dropped when the modify stage will write the row again
       written := false;
       if w.valid then
         if writes(w) then
-          bank.sram[row_of(w.port)] := w.result;
-          written := true;
+          if follows(m, w) then
+            if REDO = 1 then
+              m.redo := true;
+            endif;
+          else
+            bank.sram[row_of(w.port)] := w.result;
+            written := true;
+          endif;
         endif;
         for i : outs_t do
           if i < w.outs then
@@ -458,7 +480,7 @@ begin
       if m.valid then
         data := closed();
         if reads(m) then
-          if BYPASS = 1 & writes(w) & w.port = m.port then
+          if BYPASS = 1 & (writes(w) | follows(m, w)) & w.port = m.port then
             data := w.result;
           else
             data := bank.read_data;
@@ -472,7 +494,7 @@ begin
       endif;
 
       -- read stage
-      if reads(r) then
+      if reads(r) & !follows(r, m) then
         assert !written "single-port SRAM asked to read and write in one cycle";
         bank.read_data := bank.sram[row_of(r.port)];
       endif;
@@ -487,7 +509,7 @@ begin
         alias h : sources[lane].head do
           if !chosen & h.valid & bank_of(h.port) = k then
             room := bank.depth + exact(m) + worst(r) + worst(h);
-            if (READ_STALL = 0 | !(reads(h) & writes(m)))
+            if (READ_STALL = 0 | !reads(h) | follows(h, r) | !writes(m) | follows(r, m))
                & (EGRESS_QUEUE = 0 | room <= QUEUE) then
               bank.read_stage := h;
               empty_stage(h);

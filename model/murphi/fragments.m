@@ -14,6 +14,8 @@ const
   HEC_IS_LOSS : 1;
   SNAPSHOT_WRITEBACK : 1;
   CUT_ENDS_SDU : 1;
+  HOLD_POOL : 1;
+  JOIN_POOL : 1;
 
   -- rules considered and not adopted
   CLOSED_CHECKS_LOSS : 0;
@@ -74,7 +76,7 @@ type
   -- a fragment whose head the bank has taken and whose last beat it has not
   working_t : record
     valid : boolean;
-    port : port_t;
+    lane : lane_t;
     row : context_t;
   end;
 
@@ -93,7 +95,6 @@ type
     current : current_t;
     queue : array [slot_t] of message_t;
     depth : depth_t;
-    working : working_t;
   end;
 
   source_t : record
@@ -105,6 +106,7 @@ type
 var
   lanes : array [lane_t] of lane_rec;
   rows : array [port_t] of context_t;
+  working : array [port_t] of working_t;
   sources : array [port_t] of source_t;
   egress_open : array [port_t] of boolean;
   tracks : array [port_t] of track_t;
@@ -161,11 +163,11 @@ begin
   lanes[l].depth := lanes[l].depth + 1;
 end;
 
-procedure pop(l : lane_t);
+procedure pop(l : lane_t; i : slot_t);
 begin
-  for i : slot_t do
-    if i + 1 < lanes[l].depth then
-      lanes[l].queue[i] := lanes[l].queue[i + 1];
+  for j : slot_t do
+    if j >= i & j + 1 < lanes[l].depth then
+      lanes[l].queue[j] := lanes[l].queue[j + 1];
     endif;
   endfor;
   lanes[l].depth := lanes[l].depth - 1;
@@ -259,10 +261,7 @@ var
   p : port_t;
 begin
   p := m.port;
-  assert !lanes[l].working.valid "a fragment's first beat while the lane's previous fragment is open";
-  for k : lane_t do
-    assert !(lanes[k].working.valid & lanes[k].working.port = p) "two fragments of one Port-ID own its context";
-  endfor;
+  assert !working[p].valid "two fragments of one Port-ID own its context";
 
   track_head(p, m);
   row := rows[p];
@@ -298,9 +297,9 @@ begin
     row.sent := true;
   endif;
 
-  lanes[l].working.valid := true;
-  lanes[l].working.port := p;
-  lanes[l].working.row := row;
+  working[p].valid := true;
+  working[p].lane := l;
+  working[p].row := row;
 end;
 
 -- the bank takes a fragment's last beat, or the cut that replaces it
@@ -313,8 +312,8 @@ var
   good : boolean;
 begin
   p := m.port;
-  assert lanes[l].working.valid & lanes[l].working.port = p "last beat with no fragment of its Port-ID open";
-  row := lanes[l].working.row;
+  assert working[p].valid & working[p].lane = l "last beat with no fragment of its Port-ID open";
+  row := working[p].row;
   if SNAPSHOT_WRITEBACK = 1 then
     loss := m.loss;
   else
@@ -360,8 +359,8 @@ begin
   endif;
   rows[p] := row;
   track_tail(p, m, good);
-  undefine lanes[l].working;
-  lanes[l].working.valid := false;
+  undefine working[p];
+  working[p].valid := false;
 end;
 
 function quiet() : boolean;
@@ -370,7 +369,10 @@ begin
     if !source_done(p) then return false; endif;
   endfor;
   for l : lane_t do
-    if lanes[l].current.valid | lanes[l].depth > 0 | lanes[l].working.valid then return false; endif;
+    if lanes[l].current.valid | lanes[l].depth > 0 then return false; endif;
+  endfor;
+  for p : port_t do
+    if working[p].valid then return false; endif;
   endfor;
   return true;
 end;
@@ -382,10 +384,11 @@ begin
     lanes[l].count := 0;
     lanes[l].current.valid := false;
     lanes[l].depth := 0;
-    lanes[l].working.valid := false;
   endfor;
   sweep_rows();
   for p : port_t do
+    undefine working[p];
+    working[p].valid := false;
     egress_open[p] := false;
     forget(p);
     ended[p] := true;
@@ -471,25 +474,44 @@ ruleset l : lane_t; bad : boolean do
   endrule;
 endruleset;
 
--- context bank takes the head of a lane's queue
+-- context bank takes a message of a lane
 
-ruleset l : lane_t; fills : boolean do
+function waits(m : message_t) : boolean;
+begin
+  return m.kind = TAIL & m.flag = PENDING;
+end;
+
+-- A last beat that waits for its flag goes to the hold pool, and the later messages of its
+-- Port-ID join it there, so messages of other Port-IDs pass them.
+function ready(l : lane_t; i : slot_t) : boolean;
+begin
+  if i >= lanes[l].depth | waits(lanes[l].queue[i]) then return false; endif;
+  if HOLD_POOL = 0 then return i = 0; endif;
+  for j : slot_t do
+    if j < i & lanes[l].queue[j].port = lanes[l].queue[i].port
+       & (JOIN_POOL = 1 | !waits(lanes[l].queue[j])) then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+ruleset l : lane_t; i : slot_t; fills : boolean do
   rule "bank"
-    lanes[l].depth > 0 & (lanes[l].queue[0].kind != TAIL | lanes[l].queue[0].flag != PENDING)
-    & (fills | lanes[l].queue[0].kind = HEAD)
+    ready(l, i) & (fills | lanes[l].queue[i].kind = HEAD)
   ==>
   var m : message_t;
   begin
-    m := lanes[l].queue[0];
-    pop(l);
+    m := lanes[l].queue[i];
+    pop(l, i);
     if m.kind = HEAD then
       take_head(l, m, fills);
     elsif m.kind = TAIL | CUT_ENDS_SDU = 1 then
       take_tail(l, m);
     else
-      -- without a rule for cuts the lane's working copy is simply abandoned
-      undefine lanes[l].working;
-      lanes[l].working.valid := false;
+      -- without a rule for cuts the working copy is simply abandoned
+      undefine working[m.port];
+      working[m.port].valid := false;
       track_tail(m.port, m, false);
     endif;
   endrule;
@@ -602,5 +624,5 @@ endrule;
 
 invariant "egress open only with an open context or a fragment in the bank"
   forall p : port_t do
-    egress_open[p] -> (rows[p].state = OPEN | exists l : lane_t do lanes[l].working.valid & lanes[l].working.port = p endexists)
+    egress_open[p] -> (rows[p].state = OPEN | working[p].valid)
   endforall;

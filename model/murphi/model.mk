@@ -11,15 +11,24 @@ MURPHI_TIMEOUT ?= 300
 # message of the failure that it must reach. A failing check either reverts one
 # rule of the design, shows one of its stated limits, or shows the cost of a
 # rule that was not adopted.
-MURPHI_CHECKS := fragments bank bank_two_banks bank_per_beat bank_two_banks_per_beat \
+MURPHI_CHECKS := fragments fragments_no_core_reset fragments_lane_order \
+  bank bank_two_banks bank_per_beat bank_two_banks_per_beat bank_per_beat_no_follow \
   fragments_head_lost fragments_loss_wrap fragments_strict_end \
   fragments_hec_not_loss fragments_current_loss fragments_cut_abandoned fragments_lane_move \
-  fragments_closed_checks_loss fragments_closed_checks_loss_head \
+  fragments_pool_no_join fragments_closed_checks_loss fragments_closed_checks_loss_head \
   bank_no_bypass bank_no_read_stall bank_no_egress_queue bank_two_banks_no_egress_queue \
-  bank_per_beat_no_bypass bank_per_beat_no_read_stall bank_empty_fragment
+  bank_per_beat_no_bypass bank_per_beat_no_read_stall bank_per_beat_no_redo bank_empty_fragment
 
-murphi_fragments := fragments
+# The hold pool lets other Port-IDs pass, which quadruples the message model, so the design's
+# form runs once with two losses and once with three and no core reset
+murphi_fragments := fragments MAX_LOSSES=2
 murphi_fragments_expect := pass
+
+murphi_fragments_no_core_reset := fragments MAX_CORE_RESETS=0
+murphi_fragments_no_core_reset_expect := pass
+
+murphi_fragments_lane_order := fragments HOLD_POOL=0
+murphi_fragments_lane_order_expect := pass
 
 murphi_bank := bank_pipeline
 murphi_bank_expect := pass
@@ -32,6 +41,9 @@ murphi_bank_per_beat_expect := pass
 
 murphi_bank_two_banks_per_beat := bank_pipeline NBANK=2 MAXOFFSET=4 PER_BEAT=1
 murphi_bank_two_banks_per_beat_expect := pass
+
+murphi_bank_per_beat_no_follow := bank_pipeline PER_BEAT=1 FOLLOW=0
+murphi_bank_per_beat_no_follow_expect := pass
 
 murphi_fragments_head_lost := fragments HEAD_REQUIRED=1
 murphi_fragments_head_lost_expect := an SDU left good without its first fragment
@@ -48,7 +60,12 @@ murphi_fragments_cut_abandoned_expect := egress open only with an open context
 murphi_fragments_lane_move := fragments NLANE=2 MOVE_LANES=1
 murphi_fragments_lane_move_expect := two fragments of one Port-ID own its context
 
-murphi_fragments_loss_wrap := fragments MAX_LOSSES=8 MAX_CORE_RESETS=0
+murphi_fragments_pool_no_join := fragments JOIN_POOL=0
+murphi_fragments_pool_no_join_expect := two fragments of one Port-ID own its context
+
+# Every lane-order run is also a run with the hold pool, so the wrap is shown in lane order,
+# which reaches it at about a third of the states
+murphi_fragments_loss_wrap := fragments MAX_LOSSES=8 MAX_CORE_RESETS=0 HOLD_POOL=0
 murphi_fragments_loss_wrap_expect := an SDU left good that is not an unbroken clean run
 
 murphi_fragments_strict_end := fragments STRICT_END=1
@@ -79,6 +96,9 @@ murphi_bank_per_beat_no_bypass_expect := a fragment reads a context other than t
 
 murphi_bank_per_beat_no_read_stall := bank_pipeline PER_BEAT=1 READ_STALL=0
 murphi_bank_per_beat_no_read_stall_expect := single-port SRAM asked to read and write in one cycle
+
+murphi_bank_per_beat_no_redo := bank_pipeline PER_BEAT=1 REDO=0
+murphi_bank_per_beat_no_redo_expect := a fragment reads a context other than the one its predecessor left
 
 murphi_bank_empty_fragment := bank_pipeline MIN_BYTES=0
 murphi_bank_empty_fragment_expect := an open context carries the closed code
