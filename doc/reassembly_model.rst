@@ -321,8 +321,7 @@ Bench scenarios
 
 Each counterexample becomes a test. P and Q are Port-IDs on lane 0, and Q' is on
 lane 1 in bank 1. "Lost burst" is a granted window with no delimiter. The expected
-egress assumes the adopted rules. The M7 case and the third M9 case are not yet
-tests of the reassembly unit bench.
+egress assumes the adopted rules.
 
 .. list-table::
    :header-rows: 1

@@ -698,6 +698,8 @@ module reassembly_tb;
   int covered_two_beats;
   int covered_mismatch;
   int covered_split;
+  int covered_pool_pass;
+  int covered_pool_follow;
 
   always @(posedge clock) begin
     if (rst_n) begin
@@ -709,7 +711,7 @@ module reassembly_tb;
         covered_contention += int'($countones(dut.u_crossbar.want[bank]) > 1);
       end
       covered_held += int'(dut.u_pool.count != 0);
-      covered_held_full += int'(dut.u_pool.count == 2);
+      covered_held_full += int'(dut.u_pool.count == dut.u_pool.DEPTH);
       covered_conflict += int'(dut.g_lane[0].u_lane.message_exists && dut.g_lane[0].u_lane.conflict)
                         + int'(dut.g_lane[1].u_lane.message_exists && dut.g_lane[1].u_lane.conflict)
                         + int'(dut.g_lane[2].u_lane.message_exists && dut.g_lane[2].u_lane.conflict)
@@ -726,6 +728,47 @@ module reassembly_tb;
                         + int'(dut.g_bank[3].u_bank.merge_valid && dut.g_bank[3].u_bank.mismatch && dut.g_bank[3].u_bank.row_open);
       covered_split += int'(dut.g_lane[0].u_parser.split) + int'(dut.g_lane[1].u_parser.split)
                      + int'(dut.g_lane[2].u_parser.split) + int'(dut.g_lane[3].u_parser.split);
+    end
+  end
+
+  // A lane's beat granted while the pool holds a beat of another Port-ID of that lane
+  always @(posedge clock) begin
+    if (rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        bit passed;
+        passed = 1'b0;
+        for (int index = 0; index < $bits(dut.u_pool.pooled_valid); index++) begin
+          passed = passed || (dut.u_pool.pooled_valid[index] && (int'(dut.u_pool.pooled_lane[index]) == lane) &&
+                              (dut.u_pool.pooled_port[index] != dut.request_beat[lane].port_id));
+        end
+        covered_pool_pass += int'(dut.u_crossbar.request_grant[lane] && passed);
+      end
+    end
+  end
+
+  // A pooled first beat granted right behind a pooled last beat of its Port-ID, whose write it
+  // then drops at the bank
+  bit       pool_last_granted;
+  bit [9:0] pool_last_port;
+  bit [3:0] pool_follow_merge;
+  bit [3:0] write_dropped;
+
+  assign write_dropped = {dut.g_bank[3].u_bank.write_dropped, dut.g_bank[2].u_bank.write_dropped,
+                          dut.g_bank[1].u_bank.write_dropped, dut.g_bank[0].u_bank.write_dropped};
+
+  always @(posedge clock) begin
+    if (!rst_n) begin
+      pool_last_granted = 1'b0;
+      pool_follow_merge = 4'b0000;
+    end else begin
+      covered_pool_follow += $countones(write_dropped & pool_follow_merge);
+      pool_follow_merge = 4'b0000;
+      if (dut.u_crossbar.pool_grant && dut.u_pool.release_beat.first && pool_last_granted &&
+          (dut.u_pool.release_beat.port_id == pool_last_port)) begin
+        pool_follow_merge[dut.u_pool.release_beat.port_id[1:0]] = 1'b1;
+      end
+      pool_last_granted = dut.u_crossbar.pool_grant && dut.u_pool.release_beat.last;
+      pool_last_port = dut.u_pool.release_beat.port_id;
     end
   end
 
@@ -885,6 +928,8 @@ module reassembly_tb;
     covered_two_beats = 0;
     covered_mismatch = 0;
     covered_split = 0;
+    covered_pool_pass = 0;
+    covered_pool_follow = 0;
     queue_high = 0;
     repeat (5) @(posedge clock);
     if (scramble) begin
@@ -1047,6 +1092,48 @@ module reassembly_tb;
     run_traffic("back-to-back");
     check_results("back-to-back");
     expect_covered("back-to-back", "the write-stage bypass", covered_bypass);
+  endtask
+
+  // P's fragment ends in a codeword whose flag comes after its last entry, followed in the same
+  // codeword by P's last fragment and the start of Q's fragment. Q passes P's pooled beats.
+  task automatic test_pool_pass();
+    reset_all();
+    burst_begin(0, 35);
+    alloc_begin(1'b0);
+    add_frame(220, 1'b0, 40);
+    add_frame(220, 1'b1, 24);
+    add_frame(224, 1'b1, 200);
+    alloc_end(0);
+    burst_end(0, 1'b0, 27, FLAG_LATE);
+    run_traffic("pool pass");
+    check_results("pool pass");
+    expect_covered("pool pass", "a beat granted past a pooled beat of another Port-ID", covered_pool_pass);
+  endtask
+
+  // P's first fragment is uncorrectable and its last beat waits in the pool with the first beat
+  // of P's next fragment behind it. That beat follows into bank 0, drops the earlier write and
+  // must redo it, since the fragment's tail comes in the next codeword and reads the row from
+  // the SRAM. The first of the 12-entry codewords is an idle frame, so that the stream queue is
+  // empty by codeword 1 and its late flag finds both beats in the pool.
+  task automatic test_pool_follow();
+    reset_all();
+    burst_begin(0, 34);
+    alloc_begin(1'b0);
+    add_frame(0, 1'b1, 128, FRAME_IDLE);
+    add_frame(240, 1'b0, 12);
+    add_frame(240, 1'b0, 28);
+    alloc_end(0);
+    bad_codewords.push_back(1);
+    burst_end(0, 1'b0, 12, FLAG_LATE);
+    burst_begin(0, 34);
+    alloc_begin(1'b0);
+    add_frame(240, 1'b1, 20);
+    alloc_end(0);
+    burst_end();
+    run_traffic("pool follow");
+    check_results("pool follow");
+    expect_covered("pool follow", "a pooled first beat behind a pooled last beat, beside its write",
+                   covered_pool_follow);
   endtask
 
   task automatic test_hec_failure();
@@ -1532,6 +1619,8 @@ module reassembly_tb;
     if (only == "" || only == "collisions") test_collisions();
     if (only == "" || only == "one_bank") test_one_bank();
     if (only == "" || only == "back_to_back") test_back_to_back();
+    if (only == "" || only == "pool_pass") test_pool_pass();
+    if (only == "" || only == "pool_follow") test_pool_follow();
     if (only == "" || only == "hec") test_hec_failure();
     if (only == "" || only == "foreign") test_foreign_port();
     if (only == "" || only == "loss") test_loss();
