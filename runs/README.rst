@@ -15,7 +15,11 @@ and none short of tracks, and the router left no DRC violation. For the top of '
 full pass: scan clock feeds and the top's constraint audit', worst hold at FF is
 +14.9 ps, the global route ended with 97 gcell edges over the adjusted capacity and
 none short of tracks, and the router left no DRC violation; the partition was not
-rebuilt. The record of each run is the file named in the first column.
+rebuilt. For the top of 'Fourth full pass: latency within budget and the grid under
+the SRAMs', worst hold at FF is +14.8 ps, the global route ended with 47 gcell edges
+over the adjusted capacity and none short of tracks, and the router left no DRC
+violation; the partition was not rebuilt. The record of each run is the file named
+in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -148,4 +152,28 @@ rebuilt. The record of each run is the file named in the first column.
      - +53.6
      - 0.0
      - 155,070
+     -
+   * - ``r10_fourth_full_pass``
+     - upstream_deframer
+     - synthesis
+     - 6600492
+     -
+     -
+     - 105,780
+     - 38,250
+   * - ``r10_fourth_full_pass``
+     - upstream_deframer
+     - GDS after ECO (sign-off stopped, shift hold miss in flat timing)
+     - 1fc8e56
+     - +53.1
+     - 0.0
+     - 160,616
+     -
+   * - ``r10_fourth_full_pass``
+     - upstream_deframer
+     - GDS after ECO and full sign-off
+     - bf86d37
+     - +53.2
+     - 0.0
+     - 160,680
      -
