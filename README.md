@@ -21,12 +21,13 @@ and the decoder, parsers and crossbar in the middle. The routed partition is in
 
 The design is **not signed off**. The partition is signed off (SIGNOFF PASS, all
 three modes, every corner). The top is routed to GDS and the sign-off command has
-run on it in full, in all three modes; it fails only on the static drop of VSS and on
-items that are mended or listed (below). Every miss, of the command and of the
-project's own checks, is listed in `signoff/pending` with its figure and cause. The
-RTL is frozen (see below). Figures below come from the layouts of the run record
-'Third full pass: scan clock feeds and the top's constraint audit' (partition built
-at commit 8a766d4, top at b450619) unless a row names another source.
+run on it in full, in all three modes; it fails only on clock-path slew at the
+typical corner and on its cell count against the locked limit (below). Every miss,
+of the command and of the project's own checks, is listed in `signoff/pending` with
+its figure and cause; the project's own checks and simulations all pass. The RTL is
+frozen (see below). Figures below come from the layouts of the run record 'Fourth
+full pass: latency within budget and the grid under the SRAMs' (partition built at
+commit 8a766d4, top at bf86d37) unless a row names another source.
 
 Closed work:
 
@@ -38,12 +39,13 @@ Closed work:
 - the flow of both levels to GDS, with the partition's views (both lane sources) from
   its routed layout, and an ECO stage on the top's routed database
 - the partition's sign-off, and a full sign-off run of the top in every mode
-- the project's own checks and simulations, each seen to fail on a bad input
+- the project's own checks and simulations, each seen to fail on a bad input, all
+  passing on the final layouts
+- the latency budget for codewords full of short SDUs (118 cycles at t = 16)
 
-Open work, in `signoff/pending`: the top's static drop on VSS (2.03% against its
-1.6% share) and with it the sum of both levels (2.27% against 2%); the top's cell
-count against its locked limit; and the latency of codewords full of short SDUs
-(126 cycles against 120).
+Open work, in `signoff/pending`: clock-path slew at TT on 256 of the top's 21,138
+clock pins (70.8 ps against 60 ps, leaves by the codeword buffers), and the top's cell
+count against its locked limit, which misstates what the function needs.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -51,38 +53,35 @@ count against its locked limit; and the latency of codewords full of short SDUs
 | line and branch coverage | 90% | passes at both levels | sign-off `coverage`, in CI |
 | mutants | 85% of 30 drawn | bar met at both levels | sign-off `mutants`, in CI |
 | core_clk setup, hold (partition, routed, extracted) | 0 ps | +125.5 ps at SS, +12.2 ps at FF, all scenes | `final.timing.rpt` |
-| core_clk setup, hold (top, routed, after ECO) | 0 ps | +53.6 ps at SS, +14.9 ps at FF, all scenes | `final.timing.rpt` |
+| core_clk setup, hold (top, routed, after ECO) | 0 ps | +53.2 ps at SS, +14.8 ps at FF, all scenes | `final.timing.rpt` |
 | setup, hold at sign-off (partition) | 0 ps | +127.7 ps, +8.3 ps | sign-off `slack` |
-| setup, hold at sign-off (top) | 0 ps | +60.6 ps, +12.6 ps, every mode and corner (54 of 54 items) | sign-off `slack` |
-| flat timing across the hierarchy | 0 ps | every mode passes: +60.0 ps setup at SS and +13.4 ps hold at FF in hi and lo; hold +28.7 ps at SS and +2.2 ps at FF in shift | `make check-flat-timing` |
-| core_clk insertion and skew across the hierarchy (SS, derate) | 560 ps, 100 ps | 403.9 ps, 64.5 ps | `make check-insertion` |
-| lane clock insertion and skew with the mux | 400 ps, 80 ps | 300.7 to 330.6 ps, 9.5 ps | `make check-insertion` |
-| mux output duty error (R13) | phases of 1.6 ns at least | +4.9 ps at SS, +0.6 ps at FF | `final.clocks.rpt` |
-| static drop, partition and top added (R12) | 2% per rail | VDD 1.74%, passes; VSS 2.27%, missed (pending): top 1.53% and 2.03% (sign-off `ir`, 1.6% share), partition 0.21% and 0.24% | `make check-ir-sum` |
+| setup, hold at sign-off (top) | 0 ps | +43.9 ps, +14.4 ps, every mode and corner (54 of 54 items) | sign-off `slack` |
+| flat timing across the hierarchy | 0 ps | every mode passes: +43.5 ps setup at SS and +13.4 ps hold at FF in hi and lo; hold +31.6 ps at SS and +1.0 ps at FF in shift | `make check-flat-timing` |
+| core_clk insertion and skew across the hierarchy (SS, derate) | 560 ps, 100 ps | 393.8 ps, 54.0 ps | `make check-insertion` |
+| lane clock insertion and skew with the mux | 400 ps, 80 ps | 303.1 to 331.8 ps, 9.5 ps | `make check-insertion` |
+| mux output duty error (R13) | phases of 1.6 ns at least | +4.9 ps at SS, +0.6 ps at FF | `final.clocks.rpt` of the partition |
+| static drop, partition and top added (R12) | 2% per rail | VDD 1.58%, VSS 1.51%, both pass: top 1.37% and 1.27% (sign-off `ir`, 1.6% share), partition 0.21% and 0.24% | `make check-ir-sum` |
 | partition cells | 48,000 at most | 19,797 at synthesis | sign-off `size` |
-| top's own cells | 60,000 at most (1.5 x 40,000) | 1.0256e+05 with 16 macros, over | sign-off `size` (pending) |
+| top's own cells | 60,000 at most (1.5 x 40,000) | 1.0557e+05 with 16 macros, over | sign-off `size` (pending) |
 | partition utilization | 58% | 56.6% routed | `make check-utilization` |
 | channels between partitions | 10 um at most | 4.27 to 4.41 um, no rows | `make check-channels` |
-| SLVT share | 28% at most | 0.1% partition, 8.5% top, 5.4% block | `make check-slvt` |
-| latency, last FIFO entry to egress | 120 cycles at most | 126 at t = 16 with short SDUs, missed (pending); 103 at t = 8 | `make sim-latency` |
+| SLVT share | 28% at most | 0.1% partition, 6.8% top, 4.4% block | `make check-slvt` |
+| latency, last FIFO entry to egress | 120 cycles at most | 118 at t = 16 with short SDUs, 112 mixed; 92 at t = 8 | `make sim-latency` |
 | four-state reset | no unknown control output | passes on RTL and netlist | `make sim-reset` |
 | rate switch on the routed partition | no phase under 1.6 ns, no error | 1.6014 ns shortest phase, no error | `make sim-rate-switch` |
-| scan shift, 40 chains, final netlists | every chain shifts | all 40 pass (the top's 2,724 cycles) | `make scan-shift` |
+| scan shift, 40 chains, final netlists | every chain shifts | all 40 pass (the top's 2,803 cycles) | `make scan-shift` |
 
 Sign-off runs of that pass (full, all modes and corners; check lines in
 `runs/excerpts/`):
 
     SIGNOFF PASS lane_rx: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
-    SIGNOFF FAIL upstream_deframer (not signed off): 23 passed; failed: ir, clocks, sdc, exceptions; open: size, constrained; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL upstream_deframer (not signed off): 27 passed; failed: clocks; open: size; not applicable: frozen, antenna, rebuilt, faults, record
 
-In the top's run, `sdc`, `exceptions` and `clocks` passed every item and failed
-only on their pending rows from the pass before, which the run read at its start;
-those rows are gone. `constrained` failed in hi and lo because the `scan_clk` port
-had no budget there once it reached the partitions' scan clock feeds (open only
-through a stale row). The functional modes now hold `scan_clk` by case analysis
-(commit 62ed398), with which the early run passes `constrained`; the layout was not
-rebuilt with it, and no full run has judged it. `ir` fails on VSS (pending). drc ran
-on the 192 of 960 windows that the command draws.
+In the top's run every check passed but two. `clocks` failed clock-path slew at TT
+in each mode (70.8 ps at most 60 ps, on 256 pins; SS and FF pass), which is new on
+this layout and pending. `size` stays open on its pending row. `ir` now passes
+(VDD 1.37%, VSS 1.27%), since the grid's M5 straps reach the top row under the SRAMs.
+The power figure is 140.2 mW; drc ran on 192 of the 960 windows that the command draws.
 
 `make signoff` runs the layouts, both sign-off runs, the checks, the simulations and
 the scan shift in turn. On this pass its parts were run as make calls of their own,
@@ -100,10 +99,13 @@ The frozen outlines are:
 | `upstream_deframer` | 472.392 x 196.830 | 470.232 x 193.590 | 62% of the core with the partitions and SRAMs; the top's own cells take about 38% of what they leave |
 
 The run record 'First full pass and RTL freeze' gives the figures behind them.
-Since the freeze one change has reached the top's RTL. Each partition's `scan_clk` pin
-takes a feed mux (commits 2a025a9 and da280d9), because flat timing failed hold in
+Since the freeze two changes have reached the top's RTL. Each partition's `scan_clk`
+pin takes a feed mux (commits 2a025a9 and da280d9), because flat timing failed hold in
 shift inside the partitions (-153.1 ps at SS), as the run record 'Third full pass:
-scan clock feeds and the top's constraint audit' describes.
+scan clock feeds and the top's constraint audit' describes. The reassembly's hold
+pool and context banks changed (commit 6600492), because the latency simulation read
+126 cycles against 120, as the run record 'Fourth full pass: latency within budget
+and the grid under the SRAMs' describes.
 The tool steps and versions are in `tools/README.rst`.
 
 ## Building and testing
