@@ -50,7 +50,10 @@ clock_tree_synthesis \
 
 # SRAMs onto the leaves
 # A leaf is a tree buffer that drives register clock pins. Each SRAM takes the closest leaf of
-# the net it came from.
+# the net it came from, through a buffer of its own beside that leaf's buffer and on the same
+# input net, so that it is clocked with the leaf's registers. The SRAM's clock pin (25 fF) hung
+# straight on a leaf sized for its registers raised the leaf's slew to 61 to 71 ps at TT on 11
+# of the 12 leaves, against the 60 ps limit on a register's clock pin (layout of bf86d37).
 proc leaf_nets {root} {
     set leaves {}
     foreach pin [tree_sinks $root] {
@@ -64,6 +67,10 @@ proc leaf_nets {root} {
 }
 set leaves [leaf_nets $core_net]
 set dbu [$block getDbUnitsPerMicron]
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+if {$sram_buffer_master eq "NULL"} {
+    error "top tree: no BUFx12f_ASAP7_75t_L for the SRAMs' clock buffers"
+}
 foreach {inst net} $srams {
     set pin_box [[$inst findITerm clk] getBBox]
     set x [$pin_box xCenter]
@@ -79,8 +86,20 @@ foreach {inst net} $srams {
             set best_distance $distance
         }
     }
-    [$inst findITerm clk] connect [$block findNet $best]
-    puts [format "SRAM %-56s on leaf %s, %.1f um away" [$inst getName] $best [expr {$best_distance / double($dbu)}]]
+    set leaf_buffer [$block findInst [dict get $leaves $best]]
+    set leaf_input [[$leaf_buffer findITerm A] getNet]
+    set index [llength [$block getInsts]]
+    set buffer [odb::dbInst_create $block $sram_buffer_master sram_clkbuf_$index]
+    set net [odb::dbNet_create $block sram_clknet_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_input
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM %-56s on its buffer %s beside leaf %s, %.1f um away" [$inst getName] \
+        [$buffer getName] $best [expr {$best_distance / double($dbu)}]]
 }
 
 # Scan clock feeds onto the partitions' core_clk leaves
