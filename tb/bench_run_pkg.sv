@@ -501,6 +501,7 @@ package bench_run_pkg;
     int guard_words = 16;
     int last_bytes_max = 216;
     int zero_alloc_percent = 0;
+    int earliest_percent = 0;
     bit spacing_rule = 1'b1;
     logic [3:0] lane_rate = 4'hF;
     logic [3:0] rate_register = 4'hF;
@@ -717,9 +718,10 @@ package bench_run_pkg;
           end
           b = planned_burst(lane, rate, aligned ? BURST_NORMAL : pick_kind(), rand_range(codewords_min, codewords_max));
           b.phase = phase;
-          // The first window after a switch has its delimiter as early as the counter's
-          // tolerance allows, so a counter not reloaded after the clock stop is seen late
-          if (i == switch_index) begin
+          // The first window after a switch, and a share of the others, has its delimiter as
+          // early as the counter's tolerance allows, so a counter not reloaded after the clock
+          // stop, or a window that opens late, is seen
+          if (i == switch_index || (earliest_percent > 0 && chance(earliest_percent))) begin
             b.lead_after = rate ? 3 : 2;
             b.extra_words = 0;
           end
@@ -1035,6 +1037,7 @@ package bench_run_pkg;
           codewords_max = 2;
           switch_percent = 100;
           refuse_percent = 30;
+          earliest_percent = 50;
           frame_min_words = 1000;
           make_sources(2, 2, 3, -1);
         end
