@@ -1224,6 +1224,11 @@ package bench_run_pkg;
           run_frames(frames_to_run);
           delimiter_sweep();
         end
+        "reset_core": begin
+          startup();
+          run_frames(frames_to_run);
+          empty_burst_checks();
+        end
         default: begin
           startup();
           run_frames(frames_to_run);
@@ -1712,6 +1717,58 @@ package bench_run_pkg;
       return {bus.phy_cdr_rst, bus.dba_ready, bus.egr_data, bus.egr_port_id, bus.egr_sop, bus.egr_eop, bus.egr_bytes,
               bus.egr_error, bus.egr_valid, bus.ring_out_data, bus.ring_out_frame};
     endfunction
+
+    // A grant of 65,534 words wraps the FS length, which the descriptor carries in 16 bits, to
+    // zero. Such a burst has no words after its delimiter, so its window closes there, and each
+    // lane's next burst follows it closely.
+    task empty_burst_checks();
+      frame_plan_c plan;
+      byte unsigned none[$];
+      wait_lanes_quiet();
+      plan = new(0);
+      plan.rates[0] = lane_rate;
+      plan.phases = 1;
+      plan.words = 400;
+      for (int lane = 0; lane < 4; lane++) begin
+        burst_c empty;
+        burst_c after;
+        alloc_c alloc;
+        int cursor;
+        int previous_end;
+        int previous_cw_end;
+        int previous_rate;
+
+        empty = new(lane, lane_rate[lane], first_word + rand_range(0, 20));
+        empty.kind = BURST_EXTERNAL;
+        empty.onu_index = pick_onu(lane);
+        empty.onu_id = world.onus[lane][empty.onu_index].onu_id;
+        empty.bit_offset = rand_range(0, 31);
+        empty.extra_words = rand_range(0, 2);
+        world.build_segment(empty, none);
+        alloc = new(65534, 1'b0);
+        empty.raw_grants.push_back(grant_word(lane, 1'b1, 1'b1, alloc, empty.start, empty.onu_id));
+        world.count(lane, C_BURSTS, 1);
+        plan.bursts[lane].push_back(empty);
+
+        cursor = empty.start + (empty.seg_data.size() - empty.lead_before + 20) * empty.multiplier();
+        previous_end = -1000;
+        previous_cw_end = -1000;
+        previous_rate = lane_rate[lane];
+        after = planned_burst(lane, lane_rate[lane], BURST_NORMAL, 1);
+        after.gap_count = 0;
+        place_burst(after, cursor, previous_end, previous_cw_end, previous_rate);
+        plan.bursts[lane].push_back(after);
+        if (cursor + 32 > plan.words) begin
+          plan.words = cursor + 32;
+        end
+      end
+      send_grants(plan);
+      wait_until(frame_end_time);
+      current_plan = plan;
+      start_frame(plan);
+      wait_until(frame_end_time);
+      $display("note: a burst of no words on each lane, with the lane's next burst right behind it");
+    endtask
 
     // Short bursts beyond the lossless spacing. Each round opens one SDU per allocation of a
     // first burst that finds every slot free, then ends each with a single-codeword burst that
