@@ -1228,6 +1228,7 @@ package bench_run_pkg;
           startup();
           run_frames(frames_to_run);
           empty_burst_checks();
+          queue_depth_checks();
         end
         default: begin
           startup();
@@ -1768,6 +1769,125 @@ package bench_run_pkg;
       start_frame(plan);
       wait_until(frame_end_time);
       $display("note: a burst of no words on each lane, with the lane's next burst right behind it");
+    endtask
+
+    // Grant queue depths. A descriptor that reaches the queue in the cycle of a pop lands in the
+    // entry that the pop frees, so single-word grants are timed to reach lane 0's queue in the
+    // pop cycles of its windows: ten trials with ten descriptors queued, then six with two.
+    localparam int QUEUE_LATE_WORD = 330;
+
+    // Lane 0 bursts of one codeword, the late ones after the frame's first 1,024 core cycles,
+    // when the next frame's grants can be accepted
+    function frame_plan_c plan_queue(int number, int early, int late);
+      frame_plan_c plan;
+      int cursor;
+      int previous_end;
+      int previous_cw_end;
+      int previous_rate;
+      plan = new(number);
+      plan.rates[0] = lane_rate;
+      plan.phases = 1;
+      cursor = first_word;
+      previous_end = -1000;
+      previous_cw_end = -1000;
+      previous_rate = 1;
+      for (int i = 0; i < early + late; i++) begin
+        burst_c b;
+        if (i == early && cursor < QUEUE_LATE_WORD) begin
+          cursor = QUEUE_LATE_WORD;
+        end
+        b = planned_burst(0, 1, BURST_NORMAL, 1);
+        b.gap_count = 0;
+        place_burst(b, cursor, previous_end, previous_cw_end, previous_rate);
+        plan.bursts[0].push_back(b);
+      end
+      plan.words = (cursor + 32 > 400) ? cursor + 32 : 400;
+      return plan;
+    endfunction
+
+    // One grant word, taken at the core edge nearest to the given time if the port is ready
+    task timed_grant(logic [63:0] word, real moment, output bit on_time);
+      wait_until(moment - core_period);
+      @(negedge bus.core_clk);
+      pin_dba_valid = 1'b1;
+      pin_dba_data = word;
+      -> pins;
+      on_time = (bus.dba_ready === 1'b1);
+      while (bus.dba_ready !== 1'b1) begin
+        @(negedge bus.core_clk);
+      end
+      grants_accepted++;
+      @(negedge bus.core_clk);
+      pin_dba_valid = 1'b0;
+      pin_dba_data = 64'($urandom) << 32 | 64'($urandom);
+      -> pins;
+    endtask
+
+    // The next plan's grants, one for each of the current plan's last windows. The aim follows
+    // the RTL's latencies: a window pops five lane cycles after its last PHY word, and a grant
+    // reaches the queue at the third lane edge after the crossing takes it, three core cycles
+    // after acceptance. The offsets shift the aim by up to two lane cycles.
+    task timed_grants(frame_plan_c current, frame_plan_c next, int offsets[$]);
+      int first;
+      first = current.bursts[0].size() - next.bursts[0].size();
+      for (int k = 0; k < next.bursts[0].size(); k++) begin
+        burst_c target;
+        burst_c b;
+        logic [63:0] word;
+        real pop;
+        bit on_time;
+        target = current.bursts[0][first + k];
+        b = next.bursts[0][k];
+        while (!target.built) begin
+          #20;
+        end
+        pop = target.seg_time + (target.seg_data.size() + 4 + offsets[k]) * HI_NS;
+        word = grant_word(0, 1'b1, 1'b1, b.allocs[0], b.start, b.onu_id);
+        b.sent_grants.push_back(word);
+        timed_grant(word, pop - 2.5 * HI_NS - 3.0 * core_period, on_time);
+        if (!on_time) begin
+          $display("note: grant queue trial %0d of frame %0d waited for dba_ready", k, current.number);
+        end
+      end
+    endtask
+
+    task queue_depth_checks();
+      frame_plan_c plans [$];
+      int saved_last;
+      int saved_allocations;
+      wait_lanes_quiet();
+      if (lane_rate[0] != 1'b1) begin
+        bench_fail("bench: the grant queue checks need lane 0 at HI");
+        return;
+      end
+      saved_last = last_bytes_max;
+      saved_allocations = allocations_max;
+      last_bytes_max = 64;
+      allocations_max = 1;
+      plans.push_back(plan_queue(1, 0, 10));
+      plans.push_back(plan_queue(2, 8, 2));
+      plans.push_back(plan_queue(3, 0, 2));
+      plans.push_back(plan_queue(4, 0, 2));
+      plans.push_back(plan_queue(5, 2, 0));
+      last_bytes_max = saved_last;
+      allocations_max = saved_allocations;
+
+      send_grants(plans[0]);
+      foreach (plans[n]) begin
+        wait_until(frame_end_time);
+        current_plan = plans[n];
+        start_frame(plans[n]);
+        case (n)
+          0: timed_grants(plans[0], plans[1], '{0, 0, -1, 1, 0, -2, 2, 0, -1, 1});
+          1: timed_grants(plans[1], plans[2], '{0, 0});
+          2: timed_grants(plans[2], plans[3], '{-1, 1});
+          3: timed_grants(plans[3], plans[4], '{-2, 2});
+          default: begin
+          end
+        endcase
+      end
+      wait_until(frame_end_time);
+      $display("note: grant queue checks, 10 grants timed to pops with ten descriptors queued and 6 with two");
     endtask
 
     // Short bursts beyond the lossless spacing. Each round opens one SDU per allocation of a
