@@ -708,6 +708,7 @@ package bench_run_pkg;
           burst_c b;
           int phase;
           int rate;
+          bit early;
           phase = (i < switch_index) ? 0 : 1;
           rate = plan.rates[phase][lane];
           if (i == switch_index && chance(refuse_percent)) begin
@@ -720,8 +721,13 @@ package bench_run_pkg;
           b.phase = phase;
           // The first window after a switch, and a share of the others, has its delimiter as
           // early as the counter's tolerance allows, so a counter not reloaded after the clock
-          // stop, or a window that opens late, is seen
-          if (i == switch_index || (earliest_percent > 0 && chance(earliest_percent))) begin
+          // stop, or a window that opens late, is seen. The share draws no random number
+          // where it is zero, which keeps the other runs' traffic as it was.
+          early = (i == switch_index);
+          if (!early && earliest_percent > 0) begin
+            early = chance(earliest_percent);
+          end
+          if (early) begin
             b.lead_after = rate ? 3 : 2;
             b.extra_words = 0;
           end
@@ -1037,7 +1043,7 @@ package bench_run_pkg;
           codewords_max = 2;
           switch_percent = 100;
           refuse_percent = 30;
-          earliest_percent = 50;
+          earliest_percent = 100;
           frame_min_words = 1000;
           make_sources(2, 2, 3, -1);
         end
