@@ -177,3 +177,11 @@ in the first column.
      - 0.0
      - 160,680
      -
+   * - ``r11_lane_mutants``
+     - both
+     - testbench, mutants
+     - 9449886
+     - all pass
+     -
+     -
+     -
