@@ -16,6 +16,10 @@ package bench_run_pkg;
 
   localparam int STRESS_SDUS = 27;
   localparam int STRESS_FIRST_FRAME = 13;
+  localparam int STRESS_ROUND_FRAMES = 5;
+  localparam int STRESS_SLOT_FRAMES = 2;
+  localparam int STRESS_SLOT_BURSTS = 16;
+  localparam int STRESS_SLOT_START = 16;
 
   function automatic logic [15:0] lane_register(int lane, int offset);
     return 16'(16'h0100 + 16'h0020 * lane + offset);
@@ -1086,7 +1090,7 @@ package bench_run_pkg;
           make_sources(2, 2, 3, -1);
         end
         "stress": begin
-          frames_to_run = 5;
+          frames_to_run = STRESS_ROUND_FRAMES + STRESS_SLOT_FRAMES;
           spacing_rule = 1'b0;
           guard_words = 12;
           make_sources(1, 1, 1, -1);
@@ -1236,7 +1240,7 @@ package bench_run_pkg;
         return plan_sweep(number);
       end
       if (test_name == "stress") begin
-        return plan_stress(number);
+        return (number > STRESS_ROUND_FRAMES) ? plan_slot_stress(number) : plan_stress(number);
       end
       return plan_frame(number);
     endfunction
@@ -1791,7 +1795,7 @@ package bench_run_pkg;
       plan.rates[0] = 4'hF;
       round = (number - 1) / 2;
       opening = (number % 2 == 1);
-      closing = (number == frames_to_run);
+      closing = (number == STRESS_ROUND_FRAMES);
       dense_from = opening ? 0 : STRESS_FIRST_FRAME;
       dense_to = closing ? 0 : (opening ? STRESS_FIRST_FRAME : STRESS_SDUS);
       end_word = 0;
@@ -1870,6 +1874,65 @@ package bench_run_pkg;
         end
       end
       plan.words = (end_word + 32 > 500) ? end_word + 32 : 500;
+      return plan;
+    endfunction
+
+    // Slot overflow at the corrector. A clean codeword skips the solver, but the corrector
+    // spends 28 cycles on it and its burst marker, so four lanes of short bursts 103 cycles
+    // apart outrun it. Two errored codewords in every six hold the clean ones behind them
+    // while the solver works, and the frames follow each other with no idle tail, so that
+    // a codeword comes while its slot is still being read. A clean codeword never enters
+    // the solver's queue, so one that is dropped was dropped for want of a slot.
+    bit stress_clean_fate[int];
+    int stress_clean = 0;
+
+    function frame_plan_c plan_slot_stress(int number);
+      frame_plan_c plan;
+      int end_word;
+      plan = new(number);
+      plan.rates[0] = 4'hF;
+      end_word = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        int cursor;
+        int previous_end;
+        int previous_cw_end;
+        int previous_rate;
+        cursor = STRESS_SLOT_START;
+        previous_end = -1000;
+        previous_cw_end = -100000;
+        previous_rate = 1;
+        for (int j = 0; j < STRESS_SLOT_BURSTS; j++) begin
+          alloc_c allocs[$];
+          alloc_c alloc;
+          burst_c b;
+          sdu_c binder;
+          int fate;
+          fate = next_fate;
+          next_fate++;
+          alloc = new(0, 1'b0);
+          binder = stress_sdu(lane, take_port(-1), rand_range(1, 4));
+          binder.fates.push_back(fate);
+          binder.mask_no = OUT_ABSENT;
+          alloc.preset.push_back(preset_frame(binder, binder.data.size(), 1'b1));
+          world.fate_binder[fate] = binder;
+          world.fate_lane[fate] = lane;
+          allocs.push_back(alloc);
+          b = stress_burst(lane, allocs);
+          if (j % 6 >= 2) begin
+            b.cw_force[0] = CW_CLEAN;
+            stress_clean_fate[fate] = 1'b1;
+            stress_clean++;
+          end else begin
+            stress_dense++;
+          end
+          place_burst(b, cursor, previous_end, previous_cw_end, previous_rate);
+          plan.bursts[lane].push_back(b);
+        end
+        if (cursor > end_word) begin
+          end_word = cursor;
+        end
+      end
+      plan.words = end_word;
       return plan;
     endfunction
 
@@ -2574,25 +2637,39 @@ package bench_run_pkg;
     // Stress outcomes: each binder tells whether its codeword was dropped
     task settle_stress();
       int dropped [4];
+      int clean_dropped [4];
       int total;
+      int clean_total;
       dropped = '{0, 0, 0, 0};
+      clean_dropped = '{0, 0, 0, 0};
       world.bind_fates();
       foreach (world.fate_binder[fate]) begin
         if (world.fate_value[fate] == 0) begin
-          dropped[world.fate_lane[fate]]++;
+          if (stress_clean_fate.exists(fate)) begin
+            clean_dropped[world.fate_lane[fate]]++;
+          end else begin
+            dropped[world.fate_lane[fate]]++;
+          end
         end
       end
       total = 0;
+      clean_total = 0;
       for (int lane = 0; lane < 4; lane++) begin
-        world.count(lane, C_CW_DROPPED, dropped[lane]);
-        world.count(lane, C_LOSS_COUNT, dropped[lane]);
+        world.count(lane, C_CW_DROPPED, dropped[lane] + clean_dropped[lane]);
+        world.count(lane, C_LOSS_COUNT, dropped[lane] + clean_dropped[lane]);
         world.count(lane, C_CW_CORRECTED, -dropped[lane]);
         total += dropped[lane];
+        clean_total += clean_dropped[lane];
       end
       $display("note: %0d of %0d single-codeword bursts dropped (lanes %0d %0d %0d %0d)", total, stress_dense,
                dropped[0], dropped[1], dropped[2], dropped[3]);
+      $display("note: %0d of %0d clean codewords dropped for want of a slot (lanes %0d %0d %0d %0d)", clean_total,
+               stress_clean, clean_dropped[0], clean_dropped[1], clean_dropped[2], clean_dropped[3]);
       if (total == 0) begin
         bench_fail("stress: no codeword was dropped, so the bursts did not go beyond the decoder");
+      end
+      if (clean_total == 0) begin
+        bench_fail("stress: no clean codeword was dropped, so no slot was still in use when its next codeword came");
       end
     endtask
 
