@@ -17,9 +17,11 @@ package bench_run_pkg;
   localparam int STRESS_SDUS = 27;
   localparam int STRESS_FIRST_FRAME = 13;
   localparam int STRESS_ROUND_FRAMES = 5;
-  localparam int STRESS_SLOT_FRAMES = 2;
+  localparam int STRESS_SLOT_FRAMES = 3;
   localparam int STRESS_SLOT_BURSTS = 16;
   localparam int STRESS_SLOT_START = 16;
+  localparam int STRESS_SLOT_LAG = 2;
+  localparam int STRESS_SLOT_DRAIN = 200;
 
   function automatic logic [15:0] lane_register(int lane, int offset);
     return 16'(16'h0100 + 16'h0020 * lane + offset);
@@ -1877,57 +1879,60 @@ package bench_run_pkg;
       return plan;
     endfunction
 
-    // Slot overflow at the corrector. A clean codeword skips the solver, but the corrector
-    // spends 28 cycles on it and its burst marker, so four lanes of short bursts 103 cycles
-    // apart outrun it. Two errored codewords in every six hold the clean ones behind them
-    // while the solver works, and the frames follow each other with no idle tail, so that
-    // a codeword comes while its slot is still being read. A clean codeword never enters
-    // the solver's queue, so one that is dropped was dropped for want of a slot.
-    bit stress_clean_fate[int];
-    int stress_clean = 0;
+    // Slot overflow at the corrector. Empty bursts, each one short codeword, come every 90
+    // cycles on every lane, and the corrector spends 28 cycles on a codeword with its burst
+    // marker, so the lanes fall 22 cycles further behind with each burst until a codeword
+    // finds its slot still in use and is dropped. That step is shorter than the 27 cycles
+    // in which the corrector reads a slot, so a lane's first drop comes while its slot is
+    // being read. Two errored codewords open each frame and hold every lane behind the
+    // solver, which shortens the build-up. The lane that starts first is served first, and
+    // the two lanes before it in the round run out of slots, so the lead goes to lanes 3, 1
+    // and 3 to reach every lane. After a drain each lane sends one SDU, which must leave.
+    int stress_slot_bursts [4] = '{0, 0, 0, 0};
 
     function frame_plan_c plan_slot_stress(int number);
       frame_plan_c plan;
+      int leader;
       int end_word;
       plan = new(number);
       plan.rates[0] = 4'hF;
+      leader = (2 * (number - STRESS_ROUND_FRAMES) + 1) % 4;
       end_word = 0;
       for (int lane = 0; lane < 4; lane++) begin
         int cursor;
         int previous_end;
         int previous_cw_end;
         int previous_rate;
-        cursor = STRESS_SLOT_START;
+        alloc_c allocs[$];
+        alloc_c alloc;
+        burst_c b;
+        sdu_c sdu;
+        cursor = STRESS_SLOT_START + ((lane == leader) ? 0 : STRESS_SLOT_LAG);
         previous_end = -1000;
         previous_cw_end = -100000;
         previous_rate = 1;
         for (int j = 0; j < STRESS_SLOT_BURSTS; j++) begin
-          alloc_c allocs[$];
-          alloc_c alloc;
-          burst_c b;
-          sdu_c binder;
-          int fate;
-          fate = next_fate;
-          next_fate++;
           alloc = new(0, 1'b0);
-          binder = stress_sdu(lane, take_port(-1), rand_range(1, 4));
-          binder.fates.push_back(fate);
-          binder.mask_no = OUT_ABSENT;
-          alloc.preset.push_back(preset_frame(binder, binder.data.size(), 1'b1));
-          world.fate_binder[fate] = binder;
-          world.fate_lane[fate] = lane;
+          allocs.delete();
           allocs.push_back(alloc);
           b = stress_burst(lane, allocs);
-          if (j % 6 >= 2) begin
+          if (j >= 2) begin
             b.cw_force[0] = CW_CLEAN;
-            stress_clean_fate[fate] = 1'b1;
-            stress_clean++;
-          end else begin
-            stress_dense++;
           end
           place_burst(b, cursor, previous_end, previous_cw_end, previous_rate);
           plan.bursts[lane].push_back(b);
+          stress_slot_bursts[lane]++;
         end
+
+        cursor += STRESS_SLOT_DRAIN;
+        alloc = new(0, 1'b0);
+        sdu = stress_sdu(lane, take_port(-1), rand_range(1, 8));
+        alloc.preset.push_back(preset_frame(sdu, sdu.data.size(), 1'b1));
+        allocs.delete();
+        allocs.push_back(alloc);
+        b = stress_burst(lane, allocs);
+        place_burst(b, cursor, previous_end, previous_cw_end, previous_rate);
+        plan.bursts[lane].push_back(b);
         if (cursor > end_word) begin
           end_word = cursor;
         end
@@ -2637,40 +2642,43 @@ package bench_run_pkg;
     // Stress outcomes: each binder tells whether its codeword was dropped
     task settle_stress();
       int dropped [4];
-      int clean_dropped [4];
+      int slot_dropped [4];
       int total;
-      int clean_total;
       dropped = '{0, 0, 0, 0};
-      clean_dropped = '{0, 0, 0, 0};
       world.bind_fates();
       foreach (world.fate_binder[fate]) begin
         if (world.fate_value[fate] == 0) begin
-          if (stress_clean_fate.exists(fate)) begin
-            clean_dropped[world.fate_lane[fate]]++;
-          end else begin
-            dropped[world.fate_lane[fate]]++;
-          end
+          dropped[world.fate_lane[fate]]++;
         end
       end
       total = 0;
-      clean_total = 0;
       for (int lane = 0; lane < 4; lane++) begin
-        world.count(lane, C_CW_DROPPED, dropped[lane] + clean_dropped[lane]);
-        world.count(lane, C_LOSS_COUNT, dropped[lane] + clean_dropped[lane]);
+        world.count(lane, C_CW_DROPPED, dropped[lane]);
+        world.count(lane, C_LOSS_COUNT, dropped[lane]);
         world.count(lane, C_CW_CORRECTED, -dropped[lane]);
         total += dropped[lane];
-        clean_total += clean_dropped[lane];
       end
       $display("note: %0d of %0d single-codeword bursts dropped (lanes %0d %0d %0d %0d)", total, stress_dense,
                dropped[0], dropped[1], dropped[2], dropped[3]);
-      $display("note: %0d of %0d clean codewords dropped for want of a slot (lanes %0d %0d %0d %0d)", clean_total,
-               stress_clean, clean_dropped[0], clean_dropped[1], clean_dropped[2], clean_dropped[3]);
       if (total == 0) begin
         bench_fail("stress: no codeword was dropped, so the bursts did not go beyond the decoder");
       end
-      if (clean_total == 0) begin
-        bench_fail("stress: no clean codeword was dropped, so no slot was still in use when its next codeword came");
+
+      // No SDU tells which empty codeword of the slot frames was dropped, so their count is
+      // read back, and the loss count must then have moved by the same number
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [15:0] value;
+        ring_read(lane_register(lane, 8 + C_CW_DROPPED), value);
+        slot_dropped[lane] = int'(value) - world.expected_min[lane][C_CW_DROPPED];
+        if (slot_dropped[lane] < 1 || slot_dropped[lane] > stress_slot_bursts[lane]) begin
+          bench_fail($sformatf("stress: lane %0d dropped %0d of its %0d codewords in the slot frames", lane,
+                               slot_dropped[lane], stress_slot_bursts[lane]));
+        end
+        world.count(lane, C_CW_DROPPED, slot_dropped[lane]);
+        world.count(lane, C_LOSS_COUNT, slot_dropped[lane]);
       end
+      $display("note: %0d, %0d, %0d and %0d codewords dropped for want of a slot in the slot frames", slot_dropped[0],
+               slot_dropped[1], slot_dropped[2], slot_dropped[3]);
     endtask
 
     task finish_run();
