@@ -177,3 +177,11 @@ in the first column.
      - 0.0
      - 160,680
      -
+   * - ``r11_decoder_reassembly_mutants``
+     - upstream_deframer
+     - testbench, mutants and coverage
+     - ec8c540
+     - 29 of 30 mutants caught
+     -
+     -
+     -
