@@ -179,9 +179,17 @@ in the first column.
      -
    * - ``r11_lane_mutants``
      - both
-     - testbench, mutants
+     - testbench and mutants, four more caught
      - 9449886
-     - all pass
+     -
+     -
+     -
+     -
+   * - ``r12_decoder_reassembly_mutants``
+     - upstream_deframer
+     - testbench and mutants, one more caught
+     - ec8c540
+     -
      -
      -
      -
