@@ -18,8 +18,11 @@ none short of tracks, and the router left no DRC violation; the partition was no
 rebuilt. For the top of 'Fourth full pass: latency within budget and the grid under
 the SRAMs', worst hold at FF is +14.8 ps, the global route ended with 47 gcell edges
 over the adjusted capacity and none short of tracks, and the router left no DRC
-violation; the partition was not rebuilt. The record of each run is the file named
-in the first column.
+violation; the partition was not rebuilt. For the top of 'Fifth full pass: SRAM
+clock buffers', worst hold at FF is +14.7 ps, the global route ended with 44 gcell
+edges over the adjusted capacity and none short of tracks, and the router left no
+DRC violation; the partition was not rebuilt. The record of each run is the file
+named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -192,4 +195,12 @@ in the first column.
      -
      -
      -
+     -
+   * - ``r13_fifth_full_pass``
+     - upstream_deframer
+     - GDS after ECO and full sign-off
+     - 78bb234
+     - +34.9
+     - 0.0
+     - 156,449
      -

@@ -21,67 +21,80 @@ and the decoder, parsers and crossbar in the middle. The routed partition is in
 
 The design is **not signed off**. The partition is signed off (SIGNOFF PASS, all
 three modes, every corner). The top is routed to GDS and the sign-off command has
-run on it in full, in all three modes; it fails only on clock-path slew at the
-typical corner and on its cell count against the locked limit (below). Every miss,
-of the command and of the project's own checks, is listed in `signoff/pending` with
-its figure and cause; the project's own checks and simulations all pass. The RTL is
-frozen (see below). Figures below come from the layouts of the run record 'Fourth
-full pass: latency within budget and the grid under the SRAMs' (partition built at
-commit 8a766d4, top at bf86d37) unless a row names another source.
+run on it in full, in all three modes; it fails on its static drop on VDD (1.62%
+against 1.6%) and on its cell count against the locked limit (below), and on a
+pending row that the run outgrew (clock-path slew at TT now passes). Every miss, of the
+command and of the project's own checks, is listed in `signoff/pending` with its
+figure and cause. Figures below come from the layouts of the run record 'Fifth full
+pass: SRAM clock buffers' (partition built at commit 8a766d4, top at 78bb234) unless a
+row names another source.
 
 Closed work:
 
 - specification, interface, integration notes and the design review table
 - the Python reference model with known-answer cases, and the Murphi ordering models
 - the full RTL of both levels, with scan chains stitched by location (40 chains)
-- the self-checking testbench (twelve runs), its coverage and its mutants, in CI
+- the self-checking testbench (twelve runs), its coverage and its mutants, in CI; the
+  mutants that it does not catch cannot be seen at the ports, for the reasons in the
+  run records 'Bench checks for the lane units' surviving mutants' and 'Mutants of the
+  decoder and the reassembly'
 - constraints of both levels in `hi`, `lo` and `shift`
 - the flow of both levels to GDS, with the partition's views (both lane sources) from
   its routed layout, and an ECO stage on the top's routed database
 - the partition's sign-off, and a full sign-off run of the top in every mode
-- the project's own checks and simulations, each seen to fail on a bad input, all
-  passing on the final layouts
+- the project's own checks and simulations, each seen to fail on a bad input
 - the latency budget for codewords full of short SDUs (118 cycles at t = 16)
+- clock-path slew at TT, with a clock buffer of its own for each SRAM
 
-Open work, in `signoff/pending`: clock-path slew at TT on 256 of the top's 21,138
-clock pins (70.8 ps against 60 ps, leaves by the codeword buffers), and the top's cell
-count against its locked limit, which misstates what the function needs.
+Open work, in `signoff/pending`: the top's static drop on VDD (1.62% against its 1.6%
+share, at a row end beside grant table 0), the project's flat timing in shift at FF
+on the outputs (-5.6 ps of hold at `scan_out[3]`), and the top's cell count against
+its locked limit, which misstates what the function needs. A trial layout with M5
+straps at half the pitch and a buffer ahead of each output with little hold cured the
+first two, but left a setting path 2.6 ps short of hold in shift; the run record
+gives its figures. The delimiter search also counts windows that begin up to 63
+bits before the first searched word, which the specification does not allow; no bench
+check covers it yet (pending).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | testbench, twelve runs | all pass | all pass, sustained 39.813 Gb/s | sign-off `bench` of both levels |
 | line and branch coverage | 90% | passes at both levels | sign-off `coverage`, in CI |
-| mutants | 85% of 30 drawn | bar met at both levels | sign-off `mutants`, in CI |
+| mutants | 85% of 30 drawn, 70% of 20 in control | top 29 of 30 and 18 of 20, partition 28 of 30 and 17 of 20 | sign-off `mutants` in CI at commit 86634a6 |
 | core_clk setup, hold (partition, routed, extracted) | 0 ps | +125.5 ps at SS, +12.2 ps at FF, all scenes | `final.timing.rpt` |
-| core_clk setup, hold (top, routed, after ECO) | 0 ps | +53.2 ps at SS, +14.8 ps at FF, all scenes | `final.timing.rpt` |
+| core_clk setup, hold (top, routed, after ECO) | 0 ps | +34.9 ps at SS, +14.7 ps at FF, all scenes | `final.timing.rpt` |
 | setup, hold at sign-off (partition) | 0 ps | +127.7 ps, +8.3 ps | sign-off `slack` |
-| setup, hold at sign-off (top) | 0 ps | +43.9 ps, +14.4 ps, every mode and corner (54 of 54 items) | sign-off `slack` |
-| flat timing across the hierarchy | 0 ps | every mode passes: +43.5 ps setup at SS and +13.4 ps hold at FF in hi and lo; hold +31.6 ps at SS and +1.0 ps at FF in shift | `make check-flat-timing` |
-| core_clk insertion and skew across the hierarchy (SS, derate) | 560 ps, 100 ps | 393.8 ps, 54.0 ps | `make check-insertion` |
-| lane clock insertion and skew with the mux | 400 ps, 80 ps | 303.1 to 331.8 ps, 9.5 ps | `make check-insertion` |
+| setup, hold at sign-off (top) | 0 ps | +37.0 ps, +14.4 ps, every mode and corner (54 of 54 items) | sign-off `slack` |
+| flat timing across the hierarchy | 0 ps | hi and lo pass (+36.2 ps setup at SS, +13.4 ps hold at FF); shift passes at SS (hold +17.5 ps) and fails hold at FF, -5.6 ps at `scan_out[3]` (pending) | `make check-flat-timing` |
+| core_clk insertion and skew across the hierarchy (SS, derate) | 560 ps, 100 ps | 380.6 ps, 40.9 ps | `make check-insertion` |
+| lane clock insertion and skew with the mux | 400 ps, 80 ps | 302.9 to 331.8 ps, 9.5 ps | `make check-insertion` |
 | mux output duty error (R13) | phases of 1.6 ns at least | +4.9 ps at SS, +0.6 ps at FF | `final.clocks.rpt` of the partition |
-| static drop, partition and top added (R12) | 2% per rail | VDD 1.58%, VSS 1.51%, both pass: top 1.37% and 1.27% (sign-off `ir`, 1.6% share), partition 0.21% and 0.24% | `make check-ir-sum` |
+| static drop, partition and top added (R12) | 2% per rail | VDD 1.82%, VSS 1.66%, both pass; top 1.62% (over its 1.6% share in sign-off `ir`, pending) and 1.43%, partition 0.21% and 0.24% | `make check-ir-sum` |
 | partition cells | 48,000 at most | 19,797 at synthesis | sign-off `size` |
 | top's own cells | 60,000 at most (1.5 x 40,000) | 1.0557e+05 with 16 macros, over | sign-off `size` (pending) |
 | partition utilization | 58% | 56.6% routed | `make check-utilization` |
 | channels between partitions | 10 um at most | 4.27 to 4.41 um, no rows | `make check-channels` |
-| SLVT share | 28% at most | 0.1% partition, 6.8% top, 4.4% block | `make check-slvt` |
-| latency, last FIFO entry to egress | 120 cycles at most | 118 at t = 16 with short SDUs, 112 mixed; 92 at t = 8 | `make sim-latency` |
-| four-state reset | no unknown control output | passes on RTL and netlist | `make sim-reset` |
-| rate switch on the routed partition | no phase under 1.6 ns, no error | 1.6014 ns shortest phase, no error | `make sim-rate-switch` |
-| scan shift, 40 chains, final netlists | every chain shifts | all 40 pass (the top's 2,803 cycles) | `make scan-shift` |
+| SLVT share | 28% at most | 0.1% partition, 7.8% top, 5.0% block | `make check-slvt` |
+| latency, last FIFO entry to egress | 120 cycles at most | 118 at t = 16 with short SDUs, 112 mixed; 92 at t = 8 (RTL of 6600492) | `make sim-latency` |
+| four-state reset | no unknown control output | passes on RTL and netlist (RTL of 6600492) | `make sim-reset` |
+| rate switch on the routed partition | no phase under 1.6 ns, no error | 1.6014 ns shortest phase, no error (partition of 8a766d4) | `make sim-rate-switch` |
+| scan shift, 40 chains, final netlists | every chain shifts | all 40 pass (the top's 2,803 cycles, on the layout of 78bb234) | `make scan-shift` |
 
 Sign-off runs of that pass (full, all modes and corners; check lines in
 `runs/excerpts/`):
 
     SIGNOFF PASS lane_rx: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
-    SIGNOFF FAIL upstream_deframer (not signed off): 27 passed; failed: clocks; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL upstream_deframer (not signed off): 26 passed; failed: ir, clocks; open: size; not applicable: frozen, antenna, rebuilt, faults, record
 
-In the top's run every check passed but two. `clocks` failed clock-path slew at TT
-in each mode (70.8 ps at most 60 ps, on 256 pins; SS and FF pass), which is new on
-this layout and pending. `size` stays open on its pending row. `ir` now passes
-(VDD 1.37%, VSS 1.27%), since the grid's M5 straps reach the top row under the SRAMs.
-The power figure is 140.2 mW; drc ran on 192 of the 960 windows that the command draws.
+The partition's line is from the run of the last pass (record 'Fourth full pass:
+latency within budget and the grid under the SRAMs'), since the partition has not
+changed. In the top's run every check passed but three. `clocks` passes every slew
+and skew item, clock-path slew at TT among them (it failed at 70.8 ps on the last
+layout), and fails only on the pending row for that slew, which was removed while the
+run went on. `ir` fails on VDD at 1.62% against the top's 1.6% share, at a clock
+leaf at the end of a row beside grant table 0 (pending). `size` stays open on its
+pending row. The power figure is 140.1 mW; drc ran on 192 of the 960 windows that the
+command draws.
 
 `make signoff` runs the layouts, both sign-off runs, the checks, the simulations and
 the scan shift in turn. On this pass its parts were run as make calls of their own,
