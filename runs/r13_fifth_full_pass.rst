@@ -152,7 +152,7 @@ sign-off run, on the layouts above:
 - flat timing (``make check-flat-timing``) fails in shift at FF. Hi and lo pass with
   setup +36.2 ps at SS and hold +13.4 ps at FF, and shift at SS passes with hold
   +17.5 ps. In shift at FF, hold reads -5.6 ps at the output ``scan_out[3]``, and
-  -0.9 ps at ``egr_data[43]`` with three more ``egr_data`` bits just under 0 (+1.0 ps
+  -0.9 ps at ``egr_data[43]`` with at least three more ``egr_data`` bits just under 0 (+1.0 ps
   at ``scan_out[3]`` on the last layout). The shift budgets of the outputs count from
   the register at the mean arrival of scan_clk. With the partitions flat, their flops
   join that mean, and the check takes ``u_ring_node.ring_out_data[7]`` at 276.0 ps as
