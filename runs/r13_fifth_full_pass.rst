@@ -188,9 +188,14 @@ hold at FF after the ECO. The sign-off command's ``ir`` check on that layout (ru
 buffers' SRAMs; the hot spot at ``clkbuf_leaf_10`` was gone. Flat timing passed in hi
 and lo (setup +17.7 ps at SS, hold +13.4 ps at FF) and in shift at SS, and the outputs
 passed in shift at FF, but the settings path from ``cfg_search_words[20]`` to lane 2's
-burst window read -2.6 ps of hold there despite its two buffers. The next layout
-takes both changes with more delay on the setting pins; no full sign-off run was made
-on the experiment.
+burst window read -2.6 ps of hold there despite its two buffers. A second trial from
+that layout's ECO stage put three buffers before each ``cfg_search_words`` pin (flow
++12.8 ps of setup at SS, +14.4 ps of hold at FF). Flat timing, on the sign-off
+command's extraction of that layout, then passed in every mode and corner, but with
++0.4 ps of hold in shift at FF from ``cfg_delimiter[158]`` to lane 2's delimiter
+search, so the delimiter and threshold setting pins need the same buffers. The next
+layout takes the grid and output changes and buffers on every setting pin of the
+partitions; no full sign-off run was made on either trial.
 
 Open after this pass
 --------------------
