@@ -38,3 +38,8 @@ uncertainty_ns = [0.010, 0.100]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 76.086 x 83.700 um
+[[goal]]
+figure = "die_area_um2"
+max = 6369

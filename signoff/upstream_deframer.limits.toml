@@ -1,7 +1,7 @@
 # Upstream deframer, top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 40000                  # the top's own cells: twice the 20,000 estimate
+cells = 212000                 # the top's own cells: twice the corrected estimate of 106,000
 
 [limits]
 ir_drop_pct = 1.6              # of the 2% per rail, the partition takes 0.4
@@ -102,3 +102,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_sustained_gbps"
 min = 39.8
+
+# Outline at RTL freeze: 472.392 x 196.830 um
+[[goal]]
+figure = "die_area_um2"
+max = 92982
