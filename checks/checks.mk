@@ -35,6 +35,7 @@ CHECK_CORE_SKEW_MAX := 100
 CHECK_LANE_INSERTION_MAX := 400
 CHECK_LANE_SKEW_MAX := 80
 CHECK_SLVT_MAX_PCT := 28
+CHECK_UTILIZATION_MIN_PCT := 55
 CHECK_UTILIZATION_MAX_PCT := 58
 CHECK_CHANNEL_MAX_UM := 10
 # Static drop of the partition and the top added, per rail, of the supply that sign-off uses
@@ -147,7 +148,8 @@ check-slvt-bad:
 	exit $$failed
 
 # Partition utilization and the channels between partitions
-utilization_env = CHECK_LAYOUT=$(1) CHECK_LEFS='$(2)' CHECK_UTILIZATION_MAX_PCT=$(CHECK_UTILIZATION_MAX_PCT)
+utilization_env = CHECK_LAYOUT=$(1) CHECK_LEFS='$(2)' CHECK_UTILIZATION_MIN_PCT=$(CHECK_UTILIZATION_MIN_PCT) \
+    CHECK_UTILIZATION_MAX_PCT=$(CHECK_UTILIZATION_MAX_PCT)
 channels_env = CHECK_LAYOUT=$(1) CHECK_LEFS='$(2)' CHECK_CHANNEL_MAX_UM=$(CHECK_CHANNEL_MAX_UM) \
     CHECK_PARTITION_MASTER=lane_rx CHECK_PARTITIONS='$(CHECK_PARTITIONS)'
 case_lefs = $(check_lefs) checks/tests/lane_block.lef
@@ -157,7 +159,8 @@ check-utilization:
 
 check-utilization-bad:
 	@mkdir -p $(CHECKS_BUILD)/tests; failed=0; \
-	$(call expect_pass,utilization_case,$(call session,checks/utilization.tcl,tests/utilization_case,$(call utilization_env,checks/tests/utilization_half.def,$(case_lefs)))) \
+	$(call expect_pass,utilization_case,$(call session,checks/utilization.tcl,tests/utilization_case,$(call utilization_env,checks/tests/utilization_band.def,$(case_lefs)))) \
+	$(call expect_failure,utilization_half,$(call session,checks/utilization.tcl,tests/utilization_half,$(call utilization_env,checks/tests/utilization_half.def,$(case_lefs)))) \
 	$(call expect_failure,utilization_full,$(call session,checks/utilization.tcl,tests/utilization_full,$(call utilization_env,checks/tests/utilization_full.def,$(case_lefs)))) \
 	exit $$failed
 

@@ -1,8 +1,9 @@
-# Standard-cell utilization of the partition, against the specification's figure
+# Standard-cell utilization of the partition, against the specification's band
 
 source checks/summary.tcl
 source checks/read_layout.tcl
 
+set utilization_min $::env(CHECK_UTILIZATION_MIN_PCT)
 set utilization_max $::env(CHECK_UTILIZATION_MAX_PCT)
 
 # Core less hard blockages and macros, and logic cells on it. Taps, fill and decap are left out,
@@ -42,8 +43,9 @@ if {!$cells} {
 }
 
 set utilization [expr {100.0 * $cell_area / $available}]
-say "utilization of [$block getName] from $layout, at most $utilization_max%"
+set inside [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}]
+say "utilization of [$block getName] from $layout, $utilization_min% to $utilization_max%"
 say [format "%-4s %.1f%% (%d cells, %.2f um2 on %.2f um2 of core; taps, fill and decap %.2f um2 left out)" \
-    [expr {$utilization <= $utilization_max ? "pass" : "FAIL"}] $utilization $cells \
+    [expr {$inside ? "pass" : "FAIL"}] $utilization $cells \
     [expr {$cell_area / $dbu / $dbu}] [expr {$available / $dbu / $dbu}] [expr {$left_out / $dbu / $dbu}]]
-exit [expr {$utilization > $utilization_max}]
+exit [expr {!$inside}]
