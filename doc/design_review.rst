@@ -69,10 +69,10 @@ First review
      - Test mux on the ring_clk root. The enable flops stay off the chains, and the shift constraints define the lane sources.
      - scan shift simulation through all 40 chains (``make scan-shift``), sign-off ``constrained`` in shift
    * - R11
-     - The top's units come to about 39,000 cells against the 20,000 estimate.
+     - The top's units come to about 106,000 cells at the first synthesis against the 20,000 estimate (decoder about 42,000, reassembly about 45,000).
      - medium
-     - Every unit is counted at the first synthesis, and ``GRANT_DEPTH`` is set for the total nearest 116,000.
-     - first synthesis cell table in the run records
+     - Every unit is counted at the first synthesis and ``GRANT_DEPTH`` is set to 16. The plan is corrected to about 106,000 cells at the top and 20,000 a partition, and the function is not cut. The top's limit is 212,000 cells.
+     - run record 'First synthesis: cells by unit', sign-off ``size``
    * - R12
      - The SRAM groups draw 3.4 to 5.5 W/mm2, so bumps 50 um apart give about 2.8% drop.
      - medium

@@ -560,7 +560,10 @@ the west, PHY pins under each partition.
                  south: PHY pins under each partition
 
 All SRAMs are unrotated (R0 or MY) with their M4 pins facing the logic that uses
-them. The partition is about 1:1.1 at 58% utilization, and the channels between
+them. The partition is about 1:1.1. Its routed standard-cell utilization (taps and
+fill left out) must lie between 55% and 58%. The plan's 58% is the ceiling, which
+leaves room for the repairs and the router, and the floor keeps the frozen outline
+within about 5% of what the cells need. The channels between
 partitions are at most 10 um wide, carry only routing and have no rows, because
 rows under 14 um get no taps. Partition pins are placed by query: PHY and lane
 clock pins on the south edge, everything core-side on the north edge, on M3 and M5.
@@ -624,9 +627,15 @@ before it. Beyond that spacing, with errors on every
 lane, a codeword that finds no free slot is dropped, counted, and its SDUs end with
 ``egr_error``.
 
-Estimates are 24,000 cells for each partition and 20,000 for the top's own logic.
-The first synthesis counts every unit, and ``GRANT_DEPTH`` (16 to 48) is then set to
-bring the placed total nearest 116,000. SLVT stays at or below 28% of cells.
+The first estimates were 24,000 cells for each partition and 20,000 for the top's
+own logic. The first synthesis counted every unit. The partition came to 23,464 cells
+at a ``GRANT_DEPTH`` of 32 and about 19,800 at 16, the depth now set. The top's own
+logic came to about 106,000 cells: the decoder about 42,000 (solver 15,000, corrector
+13,000), the reassembly about 45,000, the register file 5,800 and the grant manager
+2,800. These counts follow from the function, which is not cut to meet the first
+estimate, so the plan is now about 106,000 cells at the top and 20,000 in each
+partition, about 186,000 in all. The sign-off limits are 212,000 of the top's own
+cells and 48,000 for a partition. SLVT stays at or below 28% of cells.
 
 Verification
 ------------
