@@ -102,7 +102,7 @@ hold_sdc = $(wildcard constraints/$(1)/shift.sdc)
 corner_env = $(call layout_env,$(1)) SLOW_LIB_FILES='$(call slow_libs,$(1))' FAST_LIB_FILES='$(call fast_libs,$(1))' \
     HOLD_SDC_FILES='$(call hold_sdc,$(1))'
 corner_scripts = flow/load_corners.tcl flow/clock_reports.tcl flow/save.tcl flow/save_corners.tcl \
-    flow/report_corners.tcl $(wildcard flow/$(1)/clocks.tcl)
+    flow/report_corners.tcl $(wildcard flow/$(1)/clocks.tcl flow/$(1)/hold_margins.tcl)
 
 # A stage with both corners: level, stage, input database, script
 define corner_stage_rule

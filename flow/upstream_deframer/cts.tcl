@@ -121,6 +121,25 @@ foreach {lane feed} $scan_feeds {
     puts [format "scan clock feed %d on the leaf %s of u_lane%d/core_clk" $lane [$leaf getName] $lane]
 }
 
+# Delay on the partitions' setting pins
+# The delimiter, threshold and search-length pins are quasi-static, and the partitions' views
+# carry no check at them, so no repair here sees their hold. Flat timing in shift read -5.9 ps
+# at FF from the search-length settings to the burst windows and +0.4 ps to the delimiter
+# search, because the partitions' flops take scan_clk behind their lane muxes, about 110 ps
+# after the top's registers. Three BUFx2 ahead of every setting pin add about 30 ps at FF,
+# against the settings' budget of 3 ns.
+set setting_buffers 0
+foreach pin [get_pins -filter "direction == input" {u_lane*/cfg_delimiter* u_lane*/cfg_threshold* u_lane*/cfg_search_words*}] {
+    set load [get_full_name $pin]
+    for {set stage 0} {$stage < 3} {incr stage} {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $load] \
+            -buffer_name setting_delay -net_name setting_delay]
+        set_dont_touch $buffer
+        incr setting_buffers
+    }
+}
+puts "setting delay: $setting_buffers buffers"
+
 # Repair with the port budgets against the built tree, then hold on the scan paths
 set clock_tree_built 1
 read_main_sdc
@@ -128,8 +147,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -hold -hold_margin 15
 add_hold_modes
+source /opt/signoff/sdc.tcl
+source flow/upstream_deframer/hold_margins.tcl
+set_output_hold_margin $output_hold_margin
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 15
+set_output_hold_margin 0
 detailed_placement
 check_placement
 

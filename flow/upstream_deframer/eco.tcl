@@ -38,21 +38,12 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Flat timing in shift read -5.9 ps of hold at FF from the search-length settings to the
-# partitions' burst windows, which the partitions' views do not show: in the functional modes
-# those pins are captured on the lane clocks, and in shift on scan_clk behind the lane mux, about
-# 110 ps after the top's registers. Two buffers before each of those pins add about 20 ps. The
-# pins are bound only by their 3 ns setting budget.
-foreach pin [get_pins {u_lane*/cfg_search_words*}] {
-    set load [get_full_name $pin]
-    for {set stage 0} {$stage < 2} {incr stage} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $load] \
-            -buffer_name setting_delay -net_name setting_delay
-    }
-}
-
 repair_timing -setup -setup_margin 5
+source /opt/signoff/sdc.tcl
+source flow/upstream_deframer/hold_margins.tcl
+set_output_hold_margin $output_hold_margin
 repair_timing -hold -hold_margin 10
+set_output_hold_margin 0
 detailed_placement
 check_placement
 

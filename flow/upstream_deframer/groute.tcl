@@ -22,8 +22,12 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -hold -hold_margin 15
 add_hold_modes
+source /opt/signoff/sdc.tcl
+source flow/upstream_deframer/hold_margins.tcl
+set_output_hold_margin $output_hold_margin
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 15
+set_output_hold_margin 0
 
 # The shift mode's hold buffers sit on functional paths too, and with the legalization and
 # the routes after them they took the main mode from +24 ps after its repair to -17 ps at the

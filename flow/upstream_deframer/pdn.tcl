@@ -19,6 +19,39 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
+
+# M5 straps beside each SRAM column
+# Rows end at an SRAM's 2.16 um halo, where the 10.8 um strap pitch can leave the last cells
+# 9 um of thin M2 rail from their strap: sign-off read 1.62% of VDD drop at such a row end
+# beside grant table 0. A strap pair just outside each side's halo serves those row ends, and
+# pdngen trims it wherever it crosses another macro's halo. A side that already has a core
+# strap within a micron keeps only that one.
+set block [ord::get_db_block]
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core_width [ord::dbu_to_microns [[$block getCoreArea] dx]]
+set sram_halo 2.16
+set pair_span 0.312
+set flank_offsets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {fakeram7_128x64 fakeram_256x64 fakeram_256x128}} {
+        continue
+    }
+    set left [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    set right [ord::dbu_to_microns [[$inst getBBox] xMax]]
+    foreach strap [list [expr {$left - $sram_halo - 0.1 - $pair_span + 0.06}] \
+                        [expr {$right + $sram_halo + 0.1 + 0.06}]] {
+        set offset [expr {round(($strap - $core_left) / 0.024) * 0.024}]
+        set core_phase [expr {fmod($offset - 1.2 + 1000 * 10.8, 10.8)}]
+        if {$core_phase < 1.0 || $core_phase > 9.8} {
+            continue
+        }
+        lappend flank_offsets [format %.3f $offset]
+    }
+}
+foreach offset [lsort -unique -real $flank_offsets] {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_width -offset $offset
+}
+puts "pdn: [llength [lsort -unique $flank_offsets]] M5 strap pairs beside the SRAMs"
 # M6 and M8 both run across, so they meet only where two straps happen to overlap: M7 straps
 # run upright between them to carry the bumps' current down to every M6 strap.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.576 -pitch 6.4 -offset 3.2
