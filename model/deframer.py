@@ -317,12 +317,15 @@ def hamming(a: list[int], b: list[int]) -> int:
     return sum(x ^ y for x, y in zip(a, b))
 
 
-def find_delimiter(bits: list[int], pattern: list[int], threshold: int, search_bits: int) -> int | None:
+def find_delimiter(bits: list[int], pattern: list[int], threshold: int, search_bits: int,
+                   before: int = 0) -> int | None:
     """Start of the first window in arrival order within distance threshold of the pattern.
 
-    Only windows that lie wholly inside the searched bits take part.
+    The searched bits begin at bits[before]. Every window that ends in a searched bit takes
+    part, so the delimiter may begin up to len(pattern) - 1 bits before the first searched bit.
     """
-    for start in range(0, min(search_bits, len(bits)) - len(pattern) + 1):
+    first = max(0, before - len(pattern) + 1)
+    for start in range(first, min(before + search_bits, len(bits)) - len(pattern) + 1):
         if hamming(bits[start:start + len(pattern)], pattern) <= threshold:
             return start
     return None
@@ -605,10 +608,12 @@ class Deframer:
     # One burst window
 
     def receive(self, grant_words: list[int], phy: list[tuple[int, int]], rate: int,
-                stop_at: int | None = None, stop_reason: str = "dropped") -> list[Sdu]:
+                stop_at: int | None = None, stop_reason: str = "dropped",
+                before: list[tuple[int, int]] = ()) -> list[Sdu]:
         """SDUs completed by one window. stop_at cuts the burst before that codeword.
 
-        stop_reason is "dropped" (no free codeword slot) or "reset" (lane reset).
+        stop_reason is "dropped" (no free codeword slot) or "reset" (lane reset). before
+        holds the PHY words received ahead of the window's first searched word.
         """
         grants = [Grant.from_word(word) for word in grant_words]
         lane = grants[0].lane
@@ -618,10 +623,10 @@ class Deframer:
         fs_words = 2 + sum(grant.words for grant in grants)
 
         # Delimiter
-        valid_words = [word for valid, word in phy if valid]
-        bits = words_to_bits(valid_words)
+        history = words_to_bits([word for valid, word in before if valid][-2:])
+        bits = history + words_to_bits([word for valid, word in phy if valid])
         pattern = delimiter_bits(self.delimiter, rate)
-        start = find_delimiter(bits, pattern, self.threshold, 32 * self.search_words)
+        start = find_delimiter(bits, pattern, self.threshold, 32 * self.search_words, len(history))
         if start is None:
             counters.bursts_lost += 1
             self.record_loss(lane)

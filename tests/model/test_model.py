@@ -264,6 +264,65 @@ def test_word_correlator_agrees_with_stream_search():
                 assert first % 32 == (k + 1) % 32
 
 
+# Delimiter before the window
+
+# A window opens at most 2 HI words after its start in HI, and 6 in LO (3 for the counter's
+# step of four and 3 for its deviation), so up to that many burst bits precede the first
+# searched word. The shortest preamble leaves the delimiter within reach of a window.
+LAG_BITS = {1: 2 * 32, 0: 6 * 8}
+SHORTEST_PREAMBLE = {1: 1, 0: 17}
+THRESHOLD = {1: model.DEFAULT_THRESHOLD, 0: 3}
+
+
+def split_burst(plan: model.BurstPlan, back: int):
+    """PHY words before the window and from it, with the delimiter back bits before the window."""
+    phy = model.build_burst(plan)
+    first = 32 * plan.preamble_words + plan.bit_offset + back
+    assert first % 32 == 0
+    return phy[:first // 32], phy[first // 32:]
+
+
+def reach_plan(rate: int, back: int) -> model.BurstPlan:
+    frames = [model.Frame(0x2A, bytes(range(40)))]
+    return model.BurstPlan(0x155, 0, rate, [model.Allocation(3, 20, frames)],
+                           preamble_words=4, bit_offset=(-back) % 32)
+
+
+@pytest.mark.parametrize("rate,back", [(1, k) for k in (1, 31, 32, 63, 64)] + [(0, k) for k in (1, 24, 31, 32)])
+def test_delimiter_found_back_into_the_words_before_the_window(rate, back):
+    plan = reach_plan(rate, back)
+    before, window = split_burst(plan, back)
+    pattern = model.delimiter_bits(model.DEFAULT_DELIMITER, rate)
+    reach = back < len(pattern)
+    bits = model.words_to_bits([word for _, word in before + window])
+    found = model.find_delimiter(bits, pattern, THRESHOLD[rate], 32 * 32, 32 * len(before))
+    assert found == (32 * len(before) - back if reach else None)
+
+    deframer = model.Deframer(threshold=THRESHOLD[rate])
+    sdus = deframer.receive(plan.grant_words(), window, rate, before=before)
+    assert [(sdu.port_id, sdu.data) for sdu in sdus] == ([(0x2A, bytes(range(40)))] if reach else [])
+    assert (deframer.counters[0].bursts, deframer.counters[0].bursts_lost) == ((1, 0) if reach else (0, 1))
+
+
+@pytest.mark.parametrize("rate", [1, 0])
+@pytest.mark.parametrize("shortfall", [0, 1])
+def test_window_late_by_the_lag_needs_the_shortest_preamble(rate, shortfall):
+    preamble = SHORTEST_PREAMBLE[rate] - shortfall
+    plan = reach_plan(rate, LAG_BITS[rate] - preamble)
+    before, window = split_burst(plan, LAG_BITS[rate] - preamble)
+    deframer = model.Deframer(threshold=THRESHOLD[rate])
+    sdus = deframer.receive(plan.grant_words(), window, rate, before=before)
+    assert len(sdus) == (0 if shortfall else 1)
+
+
+def test_no_window_without_the_words_before():
+    plan = reach_plan(1, 1)
+    _, window = split_burst(plan, 1)
+    deframer = model.Deframer()
+    assert deframer.receive(plan.grant_words(), window, 1) == []
+    assert deframer.counters[0].bursts_lost == 1
+
+
 # Bursts, parsing and reassembly
 
 def sdus_of(rng, sizes):
