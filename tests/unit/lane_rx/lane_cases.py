@@ -8,7 +8,15 @@ import random
 DELIMITER = 0xB2C5_0FA1_4C7D_93E6
 THRESHOLD = 4
 PREAMBLE_WORDS = 8
+SEARCH_WORDS = 32
+LEAD_WORDS = 4
+TIMED, ALIGNED, AT_START = 0, 1, 2
 FRAME_CORE_CYCLES = 9645
+
+# A window opens at most 64 bits after its start word in HI and 48 in LO, and the search
+# reaches 63 and 31 bits back, so these preambles are the shortest that are always found.
+SHORTEST_PREAMBLE = {1: 1, 0: 17}
+
 RATES = {
     1: {"data": 216, "t": 16},
     0: {"data": 232, "t": 8},
@@ -106,6 +114,16 @@ def check_delimiter(bits, delimiter_bits, true_end, threshold):
         raise SystemExit("delimiter does not match")
 
 
+def first_match(bits, delimiter_bits, first_searched, searched, threshold):
+    """Start of the first window that ends in a searched bit and matches, in arrival order."""
+    width = len(delimiter_bits)
+    for start in range(max(0, first_searched - width + 1), first_searched + searched - width + 1):
+        window = bits[start:start + width]
+        if len(window) == width and sum(a ^ b for a, b in zip(window, delimiter_bits)) <= threshold:
+            return start
+    return None
+
+
 class Lane:
     def __init__(self, seed):
         self.random = random.Random(seed)
@@ -125,33 +143,30 @@ class Lane:
         data = row | (onu_id << 8) | (rate << 18) | (refused << 20) | (fs_words << 32)
         self.entries.append((data, (kind << 14) | (rate << 8)))
 
-    def burst(self, frame, start, fs_words, onu_id, row, rate, errors=None, delimiter_flips=0, gaps=0):
-        """A burst on the line and what the lane must deliver for it."""
-        errors = errors or {}
-        self.descriptor(frame, start, fs_words, onu_id, row, rate)
-        self.windows += 1
-        self.marker(1, fs_words, onu_id, row, rate)
-
+    def encode(self, fs_words, onu_id, rate, errors):
+        """Random FS data as codewords: the scrambled line bits, and the entries and syndromes
+        that the lane must deliver if it finds the delimiter."""
         data_bytes = self.random.randbytes(4 * fs_words)
         k_bytes = RATES[rate]["data"]
         two_t = 2 * RATES[rate]["t"]
         chunks = [data_bytes[i:i + k_bytes] for i in range(0, len(data_bytes), k_bytes)]
         sent = []
+        entries = []
+        codewords = []
         for index, chunk in enumerate(chunks):
             codeword = list(chunk) + rs_parity(chunk, two_t)
             received = list(codeword)
             for position in errors.get(index, []):
                 received[position] ^= self.random.randrange(1, 256)
             sent.extend(received)
-            slot = self.codewords % 4
-            self.codewords += 1
+            slot = (self.codewords + index) % 4
             last_codeword = index == len(chunks) - 1
-            entries = len(received) // 8
-            for entry in range(entries):
+            count = len(received) // 8
+            for entry in range(count):
                 data = int.from_bytes(bytes(received[8 * entry:8 * entry + 8]), "big")
-                tag = (slot << 12) | ((entry == 0) << 11) | ((entry == entries - 1) << 10)
+                tag = (slot << 12) | ((entry == 0) << 11) | ((entry == count - 1) << 10)
                 tag |= (last_codeword << 9) | (rate << 8)
-                self.entries.append((data, tag))
+                entries.append((data, tag))
             values = syndromes(received, two_t)
             if any(values) != bool(errors.get(index)):
                 raise SystemExit("syndromes disagree with the injected errors")
@@ -159,11 +174,25 @@ class Lane:
             packed = 0
             for j, syndrome in enumerate(values):
                 packed |= syndrome << (8 * j)
-            self.syndromes.append((packed, slot, rate, entries))
+            codewords.append((packed, slot, rate, count))
 
         payload = [bit for byte in sent for bit in to_bits(byte, 8)]
         mask = scrambler_bits(onu_id, len(payload))
-        scrambled = [a ^ b for a, b in zip(payload, mask)]
+        return [a ^ b for a, b in zip(payload, mask)], entries, codewords
+
+    def deliver(self, entries, codewords):
+        self.entries += entries
+        self.syndromes += codewords
+        self.codewords += len(codewords)
+
+    def burst(self, frame, start, fs_words, onu_id, row, rate, errors=None, delimiter_flips=0, gaps=0):
+        """A burst on the line and what the lane must deliver for it."""
+        errors = errors or {}
+        self.descriptor(frame, start, fs_words, onu_id, row, rate)
+        self.windows += 1
+        self.marker(1, fs_words, onu_id, row, rate)
+        scrambled, entries, codewords = self.encode(fs_words, onu_id, rate, errors)
+        self.deliver(entries, codewords)
 
         width = 64 if rate else 32
         pattern = DELIMITER if rate else DELIMITER >> 32
@@ -182,7 +211,58 @@ class Lane:
             position = self.random.randrange(1, len(sequence))
             sequence.insert(position, (0, self.random.getrandbits(32)))
         first = start - 2 if rate else start - 8
-        self.bursts.append((frame, rate, first, sequence))
+        self.bursts.append((frame, rate, first, TIMED, 0, 0, sequence))
+
+    def reach(self, frame, start, fs_words, onu_id, row, rate, back, gap=False):
+        """A burst whose delimiter begins back bits before the window's first searched word.
+
+        The testbench launches word LEAD_WORDS of the sequence in the cycle in which the window
+        opens. The rule counts every window that ends in a searched word, so the delimiter is
+        found if back is less than its width. A gap puts an invalid word just ahead of the
+        first searched word."""
+        width = 64 if rate else 32
+        found = back < width
+        self.descriptor(frame, start, fs_words, onu_id, row, rate)
+        self.windows += 1
+        scrambled, entries, codewords = self.encode(fs_words, onu_id, rate, {})
+        if found:
+            self.marker(1, fs_words, onu_id, row, rate)
+            self.deliver(entries, codewords)
+        else:
+            self.marker(2, fs_words, onu_id, row, rate)
+
+        delimiter_bits = to_bits(DELIMITER if rate else DELIMITER >> 32, width)
+        preamble = [(i + 1) & 1 for i in range(32 * LEAD_WORDS - back)]
+        bits = preamble + delimiter_bits + scrambled
+        searched = bits + [0] * (32 * SEARCH_WORDS)
+        match = first_match(searched, delimiter_bits, 32 * LEAD_WORDS, 32 * SEARCH_WORDS, THRESHOLD)
+        if match != (len(preamble) if found else None):
+            raise SystemExit(f"delimiter {back} bits before the window matches at {match}")
+
+        sequence = [(1, word) for word in to_words(bits) + [0, 0]]
+        lead = LEAD_WORDS
+        if gap:
+            sequence.insert(lead, (0, self.random.getrandbits(32)))
+            lead += 1
+        self.bursts.append((frame, rate, start, ALIGNED, lead, 0, sequence))
+
+    def lagged(self, frame, start, fs_words, onu_id, row, rate, preamble_bits):
+        """A burst whose first bit is on the line at its start word in frame time, after a line
+        of zeros. The testbench shifts it at run time from where the window will open."""
+        self.descriptor(frame, start, fs_words, onu_id, row, rate)
+        self.windows += 1
+        self.marker(1, fs_words, onu_id, row, rate)
+        scrambled, entries, codewords = self.encode(fs_words, onu_id, rate, {})
+        self.deliver(entries, codewords)
+
+        width = 64 if rate else 32
+        delimiter_bits = to_bits(DELIMITER if rate else DELIMITER >> 32, width)
+        idle = [0] * (32 * LEAD_WORDS)
+        preamble = [(i + 1) & 1 for i in range(preamble_bits)]
+        bits = idle + preamble + delimiter_bits + scrambled
+        check_delimiter(bits, delimiter_bits, len(idle) + len(preamble) + width - 1, THRESHOLD)
+        sequence = [(1, word) for word in to_words(bits) + [0, 0]]
+        self.bursts.append((frame, rate, start, AT_START, len(idle), preamble_bits, sequence))
 
     def missed(self, frame, start, fs_words, onu_id, row, rate):
         self.descriptor(frame, start, fs_words, onu_id, row, rate)
@@ -206,8 +286,8 @@ class Lane:
             for frame, value_ in self.descriptors:
                 out.write(f"{frame} {value_:016x}\n")
         with open(folder / "line.txt", "w") as out:
-            for frame, rate, first, sequence in self.bursts:
-                out.write(f"{frame} {rate} {first} {len(sequence)}\n")
+            for frame, rate, first, mode, anchor, preamble, sequence in self.bursts:
+                out.write(f"{frame} {rate} {first} {len(sequence)} {mode} {anchor} {preamble}\n")
                 for valid, word in sequence:
                     out.write(f"{valid} {word:08x}\n")
         with open(folder / "entries.txt", "w") as out:
@@ -237,15 +317,27 @@ def main():
     lane.burst(1, 2000, 64, 0x3C3, 0x40, 0, errors={1: [3]}, gaps=3)
     lane.refused(1, 2380, 20, 0x004, 0x48, 1)
     lane.burst(1, 2700, 2, 0x0F0, 0x50, 1)
+    lane.lagged(1, 2850, 2, 0x0F1, 0x51, 1, SHORTEST_PREAMBLE[1])
 
     # Frame 2: more errors than t, then a LO descriptor for frame 3 that switches early
     lane.burst(2, 200, 112, 0x066, 0x01, 1, errors={0: list(range(0, 170, 10))})
     lane.burst(3, 100, 30, 0x1FF, 0x81, 0, errors={0: [0, 60]})
 
+    # Frame 3: LO delimiters that begin before the window, and a window late by the counter's
+    # step, since the frame's snapshot leaves the LO counter at 3 modulo 4
+    for index, back in enumerate((1, 24, 31, 32)):
+        lane.reach(3, 500 + 300 * index, 2, 0x200 + index, 0x90 + index, 0, back)
+    lane.lagged(3, 1700, 2, 0x210, 0x98, 0, SHORTEST_PREAMBLE[0])
+
     # Frame 4: a lane reset in the middle of a LO burst; frame 5: HI again without a switch
     lane.burst(4, 300, 400, 0x0AA, 0x02, 0)
     lane.lane_reset(4, 900)
     lane.burst(5, 400, 90, 0x123, 0x83, 1, errors={1: [7]})
+
+    # Frame 5: HI delimiters that begin before the window, one across an invalid word
+    for index, back in enumerate((1, 31, 32, 63, 64)):
+        lane.reach(5, 800 + 200 * index, 2, 0x300 + index, 0xA0 + index, 1, back)
+    lane.reach(5, 1800, 2, 0x310, 0xA8, 1, 40, gap=True)
 
     lane.write(arguments.folder)
 

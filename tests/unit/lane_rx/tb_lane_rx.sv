@@ -7,8 +7,12 @@ module tb_lane_rx;
   localparam int FRAMES = 5;
   localparam int RESET_LENGTH = 200000;
   localparam int HI_PERIOD = 3215;
+  localparam int LO_PERIOD = 12860;
   localparam int MAX_WORDS = 4096;
-  localparam int MAX_BURSTS = 16;
+  localparam int MAX_BURSTS = 32;
+  localparam int TIMED = 0;
+  localparam int ALIGNED = 1;
+  localparam int AT_START = 2;
   localparam int MAX_ENTRIES = 1024;
   localparam int MAX_CODEWORDS = 64;
 
@@ -107,6 +111,9 @@ module tb_lane_rx;
   int           burst_rate [MAX_BURSTS];
   int           burst_first [MAX_BURSTS];
   int           burst_length [MAX_BURSTS];
+  int           burst_mode [MAX_BURSTS];
+  int           burst_anchor [MAX_BURSTS];
+  int           burst_preamble [MAX_BURSTS];
   int           burst_base [MAX_BURSTS];
   logic         line_valid [MAX_WORDS];
   logic [31:0]  line_word [MAX_WORDS];
@@ -155,7 +162,8 @@ module tb_lane_rx;
     $fclose(file);
     file = $fopen({folder, "/line.txt"}, "r");
     for (int i = 0; i < burst_count; i++) begin
-      items = $fscanf(file, "%d %d %d %d", burst_frame[i], burst_rate[i], burst_first[i], burst_length[i]);
+      items = $fscanf(file, "%d %d %d %d %d %d %d", burst_frame[i], burst_rate[i], burst_first[i], burst_length[i],
+                      burst_mode[i], burst_anchor[i], burst_preamble[i]);
       burst_base[i] = words;
       for (int k = 0; k < burst_length[i]; k++) begin
         items = $fscanf(file, "%d %h", valid, word);
@@ -253,9 +261,16 @@ module tb_lane_rx;
     ack_wait = -1;
   endtask
 
-  // PHY line: each burst starts at its frame time, in its own rate's clock
+  // PHY line, in each burst's own rate clock. A timed burst starts at its frame time. An
+  // aligned burst is launched so that its anchor word goes out in the cycle in which its
+  // window opens. A burst at its start has its first bit at the frame time of its start
+  // word, so the bench shifts it by the bits that lie between there and the window.
   int    line_burst = 0;
   int    line_position = -1;
+  int    line_shift = 0;
+  int    line_lead = 0;
+  int    line_before = 0;
+  int    placed_openings = 0;
   logic  hi_valid = 1'b1;
   logic  lo_valid = 1'b1;
   logic [31:0] hi_word = '0;
@@ -266,21 +281,77 @@ module tb_lane_rx;
   assign phy_data = line_hi ? hi_word : lo_word;
   assign phy_valid = line_hi ? hi_valid : lo_valid;
 
+  // The window opens in the first idle cycle whose counter has reached the start word
+  task automatic place_burst(input int rate, input int frame);
+    int      step;
+    int      ahead;
+    int      counter;
+    int      start;
+    int      total;
+    longint  open_time;
+    real     late;
+    if (!u_dut.u_burst_window.time_valid || u_dut.u_burst_window.parity != frame[0]
+        || u_dut.u_burst_window.state == 3'd1) return;
+    step = rate ? 1 : 4;
+    counter = int'(u_dut.u_burst_window.counter);
+    start = burst_first[line_burst];
+    ahead = (counter >= start) ? 0 : (start - counter + step - 1) / step;
+    line_shift = 0;
+    line_before = 0;
+    line_lead = burst_anchor[line_burst];
+    if (burst_mode[line_burst] == AT_START) begin
+      open_time = $time - 300 + longint'(ahead) * (rate ? HI_PERIOD : LO_PERIOD);
+      late = real'(open_time - sof_time[frame]) / HI_PERIOD - real'(start);
+      line_before = int'($ceil(late * (rate ? 32.0 : 8.0)));
+      total = burst_anchor[line_burst] + line_before;
+      line_shift = (32 - total % 32) % 32;
+      line_lead = (total + line_shift) / 32;
+    end
+    if (ahead <= line_lead) begin
+      checks++;
+      if (ahead < line_lead) fail($sformatf("burst at %0d placed %0d words late", start, line_lead - ahead));
+      line_position = line_lead - ahead;
+    end
+  endtask
+
   task automatic line_step(input int rate, output logic valid, output logic [31:0] word);
     int frame;
+    int index;
+    logic [31:0] current;
+    logic [31:0] previous;
     valid = 1'b1;
     word = '0;
     if (line_burst < burst_count && burst_rate[line_burst] == rate) begin
       frame = burst_frame[line_burst];
-      if (line_position < 0 && sof_seen[frame]
-          && $time >= sof_time[frame] + longint'(burst_first[line_burst]) * HI_PERIOD) begin
-        line_position = 0;
+      if (line_position < 0 && sof_seen[frame]) begin
+        if (burst_mode[line_burst] != TIMED) begin
+          place_burst(rate, frame);
+        end else if ($time >= sof_time[frame] + longint'(burst_first[line_burst]) * HI_PERIOD) begin
+          line_position = 0;
+          line_shift = 0;
+        end
+      end
+      if (burst_mode[line_burst] != TIMED && u_dut.u_burst_window.open
+          && u_dut.u_burst_window.head_start == 16'(burst_first[line_burst])) begin
+        checks++;
+        placed_openings++;
+        if (line_position != line_lead) begin
+          fail($sformatf("window at %0d opened with word %0d of its burst, expected %0d", burst_first[line_burst],
+                         line_position, line_lead));
+        end
+        if (burst_mode[line_burst] == AT_START) begin
+          $display("burst at its start word %0d (%s): %0d burst bits before the window, delimiter %0d bits before it",
+                   burst_first[line_burst], rate ? "HI" : "LO", line_before, line_before - burst_preamble[line_burst]);
+        end
       end
       if (line_position >= 0) begin
-        valid = line_valid[burst_base[line_burst] + line_position];
-        word = line_word[burst_base[line_burst] + line_position];
+        index = burst_base[line_burst] + line_position;
+        current = (line_position < burst_length[line_burst]) ? line_word[index] : '0;
+        previous = (line_position > 0) ? line_word[index - 1] : '0;
+        valid = (line_position < burst_length[line_burst]) ? line_valid[index] : 1'b1;
+        word = 32'({previous, current} >> line_shift);
         line_position++;
-        if (line_position == burst_length[line_burst]) begin
+        if (line_position == burst_length[line_burst] + int'(line_shift != 0)) begin
           line_position = -1;
           line_burst++;
         end
@@ -387,6 +458,36 @@ module tb_lane_rx;
     end
   end
 
+  // Window opening against the start word: the counter's deviation, and in LO its step of four
+  int   open_frame;
+  real  lateness;
+  real  earliest_hi = 1.0e9;
+  real  latest_hi = -1.0e9;
+  real  earliest_lo = 1.0e9;
+  real  latest_lo = -1.0e9;
+
+  always @(posedge u_dut.lane_clock) begin
+    #10;
+    if (u_dut.u_burst_window.open) begin
+      open_frame = (u_dut.u_burst_window.parity == current_frame[0]) ? current_frame : current_frame - 1;
+      lateness = real'($time - 10 - sof_time[open_frame]) / HI_PERIOD - real'(u_dut.u_burst_window.head_start);
+      checks++;
+      if (u_dut.select_hi) begin
+        if (lateness < earliest_hi) earliest_hi = lateness;
+        if (lateness > latest_hi) latest_hi = lateness;
+        if (lateness < -2.0 || lateness > 2.0) begin
+          fail($sformatf("HI window at %0d opened %.2f HI words after it", u_dut.u_burst_window.head_start, lateness));
+        end
+      end else begin
+        if (lateness < earliest_lo) earliest_lo = lateness;
+        if (lateness > latest_lo) latest_lo = lateness;
+        if (lateness < -3.0 || lateness > 6.0) begin
+          fail($sformatf("LO window at %0d opened %.2f HI words after it", u_dut.u_burst_window.head_start, lateness));
+        end
+      end
+    end
+  end
+
   // Muxed clock phases
   longint last_edge = 0;
   longint shortest_phase = 1000000;
@@ -406,6 +507,7 @@ module tb_lane_rx;
   end
 
   task automatic finish_checks();
+    int placed;
     checks++;
     if (entry_index != entry_count) fail($sformatf("%0d of %0d entries seen", entry_index, entry_count));
     checks++;
@@ -420,8 +522,14 @@ module tb_lane_rx;
     if (switches != 3) fail($sformatf("%0d rate switches, expected 3", switches));
     checks++;
     if (worst_hi > 2.0 || worst_lo > 3.0) fail("lane word counter strays from frame time");
+    checks++;
+    placed = 0;
+    for (int i = 0; i < burst_count; i++) placed += int'(burst_mode[i] != TIMED);
+    if (placed_openings != placed) fail($sformatf("%0d of %0d placed bursts seen opening", placed_openings, placed));
     $display("lane clock: %0d switches, shortest phase %0d ps", switches, shortest_phase);
     $display("lane word counter: within %.2f HI words in HI, %.2f in LO", worst_hi, worst_lo);
+    $display("windows opened from %.2f to %.2f HI words after their start in HI, %.2f to %.2f in LO", earliest_hi,
+             latest_hi, earliest_lo, latest_lo);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) $fatal(1, "lane_rx unit bench failed");
     $finish;
