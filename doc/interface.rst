@@ -343,6 +343,33 @@ delimiter (all 64 bits of ``DELIMITER`` in HI, bits 63:32 in LO), and the FS bur
 which is FEC-encoded and then scrambled. The delimiter may start at any bit
 offset of a word. Words with ``phyN_valid`` low are skipped as if absent.
 
+The burst begins at the frame time of its start word. The window can open somewhat
+before or after that, and the search also counts delimiters that begin shortly
+before its first word (specification, Frame time and windows and Delimiter search).
+When the preamble is within these lengths, a delimiter with at most ``THRESHOLD``
+bit errors lies within the search, and it is found unless an earlier window matches
+by chance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - rate
+     - shortest preamble
+     - longest preamble
+   * - HI
+     - 1 bit
+     - 32 x ``SEARCH_WORDS`` - 128 bits
+   * - LO
+     - 17 bits
+     - 32 x ``SEARCH_WORDS`` - 56 bits
+
+A shorter preamble loses the burst when the window opens late enough, and a longer
+one when it opens early enough. With the reset value of ``SEARCH_WORDS`` the longest
+preambles are 896 and 968 bits. Both limits assume that the lane is idle when the
+window is due, so a burst must not start while the lane still closes the window
+before it.
+
 FS burst
 ~~~~~~~~
 

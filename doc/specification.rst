@@ -119,7 +119,28 @@ The lane asks for one after every reset and every switch.
 
 The lane takes the descriptor at the head of its grant queue. The window opens
 when the descriptor's frame parity matches and the lane counter has reached its
-start word. The delimiter is then searched for ``cfg_search_words`` lane words. If it
+start word. The counter can lag or lead the timer, and in LO it steps by four, so
+the first searched word can begin a little before or after the frame time of the
+start word. The table gives the bounds in HI words and in line bits. They hold when
+the lane is idle, with the descriptor at the head of its queue and the frame's
+snapshot loaded, by the time the counter reaches the start word. Otherwise the
+window opens as soon as that is so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - rate
+     - earliest opening
+     - latest opening
+   * - HI
+     - 2 HI words (64 bits) before the start word
+     - 2 HI words (64 bits) after it
+   * - LO
+     - 3 HI words (24 bits) before it
+     - 6 HI words (48 bits) after it, 3 of them for the counter's step
+
+The delimiter is then searched for ``cfg_search_words`` lane words. If it
 is found at bit offset o, the next ``fs_words + n x 2t / 4`` words from the bit
 after the delimiter belong to the burst (n codewords), and the window closes after
 the last of them. Otherwise the window closes when the search ends. Either way
@@ -160,11 +181,24 @@ Descriptor
 Delimiter search
 ~~~~~~~~~~~~~~~~
 
-Only valid words are searched, and only windows that lie wholly inside the
-searched words count. The correlator keeps the last 96 received bits and compares the delimiter with
-each of the 32 windows that end in the newest word, counting mismatches with a
-pipelined adder tree. The first offset, in arrival order, whose distance is at
-most ``cfg_threshold`` is the match. In LO the pattern is ``cfg_delimiter[63:32]``.
+Only valid words are searched. The correlator keeps the newest valid word and the
+63 valid bits received before it, and compares the delimiter with each of the 32
+windows that end in the newest word, counting mismatches with a pipelined adder
+tree. Every window that ends in a searched word counts, so a delimiter that begins
+up to 63 bits (HI) or 31 bits (LO) before the first searched word is still found,
+whether those bits were searched or not. A delimiter that begins 64 or 32 bits
+before it is not. The first window, in arrival order, whose distance is at most
+``cfg_threshold`` is the match. In LO the pattern is ``cfg_delimiter[63:32]``.
+
+We reach back on purpose, because a window can open after its burst has begun
+(Frame time and windows). The reach covers all of that lag but the first bit in HI
+and the first 17 bits in LO, so the preamble that the interface document asks for
+under Upstream burst format is that short. Counting only the windows inside the
+searched words would need the whole lag. For example, a HI window that opens 39 bits
+after its burst began, on a burst with a 1-bit preamble, finds its delimiter 38
+bits before the first searched word. A window that reaches back is no more likely
+to match by chance than one that lies in the preamble, whose content is free as
+well.
 
 Rate switch
 ~~~~~~~~~~~
