@@ -100,6 +100,14 @@ endef
 $(eval $(call picture_rule,lane_rx,0.08))
 $(eval $(call picture_rule,upstream_deframer,0.45))
 
+# Placed top with its units in colour, and where each unit lies against its SRAMs and pins
+.PHONY: upstream_deframer-placed-picture
+upstream_deframer-placed-picture: $(FLOW_BUILD)/upstream_deframer/place.odb
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/picture_units.py --def $(FLOW_BUILD)/upstream_deframer/place.def \
+	    --lef $(SC_LEF) $(upstream_deframer_LEFS) --png doc/images/upstream_deframer_placed.png \
+	    --report $(FLOW_BUILD)/upstream_deframer/units.rpt > $(FLOW_BUILD)/upstream_deframer/units.log 2>&1
+
 # Floorplan and scan targets of the placed levels
 define floorplan_check_rule
 .PHONY: $(1)-check-floorplan
