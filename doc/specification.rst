@@ -540,23 +540,22 @@ Floorplan
 ---------
 
 The top is about 2.4:1, with the partitions in a row on the south edge and the
-SRAMs and decoder above them. Each lane's codeword buffer and grant table stand
-just above its partition, near its FIFO and descriptor pins. The decoder sits in
-the middle, so that its 64-bit reads from the four codeword buffers are of equal
-length, and the context banks stand in pairs between the lane columns, within
-about 80 um of the crossbar. Egress and DBA pins are on the north edge, the ring on
+SRAMs above them. Each lane's codeword buffer and grant table stand just above its
+partition, near its FIFO and descriptor pins, and the context banks stand in pairs
+between the lane columns. Egress and DBA pins are on the north edge, the ring on
 the west, PHY pins under each partition.
 
 ::
 
                  north: DBA pins    core_clk, scan_clk, egress pins
-   +---------------------------------------------------------------------------+
-   |        GT0   bank0 bank1  GT1   decoder, parsers,   GT2  bank2 bank3  GT3  |
-   | ring   CW0                CW1   crossbar, egress    CW2               CW3  |
-   | pins  +-----------+   +-----------+   +-----------+   +-----------+        |
-   |       |  u_lane0  |   |  u_lane1  |   |  u_lane2  |   |  u_lane3  |        |
-   |       +-----------+   +-----------+   +-----------+   +-----------+        |
-   +---------------------------------------------------------------------------+
+   +-----------------------------------------------------------------------------------------+
+   | parsers,    GT0 bank0 bank1  GT1 grant manager GT2 bank2 bank3 GT3             decoder  |
+   | hold pool   CW0              CW1 register file CW2             CW3                      |
+   | ring       +-------------+  +-------------+  +-------------+  +-------------+           |
+   |            |   u_lane0   |  |   u_lane1   |  |   u_lane2   |  |   u_lane3   |           |
+   | stream     |             |  |             |  |             |  |             |           |
+   | queue      +-------------+  +-------------+  +-------------+  +-------------+           |
+   +-----------------------------------------------------------------------------------------+
                  south: PHY pins under each partition
 
 All SRAMs are unrotated (R0 or MY) with their M4 pins facing the logic that uses
@@ -564,6 +563,45 @@ them. The partition is about 1:1.1 at 58% utilization, and the channels between
 partitions are at most 10 um wide, carry only routing and have no rows, because
 rows under 14 um get no taps. Partition pins are placed by query: PHY and lane
 clock pins on the south edge, everything core-side on the north edge, on M3 and M5.
+Along each partition's north edge the descriptor pins come first from its west
+side (6 to 13 um), then the FIFO (23 to 29 um), the settings (42 to 48 um) and the
+syndromes (53 to 72 um).
+
+The top's own logic fills both ends of the die beyond the partition row. The
+height of the die is the partition, the 21.6 um strip over it, the 84 um banks and
+two narrow margins, and its width (472.4 um) follows from the aspect. The row with
+its three channels takes only 317 um of that width and leaves an end of about 76 x
+194 um on either side, so the two ends hold 29,200 um2 of the 50,200 um2 of rows
+at the top. The top's logic was planned at 20,000 cells and came to about 106,000
+at synthesis and 138,000 (19,400 um2) after placement with its repair buffers. At
+the placement density of 0.60 that needs about 32,000 um2, against 21,000 um2 of
+rows between and round the SRAMs. The middle between the columns of lanes 1 and 2
+has 6,500 um2 of rows, where the decoder alone needs about 10,900, so the placer
+moves the two largest groups into the ends.
+
+In the placed top (figure below) the data make a loop. Each lane's words enter its
+partition from the PHY pins under it and leave its north edge at the FIFO pins,
+under the lane's codeword buffer, with the syndromes further east. The decoder
+fills the east end beside lane 3 and reads the four codeword buffers and the
+syndrome pins along the row. Its corrected stream, one 64-bit item a cycle, runs
+back west above the partitions through the top's two relay registers to the stream
+queue, the hold pool and the four parsers, which share that stream and fill the
+west end. The parsers' beats go over the crossbar to the banks, and the egress
+arbiter sits under the egress pins at the north centre. The grant manager stands
+under the DBA pins between the columns of lanes 1 and 2 and writes the four grant
+tables along the row. The ring enters on the west, its node sits at the north-west
+corner of lane 0, and the register file's settings lie above the partition pins
+that they drive, with its counters among them. The longest connections are the
+corrected stream from the east end to the west end, the decoder's reads of the
+codeword buffers of lanes 0 and 1 (about 320 and 240 um), and the parsers' reads
+of the grant tables of lanes 2 and 3 (about 230 and 300 um).
+
+.. figure:: images/upstream_deframer_placed.png
+   :width: 100%
+
+   The placed top (``make upstream_deframer-placed-picture``). A cell takes the
+   colour of the unit whose instance-name prefix it carries, and a cell without a
+   hierarchical name takes the unit of the named cells nearest to it in the netlist.
 
 Partitions route on M1 to M5 and bring power up on M5. The top routes on M1 to M7
 and carries power on an M8 and M9 mesh at 12.5 um, down through M7 straps every
