@@ -136,6 +136,11 @@ Second review
      - medium
      - The corrector counts roots at 16 positions a cycle ahead of the correction, so the flag is known by entry 16.
      - ``make sim-latency``: 118 cycles at t = 16, once the hold pool took six entries and the later beats of a pooled Port-ID, its head went to the crossbar beside the lanes and the banks took a fragment's beats at one a cycle
+   * - R22
+     - A burst-start or lost marker carries the descriptor's rate and ``fs_words`` across the lane FIFO, and no unit at the top reads them (two mutant survivors in the codeword packer).
+     - low
+     - None needed. The header parser takes a burst's length from its grant-table rows and each codeword's rate from the codeword's own tag. The fields cost the packer 17 flops and their selects in each partition, and are to be removed at the next change to the partition's RTL.
+     - mutant survivors in the run record 'Bench checks for the lane units' surviving mutants'; no test, since nothing reads the fields
 
 The reviewers found the partition size, the top's height, the partition's pin
 room, the SRAM read timing, the port budgets with registers at the pins and the

@@ -258,7 +258,11 @@ carries two descrambled lane words, the earlier in bits 63:32.
      - zero
 
 A burst-start or burst-lost entry carries the descriptor's row in data bits 7:0,
-its ONU-ID in 17:8, its rate in 18 and its ``fs_words`` in 47:32. A burst-start
+its ONU-ID in 17:8, its rate in 18 and its ``fs_words`` in 47:32. The header parser
+reads the row and the ONU-ID. No unit reads the rate or ``fs_words`` of a marker,
+because a burst's length comes from its grant-table rows and each codeword's rate
+from its own tag, so these two fields are to leave the marker at the next change to
+the partition's RTL. A burst-start
 entry precedes the burst's first codeword. A lost entry stands for a window that
 closed without a delimiter or a descriptor refused at a rate switch, and bit 20 of
 its data is 1 for the latter.
