@@ -6,6 +6,7 @@ include model/murphi/model.mk
 include checks/checks.mk
 include tests/sims.mk
 include tests/scan/scan.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
