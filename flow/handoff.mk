@@ -214,9 +214,9 @@ handoff-check: $(handoff_files)
 # lack a layout; the partition's view at SS against the flow's at FF
 handoff_expect_failure = rm -f $(HANDOFF_WORK)/check/$(1).txt; \
     if ( $(2) ) > $(HANDOFF_WORK)/check/$(1).out 2>&1; then \
-        cat $(HANDOFF_WORK)/check/$(1).txt; echo "FAIL $(1): the check passed a bad input"; failed=1; \
+        cat $(HANDOFF_WORK)/check/$(1).txt 2>/dev/null; echo "FAIL $(1): the check passed a bad input"; failed=1; \
     else \
-        cat $(HANDOFF_WORK)/check/$(1).txt; echo "pass $(1): the check failed, as it must"; fi;
+        cat $(HANDOFF_WORK)/check/$(1).txt 2>/dev/null; echo "pass $(1): the check failed, as it must"; fi;
 
 handoff-check-bad: handoff-check
 	@mkdir -p $(HANDOFF_WORK)/check/swapped; failed=0; \
