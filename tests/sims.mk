@@ -171,3 +171,123 @@ sim-rate-switch: rate-switch-netlist
 sim-rate-switch-bad: rate-switch-netlist
 	$(call simulate_bad,rate-switch-short-phase,rate_switch_netlist,rate_switch_tb,$(call rate_switch_delays,ss,rate-switch-short-phase) +bad=phase,SWITCH)
 	$(call simulate_bad,rate-switch-bad-data,rate_switch_netlist,rate_switch_tb,$(call rate_switch_delays,ss,rate-switch-bad-data) +bad=data,SWITCH)
+
+# Rate switches on the routed top with the four partitions' netlists inside, at SS and FF. Each
+# level gets a delay file of its own from its extracted parasitics, and the partition's file goes
+# into every copy. The layouts are copied from RATE_SWITCH_TOP_BUILD, which may name another
+# build folder, once for both corners.
+RATE_SWITCH_TOP_BUILD ?= $(FLOW_BUILD)
+RATE_SWITCH_TOP_TIMEOUT ?= 21600
+SWITCH_TOP := $(SIMS_BUILD)/rate_switch_top
+SWITCH_TOP_INPUTS := $(SWITCH_TOP)/inputs
+SWITCH_PARTITIONS := u_lane0 u_lane1 u_lane2 u_lane3
+
+# Each level's database, and its parasitics at each corner: the sign-off extraction where it
+# is newer than the database, since an older one belongs to an earlier layout, else the
+# flow's own. The partition's timing views serve the top's delays.
+.PHONY: rate-switch-top-inputs
+rate-switch-top-inputs:
+	@mkdir -p $(SWITCH_TOP_INPUTS)
+	@from=$(RATE_SWITCH_TOP_BUILD); to=$(SWITCH_TOP_INPUTS); rm -f $$to/sources.txt; \
+	for level in upstream_deframer lane_rx; do \
+	    database=$$from/$$level/final.odb; \
+	    test -f $$database || { echo "rate switch top: $$database is missing"; exit 1; }; \
+	    cp -p $$database $$to/$$level.odb && echo "$$level.odb $$database" >> $$to/sources.txt || exit 1; \
+	    for corner in SS FF; do \
+	        spef=$$from/signoff/$$level/parasitics/$$corner.spef; \
+	        if [ ! -f $$spef ] || [ $$spef -ot $$database ]; then spef=$$from/$$level/final.spef; fi; \
+	        test -f $$spef || { echo "rate switch top: no parasitics of $$level at $$corner"; exit 1; }; \
+	        cp -p $$spef $$to/$${level}_$$corner.spef && echo "$${level}_$$corner.spef $$spef" >> $$to/sources.txt || exit 1; \
+	    done; \
+	done; \
+	for view in SS:slow FF:fast; do \
+	    lib=$$from/lane_rx/lane_rx_$${view#*:}.lib; \
+	    test -f $$lib || { echo "rate switch top: $$lib is missing"; exit 1; }; \
+	    cp -p $$lib $$to/lane_rx_$${view%:*}.lib && echo "lane_rx_$${view%:*}.lib $$lib" >> $$to/sources.txt || exit 1; \
+	done; \
+	while read copy source; do echo "rate switch top: $$copy from $$source, $$(date -r $$source '+%F %T')"; done < $$to/sources.txt
+
+RATE_SWITCH_TOP_RTL_FILES = $(RTL_FILES) $(MACRO_MODELS) $(KIT_MODELS) $(BENCH_PACKAGES) \
+    tests/rate_switch/mux_taps_rtl.sv tests/rate_switch/rate_switch_top_tb.sv
+rate_switch_top_netlist_files = $(KIT_MODELS) $(FLAVOUR_MODELS) $(MACRO_MODELS) $(SWITCH_TOP)/$(1)/lane_rx.v \
+    $(SWITCH_TOP)/$(1)/upstream_deframer.v $(BENCH_PACKAGES) tests/rate_switch/mux_taps_netlist.sv \
+    tests/rate_switch/rate_switch_top_tb.sv
+
+# One session of the layout tool for one level at one corner: corner, level, database, SPEF,
+# constraints, extra environment
+export_switch_level = env SWITCH_LIBS='$(call kit_libs,$(1)) $(if $(filter upstream_deframer,$(2)),$(MACRO_LIBS) \
+    $(SWITCH_TOP_INPUTS)/lane_rx_$(1).lib)' SWITCH_DATABASE=$(strip $(3)) SWITCH_SPEF=$(strip $(4)) SWITCH_SDC=$(strip $(5)) \
+    SWITCH_NETLIST=$(SWITCH_TOP)/$(1)/$(2).v SWITCH_SDF=$(SWITCH_TOP)/$(1)/$(2).sdf $(6) \
+    $(LAYOUT) tests/rate_switch/export_level.tcl > $(SWITCH_TOP)/$(1)/export_$(2).log 2>&1 \
+    || { tail -n 5 $(SWITCH_TOP)/$(1)/export_$(2).log; echo "rate switch top: the $(2) export at $(1) failed, see $(SWITCH_TOP)/$(1)/export_$(2).log"; exit 1; }; \
+    grep -E '^(upstream_deframer|lane_rx|core|ring|lane):' $(SWITCH_TOP)/$(1)/export_$(2).log
+
+# Netlists, delay files, the top's conditions at the partition's pins and the bench's interface
+# windows at one corner. The top's session goes first, since the partition's takes its pin
+# conditions and its wires into each copy.
+define switch_top_rule
+.PHONY: rate-switch-top-$(1)
+rate-switch-top-$(1): rate-switch-top-inputs $(FLAVOUR_MODELS)
+	@mkdir -p $(SWITCH_TOP)/$(1)
+	@$(call export_switch_level,$(1),upstream_deframer,$(SWITCH_TOP_INPUTS)/upstream_deframer.odb,\
+	    $(SWITCH_TOP_INPUTS)/upstream_deframer_$(1).spef,tests/rate_switch/switch_top.sdc,\
+	    SWITCH_DROP_CELLS=lane_rx SWITCH_PARTITIONS='$(SWITCH_PARTITIONS)' \
+	    SWITCH_PORT_WIRES_OUT=$(SWITCH_TOP)/$(1)/lane_rx_wires.txt SWITCH_BOUNDARY_OUT=$(SWITCH_TOP)/$(1)/lane_rx_pins.sdc \
+	    SWITCH_WINDOWS=$(SWITCH_TOP)/$(1)/windows.args)
+	@$(call export_switch_level,$(1),lane_rx,$(SWITCH_TOP_INPUTS)/lane_rx.odb,$(SWITCH_TOP_INPUTS)/lane_rx_$(1).spef,\
+	    tests/rate_switch/switch.sdc,SWITCH_DROP_CELLS= SWITCH_BOUNDARY_IN=$(SWITCH_TOP)/$(1)/lane_rx_pins.sdc \
+	    SWITCH_PORT_WIRES_IN=$(SWITCH_TOP)/$(1)/lane_rx_wires.txt)
+	@$$(call file_list,rate_switch_top/$(1)/files,$$(call rate_switch_top_netlist_files,$(1)))
+endef
+$(eval $(call switch_top_rule,SS))
+$(eval $(call switch_top_rule,FF))
+
+rate_switch_top_delays = $(call sim_delays,rate_switch_top_tb.dut,$(SWITCH_TOP)/$(1)/upstream_deframer.sdf) \
+    $(foreach partition,$(SWITCH_PARTITIONS),$(call sim_delays,rate_switch_top_tb.dut.$(partition),$(SWITCH_TOP)/$(1)/lane_rx.sdf) \
+        $(call sim_delays,rate_switch_top_tb.dut.$(partition),$(SWITCH_TOP)/$(1)/lane_rx_wires_$(partition).sdf)) \
+    $(SIM_PORT_WIRES) $(call sim_macro_delays,$(MACRO_NAMES)) $(call sim_timing_report,$(SIMS_BUILD)/$(2).timing) \
+    $(SIM_FILELIST) $(SWITCH_TOP)/$(1)/windows.args
+
+# With delays, setup and hold may fail only at the first stage of a synchronizer, and at the
+# decoder's registers that take each lane's syndrome fields in every cycle. Those fields are
+# held while synd_valid is high, and the registers are read only then. Checks while every
+# reset is still held, in the first 200 ns (2,000,000 steps of the testbench's 100 fs), see
+# the nets settle from their first values and are not counted.
+SWITCH_TOP_SETTLED := 2000000
+SWITCH_TOP_CROSSING_CAPTURES := \.u_scheduler\.(synd_nonzero|examined_(words|slot|rate))\[
+define top_timing_checks
+@report=$(SIMS_BUILD)/$(1).timing; \
+test -f $$report || { echo "$(1): FAILED, no timing-check report"; exit 1; }; \
+total=$$(( $$(wc -l < $$report) - 1 )); \
+count=$$($(call sim_timing_count_from,$$report,$(SWITCH_TOP_SETTLED))); \
+others=$$($(call sim_timing_instances_from,$$report,$(SWITCH_TOP_SETTLED)) | \
+    grep -v -E '$(SYNCHRONIZER_FIRST_STAGES)|$(SWITCH_TOP_CROSSING_CAPTURES)'); \
+echo "$(1): $$total setup or hold violations, $$count of them after the resets"; \
+if [ -n "$$others" ]; then echo "$(1): some away from synchronizers and the syndrome registers:"; \
+    echo "$$others" | head -20; echo "$(1): FAILED"; exit 1; fi; \
+echo "$(1): all at synchronizer first stages and the syndrome registers"
+endef
+
+.PHONY: sim-rate-switch-top sim-rate-switch-top-rtl sim-rate-switch-top-ss sim-rate-switch-top-ff sim-rate-switch-top-bad
+
+sim-rate-switch-top: sim-rate-switch-top-rtl sim-rate-switch-top-ss sim-rate-switch-top-ff
+
+sim-rate-switch-top-rtl:
+	@$(call file_list,rate_switch_top_rtl,$(RATE_SWITCH_TOP_RTL_FILES))
+	$(call simulate,rate-switch-top-rtl,rate_switch_top_rtl,rate_switch_top_tb,+seed=1,SWITCH)
+
+sim-rate-switch-top-ss sim-rate-switch-top-ff sim-rate-switch-top-bad: SIMS_TIMEOUT = $(RATE_SWITCH_TOP_TIMEOUT)
+
+sim-rate-switch-top-ss: rate-switch-top-SS
+	$(call simulate,rate-switch-top-ss,rate_switch_top/SS/files,rate_switch_top_tb,$(call rate_switch_top_delays,SS,rate-switch-top-ss) +seed=1,SWITCH)
+	$(call top_timing_checks,rate-switch-top-ss)
+
+sim-rate-switch-top-ff: rate-switch-top-FF
+	$(call simulate,rate-switch-top-ff,rate_switch_top/FF/files,rate_switch_top_tb,$(call rate_switch_top_delays,FF,rate-switch-top-ff) +seed=2,SWITCH)
+	$(call top_timing_checks,rate-switch-top-ff)
+
+# The mux phase floor raised to 1.62 ns, above the shortest phase that the layout gives, and one
+# byte turned over in the expectation of the third switch's first burst on lane 0
+sim-rate-switch-top-bad: rate-switch-top-SS
+	$(call simulate_bad,rate-switch-top-high-floor,rate_switch_top/SS/files,rate_switch_top_tb,$(call rate_switch_top_delays,SS,rate-switch-top-high-floor) +seed=1 +phase_floor_ns=1.62,SWITCH)
+	$(call simulate_bad,rate-switch-top-bad-data,rate_switch_top/SS/files,rate_switch_top_tb,$(call rate_switch_top_delays,SS,rate-switch-top-bad-data) +seed=1 +bad=data,SWITCH)
