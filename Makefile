@@ -72,7 +72,7 @@ own-checks-ci: lane_rx-stitch upstream_deframer-synth
 # Sign-off of both levels from their routed layouts, then the project's own checks and
 # simulations. Every part runs; the target fails at the end if one of them failed.
 SIGNOFF_OUT ?= $(FLOW_BUILD)/signoff
-sims: sim-reset sim-latency sim-rate-switch
+sims: sim-reset sim-latency sim-rate-switch sim-rate-switch-top-ss sim-rate-switch-top-ff
 
 signoff-lane: lane_rx-gds
 	$(SIGNOFF) run signoff/lane_rx.toml --out $(SIGNOFF_OUT)/lane_rx -j $(THREADS)
