@@ -28,7 +28,7 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Unit benches of the RTL groups
-UNIT_BENCHES := lane_rx decoder reassembly control
+UNIT_BENCHES := lane_rx decoder reassembly control crossings
 unit-tests:
 	@for unit in $(UNIT_BENCHES); do echo "unit bench $$unit"; bash tests/unit/$$unit/run.sh || exit 1; done
 
