@@ -1134,6 +1134,16 @@ package bench_run_pkg;
           guard_words = 130;
           make_sources(2, 2, 3, -1);
         end
+        "reset_sweep": begin
+          world.size_weight = '{5, 15, 40, 30, 10};
+          frames_to_run = 7;
+          bursts_min = 3;
+          bursts_max = 4;
+          codewords_min = 1;
+          codewords_max = 3;
+          guard_words = 130;
+          make_sources(2, 2, 3, -1);
+        end
         "reset_core", "reset_all": begin
           world.size_weight = '{5, 15, 40, 30, 10};
           frames_to_run = 5;
@@ -1325,6 +1335,11 @@ package bench_run_pkg;
             core_reset_in_traffic(1'b0);
           end
         end
+        "reset_sweep": begin
+          if (number <= SWEEP_RESET_FRAMES) begin
+            lane_reset_sweep(number);
+          end
+        end
         "reset_all": begin
           if (number == 2) begin
             core_reset_in_traffic(1'b1);
@@ -1455,6 +1470,89 @@ package bench_run_pkg;
     endtask
 
     int lane_resets_done = 0;
+
+    // Lane resets of the specification's minimum length, swept across the transfer of a burst's
+    // last codeword into core_clk. Each reset asserts 3.3 ns later after the end of its burst
+    // than the one before, a little over a HI cycle, so that twelve resets step through every
+    // lane cycle of the lane pipeline and the FIFO and syndrome crossings at changing core
+    // phases. A reset abandons the lane's descriptors of the next frame, so lanes 0 and 1 take
+    // their resets in odd frames and lanes 2 and 3 in even ones.
+    localparam int SWEEP_RESET_FRAMES = 6;
+    localparam real SWEEP_RESET_STEP_NS = 3.3;
+    int sweep_resets_done = 0;
+
+    // The first burst of a lane that ends after a given time
+    function burst_c burst_after(int lane, real moment);
+      for (int i = 0; i < current_plan.bursts[lane].size(); i++) begin
+        if (burst_end(current_plan.bursts[lane][i]) > moment) begin
+          return current_plan.bursts[lane][i];
+        end
+      end
+      return null;
+    endfunction
+
+    function real burst_end(burst_c b);
+      return b.seg_target + b.segment_words() * HI_NS;
+    endfunction
+
+    task lane_reset_sweep(int number);
+      int lanes [2];
+      burst_c targets [2];
+      lanes[0] = 2 * (1 - number % 2);
+      lanes[1] = lanes[0] + 1;
+
+      // The second reset comes once the first lane is back, so the pair takes whichever
+      // order finds a burst for each
+      for (int order = 0; order < 2 && (targets[0] == null || targets[1] == null); order++) begin
+        if (order == 1) begin
+          lanes[1] = lanes[0];
+          lanes[0] = lanes[1] + 1;
+        end
+        targets[0] = burst_after(lanes[0], $realtime + 50.0);
+        targets[1] = null;
+        if (targets[0] != null) begin
+          targets[1] = burst_after(lanes[1], burst_end(targets[0]) + RESET_NS + 500.0);
+        end
+      end
+
+      for (int k = 0; k < 2; k++) begin
+        int lane;
+        real moment;
+        lane = lanes[k];
+        if (targets[k] == null) begin
+          bench_fail($sformatf("reset sweep: no burst on lane %0d for its reset in frame %0d", lane, number));
+          continue;
+        end
+        moment = burst_end(targets[k]) + SWEEP_RESET_STEP_NS * sweep_resets_done;
+        if ($realtime > moment) begin
+          bench_fail($sformatf("reset sweep: lane %0d reset due at %0.1f ns, but the previous one ended at %0.1f ns",
+                               lane, moment, $realtime));
+        end
+        wait_until(moment);
+
+        $display("note: lane %0d reset %0.1f ns after the end of its burst, at %0.1f ns", lane,
+                 SWEEP_RESET_STEP_NS * sweep_resets_done, $realtime);
+        lane_disturbed[lane] = 1'b1;
+        cdr_count_checked[lane] = 1'b0;
+        world.lane_reset(lane, $realtime, 600.0);
+        world.expected_max[lane][C_GRANTS_DROPPED] += grants_in_doubt(lane);
+        for (int i = 0; i < phy_queue[lane].size(); i++) begin
+          if (!phy_queue[lane][i].built) begin
+            phy_queue[lane][i].kind = BURST_ORPHAN;
+          end
+        end
+        if (next_plan != null) begin
+          for (int i = 0; i < next_plan.bursts[lane].size(); i++) begin
+            next_plan.bursts[lane][i].kind = BURST_ORPHAN;
+          end
+        end
+        pulse_reset(1'b0, 1'b0, 4'(1 << lane), RESET_NS);
+        first_cycle_grant(lane, 1'b1);
+        wait_status(5'(1 << lane), 20);
+        lane_resets_done++;
+        sweep_resets_done++;
+      end
+    endtask
 
     // A core reset alone, or every reset together, in mid-traffic with fragmented SDUs open
     task core_reset_in_traffic(bit everything);
@@ -2911,6 +3009,9 @@ package bench_run_pkg;
       end
       if (scan_freeze_runs) begin
         scan_freeze_check();
+      end
+      if (test_name == "reset_sweep" && sweep_resets_done != 2 * SWEEP_RESET_FRAMES) begin
+        bench_fail($sformatf("reset sweep: %0d lane resets made, %0d planned", sweep_resets_done, 2 * SWEEP_RESET_FRAMES));
       end
       if (bench_errors == 0) begin
         $display("BENCH PASS");
