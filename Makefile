@@ -11,7 +11,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CI_OUT ?= $(FLOW_BUILD)/ci
 
-.PHONY: all test ci model-tests unit-tests bench-lane bench-top coverage-lane coverage-top mutants-lane mutants-top \
+.PHONY: all test ci model-tests unit-tests bench-lane bench-top bench-reset-sweep bench-reset-sweep-bad coverage-lane coverage-top mutants-lane mutants-top \
         flow-ci equivalence-ci early-ci floorplan-ci own-checks-ci cases signoff signoff-lane signoff-top sims
 
 all: lane_rx-place upstream_deframer-place
@@ -38,6 +38,15 @@ bench-lane:
 
 bench-top:
 	$(SIGNOFF) run signoff/upstream_deframer.toml --only lock,design,bench --out $(CI_OUT)/upstream_deframer
+
+# The top bench's reset sweep, a run beyond the twelve that the sign-off command takes, built as
+# that command builds the bench; and the same run on a lane partition whose core half does not
+# take the lane reset, which must fail
+bench-reset-sweep:
+	bash tests/unit/crossings/top_run.sh good
+
+bench-reset-sweep-bad:
+	bash tests/unit/crossings/top_run.sh bad
 
 coverage-lane:
 	$(SIGNOFF) run signoff/lane_rx.toml --only coverage --out $(CI_OUT)/lane_rx_coverage -j $(THREADS)
