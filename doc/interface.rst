@@ -625,9 +625,10 @@ Resets
 
 Each reset must be held low for at least 200 ns. That covers three LO cycles,
 a clock switch in progress (50 ns at most) and the two-stage synchronizers of every
-domain that the reset reaches. Every register of the block holds its reset value
-while its reset is low, and no port accepts a transfer until the logic behind it
-is out of reset.
+domain that the reset reaches. A reset asserts without a clock, and every register
+with a reset that it reaches takes its reset value at the next edge of its own
+clock and holds it until the reset ends. No port accepts a transfer until the
+logic behind it is out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +642,9 @@ is out of reset.
        both sides and the lane logic restarts. Open windows are abandoned. After
        the release the four context banks are written closed (256 cycles), and only
        then do ``STATUS`` bit 4, ``lane_ready`` and ``dba_ready`` rise. Bytes of SDUs
-       open at the reset are never sent.
+       open at the reset are never sent. A ring request in progress is answered if
+       the register file had already finished it, and otherwise gets no response.
+       It is never carried out after the reset ends.
    * - ``lane_rst_nN``
      - Resets lane N's domain, its clock mux (to HI) and both halves of its
        crossings. Its queued descriptors and open window are abandoned. The core
@@ -652,6 +655,37 @@ is out of reset.
      - Resets the ring node and both halves of its register crossing. A request in
        progress is either carried out entirely or not at all, and gets no response.
        Register values are kept.
+
+A transfer that a port completes at the first clock edge after a reset asserts
+still counts as made before the reset. What a crossing
+holds when a reset asserts is discarded on both sides and is never delivered
+after the reset. For a lane reset the loss item and ``LOSS_COUNT`` account for it,
+and a core reset empties everything downstream as well. A word that enters a
+crossing after the reset is delivered exactly once and in order.
+
+In the first cycles after a reset ends, the ports behave as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - first access after the reset
+   * - ``desc_ready`` (partition)
+     - low until both halves are out of reset, and high in the first cycle of
+       ``lane_ready``, so a descriptor held on ``desc_valid`` across the reset is
+       taken in that cycle
+   * - ``fifo_valid``, ``synd_valid`` (partition)
+     - low in every cycle in which ``lane_ready`` is low
+   * - ``dba_ready``
+     - after a lane reset, high in the first core cycle after the release, unless the
+       first 1,024 cycles after ``dba_sof`` or a descriptor that waits for room hold it
+       low. A grant for the lane in that cycle is accepted, dropped and counted in
+       ``GRANTS_DROPPED``, because the lane's ``lane_ready`` is still low.
+   * - ``ring_in_*``
+     - after ``ring_rst_n``, a request that arrives in the first two ring cycles is
+       dropped, and later ones are returned busy until the crossing is ready. After
+       ``core_rst_n`` alone, requests are returned busy until the crossing is ready.
 
 Conflicts
 ---------

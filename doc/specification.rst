@@ -524,6 +524,85 @@ it touches, so both halves of a crossing reset together. Valid and ready stay lo
 on both sides until both report out of reset. The effect of each reset alone and
 the minimum length (200 ns) are given in the interface document.
 
+The minimum length is set by the lane clock. A reset can find the lane mux in the
+middle of a switch, with the lane clock stopped. The mux's reset then clears the
+LO enables at the next LO falling edge (12.9 ns at most) and sets the HI enables
+two HI falling edges later (6.4 ns), and the lane registers take their reset
+values at the first edge of the restarted clock (3.2 ns), about 23 ns in all.
+Three LO cycles take 38.6 ns. The 200 ns leave a wide margin: the sweep below
+passes with 50 ns resets and fails at 30 ns on the ring crossing and at 20 ns on
+every lane crossing.
+
+The crossings unit bench sweeps each reset that reaches a crossing, at 200 ns,
+alone and together, across one transfer of that crossing. The reset asserts at
+every half core cycle from the clock edge at which the transfer's source register
+loads until the handshake has come back, one trial each. The clocks run at their
+own frequencies with phases drawn from the seed, and each run starts from a random
+two-state state, which is drawn again under six further resets (four in the ring
+run). Every trial checks that each transfer arrives once and in order, that
+nothing from before a reset leaves a crossing after it, that no port shows valid
+or ready before both halves are out of reset, that every register with a reset
+holds its reset value at the end of the reset, that the lane clock shows no phase
+under 1.6 ns, and that the first access after the reset behaves as the interface
+document states. The ring crossing is swept at every core cycle. The transfer
+lengths below are those measured in the runs of ``tests/unit/crossings/run.sh``,
+which lists the seeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 12 12 12
+
+   * - crossing
+     - transfer swept
+     - resets
+     - length HI (ns)
+     - length LO (ns)
+   * - lane FIFO
+     - entry written, head register loaded, read pointer back in the lane
+     - core, lane, both
+     - 7.0
+     - 25.9
+   * - syndrome handshake
+     - request toggled, ``synd_valid``, ``synd_ack`` back in the lane
+     - core, lane, both
+     - 20.2
+     - 26.1
+   * - descriptor crossing
+     - entry written, popped in the lane, read pointer back in the core
+     - core, lane, both
+     - 12.0
+     - 29.0
+   * - frame-time snapshot
+     - ``frame_sof`` or the lane's request, snapshot loaded, acknowledge back
+     - core, lane, both
+     - 12.0 and 15.5
+     - 42.0 and 41.2
+   * - lane clock mux
+     - ``select_hi`` changed until the switch is reported done
+     - core, lane, both
+     - 37.0 to LO
+     - 30.0 to HI
+   * - ring request
+     - header taken until the answer's last word leaves
+     - core, ring, both
+     - 100 (ring)
+     -
+
+The random start of the ring bench is drawn only for the ring reset and for both
+resets together, because the core reset alone leaves the ring node's own domain
+undefined. The unit bench rebuilds the partition's and the top's reset wiring
+around the crossing modules, so the top-level testbench repeats the lane part on
+the real hierarchy. Its run ``test=reset_sweep`` resets each lane three times, 12
+resets in all, at 0 to 36.3 ns after the end of a burst in steps of 3.3 ns, which
+walks through every lane cycle of the lane pipeline and the FIFO and syndrome
+crossings at changing core phases. The sign-off command takes at most twelve
+bench runs, so this run stands outside it as ``make bench-reset-sweep``, which
+builds and runs the bench as that command does. Each bench has bad inputs that it
+must fail on: a descriptor crossing that shows an entry before both halves are
+ready, resets of 10 ns, a ring node whose crossing reset takes the ring reset
+alone, and, for the top-level run, a lane partition whose core half takes
+``core_rst_n`` alone.
+
 Scan has eight chains in each partition instance and eight at the top, 40 in all.
 Top ports ``scan_in[7:0]`` and ``scan_out[7:0]`` serve the top's chains, and
 ``scan_in[8+8n+k]`` enters chain k of ``u_laneN``. The chains are stitched on the
