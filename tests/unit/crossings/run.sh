@@ -8,7 +8,6 @@ root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/crossings_unit}
 cells=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdcell
 
-source "$root/tools/simulation.sh"
 mkdir -p "$build"
 
 for group in SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 INVBUF_RVT_TT_201020; do
