@@ -11,14 +11,20 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CI_OUT ?= $(FLOW_BUILD)/ci
 
-.PHONY: all test ci model-tests unit-tests bench-lane bench-top coverage-lane coverage-top mutants-lane mutants-top \
-        flow-ci equivalence-ci early-ci floorplan-ci own-checks-ci cases signoff signoff-lane signoff-top sims
+.PHONY: all test ci ci-parts model-tests unit-tests bench-lane bench-top coverage-lane coverage-top mutants-lane \
+        mutants-top flow-ci equivalence-ci early-ci early-lane-ci early-top-ci floorplan-ci own-checks-ci cases signoff \
+        signoff-lane signoff-top sims
 
 all: lane_rx-place upstream_deframer-place
 
-# The landing checks, in order of cost
-test ci: model-tests unit-tests bench-lane bench-top coverage-lane coverage-top mutants-lane mutants-top flow-ci \
-         floorplan-ci equivalence-ci early-ci own-checks-ci
+# The landing checks, in order of cost. .ci/run runs the same parts side by side and refuses to
+# start when one of them is missing from its schedule.
+CI_PARTS := model-tests unit-tests bench-lane bench-top coverage-lane coverage-top mutants-lane mutants-top flow-ci \
+    floorplan-ci equivalence-ci early-lane-ci early-top-ci own-checks-ci
+test ci: $(CI_PARTS)
+
+ci-parts:
+	@echo $(CI_PARTS)
 
 # Reference model and its known-answer cases
 model-tests:
@@ -34,10 +40,10 @@ unit-tests:
 
 # Sign-off groups that need only the sources
 bench-lane:
-	$(SIGNOFF) run signoff/lane_rx.toml --only lock,design,bench --out $(CI_OUT)/lane_rx
+	$(SIGNOFF) run signoff/lane_rx.toml --only lock,design,bench --out $(CI_OUT)/lane_rx -j $(THREADS)
 
 bench-top:
-	$(SIGNOFF) run signoff/upstream_deframer.toml --only lock,design,bench --out $(CI_OUT)/upstream_deframer
+	$(SIGNOFF) run signoff/upstream_deframer.toml --only lock,design,bench --out $(CI_OUT)/upstream_deframer -j $(THREADS)
 
 coverage-lane:
 	$(SIGNOFF) run signoff/lane_rx.toml --only coverage --out $(CI_OUT)/lane_rx_coverage -j $(THREADS)
@@ -58,9 +64,14 @@ floorplan-ci: lane_rx-check-floorplan
 
 equivalence-ci: lane_rx-equivalence
 
-early-ci: lane_rx-place upstream_deframer-synth
-	$(SIGNOFF) run signoff/lane_rx.toml --early $(FLOW_BUILD)/lane_rx/place.def --out $(CI_OUT)/lane_rx_early
-	$(SIGNOFF) run signoff/upstream_deframer.toml --early $(FLOW_BUILD)/upstream_deframer/synth.v --out $(CI_OUT)/upstream_deframer_early
+early-ci: early-lane-ci early-top-ci
+
+early-lane-ci: lane_rx-place
+	$(SIGNOFF) run signoff/lane_rx.toml --early $(FLOW_BUILD)/lane_rx/place.def --out $(CI_OUT)/lane_rx_early -j $(THREADS)
+
+early-top-ci: upstream_deframer-synth
+	$(SIGNOFF) run signoff/upstream_deframer.toml --early $(FLOW_BUILD)/upstream_deframer/synth.v \
+	    --out $(CI_OUT)/upstream_deframer_early -j $(THREADS)
 
 # The project's own checks, each seen to fail on a bad input, and the simulations that pass on
 # what CI builds
