@@ -802,4 +802,29 @@ ports, and checks egress against the SDUs it sent. The partitions are tested whe
 they stand by that bench. The project's own scripts cover the rate-switch netlist
 simulation, scan shift through all 40 chains, a four-state reset simulation, the
 latency simulation, flat timing across the hierarchy, insertion delay and skew,
-SLVT share, utilization and channel widths, and the IR sum of the two levels.
+SLVT share, utilization and channel widths, and the IR sum of the two levels. The
+reset sweep drives each crossing with every reset that touches it, at its minimum
+length, in each cycle of one transfer, in a unit bench of the crossing modules and in
+one run of the top-level testbench. The rate switch is simulated on the routed
+partition alone and on the routed top with the partitions' netlists inside, with
+delays from both levels' extraction at SS and at FF.
+
+Sign-off
+~~~~~~~~
+
+A level is signed off when the sign-off command gives SIGNOFF PASS on its routed
+database and every one of the project's scripts above passes on the same databases,
+from one ``make signoff`` in a clean checkout. A miss that stays open is listed in
+``signoff/pending`` with its figure and cause.
+
+The kit's SRAM views are typical only, so every top-level figure that passes through
+an SRAM (slack, insertion delay, power and static drop) is an estimate, taken with
+twice the derate at SS and FF. The top's sign-off also sees the partitions through
+their abstracts and timing views, so its figures are estimates until the flat checks
+confirm them. Documents mark such figures as estimates.
+
+A change after release is made as an ECO. The released RTL and scripts stay as they
+are, so that make rebuilds the released database, and the ECO is a script on that
+routed database. Any RTL or test change comes as a patch in ``eco/`` that make
+applies to a copy. The ECO has a sign-off configuration of its own with the same
+limits, a ``[frozen]`` table of what must not change, and its own targets.
