@@ -16,9 +16,8 @@ corner_kit = $(word 2,$(subst :, ,$(1)))
 corner_view = $(word 3,$(subst :, ,$(1)))
 HANDOFF_CORNER_NAMES := $(foreach corner,$(HANDOFF_CORNERS),$(call corner_name,$(corner)))
 
-# The constraints source the sign-off command's helper for the port budgets; the hand-off
-# carries a copy beside them
-HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+# The chip's constraints are written from a session at the first corner, SS
+HANDOFF_SDC_CORNER := $(firstword $(HANDOFF_CORNERS))
 
 HANDOFF_LEF_READER ?= openroad -no_splash -exit
 HANDOFF_TIMER ?= sta -no_splash -exit
@@ -142,23 +141,35 @@ $(foreach corner,$(HANDOFF_CORNER_NAMES),$(HANDOFF_OUT)/spef/$(1)_$(corner).spef
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy_rule,$(level))))
 
-# Constraints of the three modes and what they source, with the helper's path made relative
+# Constraints of each level and mode as plain SDC: the mode's own files read into the routed
+# level, loaded as for its SS view but with the port drivers and, in the partition, the rate
+# switch of the mode, then written out whole
 define handoff_sdc_rule
-$(HANDOFF_WORK)/$(1)_sdc_delivered: $(call all_sdc,$(1)) $(HANDOFF_SDC_HELPER)
-	rm -rf $(HANDOFF_OUT)/sdc/$(1) && mkdir -p $(HANDOFF_OUT)/sdc/$(1)
-	cp $(HANDOFF_SDC_HELPER) $(HANDOFF_OUT)/sdc/clock_arrival.tcl
-	cp $(call all_sdc,$(1)) $(HANDOFF_OUT)/sdc/$(1)
-	sed -i 's|^source $(HANDOFF_SDC_HELPER)$$$$|source [file join [file dirname [info script]] .. clock_arrival.tcl]|' \
-	    $(HANDOFF_OUT)/sdc/$(1)/*.sdc
-	! grep -n '^ *source /' $(HANDOFF_OUT)/sdc/$(1)/*.sdc
-	mkdir -p $(HANDOFF_WORK) && touch $$@
+$(HANDOFF_WORK)/sdc/$(1)_$(2).sdc: $(call handoff_file,$(1),odb) $(call handoff_file,$(1),spef) $(call all_sdc,$(1)) \
+        flow/handoff/load_view.tcl flow/handoff/constraints.tcl \
+        $($(1)_HANDOFF_LEFS) $(call $(1)_handoff_libs,$(call corner_view,$(HANDOFF_SDC_CORNER)))
+	@mkdir -p $(HANDOFF_WORK)/sdc
+	@echo "handoff: constraints of $(1) in $(2)"
+	@env -u TIMING_VIEW $(call handoff_env,$(1)) LIB_FILES='$(call kit_libs,$(call corner_kit,$(HANDOFF_SDC_CORNER)))' \
+	    ADDITIONAL_LIBS='$(call $(1)_handoff_libs,$(call corner_view,$(HANDOFF_SDC_CORNER)))' \
+	    VIEW_SPEF=$(call handoff_file,$(1),spef) VIEW_SDC=constraints/$(1)/$(2).sdc VIEW_CONSTRAINTS=$$@.new \
+	    $(LAYOUT) flow/handoff/constraints.tcl > $$(basename $$@).log 2>&1
+	@mv $$@.new $$@
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_rule,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+
+# The written files alone, none of the files they were written from
+handoff_sdc = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc/$(level)_$(mode).sdc))
+$(HANDOFF_WORK)/sdc_delivered: $(handoff_sdc)
+	rm -rf $(HANDOFF_OUT)/sdc
+	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF_OUT)/sdc/$(level) && \
+	    $(foreach mode,$(HANDOFF_MODES),cp $(HANDOFF_WORK)/sdc/$(level)_$(mode).sdc $(HANDOFF_OUT)/sdc/$(level)/$(mode).sdc &&)) true
+	touch $@
 
 handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/gds/$(level).gds $(HANDOFF_OUT)/lef/$(level).lef \
     $(HANDOFF_OUT)/verilog/$(level).v $(HANDOFF_OUT)/verilog/$(level).pg.v $(HANDOFF_WORK)/$(level)_views_merged \
     $(HANDOFF_OUT)/scan/$(level)_chains.txt \
-    $(foreach corner,$(HANDOFF_CORNER_NAMES),$(HANDOFF_OUT)/spef/$(level)_$(corner).spef) $(HANDOFF_WORK)/$(level)_sdc_delivered)
+    $(foreach corner,$(HANDOFF_CORNER_NAMES),$(HANDOFF_OUT)/spef/$(level)_$(corner).spef)) $(HANDOFF_WORK)/sdc_delivered
 
 # Checks
 # One check as a shell step: its summary is printed, and a failure noted in $failed so that the
