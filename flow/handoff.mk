@@ -209,12 +209,27 @@ lane_view_match = sed '/^library (/d' $(HANDOFF_SOURCE)/lane_rx/lane_rx_$(call c
     echo "lane_rx views: hi_lo at $(call corner_name,$(1)) equals the flow's lane_rx_$(call corner_view,$(1)).lib" \
         >> $(HANDOFF_WORK)/check/$(2).txt
 
+# The constraints in the timer with the hand-off's netlist, SPEF and views at SS: (1) level,
+# (2) constraint files, one for each mode, (3) name of the check. Worst setup and hold must be
+# within HANDOFF_SDC_TOLERANCE ps of the flow's final report, whose scenes are named by corner
+# in the main mode (hi) and MODE_CORNER in the others.
+HANDOFF_SDC_TOLERANCE := 5
+HANDOFF_FLOW_SCENES := hi slow shift shift_slow
+upstream_deframer_sdc_check_libs = $(MACRO_LIBS) $(HANDOFF_OUT)/lib/lane_rx_hi_lo_$(call corner_name,$(HANDOFF_SDC_CORNER)).lib
+lane_rx_sdc_check_libs =
+sdc_check = env CHECK_CELL=$(1) CHECK_SDCS='$(2)' CHECK_SUMMARY=$(HANDOFF_WORK)/check/$(3).txt \
+    CHECK_LIBS='$(call kit_libs,$(call corner_kit,$(HANDOFF_SDC_CORNER))) $($(1)_sdc_check_libs)' \
+    CHECK_NETLIST=$(HANDOFF_OUT)/verilog/$(1).v CHECK_SPEF=$(HANDOFF_OUT)/spef/$(1)_$(call corner_name,$(HANDOFF_SDC_CORNER)).spef \
+    CHECK_FLOW_REPORT=$(HANDOFF_SOURCE)/$(1)/final.timing.rpt CHECK_FLOW_SCENES='$(HANDOFF_FLOW_SCENES)' \
+    CHECK_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) $(HANDOFF_TIMER) -threads $(THREADS) flow/handoff/check_sdc.tcl
+
 handoff-check: $(handoff_files)
 	@mkdir -p $(HANDOFF_WORK)/check; failed=0; \
 	$(foreach level,$(HANDOFF_LEVELS),\
 	    $(call handoff_check,$(level)_lef,$(call lef_check,$(level),$(HANDOFF_OUT)/lef/$(level).lef,$(level)_lef)) \
 	    $(call handoff_check,$(level)_liberty,$(call liberty_check,$(level),$(wildcard $(HANDOFF_OUT)/lib/$(level)_*.lib),$(HANDOFF_WORK)/check/$(level).pins,$(level)_liberty)) \
-	    $(call handoff_check,$(level)_gds,$(call gds_check,$(level),$(HANDOFF_OUT)/gds/$(level).gds,$(level)_gds,$(GDS_ALLOW_EMPTY)))) \
+	    $(call handoff_check,$(level)_gds,$(call gds_check,$(level),$(HANDOFF_OUT)/gds/$(level).gds,$(level)_gds,$(GDS_ALLOW_EMPTY))) \
+	    $(call handoff_check,$(level)_sdc,$(call sdc_check,$(level),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/sdc/$(level)/$(mode).sdc),$(level)_sdc))) \
 	$(call handoff_check,clock_tree_delays,$(call order_check,$(HANDOFF_OUT)/lib,clock_tree_delays)) \
 	$(call handoff_check,lane_rx_views,( $(foreach corner,$(HANDOFF_CORNERS),$(call lane_view_match,$(corner),lane_rx_views) &&) true )) \
 	exit $$failed
@@ -222,7 +237,10 @@ handoff-check: $(handoff_files)
 # The checks on bad inputs, each of which must fail: the router's own abstract of the top, with
 # the supply layers obstructed; the top's views against its pins with one taken away and one
 # added; views whose slow and fast corners are swapped; the top's GDS with no cell allowed to
-# lack a layout; the partition's view at SS against the flow's at FF
+# lack a layout; the partition's view at SS against the flow's at FF; and the partition's
+# constraints of hi three times: as the flow reads them, sourcing the sign-off command's helper;
+# written with one reference pin renamed, as if from another layout; and written without
+# reference pins, so that every budget counts from the clock edge at the port
 handoff_expect_failure = rm -f $(HANDOFF_WORK)/check/$(1).txt; \
     if ( $(2) ) > $(HANDOFF_WORK)/check/$(1).out 2>&1; then \
         cat $(HANDOFF_WORK)/check/$(1).txt 2>/dev/null; echo "FAIL $(1): the check passed a bad input"; failed=1; \
@@ -241,11 +259,18 @@ handoff-check-bad: handoff-check
 	    esac; \
 	done; \
 	{ sed 1d $(HANDOFF_WORK)/check/upstream_deframer.pins; echo "spare north M5"; } > $(HANDOFF_WORK)/check/bad.pins; \
+	mkdir -p $(HANDOFF_WORK)/check/renamed $(HANDOFF_WORK)/check/unreferenced; \
+	sed '0,/-reference_pin \[get_pins {/s//-reference_pin [get_pins {renamed_/' $(HANDOFF_OUT)/sdc/lane_rx/hi.sdc \
+	    > $(HANDOFF_WORK)/check/renamed/hi.sdc; \
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF_OUT)/sdc/lane_rx/hi.sdc > $(HANDOFF_WORK)/check/unreferenced/hi.sdc; \
 	$(call handoff_expect_failure,bad_top_lef,$(call lef_check,upstream_deframer,$(HANDOFF_WORK)/upstream_deframer_raw.lef,bad_top_lef)) \
 	$(call handoff_expect_failure,bad_liberty_pins,$(call liberty_check,upstream_deframer,$(wildcard $(HANDOFF_OUT)/lib/upstream_deframer_*.lib),$(HANDOFF_WORK)/check/bad.pins,bad_liberty_pins)) \
 	$(call handoff_expect_failure,bad_corner_order,$(call order_check,$(HANDOFF_WORK)/check/swapped,bad_corner_order)) \
 	$(call handoff_expect_failure,bad_top_gds,$(call gds_check,upstream_deframer,$(HANDOFF_OUT)/gds/upstream_deframer.gds,bad_top_gds,)) \
 	$(call handoff_expect_failure,bad_lane_views,$(call lane_view_match,ss:SS:fast,bad_lane_views)) \
+	$(call handoff_expect_failure,bad_sdc_sources,$(call sdc_check,lane_rx,constraints/lane_rx/hi.sdc,bad_sdc_sources)) \
+	$(call handoff_expect_failure,bad_sdc_renamed,$(call sdc_check,lane_rx,$(HANDOFF_WORK)/check/renamed/hi.sdc,bad_sdc_renamed)) \
+	$(call handoff_expect_failure,bad_sdc_unreferenced,$(call sdc_check,lane_rx,$(HANDOFF_WORK)/check/unreferenced/hi.sdc,bad_sdc_unreferenced)) \
 	exit $$failed
 
 # Manifest: every file with its size and checksum, and the routed layouts it was taken from.

@@ -1,0 +1,128 @@
+# Reads the hand-off constraints of one level in the timer with the level's netlist, SPEF and
+# views, each mode in a scene of its own, and holds the worst setup and hold slack of the modes
+# that the flow reports to the flow's own figures for the same layout.
+
+# Everything runs inside a proc, because read_sdc runs a file at global level, where the
+# variables of a constraint source would overwrite the check's own.
+proc check_constraints {} {
+    set faults {}
+    set lines {}
+
+    foreach lib $::env(CHECK_LIBS) {
+        read_liberty $lib
+    }
+    read_verilog $::env(CHECK_NETLIST)
+    link_design $::env(CHECK_CELL)
+    read_spef -name routed $::env(CHECK_SPEF)
+
+    # Plain constraints
+    # A file that sources another or calls a procedure of the sign-off command's helper reads
+    # here, where the helper is installed, but not at the chip.
+    set modes {}
+    foreach file $::env(CHECK_SDCS) {
+        set mode [file rootname [file tail $file]]
+        if {![file readable $file]} {
+            lappend faults "$mode: no file $file"
+            continue
+        }
+        set handle [open $file]
+        set text [read $handle]
+        close $handle
+        set number 0
+        foreach line [split $text \n] {
+            incr number
+            if {[regexp {^\s*#} $line]} {
+                continue
+            }
+            if {[regexp {\m(source|at_mean_arrival|mean_clock_arrival|clock_arrival::\w+)\M} $line -> word]} {
+                lappend faults "$mode: line $number calls $word"
+            }
+        }
+        set references [regexp -all -- {-reference_pin} $text]
+
+        # Every message while the file is read is a fault: an unknown command stops the read
+        # with an error, and an object that matches nothing gives a warning.
+        set_mode $mode
+        define_scene $mode -mode $mode -liberty $::env(CHECK_LIBS) -spef routed
+        sta::redirect_string_begin
+        set failed [catch {read_sdc -mode $mode $file} message]
+        set messages [string trim [sta::redirect_string_end]]
+        if {$failed} {
+            lappend faults "$mode: read stopped: $message"
+        }
+        foreach message [split $messages \n] {
+            lappend faults "$mode: $message"
+        }
+        if {!$failed && $messages eq ""} {
+            lappend modes $mode
+            dict set counts $mode "[llength [split [string trim $text] \n]] lines, $references port budgets on a reference pin"
+        }
+    }
+    if {[llength $faults]} {
+        return [list $lines $faults]
+    }
+
+    # Flow's figures
+    # The last table of the flow's report: the main mode (hi) under the corner's name, each
+    # other mode under MODE_CORNER
+    set flow {}
+    set handle [open $::env(CHECK_FLOW_REPORT)]
+    set table 0
+    foreach line [split [read $handle] \n] {
+        if {[string match "Setup and hold in each scene, extracted" $line]} {
+            set flow {}
+            set table 1
+        } elseif {$table && [regexp {^(\S+)\s+(setup|hold)\s+worst\s+(\S+) ps} $line -> scene check slack]} {
+            dict set flow $scene $check $slack
+        } else {
+            set table 0
+        }
+    }
+    close $handle
+
+    # Worst slack of each mode at this corner
+    foreach mode $modes {
+        set figures {}
+        foreach {check delay} {setup max hold min} {
+            set worst {}
+            foreach path [find_timing_paths -path_delay $delay -scenes $mode -group_path_count 1] {
+                lappend worst [get_property $path slack]
+            }
+            if {![llength $worst]} {
+                lappend faults "$mode: no $check path timed"
+                continue
+            }
+            set slack [tcl::mathfunc::min {*}$worst]
+            if {![dict exists $::env(CHECK_FLOW_SCENES) $mode]} {
+                lappend figures [format "%s %+.1f ps (not in the flow's report)" $check $slack]
+                continue
+            }
+            set scene [dict get $::env(CHECK_FLOW_SCENES) $mode]
+            if {![dict exists $flow $scene $check]} {
+                lappend faults "$mode: no $check figure of scene $scene in $::env(CHECK_FLOW_REPORT)"
+            } else {
+                set reported [dict get $flow $scene $check]
+                lappend figures [format "%s %+.1f ps (flow %+.1f)" $check $slack $reported]
+                if {abs($slack - $reported) > $::env(CHECK_TOLERANCE)} {
+                    lappend faults [format "%s: worst %s %+.1f ps, %.1f ps from the flow's %+.1f ps in scene %s" \
+                        $mode $check $slack [expr {abs($slack - $reported)}] $reported $scene]
+                }
+            }
+        }
+        lappend lines "$::env(CHECK_CELL) $mode: [dict get $counts $mode], read cleanly; [join $figures {, }]"
+    }
+    return [list $lines $faults]
+}
+
+lassign [check_constraints] lines faults
+set summary [open $::env(CHECK_SUMMARY) w]
+foreach line $lines {
+    puts $summary $line
+}
+foreach fault $faults {
+    puts $summary "FAIL $::env(CHECK_CELL) constraints: $fault"
+}
+close $summary
+if {[llength $faults]} {
+    exit 1
+}
