@@ -57,10 +57,8 @@ the checksum of each level's routed DEF, only when all checks pass.
    * - ``spef/LEVEL_{ss,tt,ff}.spef``
      - the flow's extraction of the routed level. The kit's extraction rules hold one
        process corner, so the three files are one extraction (hard links).
-   * - ``sdc/upstream_deframer/*.sdc``, ``sdc/lane_rx/*.sdc``
-     - the constraints of ``hi``, ``lo`` and ``shift`` with the files they source.
-       ``sdc/clock_arrival.tcl`` is the sign-off command's helper for the port
-       budgets (``at_mean_arrival``), and the constraints source it from there.
+   * - ``sdc/LEVEL/{hi,lo,shift}.sdc``
+     - the constraints of each mode as plain SDC, each file complete in itself
    * - ``scan/LEVEL_chains.txt``
      - the order of every scan chain, its length, inversion parity and lockup latches
    * - ``clock_tree_delays.txt``
@@ -78,6 +76,20 @@ views hold arcs from both lane sources at its south pins and ``scan_out``, becau
 its clock mux passes either; the top's constraints of each mode set aside the arcs of
 the source that the mode does not use.
 
+Our own constraint files count each port budget from the register nearest the mean
+clock arrival, which they find as they are read by calling a procedure of the sign-off
+command (``at_mean_arrival``). The chip gets the constraints as the timer holds them
+once they are applied to the routed level, so that each budget names its register
+(``-reference_pin``) and the files call nothing. Each mode is read into a session
+loaded as for the SS view, with the port drivers (``BUFx4_ASAP7_75t_R``) kept and, in
+the partition, the other lane source's gate held shut, and written with
+``write_sdc``. The registers are therefore picked at SS, whereas the flow picks them
+over SS and FF together. At the top the lane clocks reach no register outside the
+partitions, so the PHY budgets name no register and count from the lane clock's
+edge at the port, as they do in the flow and at sign-off. The written files carry
+no comments, and the reasons for their exceptions are given under 'Constraints the
+chip must keep' below. The files they were written from are not part of the hand-off.
+
 ``make handoff`` checks that each abstract reads in OpenROAD with the routed die's
 size and pin count, every signal pin on the die's edge and on the level's pin
 layers, the supply pins on their layers, the routing layers obstructed and M8 and M9
@@ -87,23 +99,84 @@ clock tree delay of every clock pin falls from SS to TT to FF in every view; and
 that each GDS has its level as the only top cell, within the die, with the four
 partitions placed and no cell empty but the SRAMs; and that the partition's views of
 ``hi`` and ``lo`` equal, but for the library name, those the top was built and signed
-with. ``make handoff-check-bad`` runs the checks on five bad inputs, each of which must
+with.
+
+It also reads each level's constraints in OpenSTA with the hand-off's own netlist,
+SPEF and views at SS (for the top, the partition's ``hi_lo`` view, with which the top
+was built), each mode in a scene of its own. A file fails if it sources another file
+or calls the sign-off command's procedures, if any message comes while it is read (an
+unknown command, or an object that matches nothing), or if the worst setup or hold
+slack at SS of ``hi`` or ``shift`` is more than 5 ps from the flow's final report of
+the same layout. The flow does not time ``lo``, so its figures are only shown. On the
+current layouts the check gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 17 17 17 17
+
+   * - level
+     - mode
+     - setup at SS (ps)
+     - flow's report
+     - hold at SS (ps)
+     - flow's report
+   * - ``upstream_deframer``
+     - ``hi``
+     - +9.4
+     - +8.4
+     - +42.6
+     - +42.6
+   * - ``upstream_deframer``
+     - ``lo``
+     - +9.4
+     -
+     - +42.6
+     -
+   * - ``upstream_deframer``
+     - ``shift``
+     - +93.2
+     - +93.3
+     - +36.5
+     - +34.1
+   * - ``lane_rx``
+     - ``hi``
+     - +125.7
+     - +125.5
+     - +38.6
+     - +38.6
+   * - ``lane_rx``
+     - ``lo``
+     - +125.7
+     -
+     - +38.6
+     -
+   * - ``lane_rx``
+     - ``shift``
+     - +742.3
+     - +742.3
+     - +38.6
+     - +38.6
+
+``make handoff-check-bad`` runs the checks on eight bad inputs, each of which must
 fail: the router's own abstract of the top (M8 and M9 obstructed), the top's views
 against a pin list with a pin changed, views with SS and FF swapped, the top's GDS
-with no empty cell allowed, and the partition's view at SS against the flow's at FF.
+with no empty cell allowed, the partition's view at SS against the flow's at FF, and
+three sets of the partition's ``hi`` constraints. These are the project's own files,
+which call the sign-off command's procedure, the written file with one reference
+register renamed, as if it came from another layout, and the written file without its
+reference registers, so that every budget counts from the clock edge at the port (the
+worst hold at SS then fell from +38.6 to -148.8 ps).
 
-On the layouts above, ``make handoff`` with ``THREADS=3`` took 412 s from an empty
-hand-off folder (6.9 minutes, on a machine that other runs kept at a load of about 12 of
-its 15 cores), most of it in the 18 timing view sessions (25 to 60 s each at the top and
-12 to 25 s in the partition). ``make handoff-check-bad`` then took 40 s. The two GDS
-files are those that the levels' sign-off runs judged (the same SHA-256), and no DRC or
-LVS was run on them again. The SPEF files are the flow's extraction, not the sign-off
-command's, which adds its own via resistances. As a test of the hand-off alone, we timed
-the top in OpenSTA from its files only (the top's netlist and SPEF,
-``sdc/upstream_deframer/hi.sdc`` with its helper, the partition's view at SS and the
-kit's libraries): ``hi`` at SS read +35.7 ps of setup, against +37.0 ps at sign-off.
-That took five minutes and is not part of ``make handoff``, and ``lo`` and ``shift``
-were not timed that way.
+On the current layouts (the MANIFEST gives the checksum of each routed DEF),
+``make handoff`` with ``THREADS=3`` took 1,061 s from an empty hand-off folder (17.7 minutes,
+while a sign-off run kept the machine at a load of 13 to 17 of its 15 cores). The 18
+timing view sessions took 9 minutes (about 35 s each at the top and 20 s in the
+partition), the six constraint sessions 47 s, and the constraint check 6.5 minutes at
+the top, where one timing update covers all three modes, and 48 s in the partition.
+``make handoff-check-bad``, which repeats every check first, then took 477 s, 47 s of
+it on the three sets of constraints. The GDS files are the flow's own, and no DRC or
+LVS was run on them here. The SPEF files are the flow's extraction, not the sign-off
+command's, which adds its own via resistances.
 
 Placement
 ---------
@@ -469,8 +542,9 @@ Constraints the chip must keep
 
 Timed through the views, the block's own paths are inside the arcs, and the chip adds
 only its constraints at the block's pins. Timed flat, with the netlists and SPEF of both
-levels, the chip must carry the block's exceptions. Each of these stands in
-``sdc/upstream_deframer`` or ``sdc/lane_rx`` with its reason:
+levels, the chip must carry the block's exceptions. Each of these is in
+``sdc/upstream_deframer`` or ``sdc/lane_rx``, whose written files carry no comments,
+so the reasons are given here:
 
 .. list-table::
    :header-rows: 1
