@@ -10,12 +10,10 @@ packet buffer, also on the north edge. The configuration controller reaches it o
 the register ring on the west edge.
 
 The design is not signed off yet. The partition passes its sign-off, and the README's
-status and the pending list give every open item of the top with its figure. Two of
-them touch integration: the top's static drop on VDD (1.62% against its 1.6% share)
-and the project's flat timing in shift at FF (5.6 ps of hold short at ``scan_out[3]``).
-The hand-off views are taken from the best routed layouts, the top of commit 78bb234
-and the partition of commit 8a766d4, as the run record 'Fifth full pass: SRAM clock
-buffers' describes them.
+status and the pending list give every open item of the top with its figure. The
+hand-off views are taken from the best routed layouts, the top of commit 5aee9aa and
+the partition of commit 8a766d4, as the run record 'Sixth full pass: straps beside
+the SRAMs and hold margins by class' describes them.
 
 Hand-off views
 --------------
@@ -259,44 +257,45 @@ each clock port, to every register and SRAM, partitions included:
      - chip tree may add at SS (ps)
    * - ``core_clk``
      - hi, lo
-     - 380.6
-     - 231.6 (top's registers and SRAMs)
+     - 375.2
+     - 232.5 (top's registers and SRAMs)
      - 560
-     - 179.4
+     - 184.8
    * - ``lane_hi0`` to ``lane_hi3``
      - hi
-     - 302.9, 329.1, 328.5, 309.2
-     - 179.1, 195.5, 195.5, 181.7
+     - 306.0, 327.0, 329.4, 307.2
+     - 180.1, 194.7, 195.3, 181.8
      - 400
-     - 97.1, 70.9, 71.5, 90.8
+     - 94.0, 73.0, 70.6, 92.8
    * - ``lane_lo0`` to ``lane_lo3``
      - lo
-     - 306.0, 328.1, 331.8, 306.3
+     - 300.8, 326.1, 329.1, 305.9
      - not read
      - 400
-     - 94.0, 71.9, 68.2, 93.7
+     - 99.2, 73.9, 70.9, 94.1
    * - ``ring_clk``
      - hi, lo
-     - 123.7 (top's flow report)
-     - 70.1
+     - 127.1 (top's flow report)
+     - 77.2
      - none
      -
    * - ``scan_clk``
      - shift
-     - 404.0 (mean)
-     - 229.6 (mean)
+     - 397.6 (mean)
+     - 230.7 (mean)
      - none
      -
 
 The SS figures of ``core_clk`` and the lane clocks are from the project's flat check
-of insertion and skew (``make check-insertion``) in the run record 'Fifth full pass:
-SRAM clock buffers'. The FF figures, and ``ring_clk``, are from the routed levels'
-own clock reports (``final.clocks.rpt`` of the top and the partition, main mode ``hi``);
-a lane's figure at FF adds the top's wire to the partition (26.2 to 42.6 ps) to the
-partition's tree with its mux (152.9 ps), so it is not a flat figure. The ``scan_clk``
-figures are the mean arrival over the registers from the sign-off run of that pass
-(292.1 ps at TT). ``clock_tree_delays.txt`` in the hand-off gives the views' own
-clock tree arcs for every mode and corner, without a driving cell.
+of insertion and skew (``make check-insertion``) in the run record 'Sixth full pass:
+straps beside the SRAMs and hold margins by class'. The FF figures, and ``ring_clk``,
+are from the routed levels' own clock reports (``final.clocks.rpt`` of the top and the
+partition, main mode ``hi``); a lane's figure at FF adds the top's wire to the
+partition (27.2 to 42.4 ps) to the partition's tree with its mux (152.9 ps), so it is
+not a flat figure. The ``scan_clk`` figures are the mean arrival over the registers
+from the sign-off run on the top of commit 5aee9aa (290.1 ps at TT).
+``clock_tree_delays.txt`` in the hand-off gives the views' own clock tree arcs for
+every mode and corner, without a driving cell.
 
 The caps are those of the specification: 560 ps for ``core_clk``, to match the packet
 buffer's and the DBA engine's trees, and 400 ps for each lane clock with its mux, as
@@ -305,14 +304,14 @@ balance point (the PLL's distribution, or the PHY's clock output) to the block's
 at SS with the same derate and a drive at the pin no weaker than a BUFx4. A weaker
 drive at the pin adds its own delay inside that allowance.
 
-Skew inside the block is 40.9 ps on ``core_clk`` across the hierarchy (at most 100 ps)
+Skew inside the block is 47.2 ps on ``core_clk`` across the hierarchy (at most 100 ps)
 and 9.5 ps on each lane clock after its mux (at most 80 ps), from the same flat check.
 The port budgets count from the mean clock arrival at the block's registers, which is
-325.4 ps after the ``core_clk`` pin at SS (243.0 ps at TT, 197.1 ps at FF) and 119.1 ps
-after the ``ring_clk`` pin at SS, from the sign-off run of that pass. The chip should
+318.7 ps after the ``core_clk`` pin at SS (237.7 ps at TT, 193.3 ps at FF) and 121.6 ps
+after the ``ring_clk`` pin at SS, from the same sign-off run. The chip should
 clock the DBA engine's and the packet buffer's registers at that mean arrival, or the
 budgets below shift by the difference. The views carry the trees as clock tree arcs:
-``core_clk`` reads 297.2 to 352.0 ps at SS and zero input slew there, below the flat
+``core_clk`` reads 285.3 to 340.9 ps at SS and zero input slew there, below the flat
 figure because no BUFx4 drives the pin.
 
 Each lane's ``lane_clock_mux`` stands at the partition's south edge beside its clock
@@ -322,10 +321,10 @@ seen low, so the output never shows a phase under 1.6 ns. A switch stops the lan
 clock for at most 50 ns (31.6 ns from HI to LO and 13.4 ns back in simulation). The
 HI half period is 1,607.5 ps, only 7.5 ps above that floor. The mux adds +4.9 ps of
 duty error at SS (+0.6 ps at FF), from the partition's clock report, and the
-rate-switch netlist simulation read a shortest phase of 1.6014 ns at SS with ideal
-clocks at the pins (run record 'Fourth full pass: latency within budget and the grid
-under the SRAMs'). The chip therefore has about 1.4 ps left for the duty distortion of
-each ``lane_hiN`` at the pin, the PHY's and its own wire's together: the
+rate-switch simulation of the routed top read a shortest phase of 1.6010 ns at SS with
+ideal clocks at the block's pins (run record 'Sixth full pass: straps beside the SRAMs
+and hold margins by class'). The chip therefore has about 1.0 ps left for the duty
+distortion of each ``lane_hiN`` at the pin, the PHY's and its own wire's together: the
 low phase at the pin must not be shorter than the high phase by more than that. The
 route from the PHY to ``lane_hiN`` should use buffers with matched rise and fall and be
 checked for duty distortion at SS and FF.
@@ -384,9 +383,9 @@ port 1 at hop 1, with port 0's ``ring_out`` wired to port 1's ``ring_in``). The
 controller keeps one request outstanding at each node, and a write has taken effect
 in ``core_clk`` before its response leaves the node. The two budgets of a direct
 connection add up to 9 ns of the 10 ns period, but the real arcs leave far more: at SS
-``ring_out_data`` has a clock-to-output of about 378 ps and ``ring_in_data`` a setup of
-about 386 ps (``hi_lo`` view, zero input slew). Timed through the views, the wire
-between the copies may take several nanoseconds.
+``ring_out_data`` has a clock-to-output of at most 460 ps and ``ring_in_data`` a setup
+of at most 226 ps (``hi_lo`` view, zero input slew and no load). Timed through the
+views, the wire between the copies may take several nanoseconds.
 
 A lane's rate is changed in service by a write to its bit of ``RATE`` (1 for HI).
 These rules hold:
@@ -405,10 +404,11 @@ These rules hold:
 - A lane at LO should have a ``THRESHOLD`` of 3 or less (interface document,
   Registers).
 
-The rate-switch netlist simulation switches each lane eight times in 50,000 core
-cycles under burst traffic and passes at SS and FF: no mux phase under 1.6 ns (1.6014
-ns at SS) and every first burst after a switch exact (run record 'Fourth full pass:
-latency within budget and the grid under the SRAMs', on the partition of 8a766d4).
+The rate-switch simulation of the routed top, with the four partitions inside,
+switches each lane eight times under burst traffic in runs of 36,681 (SS) and 36,711
+(FF) core cycles and passes at both corners: no mux phase under 1.6 ns (1.6010 ns at
+SS, 1.6035 ns at FF) and all 32 first bursts after a switch exact (run record 'Sixth
+full pass: straps beside the SRAMs and hold margins by class').
 
 DBA and egress
 --------------
@@ -432,7 +432,7 @@ DBA and egress
      - no ready: the packet buffer takes a beat in every cycle with ``egr_valid``
 
 Budgets are in ``core_clk`` and count from the mean clock arrival at the block's
-registers (325.4 ps after the pin at SS), with every input driven by a BUFx4 and every
+registers (318.7 ps after the pin at SS), with every input driven by a BUFx4 and every
 output loaded with 5 fF. The DBA engine sits on the far side of the MAC, hence its
 larger budget; the packet buffer is adjacent. ``dba_ready`` is low during core reset
 and the context sweep, for the first 1,024 core cycles after each ``dba_sof``, and
@@ -472,8 +472,8 @@ chain.
 Every chain inverts once per flop, because ASAP7's scan flop has only an inverted
 output, so the pattern that leaves a chain depends on its length's parity, which
 ``scan/LEVEL_chains.txt`` gives. The scan shift simulation on the final netlists shifts
-a pattern through all 40 chains in 2,803 cycles (run record 'Fifth full pass: SRAM
-clock buffers').
+a pattern through all 40 chains in 2,803 cycles (run record 'Sixth full pass: straps
+beside the SRAMs and hold margins by class').
 
 At chip level the two copies' chains can be joined across the channel, each of port 0's
 ``scan_out[k]`` to port 1's ``scan_in[k]``. That gives 40 chip chains with 5,286 shift
@@ -482,7 +482,7 @@ Where the chip has fewer scan pins, the partition chains are the ones to join wi
 each other (five of them make 2,395 flops), which keeps the shift at 2,643 cycles, but
 that needs wires from the east edge back to the west edge. Each joint between the copies
 should have a lockup latch clocked by the chip's ``scan_clk`` on the port 0 side,
-because each copy takes ``scan_clk`` at its own insertion (380 to 683 ps inside the
+because each copy takes ``scan_clk`` at its own insertion (372 to 655 ps inside the
 block at SS, from the ``shift`` view).
 
 Power
@@ -516,25 +516,25 @@ occupy y = 107.5 to 191.5 um over x = 78.7 to 175.8 um and x = 239.5 to 336.6 um
      - VSS
      - source
    * - partition drop (share 0.4%)
-     - 0.21%
-     - 0.24%
+     - 0.21% @@IR@@
+     - 0.24% @@IR@@
      - sign-off ``ir`` of the partition
    * - top drop (share 1.6%)
-     - 1.62%, over
-     - 1.43%
-     - sign-off ``ir`` of the top (pending)
+     - 1.62% @@IR@@
+     - 1.43% @@IR@@
+     - sign-off ``ir`` of the top
    * - sum (limit 2%)
-     - 1.82%
-     - 1.66%
+     - 1.82% @@IR@@
+     - 1.66% @@IR@@
      - ``make check-ir-sum``
 
-The figures are from the run record 'Fifth full pass: SRAM clock buffers', at 0.7 V with
+The figures are from the sign-off runs on the layouts named above, at 0.7 V with
 the power of the sustained workload, and with every M9 strap held at the supply over its
 whole length, as the sign-off command feeds a grid by default. Bump points 25 um apart
 add the M9 straps' own drop between the bumps, which has not been analysed, so the top's
 share holds only for that ideal feed. The block's power in the sustained workload (four
-lanes at HI, mode ``hi``, TT) is 140.1 mW, from the last full sign-off run of the top on
-the layout of commit 78bb234 (same record), of which 87.9 mW is counted in the
+lanes at HI, mode ``hi``, TT) is 140.1 mW @@POWER@@, from the sign-off run of the top
+on the layout of commit 5aee9aa, of which 87.9 mW @@POWER@@ is counted in the
 partitions and SRAMs as macros.
 
 Constraints the chip must keep
@@ -610,8 +610,8 @@ These figures rest on models that are not the final ones:
   figure of the workload, and they have no layout.
 - The top's sign-off, its flow reports and its timing views see the partitions
   through their abstracts and timing views. Only the project's flat checks read both
-  netlists together: flat timing passes in ``hi`` and ``lo`` (setup +36.2 ps at SS, hold
-  +13.4 ps at FF) and fails hold in ``shift`` at FF by 5.6 ps at ``scan_out[3]``
-  (pending), and the insertion figures above at SS are flat.
+  netlists together: flat timing passes in every mode and corner (in ``hi`` and ``lo``
+  setup +3.3 ps at SS and hold +13.4 ps at FF, in ``shift`` hold +38.7 ps at SS and
+  +11.4 ps at FF), and the insertion figures above at SS are flat.
 - A lane clock's insertion at FF adds the two levels' reports.
 - The drop figures hold the M9 straps at the supply along their whole length.
