@@ -14,40 +14,10 @@ set density 0.60
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $density
 
-# Register file by the ring
-# The first pass puts the register file in the middle of the die, where it sits between the
-# decoder and the parsers, although its events come from registers and its settings are
-# static. Its registers and the ring node's move to a grid west of lane 0's column, by the
-# ring pins, and a second pass places the rest round them.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set lane0 [[$block findInst u_lane0] getBBox]
-set column0 [[$block findInst "u_decoder.g_lane\[0\].u_buffer.u_sram.u_macro"] getBBox]
-set core [$block getCoreArea]
-set west_x0 [$core xMin]
-set west_x1 [expr {[$column0 xMin] - round(2.16 * $dbu)}]
-set west_y0 [$lane0 yMax]
-set west_y1 [$core yMax]
-
-set ring_registers {}
-foreach inst [$block getInsts] {
-    if {[string match u_register_file.* [$inst getName]] || [string match u_ring_node.* [$inst getName]]} {
-        lappend ring_registers $inst
-    }
-}
-set count [llength $ring_registers]
-set columns [expr {int(ceil(sqrt($count * double($west_x1 - $west_x0) / ($west_y1 - $west_y0))))}]
-set rows [expr {int(ceil(double($count) / $columns))}]
-set step_x [expr {($west_x1 - $west_x0) / $columns}]
-set step_y [expr {($west_y1 - $west_y0) / $rows}]
-set index 0
-foreach inst $ring_registers {
-    $inst setLocation [expr {$west_x0 + ($index % $columns) * $step_x}] [expr {$west_y0 + ($index / $columns) * $step_y}]
-    incr index
-}
-puts [format "register file by the ring: %d registers in %.1f x %.1f um" $count \
-    [expr {double($west_x1 - $west_x0) / $dbu}] [expr {double($west_y1 - $west_y0) / $dbu}]]
-global_placement -timing_driven -incremental -density $density
+# The register file is placed freely. Moved beside the ring pins after the first pass, its
+# registers went back beside the setting pins they drive, and the write strobe's cone stayed
+# spread between the two: it was the worst setup path (+4.3 ps at sign-off), and +38.7 ps
+# once the move was left out.
 
 # Slew, capacitance and fanout repair on the placed wires, then legal rows
 estimate_parasitics -placement
