@@ -21,8 +21,11 @@ over the adjusted capacity and none short of tracks, and the router left no DRC
 violation; the partition was not rebuilt. For the top of 'Fifth full pass: SRAM
 clock buffers', worst hold at FF is +14.7 ps, the global route ended with 44 gcell
 edges over the adjusted capacity and none short of tracks, and the router left no
-DRC violation; the partition was not rebuilt. The record of each run is the file
-named in the first column.
+DRC violation; the partition was not rebuilt. For the top of 'Sixth full pass:
+straps beside the SRAMs and hold margins by class', worst hold at FF is +14.4 ps, the
+global route ended with 55 gcell edges over the adjusted capacity (87 for its trial)
+and none short of tracks, and the router left no DRC violation. The record of each
+run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -203,4 +206,20 @@ named in the first column.
      - +34.9
      - 0.0
      - 156,449
+     -
+   * - ``r14_sixth_full_pass``
+     - upstream_deframer
+     - GDS after ECO and full sign-off (SIGNOFF PASS)
+     - 5aee9aa
+     - +8.4
+     - 0.0
+     - 158,278
+     - 21,230
+   * - ``r14_sixth_full_pass``
+     - upstream_deframer
+     - trial to the final stage, no register file step
+     - 5aee9aa, place.tcl changed
+     - +41.9
+     - 0.0
+     -
      -
