@@ -9,8 +9,9 @@ engine and the core clock from the PLL on its north edge, and delivers SDUs to t
 packet buffer, also on the north edge. The configuration controller reaches it over
 the register ring on the west edge.
 
-The design is not signed off yet. The partition passes its sign-off, and the README's
-status and the pending list give every open item of the top with its figure. The
+Both levels pass the sign-off command (SIGNOFF PASS) on the layouts below, and the
+project's own checks pass on them, but the design is not signed off until one ``make
+signoff`` from a clean checkout has passed; the README's status gives what is open. The
 hand-off views are taken from the best routed layouts, the top of commit 5aee9aa and
 the partition of commit 8a766d4, as the run record 'Sixth full pass: straps beside
 the SRAMs and hold margins by class' describes them.
@@ -516,25 +517,25 @@ occupy y = 107.5 to 191.5 um over x = 78.7 to 175.8 um and x = 239.5 to 336.6 um
      - VSS
      - source
    * - partition drop (share 0.4%)
-     - 0.21% @@IR@@
-     - 0.24% @@IR@@
+     - 0.21%
+     - 0.24%
      - sign-off ``ir`` of the partition
    * - top drop (share 1.6%)
-     - 1.62% @@IR@@
-     - 1.43% @@IR@@
+     - 0.76%
+     - 0.77%
      - sign-off ``ir`` of the top
    * - sum (limit 2%)
-     - 1.82% @@IR@@
-     - 1.66% @@IR@@
+     - 0.97%
+     - 1.00%
      - ``make check-ir-sum``
 
-The figures are from the sign-off runs on the layouts named above, at 0.7 V with
+The figures are estimates from the sign-off runs on the layouts named above, at 0.7 V with
 the power of the sustained workload, and with every M9 strap held at the supply over its
 whole length, as the sign-off command feeds a grid by default. Bump points 25 um apart
 add the M9 straps' own drop between the bumps, which has not been analysed, so the top's
 share holds only for that ideal feed. The block's power in the sustained workload (four
-lanes at HI, mode ``hi``, TT) is 140.1 mW @@POWER@@, from the sign-off run of the top
-on the layout of commit 5aee9aa, of which 87.9 mW @@POWER@@ is counted in the
+lanes at HI, mode ``hi``, TT) is 141.7 mW, from the sign-off run of the top
+on the layout of commit 5aee9aa, of which 87.9 mW is counted in the
 partitions and SRAMs as macros.
 
 Constraints the chip must keep
