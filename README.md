@@ -110,7 +110,7 @@ The top's run took 183 minutes at `-j 4` and the partition's 46. The top's power
 141.7 mW in the sustained workload (*est.*), and its setup slack at sign-off is thin
 (+4.3 ps, the register file's write strobe to its counters). A trial from the
 placement stage without the register file's placement step read +38.7 ps there; the
-step is removed from the flow after this run (see below), so the next layout differs
+step is removed from the flow after this run (commit 5a88e32), so the next layout differs
 from the one whose figures are given here.
 
 `make signoff` runs the layouts, both sign-off runs, the checks, the simulations and
