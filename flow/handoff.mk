@@ -238,7 +238,7 @@ handoff-check: $(handoff_files)
 # the supply layers obstructed; the top's views against its pins with one taken away and one
 # added; views whose slow and fast corners are swapped; the top's GDS with no cell allowed to
 # lack a layout; the partition's view at SS against the flow's at FF; and the partition's
-# constraints of hi three times: as the flow reads them, sourcing the sign-off command's helper;
+# constraints of hi three times: as the flow reads them, sourcing the sign-off command's SDC procedures;
 # written with one reference pin renamed, as if from another layout; and written without
 # reference pins, so that every budget counts from the clock edge at the port
 handoff_expect_failure = rm -f $(HANDOFF_WORK)/check/$(1).txt; \

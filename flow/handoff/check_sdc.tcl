@@ -16,8 +16,8 @@ proc check_constraints {} {
     read_spef -name routed $::env(CHECK_SPEF)
 
     # Plain constraints
-    # A file that sources another or calls a procedure of the sign-off command's helper reads
-    # here, where the helper is installed, but not at the chip.
+    # A file that sources another or calls one of the sign-off command's SDC procedures reads
+    # here, where those procedures are installed, but not at the chip.
     set modes {}
     foreach file $::env(CHECK_SDCS) {
         set mode [file rootname [file tail $file]]

@@ -98,7 +98,7 @@ Open work:
 | rate switch on the routed partition | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6064 ns at FF, no error | `make sim-rate-switch` |
 | rate switch on the routed top, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6010 ns at SS, 1.6035 ns at FF; 32 of 32 first bursts exact, no loss counted (587 s and 475 s) | `make sim-rate-switch-top-ss`, `-ff` |
 | scan shift, 40 chains, final netlists | every chain shifts | all 40 pass (the top's 2,803 cycles, 793 s) | `make scan-shift` |
-| CI | about 20 minutes | 24.5 minutes on 15 cores, shared with a sign-off run (commit 4aab0c4) | `.ci/run` |
+| CI | about 20 minutes | 17.4 minutes on 15 cores, in a fresh clone with an empty HOME (commit 595f3f2; 24.5 minutes at 4aab0c4 while a sign-off run shared the machine) | `.ci/run` |
 
 Sign-off runs of this pass (full, all modes and corners; check lines in
 `runs/excerpts/`):
