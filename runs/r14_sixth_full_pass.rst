@@ -136,8 +136,9 @@ extraction of this layout.
   time on the top. Setup +3.3 ps at SS in hi and lo (the register file's write strobe
   to its counters, +8.4 ps in the flow), hold +13.4 ps at FF in hi and lo, and in shift
   hold +38.7 ps at SS and +11.4 ps at FF (inside lane 0, from the descriptor crossing to
-  the grant queue). The outputs and the setting pins no longer bind; on the last
-  layout they read -5.6 ps at ``scan_out[3]`` and +0.4 ps at ``cfg_delimiter[158]``.
+  the grant queue). The outputs and the setting pins no longer bind; the last layout
+  read -5.6 ps at ``scan_out[3]``, and its second trial +0.4 ps at
+  ``cfg_delimiter[158]``.
 - insertion and skew (``make check-insertion``), hi and lo at SS: core_clk 375.2 ps
   (at most 560) with 47.2 ps of skew (at most 100) over 22,557 registers and SRAMs;
   the lane clocks 300.8 to 329.4 ps (at most 400) with 9.5 ps of skew (at most 80).
