@@ -90,23 +90,38 @@ own-checks-ci: lane_rx-stitch upstream_deframer-synth
 	$(MAKE) --no-print-directory SCAN_STAGE=stitch lane_rx-scan-shift scan-shift-faults
 
 # Sign-off of both levels from their routed layouts, then the project's own checks and
-# simulations. Every part runs; the target fails at the end if one of them failed.
+# simulations. Every part runs; the target fails at the end if one of them failed. The parts
+# run in three steps, each one make with SIGNOFF_SIDE jobs side by side: the layouts; both
+# sign-off runs with the scan shift and the simulations of the flow's own netlists; then the
+# checks and the top's rate-switch runs, which read the sign-off runs' extraction. Each step is
+# one make so that no two makes write the same stage's inputs file. SIGNOFF_FLAGS passes
+# --record or --release to both sign-off runs.
 SIGNOFF_OUT ?= $(FLOW_BUILD)/signoff
-sims: sim-reset sim-latency sim-rate-switch sim-rate-switch-top-ss sim-rate-switch-top-ff bench-reset-sweep \
-    bench-reset-sweep-bad
+SIGNOFF_SIDE ?= 1
+SIGNOFF_LANE_JOBS ?= $(THREADS)
+SIGNOFF_TOP_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+SIMS_FROM_FLOW := sim-reset sim-latency sim-rate-switch bench-reset-sweep bench-reset-sweep-bad
+SIMS_FROM_SIGNOFF := sim-rate-switch-top-ss sim-rate-switch-top-ff
+sims: $(SIMS_FROM_FLOW) $(SIMS_FROM_SIGNOFF)
 
 signoff-lane: lane_rx-gds
-	$(SIGNOFF) run signoff/lane_rx.toml --out $(SIGNOFF_OUT)/lane_rx -j $(THREADS)
+	$(SIGNOFF) run signoff/lane_rx.toml --out $(SIGNOFF_OUT)/lane_rx -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: upstream_deframer-gds lane_rx-gds lane_rx-abstract
-	$(SIGNOFF) run signoff/upstream_deframer.toml --out $(SIGNOFF_OUT)/upstream_deframer -j $(THREADS)
+	$(SIGNOFF) run signoff/upstream_deframer.toml --out $(SIGNOFF_OUT)/upstream_deframer -j $(SIGNOFF_TOP_JOBS) \
+	    $(SIGNOFF_FLAGS)
 
-signoff: upstream_deframer-gds lane_rx-gds
-	@failed=""; \
-	for target in signoff-lane signoff-top checks sims scan-shift; do \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
+signoff:
+	@failed=""; start=$$(date +%s); \
+	step() { name=$$1; shift; echo "make signoff: $$name: $$*"; \
+	    $(MAKE) --no-print-directory -k -j$(SIGNOFF_SIDE) "$$@" || failed="$$failed $$name"; \
+	    echo "make signoff: $$name ended after $$(( $$(date +%s) - start )) s"; }; \
+	step layouts lane_rx-gds lane_rx-abstract upstream_deframer-gds; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed in$$failed"; exit 1; fi; \
+	step sign-off signoff-lane signoff-top scan-shift $(SIMS_FROM_FLOW); \
+	step checks checks $(SIMS_FROM_SIGNOFF); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed in$$failed (the make errors above name the parts)"; exit 1; fi; \
 	echo "make signoff: every part passed"
 
 # Layout pictures for the documents, drawn by OpenROAD from the routed DEF
