@@ -121,22 +121,22 @@ current layouts the check gave:
      - flow's report
    * - ``upstream_deframer``
      - ``hi``
-     - +9.4
-     - +8.4
-     - +42.6
-     - +42.6
+     - +37.1
+     - +41.9
+     - +42.0
+     - +42.0
    * - ``upstream_deframer``
      - ``lo``
-     - +9.4
+     - +37.1
      -
-     - +42.6
+     - +42.0
      -
    * - ``upstream_deframer``
      - ``shift``
-     - +93.2
-     - +93.3
-     - +36.5
-     - +34.1
+     - +64.4
+     - +64.2
+     - +42.0
+     - +42.0
    * - ``lane_rx``
      - ``hi``
      - +125.7
@@ -167,13 +167,14 @@ reference registers, so that every budget counts from the clock edge at the port
 worst hold at SS then fell from +38.6 to -148.8 ps).
 
 On the current layouts (the MANIFEST gives the checksum of each routed DEF),
-``make handoff`` with ``THREADS=3`` took 1,061 s from an empty hand-off folder (17.7 minutes,
-while a sign-off run kept the machine at a load of 13 to 17 of its 15 cores). The 18
-timing view sessions took 9 minutes (about 35 s each at the top and 20 s in the
-partition), the six constraint sessions 47 s, and the constraint check 6.5 minutes at
-the top, where one timing update covers all three modes, and 48 s in the partition.
-``make handoff-check-bad``, which repeats every check first, then took 477 s, 47 s of
-it on the three sets of constraints. The GDS files are the flow's own, and no DRC or
+``make handoff`` built and checked every view in 665 s (11 minutes 5 s, while a
+sign-off run of the top and the project's checks shared the machine). On the earlier
+top of commit 5aee9aa, with ``THREADS=3``, it took 1,061 s, of which the 18 timing
+view sessions took 9 minutes (about 35 s each at the top and 20 s in the partition),
+the six constraint sessions 47 s, and the constraint check 6.5 minutes at the top,
+where one timing update covers all three modes, and 48 s in the partition. ``make
+handoff-check-bad``, which repeats every check first, then took 477 s, 47 s of it on
+the three sets of constraints. The GDS files are the flow's own, and no DRC or
 LVS was run on them here. The SPEF files are the flow's extraction, not the sign-off
 command's, which adds its own via resistances.
 
@@ -258,43 +259,43 @@ each clock port, to every register and SRAM, partitions included:
      - chip tree may add at SS (ps)
    * - ``core_clk``
      - hi, lo
-     - 375.2
-     - 232.5 (top's registers and SRAMs)
+     - 390.2
+     - 236.3 (top's registers and SRAMs)
      - 560
-     - 184.8
+     - 169.8
    * - ``lane_hi0`` to ``lane_hi3``
      - hi
-     - 306.0, 327.0, 329.4, 307.2
-     - 180.1, 194.7, 195.3, 181.8
+     - 302.8, 327.4, 332.1, 306.4
+     - 179.3, 194.9, 196.5, 181.7
      - 400
-     - 94.0, 73.0, 70.6, 92.8
+     - 97.2, 72.6, 67.9, 93.6
    * - ``lane_lo0`` to ``lane_lo3``
      - lo
-     - 300.8, 326.1, 329.1, 305.9
+     - 302.6, 325.5, 331.8, 307.4
      - not read
      - 400
-     - 99.2, 73.9, 70.9, 94.1
+     - 97.4, 74.5, 68.2, 92.6
    * - ``ring_clk``
      - hi, lo
-     - 127.1 (top's flow report)
-     - 77.2
+     - 144.2 (top's flow report)
+     - 91.3
      - none
      -
    * - ``scan_clk``
      - shift
-     - 397.6 (mean)
-     - 230.7 (mean)
+     - 467.3 (mean)
+     - 258.9 (mean)
      - none
      -
 
 The SS figures of ``core_clk`` and the lane clocks are from the project's flat check
-of insertion and skew (``make check-insertion``) in the run record 'Sixth full pass:
-straps beside the SRAMs and hold margins by class'. The FF figures, and ``ring_clk``,
+of insertion and skew (``make check-insertion``) in the run record 'Clean sign-off
+run and release 1.0'. The FF figures, and ``ring_clk``,
 are from the routed levels' own clock reports (``final.clocks.rpt`` of the top and the
 partition, main mode ``hi``); a lane's figure at FF adds the top's wire to the
-partition (27.2 to 42.4 ps) to the partition's tree with its mux (152.9 ps), so it is
+partition (26.4 to 43.6 ps) to the partition's tree with its mux (152.9 ps), so it is
 not a flat figure. The ``scan_clk`` figures are the mean arrival over the registers
-from the sign-off run on the top of commit 5aee9aa (290.1 ps at TT).
+from the top's sign-off run in the same record (333.3 ps at TT).
 ``clock_tree_delays.txt`` in the hand-off gives the views' own clock tree arcs for
 every mode and corner, without a driving cell.
 
@@ -305,14 +306,14 @@ balance point (the PLL's distribution, or the PHY's clock output) to the block's
 at SS with the same derate and a drive at the pin no weaker than a BUFx4. A weaker
 drive at the pin adds its own delay inside that allowance.
 
-Skew inside the block is 47.2 ps on ``core_clk`` across the hierarchy (at most 100 ps)
+Skew inside the block is 34.5 ps on ``core_clk`` across the hierarchy (at most 100 ps)
 and 9.5 ps on each lane clock after its mux (at most 80 ps), from the same flat check.
 The port budgets count from the mean clock arrival at the block's registers, which is
-318.7 ps after the ``core_clk`` pin at SS (237.7 ps at TT, 193.3 ps at FF) and 121.6 ps
+339.9 ps after the ``core_clk`` pin at SS (254.3 ps at TT, 206.9 ps at FF) and 137.0 ps
 after the ``ring_clk`` pin at SS, from the same sign-off run. The chip should
 clock the DBA engine's and the packet buffer's registers at that mean arrival, or the
 budgets below shift by the difference. The views carry the trees as clock tree arcs:
-``core_clk`` reads 285.3 to 340.9 ps at SS and zero input slew there, below the flat
+``core_clk`` reads 309.0 to 355.7 ps at SS and zero input slew there, below the flat
 figure because no BUFx4 drives the pin.
 
 Each lane's ``lane_clock_mux`` stands at the partition's south edge beside its clock
@@ -322,9 +323,9 @@ seen low, so the output never shows a phase under 1.6 ns. A switch stops the lan
 clock for at most 50 ns (31.6 ns from HI to LO and 13.4 ns back in simulation). The
 HI half period is 1,607.5 ps, only 7.5 ps above that floor. The mux adds +4.9 ps of
 duty error at SS (+0.6 ps at FF), from the partition's clock report, and the
-rate-switch simulation of the routed top read a shortest phase of 1.6010 ns at SS with
-ideal clocks at the block's pins (run record 'Sixth full pass: straps beside the SRAMs
-and hold margins by class'). The chip therefore has about 1.0 ps left for the duty
+rate-switch simulation of the routed top read a shortest phase of 1.6009 ns at SS with
+ideal clocks at the block's pins (run record 'Clean sign-off run and release 1.0').
+The chip therefore has about 0.9 ps left for the duty
 distortion of each ``lane_hiN`` at the pin, the PHY's and its own wire's together: the
 low phase at the pin must not be shorter than the high phase by more than that. The
 route from the PHY to ``lane_hiN`` should use buffers with matched rise and fall and be
@@ -384,8 +385,8 @@ port 1 at hop 1, with port 0's ``ring_out`` wired to port 1's ``ring_in``). The
 controller keeps one request outstanding at each node, and a write has taken effect
 in ``core_clk`` before its response leaves the node. The two budgets of a direct
 connection add up to 9 ns of the 10 ns period, but the real arcs leave far more: at SS
-``ring_out_data`` has a clock-to-output of at most 460 ps and ``ring_in_data`` a setup
-of at most 226 ps (``hi_lo`` view, zero input slew and no load). Timed through the
+``ring_out_data`` has a clock-to-output of at most 633 ps and ``ring_in_data`` a setup
+of at most 300 ps (``hi_lo`` view, zero input slew and no load). Timed through the
 views, the wire between the copies may take several nanoseconds.
 
 A lane's rate is changed in service by a write to its bit of ``RATE`` (1 for HI).
@@ -407,9 +408,9 @@ These rules hold:
 
 The rate-switch simulation of the routed top, with the four partitions inside,
 switches each lane eight times under burst traffic in runs of 36,681 (SS) and 36,711
-(FF) core cycles and passes at both corners: no mux phase under 1.6 ns (1.6010 ns at
-SS, 1.6035 ns at FF) and all 32 first bursts after a switch exact (run record 'Sixth
-full pass: straps beside the SRAMs and hold margins by class').
+(FF) core cycles and passes at both corners: no mux phase under 1.6 ns (1.6009 ns at
+SS, 1.6036 ns at FF) and all 32 first bursts after a switch exact (run record 'Clean
+sign-off run and release 1.0').
 
 DBA and egress
 --------------
@@ -433,7 +434,7 @@ DBA and egress
      - no ready: the packet buffer takes a beat in every cycle with ``egr_valid``
 
 Budgets are in ``core_clk`` and count from the mean clock arrival at the block's
-registers (318.7 ps after the pin at SS), with every input driven by a BUFx4 and every
+registers (339.9 ps after the pin at SS), with every input driven by a BUFx4 and every
 output loaded with 5 fF. The DBA engine sits on the far side of the MAC, hence its
 larger budget; the packet buffer is adjacent. ``dba_ready`` is low during core reset
 and the context sweep, for the first 1,024 core cycles after each ``dba_sof``, and
@@ -473,8 +474,8 @@ chain.
 Every chain inverts once per flop, because ASAP7's scan flop has only an inverted
 output, so the pattern that leaves a chain depends on its length's parity, which
 ``scan/LEVEL_chains.txt`` gives. The scan shift simulation on the final netlists shifts
-a pattern through all 40 chains in 2,803 cycles (run record 'Sixth full pass: straps
-beside the SRAMs and hold margins by class').
+a pattern through all 40 chains in 2,803 cycles (run record 'Clean sign-off run and
+release 1.0').
 
 At chip level the two copies' chains can be joined across the channel, each of port 0's
 ``scan_out[k]`` to port 1's ``scan_in[k]``. That gives 40 chip chains with 5,286 shift
@@ -483,7 +484,7 @@ Where the chip has fewer scan pins, the partition chains are the ones to join wi
 each other (five of them make 2,395 flops), which keeps the shift at 2,643 cycles, but
 that needs wires from the east edge back to the west edge. Each joint between the copies
 should have a lockup latch clocked by the chip's ``scan_clk`` on the port 0 side,
-because each copy takes ``scan_clk`` at its own insertion (372 to 655 ps inside the
+because each copy takes ``scan_clk`` at its own insertion (443 to 613 ps inside the
 block at SS, from the ``shift`` view).
 
 Power
@@ -534,8 +535,8 @@ the power of the sustained workload, and with every M9 strap held at the supply 
 whole length, as the sign-off command feeds a grid by default. Bump points 25 um apart
 add the M9 straps' own drop between the bumps, which has not been analysed, so the top's
 share holds only for that ideal feed. The block's power in the sustained workload (four
-lanes at HI, mode ``hi``, TT) is 141.7 mW, from the sign-off run of the top
-on the layout of commit 5aee9aa, of which 87.9 mW is counted in the
+lanes at HI, mode ``hi``, TT) is 127.3 mW, from the top's sign-off run in the run
+record 'Clean sign-off run and release 1.0', of which 73.9 mW is counted in the
 partitions and SRAMs as macros.
 
 Constraints the chip must keep
@@ -612,7 +613,7 @@ These figures rest on models that are not the final ones:
 - The top's sign-off, its flow reports and its timing views see the partitions
   through their abstracts and timing views. Only the project's flat checks read both
   netlists together: flat timing passes in every mode and corner (in ``hi`` and ``lo``
-  setup +3.3 ps at SS and hold +13.4 ps at FF, in ``shift`` hold +38.7 ps at SS and
-  +11.4 ps at FF), and the insertion figures above at SS are flat.
+  setup +39.1 ps at SS and hold +13.4 ps at FF, in ``shift`` hold +38.7 ps at SS and
+  +11.9 ps at FF), and the insertion figures above at SS are flat.
 - A lane clock's insertion at FF adds the two levels' reports.
 - The drop figures hold the M9 straps at the supply along their whole length.
