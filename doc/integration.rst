@@ -9,12 +9,16 @@ engine and the core clock from the PLL on its north edge, and delivers SDUs to t
 packet buffer, also on the north edge. The configuration controller reaches it over
 the register ring on the west edge.
 
-Both levels pass the sign-off command (SIGNOFF PASS) on the layouts below, and the
-project's own checks pass on them, but the design is not signed off until one ``make
-signoff`` from a clean checkout has passed; the README's status gives what is open. The
-hand-off views are taken from the best routed layouts, the top of commit 5aee9aa and
-the partition of commit 8a766d4, as the run record 'Sixth full pass: straps beside
-the SRAMs and hold margins by class' describes them.
+The layouts below come from one ``make signoff`` in a clean checkout of commit
+846e487, whose flow is that of the release, as the run record 'Clean sign-off run and
+release 1.0' describes them. The partition's layout is byte for byte that of commit
+8a766d4, and the top was laid out anew. In that run the partition passed the sign-off
+command (SIGNOFF PASS), and every one of the project's own checks and simulations
+passed. The top's sign-off run passed every check but ``levels``, which failed because
+the partition's own run, started beside it, had not yet judged the partition's GDS. The
+design is therefore not signed off until one ``make signoff`` from a clean checkout has
+passed at both levels, and the README's status gives what is open. The hand-off views
+are taken from these layouts.
 
 Hand-off views
 --------------
