@@ -324,7 +324,8 @@ Each lane's ``lane_clock_mux`` stands at the partition's south edge beside its c
 pins. It gates each source with a clock gate whose enable two flops move on that
 source's falling edge, and enables a source only after the other's enable has been
 seen low, so the output never shows a phase under 1.6 ns. A switch stops the lane
-clock for at most 50 ns (31.6 ns from HI to LO and 13.4 ns back in simulation). The
+clock for at most 50 ns (up to 33.5 ns in the rate-switch simulations of the
+partition and of the routed top). The
 HI half period is 1,607.5 ps, only 7.5 ps above that floor. The mux adds +4.9 ps of
 duty error at SS (+0.6 ps at FF), from the partition's clock report, and the
 rate-switch simulation of the routed top read a shortest phase of 1.6009 ns at SS with

@@ -714,7 +714,7 @@ corner of lane 0, and the register file's settings lie above the partition pins
 that they drive, with its counters among them. The longest connections are the
 corrected stream from the east end to the west end, the decoder's reads of the
 codeword buffers of lanes 0 and 1 (about 320 and 240 um), and the parsers' reads
-of the grant tables of lanes 2 and 3 (about 230 and 300 um).
+of the grant tables of lanes 2 and 3 (about 220 and 300 um).
 
 .. figure:: images/upstream_deframer_placed.png
    :width: 100%
