@@ -171,8 +171,9 @@ reference registers, so that every budget counts from the clock edge at the port
 worst hold at SS then fell from +38.6 to -148.8 ps).
 
 On the current layouts (the MANIFEST gives the checksum of each routed DEF),
-``make handoff`` built and checked every view in 665 s (11 minutes 5 s, while a
-sign-off run of the top and the project's checks shared the machine). On the earlier
+``make handoff`` built and checked every view in 758 s in the release's clean
+checkout, beside that checkout's sign-off run of the top (665 s in the first clean
+checkout, beside the project's checks). On the earlier
 top of commit 5aee9aa, with ``THREADS=3``, it took 1,061 s, of which the 18 timing
 view sessions took 9 minutes (about 35 s each at the top and 20 s in the partition),
 the six constraint sessions 47 s, and the constraint check 6.5 minutes at the top,

@@ -24,8 +24,11 @@ edges over the adjusted capacity and none short of tracks, and the router left n
 DRC violation; the partition was not rebuilt. For the top of 'Sixth full pass:
 straps beside the SRAMs and hold margins by class', worst hold at FF is +14.4 ps, the
 global route ended with 55 gcell edges over the adjusted capacity (87 for its trial)
-and none short of tracks, and the router left no DRC violation. The record of each
-run is the file named in the first column.
+and none short of tracks, and the router left no DRC violation. For the top of 'Clean
+sign-off run and release 1.0', worst hold at FF is +15.0 ps, the global route ended
+with 87 gcell edges over the adjusted capacity and none short of tracks, and the
+router left no DRC violation. The record of each run is the file named in the first
+column.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +226,19 @@ run is the file named in the first column.
      - 0.0
      -
      -
+   * - ``r15_clean_signoff_release``
+     - lane_rx
+     - clean ``make signoff`` and ``--release`` (SIGNOFF PASS), layout as 8a766d4
+     - ee082ba
+     - +125.5
+     - 0.0
+     - 22,351
+     - 3,414
+   * - ``r15_clean_signoff_release``
+     - upstream_deframer
+     - clean ``make signoff``, every check but ``levels`` (target's order) passing
+     - 846e487
+     - +41.9
+     - 0.0
+     - 161,429
+     - 21,427

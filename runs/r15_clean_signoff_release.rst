@@ -1,0 +1,260 @@
+Clean sign-off run and release 1.0
+==================================
+
+The specification signs a level off only from one ``make signoff`` in a clean
+checkout, and on the last pass ('Sixth full pass: straps beside the SRAMs and hold
+margins by class') its parts had run as make calls of their own. This pass ran the
+one target four times, each from a fresh clone with an empty build folder and 4
+layout threads. The first run showed an ordering fault in the target itself, the
+second lost the top's sign-off run to the kernel's out-of-memory killer, the third
+ended with every other process when the machine was replaced, and the fourth is the
+release's. The top was laid out for the first time without the register file's
+placement step (commit 5a88e32); neither the RTL nor the partition's files changed,
+and all four runs built the same two layouts.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - run
+     - commit
+     - result
+   * - first clean run, from 21:14 UTC
+     - 846e487
+     - both layouts; partition SIGNOFF PASS; top SIGNOFF FAIL on ``levels`` alone;
+       every project check and simulation passing; 8,695 s
+   * - partition ``--release``
+     - 846e487
+     - SIGNOFF PASS, 28 passed, with ``record`` compared; 1,788 s at ``-j 4``
+   * - second clean run, from 23:42 UTC
+     - ee082ba
+     - partition SIGNOFF PASS, 28 passed, ``record`` compared; the top's sign-off run
+       killed after about 80 minutes; the IR sum, which reads its report, failed, and the
+       other checks and simulations passed
+   * - third clean run with ``SIGNOFF_FLAGS=--release``, from 01:28 UTC on 26 December
+     - 89de86c
+     - both layouts in 1,508 s; partition SIGNOFF PASS, 28 passed, with the release
+       bars; the top's run had passed every check that it had finished by 03:30, with
+       its timing audits still running, when the machine was replaced at about 03:49
+       and the run ended without a verdict; its log and build folder went with the
+       machine
+   * - fourth clean run with ``SIGNOFF_FLAGS=--release``, from 03:50 UTC on 26 December
+       (the release's)
+     - 89de86c
+     - running when this record was written
+
+The first run used ``make signoff THREADS=4 SIGNOFF_SIDE=3 SIGNOFF_TOP_JOBS=8
+SIGNOFF_LANE_JOBS=4 SIGNOFF_FLAGS=--record``. Its make ran the two sign-off runs side
+by side, and the top's failed ``levels``::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lane_rx: no run of its own has judged this GDS; see 'signoff help levels'
+
+The sign-off command runs in a copy of the project taken when it starts, and the
+partition's run had not yet written its verdict when the top's began. On the last
+pass the partition's earlier run was still in the build folder, which hid the
+ordering. ``make signoff`` now gives the partition's run a step of its own before the
+top's (commit 557f745). Both levels' figures from the first run went into
+``runs/signoff.csv`` (commit ee082ba), so that later runs' ``record`` check compares
+them rather than writing them. A top ``--release`` run started in the first clone at
+23:26 was stopped at 23:40 without a verdict, because it had copied the record of the
+earlier layout before the first run rewrote it.
+
+The second run's partition passed alone in 748 s at ``-j 10``. A top ``--release``
+run was then started beside its top run, to save time. Each holds about 14 GB, and with
+the top's scan shift simulation beside them the machine's 47 GB ran out: the kernel
+killed the plain run's process (``Out of memory: Killed process ... (python3)
+... anon-rss:14368536kB``), make reported ``signoff-top`` killed, and the checks that
+read the top's report failed for want of it (``check-ir-sum``; flat timing and
+insertion read the extraction that the killed run had already written, and passed). The
+release run was stopped at 01:27 to leave the machine to a third run. That run passes
+``--release`` to both sign-off runs, so that the one ``make signoff`` also gives the
+release bars; a release run applies every check of a plain run, with no item allowed
+open and ``record`` compared. The fourth run repeats the third's command on a new
+machine of the same kind, with the same sign-off command (version 1.6d), nothing else
+running beside it::
+
+    make signoff THREADS=4 SIGNOFF_SIDE=3 SIGNOFF_LANE_JOBS=12 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release
+
+Layout
+------
+
+The partition came out byte for byte as the one of commit 8a766d4 (final DEF
+checksum ``ef1ae952``), so its figures stand. The top, from synthesis, in every run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - stage
+     - setup SS (ps)
+     - hold FF (ps)
+     - shift setup SS (ps)
+     - shift hold FF (ps)
+     - overflow (edges)
+   * - tree (estimated wires)
+     - +8.2
+     - +14.8
+     - +97.6
+     - +14.8
+     -
+   * - global route (estimated wires)
+     - +40.5
+     - +15.0
+     - +50.4
+     - +15.0
+     - 87
+   * - detailed route (extracted)
+     - +42.0
+     - +12.9
+     - +64.7
+     - +12.9
+     -
+   * - final, after the ECO stage (extracted)
+     - +41.9
+     - +15.0
+     - +64.2
+     - +15.0
+     -
+
+These match the trial of the last pass (+40.5 ps at global route, +41.9 ps final, 87
+gcell edges over the adjusted capacity and none short of tracks). The ECO stage found
+no setup miss, put in 426 hold buffers and resized 27 cells (shift at SS read -4.9 ps
+of hold before it), and routed 832 nets again; the router left no violation. Both
+levels took 1,557 s from an empty folder in the first run and 1,272 s in the second,
+the partition's to its views running beside the top's synthesis.
+
+Note that the short table at the head of each stage's timing report is written before
+extraction, from the global route's estimate, so on routed stages it reads low
+(core_clk -10.8 ps here, -37.0 ps on the last layout). The table 'Setup and hold in
+each scene, extracted' at its end is the stage's figure, as in the rows above. A rerun
+of the detailed route from the same global route, in a scratch folder at the same
+thread count, gave the same DEF byte for byte.
+
+Sign-off
+--------
+
+The fourth run's lines are to be added here when it ends. The partition's lines from
+the second run are in ``runs/excerpts/lane_rx_signoff.txt`` (SIGNOFF PASS lane_rx: 28
+passed, ``record`` compared). The top's figures below are those of the first run, in
+which every check but ``levels`` passed.
+
+Item by item on the top, against the last pass (layout of 5aee9aa):
+
+- ``slack`` passes, 54 of 54 items: setup +38.7 ps at SS (``dba_valid`` to the grant
+  manager's skid register; +4.3 ps on the last layout, at the register file's write
+  strobe) and hold +14.6 ps at FF. These are estimates, as before.
+- ``ir`` passes: VDD 0.763% and VSS 0.769% (at most 1.6%), at the SRAMs of codeword
+  buffers 0 and 1.
+- ``power``: 127.3 mW in the sustained workload at TT (*est.*), against 141.7 mW. The
+  logic's share is within 0.4 mW of the last layout's; the SRAMs' share fell from 87.9
+  to 73.9 mW with the same workload. The SRAMs' views are typical only and count each
+  pin's transitions, and we have not traced which pins changed.
+- ``mutants`` catches 29 of 30 and 18 of 20 in control; ``size`` reads 1.0557e+05 of
+  the top's own cells; ``goals`` pass (die 92,981 um2, 39.813 Gb/s).
+- the other checks pass as on the last pass: lock, design, structure, placement, grid,
+  crossings (15 of 15), equiv, bench (25 of 25), lvs, coverage, rtl, parasitics,
+  electrical, corners, macros, gatesim, routing, exceptions, clocks, constrained (26
+  of 26), sdc (39 of 39) and drc.
+
+The partition reads as before: setup +127.7 ps, hold +8.3 ps, 3.51 mW, drop 0.21% and
+0.24%, mutants 28 of 30 and 17 of 20. The check lines are in
+``runs/excerpts/lane_rx_signoff.txt`` and ``runs/excerpts/upstream_deframer_signoff.txt``.
+
+The project's own checks and simulations
+----------------------------------------
+
+All pass on the layouts above, with the same figures in the first and second runs. The top's checks read the
+sign-off command's extraction of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - this pass
+     - last pass (5aee9aa)
+   * - flat timing, setup SS (hi, lo)
+     - +39.1 ps
+     - +3.3 ps
+   * - flat timing, hold FF (hi, lo)
+     - +13.4 ps
+     - +13.4 ps
+   * - flat timing, shift hold SS / FF
+     - +38.7 / +11.9 ps
+     - +38.7 / +11.4 ps
+   * - core_clk insertion / skew (SS)
+     - 390.2 / 34.5 ps
+     - 375.2 / 47.2 ps
+   * - lane clock insertion / skew (SS)
+     - 302.6 to 332.1 / 9.5 ps
+     - 300.8 to 329.4 / 9.5 ps
+   * - SLVT share (partition, top, block)
+     - 0.1%, 9.6%, 6.2%
+     - 0.1%, 8.2%, 5.3%
+   * - utilization, channels
+     - 56.6%, 4.27 to 4.41 um
+     - the same
+   * - IR sum, VDD / VSS
+     - 0.972% / 1.005%
+     - 0.971% / 1.004%
+   * - rate switch on the routed top, shortest phase SS / FF
+     - 1.6009 / 1.6036 ns, 32 of 32 first bursts exact
+     - 1.6010 / 1.6035 ns, 32 of 32
+   * - latency, hi / lo
+     - 118 / 92 cycles
+     - 118 / 92 cycles
+   * - scan shift, 40 chains
+     - pass, 2,803 cycles
+     - pass
+
+Also passing: the four-state reset simulation on the RTL and both final netlists, the
+partition's rate switch (1.6014 ns at SS, 1.6064 ns at FF), the reset sweep's top run
+and its bad input, and the clock-path slew check (no constraint limits it). The top's
+scan shift took 1,531 s in the first run beside the sign-off runs (793 s on the last
+pass, alone); the rate switch on the routed top took 383 s at SS and 334 s at FF. The
+rate-switch runs still allow timing-check violations at synchronizer first stages
+and at the scheduler's syndrome registers, as before.
+
+Hand-off
+--------
+
+``make handoff`` in the first clone, after its ``make signoff``, took 11 minutes 5
+seconds and wrote 35 files; every view check passed. Its constraint check read the
+top's setup at SS as +37.1 ps in ``hi`` against the flow's +41.9 ps (hold +42.0 ps in
+both), and the partition's as in the flow to 0.2 ps.
+In the third clone, at commit 89de86c, it took 758 s beside the top's sign-off run
+and wrote the same 35 files with the same sizes and checksums; its ``MANIFEST`` names
+commit 89de86c with no local change.
+
+Mishaps
+-------
+
+While the first run's sign-off steps ran, a probe meant for a scratch folder was
+started with the partition's placement command unchanged. It was stopped within
+seconds, before it wrote a database, but it overwrote ``build/lane_rx/place.log`` in
+the first clone; the database and DEF kept their checksums and dates, and the second
+run's log is whole.
+
+Open after this pass
+--------------------
+
+- Placement guidance: the decoder fills the east end and the parsers with the stream
+  queue the west end, up to about 300 um from the SRAMs and pins that they use,
+  because the top's logic needs about 32,000 um2 at the placer's density and the rows
+  between the SRAMs hold about 21,000. Timing passes through the relay registers on
+  the long paths. Keeping them nearer needs a floorplan change.
+- The interface gives no shortest gap between two windows of a lane at the same rate,
+  and the frame timer assumes a lane clock at exactly 311.04 MHz (see the last pass).
+- The mux's shortest phase on the routed top is 1.6009 ns at SS, 0.9 ps above its
+  floor, since the HI half period is 7.5 ps above it by design.
+- The rate-switch top runs allow timing-check violations at the scheduler's
+  ``synd_nonzero`` and ``examined_*`` registers on reasoning from the RTL.
+- The reset sweep's top-level run sweeps lane resets only.
+- The marker's rate and ``fs_words`` fields (review row R22) leave the partition at its
+  next RTL change.
+- The SRAMs' power share changed by 14 mW between layouts with the same workload, not
+  traced.

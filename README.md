@@ -20,18 +20,25 @@ in its own colour, and `doc/images/lane_rx_final.png` the routed partition.
 
 ## Status
 
-Both levels pass the sign-off command in full, in all three modes: SIGNOFF PASS at
-the partition and, for the first time, at the top. Every one of the project's own
-checks and simulations passes on the same layouts, and `signoff/pending` is empty.
-The design is still **not signed off**, because the specification signs it off only
-from one `make signoff` in a clean checkout, and on this pass its parts were run as
-make calls of their own, side by side.
+On the layouts that `make signoff` builds from a clean checkout, the partition passes
+the sign-off command in full with the release bars, the top passed every check but one,
+in all three modes, and every one of the project's own checks and simulations passes.
+`signoff/pending` is empty. The design is still **not signed off**: the specification
+signs it off from one `make signoff` that passes at both levels, and no such run has
+finished yet. In the first clean run (commit 846e487) the top failed `levels` alone,
+because the target started the top's sign-off run before the partition's had ended
+(fixed in commit 557f745); the second lost the top's run to the out-of-memory killer;
+the third, at commit 89de86c with `--release`, had passed the partition and every
+finished check of the top when the machine was replaced and the run ended. A fourth
+run at commit 89de86c is the release's. The run record 'Clean sign-off run and
+release 1.0' gives all four.
 
-Figures below come from the layouts of the run record 'Sixth full pass: straps
-beside the SRAMs and hold margins by class' (partition built at commit 8a766d4, top
-at commit 5aee9aa) unless a row names another source. Figures of the top that pass
-through an SRAM rest on the kit's typical-only SRAM views, and the top's sign-off
-sees the partitions through their abstracts, so they are estimates (marked *est.*).
+Figures below come from the clean runs at commits 846e487 and ee082ba, which built
+byte-identical layouts, unless a row names another source; the commits from them to
+89de86c change the order of the `make signoff` target, the sign-off record and
+documents, not the flow. Figures of the top that pass through an SRAM rest on the
+kit's typical-only SRAM views, and the top's sign-off sees the partitions through
+their abstracts, so they are estimates (marked *est.*).
 
 Closed work:
 
@@ -49,86 +56,97 @@ Closed work:
 - constraints of both levels in `hi`, `lo` and `shift`
 - the flow of both levels to GDS, with the partition's views (both lane sources) from
   its routed layout, and an ECO stage on the top's routed database
-- the top's static drop (M5 straps beside each SRAM column) and flat hold in shift
-  (hold margins by class), both misses of the last pass
 - the project's own checks and simulations, each seen to fail on a bad input, the
   rate switch on the routed top among them
+- the partition's `--release` run (SIGNOFF PASS, 28 passed, record compared)
 - the hand-off views (`make handoff`) and the integration notes
 
-Open work:
+Open:
 
-- the one `make signoff` run from a clean checkout at the commit whose figures the
-  README gives; the flow at this commit places the top without the register file's
-  placement step (commit 5a88e32), so that run lays out a new top
-- placement guidance: the picture of the placed top shows the decoder in the east end
-  up to 320 um from the codeword buffers of lanes 0 and 1 and the parsers in the west
-  end up to 300 um from grant tables 2 and 3, because the top's logic needs more room
-  than the rows between the SRAMs; timing passes, and the run record gives the causes
-- the mux output's shortest phase on the routed top is 1.6010 ns at SS, 1.0 ps above
+- the one `make signoff` from a clean checkout that passes at both levels, and
+  release 1.0 from it (the release's sign-off lines below are not yet written)
+
+- placement guidance: the placed top shows the decoder in the east end and the parsers
+  with the stream queue in the west end, up to about 300 um from the SRAMs and pins
+  that they use, because the top's logic needs about 32,000 um2 at the placer's
+  density and the rows between the SRAMs hold about 21,000; timing passes through the
+  relay registers, and keeping them nearer needs a floorplan change
+- the mux output's shortest phase on the routed top is 1.6009 ns at SS, 0.9 ps above
   its floor, as the HI half period is only 7.5 ps above it by design
 - the interface gives no shortest gap between two windows of a lane at the same
   rate, and the frame timer assumes that the lane clock has no frequency offset
   from 311.04 MHz; neither is checked
+- the top's rate-switch runs allow timing-check violations at the scheduler's
+  `synd_nonzero` and `examined_*` registers, on reasoning from the RTL, and the reset
+  sweep's top-level run sweeps lane resets only
 - the marker's rate and `fs_words` fields, which no unit reads (review row R22), leave
   the partition at its next RTL change
-- release 1.0, once the design is signed off
 
 | target | specification | measured | source |
 |---|---|---|---|
 | testbench, twelve runs | all pass | all pass, sustained 39.813 Gb/s | sign-off `bench` of both levels |
-| reset sweep at every crossing | no word lost, duplicated or corrupted uncounted | 13 sweeps and the top run pass | `make unit-tests`, `make bench-reset-sweep` |
-| line and branch coverage | 90% | passes at both levels | sign-off `coverage`, in CI |
+| reset sweep at every crossing | no word lost, duplicated or corrupted uncounted | 13 sweeps and the top run pass | `make unit-tests` (CI), `make bench-reset-sweep` |
+| line and branch coverage | 90% | passes at both levels | sign-off `coverage` |
 | mutants | 85% of 30 drawn, 70% of 20 in control | top 29 of 30 and 18 of 20, partition 28 of 30 and 17 of 20 | sign-off `mutants` |
 | setup, hold in the flow (partition, extracted) | 0 ps | +125.5 ps at SS, +12.2 ps at FF, all scenes | `final.timing.rpt` |
-| setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | +8.4 ps at SS, +14.4 ps at FF, all scenes | `final.timing.rpt` |
+| setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | +41.9 ps at SS, +15.0 ps at FF, all scenes | `final.timing.rpt` |
 | setup, hold at sign-off (partition) | 0 ps | +127.7 ps, +8.3 ps, every mode and corner (45 of 45 items) | sign-off `slack` |
-| setup, hold at sign-off (top), *est.* | 0 ps | +4.3 ps, +14.1 ps, every mode and corner (54 of 54 items) | sign-off `slack` |
-| flat timing across the hierarchy, *est.* | 0 ps | passes every mode and corner: setup +3.3 ps at SS (hi, lo), hold +13.4 ps at FF (hi, lo), +38.7 ps at SS and +11.4 ps at FF (shift) | `make check-flat-timing` |
-| core_clk insertion and skew across the hierarchy (SS, derate), *est.* | 560 ps, 100 ps | 375.2 ps, 47.2 ps | `make check-insertion` |
-| lane clock insertion and skew with the mux | 400 ps, 80 ps | 300.8 to 329.4 ps, 9.5 ps | `make check-insertion` |
+| setup, hold at sign-off (top), *est.* | 0 ps | +38.7 ps, +14.6 ps, every mode and corner (54 of 54 items) | sign-off `slack` |
+| flat timing across the hierarchy, *est.* | 0 ps | passes every mode and corner: setup +39.1 ps at SS (hi, lo), hold +13.4 ps at FF (hi, lo), +38.7 ps at SS and +11.9 ps at FF (shift) | `make check-flat-timing` |
+| core_clk insertion and skew across the hierarchy (SS, derate), *est.* | 560 ps, 100 ps | 390.2 ps, 34.5 ps | `make check-insertion` |
+| lane clock insertion and skew with the mux | 400 ps, 80 ps | 302.6 to 332.1 ps, 9.5 ps | `make check-insertion` |
 | mux output duty error (R13) | phases of 1.6 ns at least | +4.9 ps at SS, +0.6 ps at FF | `final.clocks.rpt` of the partition |
 | static drop, partition and top added (R12), *est.* | 2% per rail | VDD 0.97%, VSS 1.00%, both pass; top 0.76% and 0.77% (share 1.6%), partition 0.21% and 0.24% (share 0.4%) | `make check-ir-sum` |
+| power, sustained workload, hi, TT, *est.* | no limit | top 127.3 mW (SRAMs 73.9 mW), partition 3.51 mW | sign-off `power` |
 | partition cells | 48,000 at most | 19,797 at synthesis | sign-off `size` |
 | top's own cells | 212,000 at most | 1.0557e+05 with 16 macros, buffers and ties aside | sign-off `size` |
+| die area | 6,369 um2 (partition), 92,982 um2 (top) | 6,368.4 um2, 92,981 um2 | sign-off `goals` |
 | partition utilization | 55% to 58% | 56.6% routed | `make check-utilization` |
 | channels between partitions | 10 um at most | 4.27 to 4.41 um, no rows | `make check-channels` |
-| SLVT share | 28% at most | 0.1% partition, 8.2% top, 5.3% block | `make check-slvt` |
+| SLVT share | 28% at most | 0.1% partition, 9.6% top, 6.2% block | `make check-slvt` |
 | latency, last FIFO entry to egress | 120 cycles at most | 118 at t = 16 with short SDUs, 112 mixed; 92 at t = 8 | `make sim-latency` |
 | four-state reset | no unknown control output | passes on RTL and both final netlists | `make sim-reset` |
 | rate switch on the routed partition | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6064 ns at FF, no error | `make sim-rate-switch` |
-| rate switch on the routed top, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6010 ns at SS, 1.6035 ns at FF; 32 of 32 first bursts exact, no loss counted (587 s and 475 s) | `make sim-rate-switch-top-ss`, `-ff` |
-| scan shift, 40 chains, final netlists | every chain shifts | all 40 pass (the top's 2,803 cycles, 793 s) | `make scan-shift` |
-| CI | about 20 minutes | 17.4 minutes on 15 cores, in a fresh clone with an empty HOME (commit 595f3f2; 24.5 minutes at 4aab0c4 while a sign-off run shared the machine) | `.ci/run` |
+| rate switch on the routed top, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6009 ns at SS, 1.6036 ns at FF; 32 of 32 first bursts exact, no loss counted | `make sim-rate-switch-top-ss`, `-ff` |
+| scan shift, 40 chains, final netlists | every chain shifts | all 40 pass (the top's 2,803 cycles) | `make scan-shift` |
+| CI | about 20 minutes | 17.4 minutes on 15 cores, in a fresh clone with an empty HOME (commit 595f3f2) | `.ci/run` |
 
-Sign-off runs of this pass (full, all modes and corners; check lines in
-`runs/excerpts/`):
+## Release 1.0
 
-    SIGNOFF PASS lane_rx: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS upstream_deframer: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+Release 1.0 is to be the design at commit 89de86c, once one `make signoff` with
+`--release` from a clean checkout of it passes at both levels. Its sign-off lines go
+here. Until then the last check lines of each level are in `runs/excerpts/`: the
+partition's from the clean run at commit ee082ba (SIGNOFF PASS lane_rx: 28 passed),
+the top's from the sixth full pass (SIGNOFF PASS upstream_deframer: 29 passed, on the
+earlier layout of commit 5aee9aa).
 
-The top's run took 183 minutes at `-j 4` and the partition's 46. The top's power is
-141.7 mW in the sustained workload (*est.*), and its setup slack at sign-off is thin
-(+4.3 ps, the register file's write strobe to its counters). A trial from the
-placement stage without the register file's placement step read +38.7 ps there; the
-step is removed from the flow after this run (commit 5a88e32), so the next layout differs
-from the one whose figures are given here.
+`make handoff` in a clean checkout of commit 89de86c took 758 s beside the top's
+sign-off run and wrote 35 files, with the same sizes and checksums as in the first
+clean checkout.
 
-`make signoff` runs the layouts, both sign-off runs, the checks, the simulations and
-the scan shift in turn. On this pass its parts were run as make calls of their own,
-side by side, rather than as the one target.
+The hand-off (`make handoff`, into `build/handoff/`):
+
+| view | files |
+|---|---|
+| layout | `gds/upstream_deframer.gds` (partitions and cells merged, SRAM cells empty), `gds/lane_rx.gds` |
+| abstracts | `lef/upstream_deframer.lef` (M8 and M9 free), `lef/lane_rx.lef` |
+| timing views | `lib/LEVEL_{hi_lo,shift}_{ss,tt,ff}.lib` |
+| netlists | `verilog/LEVEL.v`, with supplies `verilog/LEVEL.pg.v` |
+| parasitics | `spef/LEVEL_{ss,tt,ff}.spef` |
+| constraints | `sdc/LEVEL/{hi,lo,shift}.sdc` |
+| test | `scan/LEVEL_chains.txt` |
+| clocks | `clock_tree_delays.txt` |
+| manifest | `MANIFEST`, sizes and SHA-256 of every file, the commit and each layout's DEF checksum |
 
 ## Hand-off
 
-`make handoff` writes the chip owner's views of the routed top and partition into
-`build/handoff/`: both GDS, the top's LEF abstract (M1 to M7 obstructed, M8 and M9
-free for the chip's mesh, the block's own straps as supply pins) and the partition's,
-timing views of both levels at SS, TT and FF for `hi`/`lo` and for `shift`, the
-netlists with and without supplies, the SPEF of each corner, the constraints of the
-three modes and the scan chains, with a manifest of sizes and SHA-256 sums. It checks
-each view as it goes. The integration notes in `doc/` describe the views and how the
-two copies of the block sit on the chip. From an empty
-hand-off folder it took 814 s on the layouts of this pass, on a machine shared with a
-sign-off run.
+`make handoff` builds the views listed above from the routed databases in
+`build/LEVEL/` and checks each as it goes: the abstracts against the routed die and
+its pin layers, the timing views against the abstracts' pins and against each other
+by corner, the GDS cells, and the constraints read back with the hand-off's own
+netlist and SPEF against the flow's slack. It writes `MANIFEST` only when every check
+passes. The integration notes in `doc/` describe the views and how the two copies of
+the block sit on the chip.
 
 ## Changes after release
 
@@ -187,6 +205,13 @@ levels, the bad-input tests of the project's checks and simulations, the reset
 simulation and the partition's scan shift simulation. Each flow stage keeps its
 database under `build/LEVEL/` and runs again only when the content of one of its
 inputs changes.
+
+`make signoff` runs in four steps: both layouts, the partition's sign-off run, the
+top's beside the scan shift and the simulations of the flow's netlists, then the
+checks and the top's rate-switch runs, which read the sign-off runs' extraction.
+`THREADS` sets the layout threads (4 for every recorded layout), `SIGNOFF_SIDE` how
+many parts of a step run side by side, `SIGNOFF_LANE_JOBS` and `SIGNOFF_TOP_JOBS` the
+cores of each sign-off run, and `SIGNOFF_FLAGS` passes `--record` or `--release`.
 
 ## Repository
 
