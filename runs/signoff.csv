@@ -22,7 +22,7 @@ upstream_deframer,exceptions,18
 upstream_deframer,hold_slack_ns,0.014638
 upstream_deframer,max_delays_ns,42.505
 upstream_deframer,period_ns,1
-upstream_deframer,power_mw,127.338
+upstream_deframer,power_mw,141.392
 upstream_deframer,setup_slack_ns,0.038651
 upstream_deframer,synth_cells,105764
 upstream_deframer,timed_endpoints,153676
