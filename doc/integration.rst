@@ -541,9 +541,11 @@ the power of the sustained workload, and with every M9 strap held at the supply 
 whole length, as the sign-off command feeds a grid by default. Bump points 25 um apart
 add the M9 straps' own drop between the bumps, which has not been analysed, so the top's
 share holds only for that ideal feed. The block's power in the sustained workload (four
-lanes at HI, mode ``hi``, TT) is 127.3 mW, from the top's sign-off run in the run
-record 'Clean sign-off run and release 1.0', of which 73.9 mW is counted in the
-partitions and SRAMs as macros.
+lanes at HI, mode ``hi``, TT) is 141.4 mW, from the top's sign-off run in the run
+record 'Clean sign-off run and release 1.0'. Of it, 87.9 mW is counted as macros: the
+four partitions at 3.51 mW each from their own run, and the twelve SRAMs at 73.9 mW,
+which is the 33.9 mW that their typical views give for the workload plus the 40 mW
+that the specification's limits set for them for the static drop.
 
 Constraints the chip must keep
 ------------------------------

@@ -4,13 +4,14 @@ Clean sign-off run and release 1.0
 The specification signs a level off only from one ``make signoff`` in a clean
 checkout, and on the last pass ('Sixth full pass: straps beside the SRAMs and hold
 margins by class') its parts had run as make calls of their own. This pass ran the
-one target four times, each from a fresh clone with an empty build folder and 4
+one target five times, each from a fresh clone with an empty build folder and 4
 layout threads. The first run showed an ordering fault in the target itself, the
 second lost the top's sign-off run to the kernel's out-of-memory killer, the third
-ended with every other process when the machine was replaced, and the fourth is the
-release's. The top was laid out for the first time without the register file's
-placement step (commit 5a88e32); neither the RTL nor the partition's files changed,
-and all four runs built the same two layouts.
+ended with every other process when the machine was replaced, the fourth found the
+top's recorded power wrong because of the first run's ordering fault, and the fifth
+is the release's. The top was laid out for the first time without the register
+file's placement step (commit 5a88e32); neither the RTL nor the partition's files
+changed, and all five runs built the same two layouts.
 
 Runs
 ----
@@ -42,8 +43,14 @@ Runs
        and the run ended without a verdict; its log and build folder went with the
        machine
    * - fourth clean run with ``SIGNOFF_FLAGS=--release``, from 03:50 UTC on 26 December
-       (the release's)
      - 89de86c
+     - both layouts in 1,165 s; partition SIGNOFF PASS, 28 passed, with the release
+       bars; top SIGNOFF FAIL on ``record`` alone (``power_mw`` 141.39 against 127.34
+       recorded), every other check passing; every project check and simulation
+       passing; 7,003 s
+   * - fifth clean run with ``SIGNOFF_FLAGS=--release``, from 05:53 UTC on 26 December
+       (the release's)
+     - 80240e8
      - running when this record was written
 
 The first run used ``make signoff THREADS=4 SIGNOFF_SIDE=3 SIGNOFF_TOP_JOBS=8
@@ -73,9 +80,8 @@ insertion read the extraction that the killed run had already written, and passe
 release run was stopped at 01:27 to leave the machine to a third run. That run passes
 ``--release`` to both sign-off runs, so that the one ``make signoff`` also gives the
 release bars; a release run applies every check of a plain run, with no item allowed
-open and ``record`` compared. The fourth run repeats the third's command on a new
-machine of the same kind, with the same sign-off command (version 1.6d), nothing else
-running beside it::
+open and ``record`` compared. The fourth and fifth runs repeat the third's command on
+a new machine of the same kind, with the same sign-off command (version 1.6d)::
 
     make signoff THREADS=4 SIGNOFF_SIDE=3 SIGNOFF_LANE_JOBS=12 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release
 
@@ -137,28 +143,47 @@ thread count, gave the same DEF byte for byte.
 Sign-off
 --------
 
-The fourth run's lines are to be added here when it ends. The partition's lines from
-the second run are in ``runs/excerpts/lane_rx_signoff.txt`` (SIGNOFF PASS lane_rx: 28
-passed, ``record`` compared). The top's figures below are those of the first run, in
-which every check but ``levels`` passed.
+The fifth run's lines are to be added here when it ends. The partition's lines from
+the second run are in ``runs/excerpts/lane_rx_signoff.txt``.
 
-Item by item on the top, against the last pass (layout of 5aee9aa):
+The fourth run at commit 89de86c failed at the top on ``record`` alone::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail power_mw: 141.39, recorded as 127.34 (within 2.55)
+    SIGNOFF FAIL upstream_deframer (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Its power report counts 87.93 mW as macros: the twelve SRAMs at 33.88 mW from their
+typical views, the 40 mW that the specification's limits give them for the static
+drop (2, 3 and 5 mW by type), and the four partitions at 3.513 mW each, which the
+command takes from the partition's own run; 127.34 + 4 x 3.513 = 141.39. In the first
+run the top's sign-off run started before the partition's had written its report (the
+ordering fault above), and the partitions were counted at nothing, with no item
+failing. What that run's figures showed as the SRAMs' share falling from 87.9 to
+73.9 mW was the partitions' share missing; the SRAMs' share is 73.9 mW in both runs.
+The record of that run had been committed (ee082ba), and the second and third runs'
+top runs never reached ``record``. ``runs/signoff.csv`` now carries 141.392 mW from the
+fourth run's report (commit 80240e8). A run with ``--only power --record`` in the fourth
+clone, by which the command renews that figure itself, took 842 s and wrote the same
+file byte for byte (``SIGNOFF PARTIAL upstream_deframer``, ``figures: power_mw=141.39``).
+
+Item by item on the top in the fourth run, against the last pass (layout of 5aee9aa):
 
 - ``slack`` passes, 54 of 54 items: setup +38.7 ps at SS (``dba_valid`` to the grant
   manager's skid register; +4.3 ps on the last layout, at the register file's write
   strobe) and hold +14.6 ps at FF. These are estimates, as before.
 - ``ir`` passes: VDD 0.763% and VSS 0.769% (at most 1.6%), at the SRAMs of codeword
   buffers 0 and 1.
-- ``power``: 127.3 mW in the sustained workload at TT (*est.*), against 141.7 mW. The
-  logic's share is within 0.4 mW of the last layout's; the SRAMs' share fell from 87.9
-  to 73.9 mW with the same workload. The SRAMs' views are typical only and count each
-  pin's transitions, and we have not traced which pins changed.
+- ``power``: 141.4 mW in the sustained workload at TT (*est.*), against 141.7 mW, the
+  partitions and SRAMs counted as above.
+- ``levels`` passes: the partition's report in the top's copy of the project says
+  PASS.
 - ``mutants`` catches 29 of 30 and 18 of 20 in control; ``size`` reads 1.0557e+05 of
   the top's own cells; ``goals`` pass (die 92,981 um2, 39.813 Gb/s).
 - the other checks pass as on the last pass: lock, design, structure, placement, grid,
   crossings (15 of 15), equiv, bench (25 of 25), lvs, coverage, rtl, parasitics,
   electrical, corners, macros, gatesim, routing, exceptions, clocks, constrained (26
-  of 26), sdc (39 of 39) and drc.
+  of 26), sdc (39 of 39) and drc. The first run's figures were the same, but for power
+  and ``levels``.
 
 The partition reads as before: setup +127.7 ps, hold +8.3 ps, 3.51 mW, drop 0.21% and
 0.24%, mutants 28 of 30 and 17 of 20. The check lines are in
@@ -256,5 +281,6 @@ Open after this pass
 - The reset sweep's top-level run sweeps lane resets only.
 - The marker's rate and ``fs_words`` fields (review row R22) leave the partition at its
   next RTL change.
-- The SRAMs' power share changed by 14 mW between layouts with the same workload, not
-  traced.
+- The sign-off command adds the 40 mW that the limits give the SRAMs for the static
+  drop to the 33.9 mW that their typical views give for the workload, so the top's
+  power may count the SRAMs twice over; the figure is an estimate either way.

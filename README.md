@@ -29,14 +29,16 @@ finished yet. In the first clean run (commit 846e487) the top failed `levels` al
 because the target started the top's sign-off run before the partition's had ended
 (fixed in commit 557f745); the second lost the top's run to the out-of-memory killer;
 the third, at commit 89de86c with `--release`, had passed the partition and every
-finished check of the top when the machine was replaced and the run ended. A fourth
-run at commit 89de86c is the release's. The run record 'Clean sign-off run and
-release 1.0' gives all four.
+finished check of the top when the machine was replaced and the run ended; the
+fourth, at the same commit, passed every check at both levels but the top's `record`,
+and every project check, since the first run had recorded the top's power without the
+partitions (corrected in commit 80240e8). A fifth run at commit 80240e8 is the
+release's. The run record 'Clean sign-off run and release 1.0' gives all five.
 
-Figures below come from the clean runs at commits 846e487 and ee082ba, which built
-byte-identical layouts, unless a row names another source; the commits from them to
-89de86c change the order of the `make signoff` target, the sign-off record and
-documents, not the flow. Figures of the top that pass through an SRAM rest on the
+Figures below come from the fourth clean run, at commit 89de86c, unless a row names
+another source; all the clean runs built byte-identical layouts, and the commits from
+the first (846e487) to 80240e8 change the order of the `make signoff` target, the
+sign-off record and documents, not the flow. Figures of the top that pass through an SRAM rest on the
 kit's typical-only SRAM views, and the top's sign-off sees the partitions through
 their abstracts, so they are estimates (marked *est.*).
 
@@ -97,7 +99,7 @@ Open:
 | lane clock insertion and skew with the mux | 400 ps, 80 ps | 302.6 to 332.1 ps, 9.5 ps | `make check-insertion` |
 | mux output duty error (R13) | phases of 1.6 ns at least | +4.9 ps at SS, +0.6 ps at FF | `final.clocks.rpt` of the partition |
 | static drop, partition and top added (R12), *est.* | 2% per rail | VDD 0.97%, VSS 1.00%, both pass; top 0.76% and 0.77% (share 1.6%), partition 0.21% and 0.24% (share 0.4%) | `make check-ir-sum` |
-| power, sustained workload, hi, TT, *est.* | no limit | top 127.3 mW (SRAMs 73.9 mW), partition 3.51 mW | sign-off `power` |
+| power, sustained workload, hi, TT, *est.* | no limit | top 141.4 mW (SRAMs 73.9 mW, partitions 4 x 3.51 mW), partition 3.51 mW | sign-off `power` |
 | partition cells | 48,000 at most | 19,797 at synthesis | sign-off `size` |
 | top's own cells | 212,000 at most | 1.0557e+05 with 16 macros, buffers and ties aside | sign-off `size` |
 | die area | 6,369 um2 (partition), 92,982 um2 (top) | 6,368.4 um2, 92,981 um2 | sign-off `goals` |
@@ -113,16 +115,16 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is to be the design at commit 89de86c, once one `make signoff` with
+Release 1.0 is to be the design at commit 80240e8, once one `make signoff` with
 `--release` from a clean checkout of it passes at both levels. Its sign-off lines go
 here. Until then the last check lines of each level are in `runs/excerpts/`: the
 partition's from the clean run at commit ee082ba (SIGNOFF PASS lane_rx: 28 passed),
 the top's from the sixth full pass (SIGNOFF PASS upstream_deframer: 29 passed, on the
 earlier layout of commit 5aee9aa).
 
-`make handoff` in a clean checkout of commit 89de86c took 758 s beside the top's
-sign-off run and wrote 35 files, with the same sizes and checksums as in the first
-clean checkout.
+`make handoff` in the fourth run's clean checkout (commit 89de86c, `THREADS=3`) took
+659 s beside the partition's sign-off run and wrote 35 files, with the same sizes and
+checksums as in the first clean checkout.
 
 The hand-off (`make handoff`, into `build/handoff/`):
 
