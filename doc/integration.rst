@@ -171,9 +171,10 @@ reference registers, so that every budget counts from the clock edge at the port
 worst hold at SS then fell from +38.6 to -148.8 ps).
 
 On the current layouts (the MANIFEST gives the checksum of each routed DEF),
-``make handoff`` built and checked every view in 758 s in the release's clean
-checkout, beside that checkout's sign-off run of the top (665 s in the first clean
-checkout, beside the project's checks). On the earlier
+``make handoff`` built and checked every view in 698 s in the release's clean
+checkout (commit 80240e8, ``THREADS=3``), beside that checkout's sign-off runs, and
+wrote the same files as in the earlier clean checkouts (665 s, 758 s and 659 s, beside
+other runs). On the earlier
 top of commit 5aee9aa, with ``THREADS=3``, it took 1,061 s, of which the 18 timing
 view sessions took 9 minutes (about 35 s each at the top and 20 s in the partition),
 the six constraint sessions 47 s, and the constraint check 6.5 minutes at the top,

@@ -4,14 +4,16 @@ Clean sign-off run and release 1.0
 The specification signs a level off only from one ``make signoff`` in a clean
 checkout, and on the last pass ('Sixth full pass: straps beside the SRAMs and hold
 margins by class') its parts had run as make calls of their own. This pass ran the
-one target five times, each from a fresh clone with an empty build folder and 4
+one target six times, each from a fresh clone with an empty build folder and 4
 layout threads. The first run showed an ordering fault in the target itself, the
 second lost the top's sign-off run to the kernel's out-of-memory killer, the third
 ended with every other process when the machine was replaced, the fourth found the
-top's recorded power wrong because of the first run's ordering fault, and the fifth
-is the release's. The top was laid out for the first time without the register
-file's placement step (commit 5a88e32); neither the RTL nor the partition's files
-changed, and all five runs built the same two layouts.
+top's recorded power wrong because of the first run's ordering fault, the fifth
+passed both levels with the release bars but lost the top's scan shift simulation
+to its time-out, and the sixth ran with fewer parts side by side. The top was laid
+out for the first time without the register file's placement step (commit 5a88e32);
+neither the RTL nor the partition's files changed, and every run built the same two
+layouts.
 
 Runs
 ----
@@ -49,7 +51,12 @@ Runs
        recorded), every other check passing; every project check and simulation
        passing; 7,003 s
    * - fifth clean run with ``SIGNOFF_FLAGS=--release``, from 05:53 UTC on 26 December
-       (the release's)
+     - 80240e8
+     - both layouts in 1,219 s; partition SIGNOFF PASS, 28 passed; top SIGNOFF PASS,
+       30 passed; both with the release bars and ``record`` compared; the top's scan
+       shift simulation stopped at its 3,600 s time-out; every other project check and
+       simulation passing; 7,161 s
+   * - sixth clean run, the same with ``SIGNOFF_SIDE=2``, from 07:53 UTC on 26 December
      - 80240e8
      - running when this record was written
 
@@ -143,8 +150,28 @@ thread count, gave the same DEF byte for byte.
 Sign-off
 --------
 
-The fifth run's lines are to be added here when it ends. The partition's lines from
-the second run are in ``runs/excerpts/lane_rx_signoff.txt``.
+The fifth run, at commit 80240e8, with ``--release`` at both levels::
+
+    SIGNOFF PASS lane_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS upstream_deframer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of both levels equals the fourth run's, and the top's ``record`` passes
+16 of 16 items. The make target still failed, on the top's scan shift, which ran
+beside the top's sign-off run::
+
+    scan shift: upstream_deframer, 40 chains, 2803 cycles, 3601 s, log .../upstream_deframer/scan_shift/simulation.log
+    scan shift: FAIL, the simulation did not finish (status None, 0 of 40 chains reported)
+    make signoff: failed in top-sign-off (the make errors above name the parts)
+
+With ``SIGNOFF_SIDE=3`` that step ran the top's sign-off run at ``-j 10`` beside two
+simulations of 4 threads each, 18 threads on 15 cores. The same simulation of the
+same netlists took 746 s in the fourth run, 1,531 s in the first and 793 s alone on
+the last pass, and a rerun beside the sixth run's layouts had not ended after 30
+minutes, at 1.4 to 2.2 of its 4 threads' worth of processor time, when it was stopped
+to leave the cores to the sixth run. The simulator's time with several threads
+depends on the load around it; a run with one thread was under way when this was
+written. The sixth run gives
+each step two parts side by side (14 threads).
 
 The fourth run at commit 89de86c failed at the top on ``record`` alone::
 
@@ -192,7 +219,8 @@ The partition reads as before: setup +127.7 ps, hold +8.3 ps, 3.51 mW, drop 0.21
 The project's own checks and simulations
 ----------------------------------------
 
-All pass on the layouts above, with the same figures in the first and second runs. The top's checks read the
+All pass on the layouts above, with the same figures in the first, second, fourth and
+fifth runs, but the top's scan shift in the fifth. The top's checks read the
 sign-off command's extraction of the top.
 
 .. list-table::

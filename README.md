@@ -20,23 +20,25 @@ in its own colour, and `doc/images/lane_rx_final.png` the routed partition.
 
 ## Status
 
-On the layouts that `make signoff` builds from a clean checkout, the partition passes
-the sign-off command in full with the release bars, the top passed every check but one,
-in all three modes, and every one of the project's own checks and simulations passes.
-`signoff/pending` is empty. The design is still **not signed off**: the specification
-signs it off from one `make signoff` that passes at both levels, and no such run has
-finished yet. In the first clean run (commit 846e487) the top failed `levels` alone,
-because the target started the top's sign-off run before the partition's had ended
-(fixed in commit 557f745); the second lost the top's run to the out-of-memory killer;
-the third, at commit 89de86c with `--release`, had passed the partition and every
-finished check of the top when the machine was replaced and the run ended; the
-fourth, at the same commit, passed every check at both levels but the top's `record`,
-and every project check, since the first run had recorded the top's power without the
-partitions (corrected in commit 80240e8). A fifth run at commit 80240e8 is the
-release's. The run record 'Clean sign-off run and release 1.0' gives all five.
+Both levels pass the sign-off command with its release bars: in the fifth clean
+`make signoff`, at commit 80240e8, the partition gave SIGNOFF PASS lane_rx: 28 passed
+and the top SIGNOFF PASS upstream_deframer: 30 passed, both with `--release`.
+`signoff/pending` is empty. That run still failed as a whole, so the design is **not
+yet signed off** in the specification's sense: the top's scan shift simulation stopped
+at its 3,600 s time-out, with more simulation and sign-off threads asked for than the
+15 cores (`SIGNOFF_SIDE=3`), where on the same netlists it had passed in 746 s in the
+fourth run. Every other project check and simulation passed. A sixth run at the same
+commit with `SIGNOFF_SIDE=2` is under way. The earlier runs: in the first (846e487)
+the top failed `levels`, because the target started the top's sign-off run before
+the partition's had ended (fixed in commit 557f745); the second lost the top's run to
+the out-of-memory killer; the third ended when the machine was replaced; the fourth
+(89de86c) failed the top's `record` alone, since the first run had recorded the top's
+power without the partitions (corrected in commit 80240e8). The run record 'Clean
+sign-off run and release 1.0' gives them all.
 
-Figures below come from the fourth clean run, at commit 89de86c, unless a row names
-another source; all the clean runs built byte-identical layouts, and the commits from
+Figures below come from the fourth and fifth clean runs, at commits 89de86c and
+80240e8, which gave the same figures, unless a row names another source; all the
+clean runs built byte-identical layouts, and the commits from
 the first (846e487) to 80240e8 change the order of the `make signoff` target, the
 sign-off record and documents, not the flow. Figures of the top that pass through an SRAM rest on the
 kit's typical-only SRAM views, and the top's sign-off sees the partitions through
@@ -65,8 +67,8 @@ Closed work:
 
 Open:
 
-- the one `make signoff` from a clean checkout that passes at both levels, and
-  release 1.0 from it (the release's sign-off lines below are not yet written)
+- the one `make signoff` from a clean checkout that passes in full, and release 1.0
+  from it (the release's sign-off lines below are not yet written)
 
 - placement guidance: the placed top shows the decoder in the east end and the parsers
   with the stream queue in the west end, up to about 300 um from the SRAMs and pins
@@ -111,20 +113,19 @@ Open:
 | rate switch on the routed partition | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6064 ns at FF, no error | `make sim-rate-switch` |
 | rate switch on the routed top, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6009 ns at SS, 1.6036 ns at FF; 32 of 32 first bursts exact, no loss counted | `make sim-rate-switch-top-ss`, `-ff` |
 | scan shift, 40 chains, final netlists | every chain shifts | all 40 pass (the top's 2,803 cycles) | `make scan-shift` |
-| CI | about 20 minutes | 17.4 minutes on 15 cores, in a fresh clone with an empty HOME (commit 595f3f2) | `.ci/run` |
+| CI | about 20 minutes | 17.4 minutes on 15 cores, in a fresh clone with an empty HOME (commit 595f3f2); 25.7 minutes at commit df66a91 with `CI_CORES=10`, beside a sign-off run's timing audits | `.ci/run` |
 
 ## Release 1.0
 
 Release 1.0 is to be the design at commit 80240e8, once one `make signoff` with
-`--release` from a clean checkout of it passes at both levels. Its sign-off lines go
-here. Until then the last check lines of each level are in `runs/excerpts/`: the
+`--release` from a clean checkout of it passes in full. Its sign-off lines go here. Until then the last check lines of each level are in `runs/excerpts/`: the
 partition's from the clean run at commit ee082ba (SIGNOFF PASS lane_rx: 28 passed),
 the top's from the sixth full pass (SIGNOFF PASS upstream_deframer: 29 passed, on the
 earlier layout of commit 5aee9aa).
 
-`make handoff` in the fourth run's clean checkout (commit 89de86c, `THREADS=3`) took
-659 s beside the partition's sign-off run and wrote 35 files, with the same sizes and
-checksums as in the first clean checkout.
+`make handoff` in the fifth run's clean checkout (commit 80240e8, `THREADS=3`) took
+698 s beside the partition's sign-off run and wrote 35 files, with the same sizes and
+checksums as in the earlier clean checkouts.
 
 The hand-off (`make handoff`, into `build/handoff/`):
 
