@@ -169,9 +169,11 @@ same netlists took 746 s in the fourth run, 1,531 s in the first and 793 s alone
 the last pass, and a rerun beside the sixth run's layouts had not ended after 30
 minutes, at 1.4 to 2.2 of its 4 threads' worth of processor time, when it was stopped
 to leave the cores to the sixth run. The simulator's time with several threads
-depends on the load around it; a run with one thread was under way when this was
-written. The sixth run gives
-each step two parts side by side (14 threads).
+depends on the load around it. With one thread (``SIM_THREADS=1``), on the fifth
+run's netlists and beside the sixth run's top sign-off run, it passed in 890 s, and
+commit 67bb04c makes one thread the scan shift's default (``SCAN_THREADS``). The sixth
+run, at commit 80240e8 from before that change, gives each step two parts side by side
+(14 threads).
 
 The fourth run at commit 89de86c failed at the top on ``record`` alone::
 
