@@ -242,3 +242,20 @@ column.
      - 0.0
      - 161,429
      - 21,427
+   * - ``r15_clean_signoff_release``
+     - lane_rx
+     - clean ``make signoff`` with ``--release`` (SIGNOFF PASS), release 1.0
+     - dbb9c38
+     - +125.5
+     - 0.0
+     - 22,351
+     - 3,414
+   * - ``r15_clean_signoff_release``
+     - upstream_deframer
+     - clean ``make signoff`` with ``--release`` (SIGNOFF PASS, every check passing),
+       release 1.0
+     - dbb9c38
+     - +41.9
+     - 0.0
+     - 161,429
+     - 21,427

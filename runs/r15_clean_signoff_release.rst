@@ -4,13 +4,17 @@ Clean sign-off run and release 1.0
 The specification signs a level off only from one ``make signoff`` in a clean
 checkout, and on the last pass ('Sixth full pass: straps beside the SRAMs and hold
 margins by class') its parts had run as make calls of their own. This pass ran the
-one target six times, each from a fresh clone with an empty build folder and 4
+one target eight times, each from a fresh clone with an empty build folder and 4
 layout threads. The first run showed an ordering fault in the target itself, the
 second lost the top's sign-off run to the kernel's out-of-memory killer, the third
 ended with every other process when the machine was replaced, the fourth found the
 top's recorded power wrong because of the first run's ordering fault, the fifth
 passed both levels with the release bars but lost the top's scan shift simulation
-to its time-out, and the sixth ran with fewer parts side by side. The top was laid
+to its time-out, the sixth, with fewer parts side by side, ended when the machine
+was replaced, the seventh was stopped because its clone lay where the sign-off
+command found no locked limits to compare, and the eighth, at commit dbb9c38, passed
+in full: SIGNOFF PASS at both levels with the release bars, and every project check
+and simulation. That run is release 1.0. The top was laid
 out for the first time without the register file's placement step (commit 5a88e32);
 neither the RTL nor the partition's files changed, and every run built the same two
 layouts.
@@ -58,7 +62,21 @@ Runs
        simulation passing; 7,161 s
    * - sixth clean run, the same with ``SIGNOFF_SIDE=2``, from 07:53 UTC on 26 December
      - 80240e8
-     - running when this record was written
+     - both layouts in 976 s; partition SIGNOFF PASS, 28 passed, its step ended at
+       1,545 s; the top's scan shift passed in 2,594 s on 4 threads; the top's sign-off
+       run was still running when the machine was replaced at about 09:10, and the run
+       ended without a verdict; its log and build folder went with the machine
+   * - seventh clean run, the same, from 09:21 UTC on 26 December
+     - dbb9c38
+     - both layouts in 963 s, the same as before; partition SIGNOFF PASS, 27 passed,
+       with ``lock`` not applicable, since the clone lay where the sign-off command
+       found no locked limits to compare; stopped at 09:57, in the top's step
+   * - eighth clean run, the same, from 09:58 UTC on 26 December
+     - dbb9c38
+     - both layouts in 1,032 s; partition SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 30
+       passed; both with the release bars and ``record`` compared; every project check
+       and simulation passing (``make signoff: every part passed``); 5,799 s. Release
+       1.0
 
 The first run used ``make signoff THREADS=4 SIGNOFF_SIDE=3 SIGNOFF_TOP_JOBS=8
 SIGNOFF_LANE_JOBS=4 SIGNOFF_FLAGS=--record``. Its make ran the two sign-off runs side
@@ -91,6 +109,17 @@ open and ``record`` compared. The fourth and fifth runs repeat the third's comma
 a new machine of the same kind, with the same sign-off command (version 1.6d)::
 
     make signoff THREADS=4 SIGNOFF_SIDE=3 SIGNOFF_LANE_JOBS=12 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release
+
+The sixth to eighth runs gave each step two parts side by side, and the seventh and
+eighth ran on another new machine of the same kind, with the same tool versions::
+
+    make signoff THREADS=4 SIGNOFF_SIDE=2 SIGNOFF_LANE_JOBS=12 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release
+
+The seventh run's clone lay outside the project's working folder, where the sign-off
+command found no locked limits beside it; its partition run passed with ``lock`` not
+applicable (27 passed), which falls short of the release bars as the project reads
+them, so the run was stopped and the eighth started from a clone beside the project's
+checkout, where ``lock`` compares both limits files and passes.
 
 Layout
 ------
@@ -150,6 +179,21 @@ thread count, gave the same DEF byte for byte.
 Sign-off
 --------
 
+The eighth run, at commit dbb9c38, with ``--release`` at both levels, is the
+release's::
+
+    SIGNOFF PASS lane_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS upstream_deframer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: every part passed
+
+Its steps, counted from the start of the target: layouts to 1,032 s, the partition's
+sign-off run (``-j 12``, about 10 minutes) to 1,642 s, the top's sign-off run
+(``-j 10``, about 61 minutes) beside the scan shift and the simulations of the flow's
+netlists to 5,492 s, and the checks with the top's rate-switch runs to 5,799 s. The
+top's scan shift, now on one simulator thread, took 521 s beside the top's sign-off
+run, and the partition's 8 s. Every figure of both levels equals the fourth and fifth
+runs'; the check lines of both levels are in ``runs/excerpts/``.
+
 The fifth run, at commit 80240e8, with ``--release`` at both levels::
 
     SIGNOFF PASS lane_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
@@ -172,8 +216,8 @@ to leave the cores to the sixth run. The simulator's time with several threads
 depends on the load around it. With one thread (``SIM_THREADS=1``), on the fifth
 run's netlists and beside the sixth run's top sign-off run, it passed in 890 s, and
 commit 67bb04c makes one thread the scan shift's default (``SCAN_THREADS``). The sixth
-run, at commit 80240e8 from before that change, gives each step two parts side by side
-(14 threads).
+run, at commit 80240e8 from before that change, gave each step two parts side by side
+(14 threads); its scan shift took 2,594 s on 4 threads.
 
 The fourth run at commit 89de86c failed at the top on ``record`` alone::
 
@@ -215,14 +259,14 @@ Item by item on the top in the fourth run, against the last pass (layout of 5aee
   and ``levels``.
 
 The partition reads as before: setup +127.7 ps, hold +8.3 ps, 3.51 mW, drop 0.21% and
-0.24%, mutants 28 of 30 and 17 of 20. The check lines are in
+0.24%, mutants 28 of 30 and 17 of 20. The eighth run's check lines are in
 ``runs/excerpts/lane_rx_signoff.txt`` and ``runs/excerpts/upstream_deframer_signoff.txt``.
 
 The project's own checks and simulations
 ----------------------------------------
 
-All pass on the layouts above, with the same figures in the first, second, fourth and
-fifth runs, but the top's scan shift in the fifth. The top's checks read the
+All pass on the layouts above, with the same figures in the first, second, fourth,
+fifth and eighth runs, but the top's scan shift in the fifth. The top's checks read the
 sign-off command's extraction of the top.
 
 .. list-table::
@@ -283,7 +327,10 @@ top's setup at SS as +37.1 ps in ``hi`` against the flow's +41.9 ps (hold +42.0 
 both), and the partition's as in the flow to 0.2 ps.
 In the third clone, at commit 89de86c, it took 758 s beside the top's sign-off run
 and wrote the same 35 files with the same sizes and checksums; its ``MANIFEST`` names
-commit 89de86c with no local change.
+commit 89de86c with no local change. In the fourth and fifth clones it took 659 s and
+698 s. In the eighth, the release's, it took 612 s (``THREADS=3``) beside the partition's
+sign-off run and wrote 35 files; its ``MANIFEST`` names commit dbb9c38 with no local
+change and equals, but for that line, the one written in the seventh clone (710 s).
 
 Mishaps
 -------
