@@ -10,15 +10,12 @@ packet buffer, also on the north edge. The configuration controller reaches it o
 the register ring on the west edge.
 
 The layouts below come from one ``make signoff`` in a clean checkout of commit
-846e487, whose flow is that of the release, as the run record 'Clean sign-off run and
-release 1.0' describes them. The partition's layout is byte for byte that of commit
-8a766d4, and the top was laid out anew. In that run the partition passed the sign-off
-command (SIGNOFF PASS), and every one of the project's own checks and simulations
-passed. The top's sign-off run passed every check but ``levels``, which failed because
-the partition's own run, started beside it, had not yet judged the partition's GDS. The
-design is therefore not signed off until one ``make signoff`` from a clean checkout has
-passed at both levels, and the README's status gives what is open. The hand-off views
-are taken from these layouts.
+dbb9c38, the commit of release 1.0, as the run record 'Clean sign-off run and release
+1.0' describes them. The partition's layout is byte for byte that of commit 8a766d4,
+and the top's that of every clean run since commit 846e487. In that run both levels
+passed the sign-off command with its release bars (SIGNOFF PASS), and every one of the
+project's own checks and simulations passed. The hand-off views are taken from these
+layouts.
 
 Hand-off views
 --------------
@@ -171,10 +168,11 @@ reference registers, so that every budget counts from the clock edge at the port
 worst hold at SS then fell from +38.6 to -148.8 ps).
 
 On the current layouts (the MANIFEST gives the checksum of each routed DEF),
-``make handoff`` built and checked every view in 698 s in the release's clean
-checkout (commit 80240e8, ``THREADS=3``), beside that checkout's sign-off runs, and
-wrote the same files as in the earlier clean checkouts (665 s, 758 s and 659 s, beside
-other runs). On the earlier
+``make handoff`` built and checked every view in 612 s in the release's clean
+checkout (commit dbb9c38, ``THREADS=3``), beside that checkout's sign-off runs, and
+wrote 35 files with the same sizes and checksums as a second clean checkout of the same
+commit (710 s); earlier clean checkouts took 665 s, 758 s, 659 s and 698 s beside other
+runs. On the earlier
 top of commit 5aee9aa, with ``THREADS=3``, it took 1,061 s, of which the 18 timing
 view sessions took 9 minutes (about 35 s each at the top and 20 s in the partition),
 the six constraint sessions 47 s, and the constraint check 6.5 minutes at the top,
