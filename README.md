@@ -20,27 +20,27 @@ in its own colour, and `doc/images/lane_rx_final.png` the routed partition.
 
 ## Status
 
-Both levels pass the sign-off command with its release bars: in the fifth clean
-`make signoff`, at commit 80240e8, the partition gave SIGNOFF PASS lane_rx: 28 passed
-and the top SIGNOFF PASS upstream_deframer: 30 passed, both with `--release`.
-`signoff/pending` is empty. That run still failed as a whole, so the design is **not
-yet signed off** in the specification's sense: the top's scan shift simulation stopped
-at its 3,600 s time-out, with more simulation and sign-off threads asked for than the
-15 cores (`SIGNOFF_SIDE=3`), where on the same netlists it had passed in 746 s in the
-fourth run. Every other project check and simulation passed. A sixth run at the same
-commit with `SIGNOFF_SIDE=2` is under way. The earlier runs: in the first (846e487)
-the top failed `levels`, because the target started the top's sign-off run before
-the partition's had ended (fixed in commit 557f745); the second lost the top's run to
-the out-of-memory killer; the third ended when the machine was replaced; the fourth
-(89de86c) failed the top's `record` alone, since the first run had recorded the top's
-power without the partitions (corrected in commit 80240e8). The run record 'Clean
-sign-off run and release 1.0' gives them all.
+**Release 1.0: both levels are signed off.** One `make signoff` from a clean checkout
+of commit dbb9c38, with an empty build folder, 4 layout threads and `--release` passed
+to both sign-off runs, gave SIGNOFF PASS lane_rx: 28 passed and SIGNOFF PASS
+upstream_deframer: 30 passed, and every one of the project's own checks and
+simulations passed on the same routed databases (`make signoff: every part passed`,
+5,799 s). `signoff/pending` is empty. The earlier clean runs, each of which built
+the same two layouts: in the first (846e487) the top failed `levels`, because the
+target started the top's sign-off run before the partition's had ended (fixed in
+commit 557f745); the second lost the top's run to the out-of-memory killer; the third
+and sixth ended when the machine was replaced; the fourth (89de86c) failed the top's
+`record` alone, since the first run had recorded the top's power without the
+partitions (corrected in commit 80240e8); the fifth (80240e8) passed both levels but
+lost the top's scan shift simulation to its time-out (one simulator thread since
+commit 67bb04c); the seventh was stopped because its clone lay where the sign-off
+command found no locked limits to compare. The run record 'Clean sign-off run and
+release 1.0' gives them all.
 
-Figures below come from the fourth and fifth clean runs, at commits 89de86c and
-80240e8, which gave the same figures, unless a row names another source; all the
-clean runs built byte-identical layouts, and the commits from
-the first (846e487) to 80240e8 change the order of the `make signoff` target, the
-sign-off record and documents, not the flow. Figures of the top that pass through an SRAM rest on the
+Figures below come from the release run at commit dbb9c38 unless a row names another
+source. The commits from the first clean run (846e487) to dbb9c38 change the order of
+the `make signoff` target, the scan shift's thread count, the sign-off record and
+documents, not the flow. Figures of the top that pass through an SRAM rest on the
 kit's typical-only SRAM views, and the top's sign-off sees the partitions through
 their abstracts, so they are estimates (marked *est.*).
 
@@ -62,13 +62,11 @@ Closed work:
   its routed layout, and an ECO stage on the top's routed database
 - the project's own checks and simulations, each seen to fail on a bad input, the
   rate switch on the routed top among them
-- the partition's `--release` run (SIGNOFF PASS, 28 passed, record compared)
+- one `make signoff` from a clean checkout with `--release`: SIGNOFF PASS at both
+  levels and every project check and simulation passing (release 1.0)
 - the hand-off views (`make handoff`) and the integration notes
 
-Open:
-
-- the one `make signoff` from a clean checkout that passes in full, and release 1.0
-  from it (the release's sign-off lines below are not yet written)
+Open (none of these is a sign-off item; each is a known limitation of release 1.0):
 
 - placement guidance: the placed top shows the decoder in the east end and the parsers
   with the stream queue in the west end, up to about 300 um from the SRAMs and pins
@@ -85,6 +83,9 @@ Open:
   sweep's top-level run sweeps lane resets only
 - the marker's rate and `fs_words` fields, which no unit reads (review row R22), leave
   the partition at its next RTL change
+- the sign-off command adds the 40 mW that the specification's limits give the SRAMs
+  for the static drop to the 33.9 mW that their typical views give for the workload,
+  so the top's power (an estimate) may count the SRAMs twice
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -117,15 +118,22 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is to be the design at commit 80240e8, once one `make signoff` with
-`--release` from a clean checkout of it passes in full. Its sign-off lines go here. Until then the last check lines of each level are in `runs/excerpts/`: the
-partition's from the clean run at commit ee082ba (SIGNOFF PASS lane_rx: 28 passed),
-the top's from the sixth full pass (SIGNOFF PASS upstream_deframer: 29 passed, on the
-earlier layout of commit 5aee9aa).
+Release 1.0 is the design at commit dbb9c38, of 26 December 2026, signed off at both
+levels. One `make signoff THREADS=4 SIGNOFF_SIDE=2 SIGNOFF_LANE_JOBS=12
+SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release` in a clean checkout of that commit, with
+an empty build folder, ended:
 
-`make handoff` in the fifth run's clean checkout (commit 80240e8, `THREADS=3`) took
-698 s beside the partition's sign-off run and wrote 35 files, with the same sizes and
-checksums as in the earlier clean checkouts.
+    SIGNOFF PASS lane_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS upstream_deframer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: every part passed
+
+It took 5,799 s: the layouts 1,032 s, the partition's sign-off run to 1,642 s, the
+top's beside the scan shift and the simulations of the flow's netlists to 5,492 s, and
+the checks with the top's rate-switch runs to 5,799 s. The check lines of both levels
+are in `runs/excerpts/`. `make handoff` in the same checkout (`THREADS=3`) took 612 s
+and wrote 35 files; its `MANIFEST` names commit dbb9c38. What is closed and what is
+open is under Status, every figure's run and commit in the targets table, and the
+release note 'Release 1.0' in `doc/` gives the same with the known limitations.
 
 The hand-off (`make handoff`, into `build/handoff/`):
 
