@@ -114,7 +114,7 @@ Open (none of these is a sign-off item; each is a known limitation of release 1.
 | rate switch on the routed partition | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6064 ns at FF, no error | `make sim-rate-switch` |
 | rate switch on the routed top, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6009 ns at SS, 1.6036 ns at FF; 32 of 32 first bursts exact, no loss counted | `make sim-rate-switch-top-ss`, `-ff` |
 | scan shift, 40 chains, final netlists | every chain shifts | all 40 pass (the top's 2,803 cycles) | `make scan-shift` |
-| CI | about 20 minutes | 17.4 minutes on 15 cores, in a fresh clone with an empty HOME (commit 595f3f2); 25.7 minutes at commit df66a91 with `CI_CORES=10`, beside a sign-off run's timing audits | `.ci/run` |
+| CI | about 20 minutes | 12.3 minutes on 15 cores (736 s, 14 parts passing), in a fresh clone of commit dbb9c38 with an empty HOME and nothing beside it; 25.7 minutes at commit df66a91 with `CI_CORES=10`, beside a sign-off run's timing audits | `.ci/run` |
 
 ## Release 1.0
 
