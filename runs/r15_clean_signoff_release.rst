@@ -318,6 +318,10 @@ pass, alone); the rate switch on the routed top took 383 s at SS and 334 s at FF
 rate-switch runs still allow timing-check violations at synchronizer first stages
 and at the scheduler's syndrome registers, as before.
 
+The landing checks (``.ci/run``) in a fresh clone of commit dbb9c38, with an empty
+HOME and nothing beside them, took 736 s on 15 cores, every one of their 14 parts
+passing.
+
 Hand-off
 --------
 
