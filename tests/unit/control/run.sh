@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "${BASH_SOURCE[0]}")/../../.." && pwd)"
-build="${root}/build/control_unit"
+build="${BUILD:-${root}/build/control_unit}"
 bench_dir="${root}/tests/unit/control"
 threads="${THREADS:-4}"
 

@@ -3,7 +3,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/decoder_unit
+build=${BUILD:-$root/build/decoder_unit}
 rtl=(
   "$root/rtl/common/deframer_pkg.sv"
   "$root/rtl/decoder/gf_pkg.sv"

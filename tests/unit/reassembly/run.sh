@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
-build="$root/build/reassembly_unit"
+build="${BUILD:-$root/build/reassembly_unit}"
 mkdir -p "$build"
 cd "$root"
 
