@@ -30,6 +30,7 @@ package deframer_pkg;
   localparam int DESC_ROW_LSB = 42;
   localparam int DESC_RATE = 50;
   localparam int DESC_FRAME = 51;
+  localparam int DESC_DROPPED = 52;
 
   // Grant word from the DBA engine
   localparam int GRANT_LANE_LSB = 62;

@@ -43,7 +43,7 @@ module lane_rx
   output logic         lane_ready
 );
 
-  localparam int DESC_WIDTH = DESC_FRAME + 1;
+  localparam int DESC_WIDTH = DESC_DROPPED + 1;
 
   logic                  raw_rst_n;
   logic                  rst_core_n;
