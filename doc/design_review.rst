@@ -71,7 +71,7 @@ First review
    * - R11
      - The top's units come to about 106,000 cells at the first synthesis against the 20,000 estimate (decoder about 42,000, reassembly about 45,000).
      - medium
-     - Every unit is counted at the first synthesis and ``GRANT_DEPTH`` is set to 16. The plan is corrected to about 106,000 cells at the top and 20,000 a partition, and the function is not cut. The top's limit is 212,000 cells.
+     - Every unit is counted at the first synthesis and ``GRANT_DEPTH`` is set to 16. The function is not cut. The top's limit is 40,000 cells, which the top misses (about 105,600). Open, on the pending list.
      - run record 'First synthesis: cells by unit', sign-off ``size``
    * - R12
      - The SRAM groups draw 3.4 to 5.5 W/mm2, so bumps 50 um apart give about 2.8% drop.

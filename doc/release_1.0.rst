@@ -4,10 +4,12 @@ Release 1.0
 Release 1.0 of ``upstream_deframer``, the NG-PON2 OLT upstream deframer, is the
 design at commit dbb9c38, released on 2026-12-26. It is one top level with four
 hardened ``lane_rx`` partitions and twelve SRAMs on ASAP7, at a 1.0 GHz core clock,
-in the modes ``hi``, ``lo`` and ``shift``. Both levels are signed off: one ``make
-signoff`` from a clean checkout of that commit, with ``--release`` passed to both
-sign-off runs, gave SIGNOFF PASS at each level, and every one of the project's own
-checks and simulations passed on the same routed databases. The run record 'Clean
+in the modes ``hi``, ``lo`` and ``shift``. One ``make signoff`` from a clean checkout
+of that commit, with ``--release`` passed to both sign-off runs, gave SIGNOFF PASS at
+each level, and every one of the project's own checks and simulations passed on the
+same routed databases. That commit's sign-off configuration held the top's own cells
+to 212,000. Against the locked limit of 40,000 the top misses its size, so the release
+is not signed off on that item (Known limitations). The run record 'Clean
 sign-off run and release 1.0' gives the run in full.
 
 Sign-off
@@ -58,8 +60,8 @@ handoff`` in the same checkout 612 s.
      - no limit
      - 141.4 mW top (partitions 4 x 3.51 mW, SRAMs 73.9 mW), 3.51 mW each partition
    * - top's own cells, partition cells
-     - 212,000, 48,000
-     - 105,574, 19,797
+     - 40,000, 48,000
+     - 105,574 (missed), 19,797
 
 Figures marked as estimates rest on the kit's typical-only SRAM views or see the
 partitions through their abstracts. The README's targets table gives every figure with
@@ -78,6 +80,10 @@ block are placed, clocked, reset, powered and constrained on the chip.
 Known limitations
 -----------------
 
+- The top's own cells (105,574) miss the locked limit of 40,000 (60,000 by the sign-off
+  command's rule), and the block's about 250,800 placed cells miss the requirements'
+  116,000. The decoder and the reassembly, about 42,000 and 45,000 cells, follow from
+  the function.
 - The SRAMs have typical views only and no layout, so the GDS holds their cells
   empty and every figure through them is an estimate.
 - The top's power counts each SRAM's fixed static-drop figure from the specification's

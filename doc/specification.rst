@@ -788,9 +788,11 @@ at a ``GRANT_DEPTH`` of 32 and about 19,800 at 16, the depth now set. The top's 
 logic came to about 106,000 cells: the decoder about 42,000 (solver 15,000, corrector
 13,000), the reassembly about 45,000, the register file 5,800 and the grant manager
 2,800. These counts follow from the function, which is not cut to meet the first
-estimate, so the plan is now about 106,000 cells at the top and 20,000 in each
-partition, about 186,000 in all. The sign-off limits are 212,000 of the top's own
-cells and 48,000 for a partition. SLVT stays at or below 28% of cells.
+estimate. The sign-off limits are 40,000 of the top's own cells and 48,000 for a
+partition, twice the estimates. The partition meets its limit. The top misses its
+limit, and the block misses the requirements' size of about 116,000 placed cells,
+with about 250,000 placed; the top's ``size`` check stays on the pending list. SLVT
+stays at or below 28% of cells.
 
 Verification
 ------------

@@ -1,7 +1,7 @@
 # Upstream deframer, top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 212000                 # the top's own cells: twice the corrected estimate of 106,000
+cells = 40000                  # the top's own cells: twice the 20,000 estimate
 
 [limits]
 ir_drop_pct = 1.6              # of the 2% per rail, the partition takes 0.4

@@ -20,12 +20,16 @@ in its own colour, and `doc/images/lane_rx_final.png` the routed partition.
 
 ## Status
 
-**Release 1.0: both levels are signed off.** One `make signoff` from a clean checkout
-of commit dbb9c38, with an empty build folder, 4 layout threads and `--release` passed
-to both sign-off runs, gave SIGNOFF PASS lane_rx: 28 passed and SIGNOFF PASS
-upstream_deframer: 30 passed, and every one of the project's own checks and
-simulations passed on the same routed databases (`make signoff: every part passed`,
-5,799 s). `signoff/pending` is empty. The earlier clean runs, each of which built
+**Not signed off: the top misses its size limit.** The top's own cells (105,570 at
+sign-off) are over the locked limit of 40,000 (60,000 by the sign-off command's rule),
+and the block places about 250,800 cells against the requirements' 116,000, so
+`signoff/pending` lists the top's `size` check and the design is not signed off while
+that row stands. Release 1.0 (commit dbb9c38) was judged against a limit raised to
+212,000: one `make signoff` from a clean checkout of that commit, with an empty build
+folder, 4 layout threads and `--release` passed to both sign-off runs, gave SIGNOFF PASS
+lane_rx: 28 passed and SIGNOFF PASS upstream_deframer: 30 passed, and every one of the
+project's own checks and simulations passed on the same routed databases (`make
+signoff: every part passed`, 5,799 s). The earlier clean runs, each of which built
 the same two layouts: in the first (846e487) the top failed `levels`, because the
 target started the top's sign-off run before the partition's had ended (fixed in
 commit 557f745); the second lost the top's run to the out-of-memory killer; the third
@@ -103,8 +107,9 @@ Open (none of these is a sign-off item; each is a known limitation of release 1.
 | mux output duty error (R13) | phases of 1.6 ns at least | +4.9 ps at SS, +0.6 ps at FF | `final.clocks.rpt` of the partition |
 | static drop, partition and top added (R12), *est.* | 2% per rail | VDD 0.97%, VSS 1.00%, both pass; top 0.76% and 0.77% (share 1.6%), partition 0.21% and 0.24% (share 0.4%) | `make check-ir-sum` |
 | power, sustained workload, hi, TT, *est.* | no limit | top 141.4 mW (SRAMs 73.9 mW, partitions 4 x 3.51 mW), partition 3.51 mW | sign-off `power` |
+| block size | about 116,000 placed cells and 12 SRAMs (24,000 a partition, 20,000 of the top's own) | **missed**: about 250,800 placed (161,429 at the top, 22,351 in each partition) | `final.def` of each level |
 | partition cells | 48,000 at most | 19,797 at synthesis | sign-off `size` |
-| top's own cells | 212,000 at most | 1.0557e+05 with 16 macros, buffers and ties aside | sign-off `size` |
+| top's own cells | 40,000 at most (60,000 by the sign-off rule) | **missed**: 1.0557e+05 with 16 macros, buffers and ties aside (pending) | sign-off `size` |
 | die area | 6,369 um2 (partition), 92,982 um2 (top) | 6,368.4 um2, 92,981 um2 | sign-off `goals` |
 | partition utilization | 55% to 58% | 56.6% routed | `make check-utilization` |
 | channels between partitions | 10 um at most | 4.27 to 4.41 um, no rows | `make check-channels` |
