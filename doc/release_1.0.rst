@@ -107,5 +107,5 @@ Known limitations
   top's scan shift took 746 s in one run and passed its 3,600 s limit in the next), so
   the scan shift simulations run on one thread.
 
-Changes after this release are made as ECOs, as the specification's sign-off rules
-describe.
+Changes after this release follow the specification's sign-off rules: an ECO where one
+is asked for, and a new run of the whole flow from the changed RTL otherwise.

@@ -825,8 +825,13 @@ twice the derate at SS and FF. The top's sign-off also sees the partitions throu
 their abstracts and timing views, so its figures are estimates until the flat checks
 confirm them. Documents mark such figures as estimates.
 
-A change after release is made as an ECO. The released RTL and scripts stay as they
-are, so that make rebuilds the released database, and the ECO is a script on that
-routed database. Any RTL or test change comes as a patch in ``eco/`` that make
-applies to a copy. The ECO has a sign-off configuration of its own with the same
-limits, a ``[frozen]`` table of what must not change, and its own targets.
+A change after release that is asked for as an ECO is made as one. The released RTL
+and scripts stay as they are, so that make rebuilds the released database, and the
+ECO is a script on that routed database. Any RTL or test change comes as a patch in
+``eco/`` that make applies to a copy. The ECO has a sign-off configuration of its own
+with the same limits, a ``[frozen]`` table of what must not change, and its own
+targets. Any other change after release, such as mends to the RTL of both levels,
+goes through the whole flow again from the changed RTL inside the frozen outlines,
+and one ``make signoff`` in a clean checkout judges the new layouts as above. The
+released commit stays in the history, so make still rebuilds the released database
+from it.

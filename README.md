@@ -166,12 +166,14 @@ the block sit on the chip.
 
 ## Changes after release
 
-A change to the released design is made as an ECO, as the specification's sign-off
-rules describe. The released RTL and scripts stay as they are, so that make rebuilds
-the released database. The ECO is a script on that routed database, any RTL or test
-change is a patch in `eco/` that make applies to a copy, and the ECO has a sign-off
-configuration of its own with the same limits, a `[frozen]` table and its own
-targets.
+A change after release that is asked for as an ECO is made as one, as the
+specification's sign-off rules describe: the released RTL and scripts stay as they
+are, the ECO is a script on the released routed database, any RTL or test change is a
+patch in `eco/` that make applies to a copy, and the ECO has a sign-off configuration
+of its own with the same limits, a `[frozen]` table and its own targets. Other changes,
+such as RTL mends in both levels, go through the whole flow again inside the frozen
+outlines and are judged by one `make signoff` in a clean checkout; make still rebuilds
+release 1.0 from commit dbb9c38.
 
 ## RTL freeze
 
