@@ -220,7 +220,11 @@ the north edge belong to ``core_clk``, those on the south edge to the lane.
      - in, out
      - 1
      - core
-     - descriptor handshake
+     - descriptor handshake. A descriptor of the frame after the current one must not
+       be offered until 100 core cycles after ``frame_sof``. The lane takes the new frame
+       parity only when the frame's snapshot arrives, up to about 81 ns after
+       ``frame_sof`` at LO, and an earlier descriptor could open in the current frame.
+       The grant manager offers none before cycle 1,024.
    * - ``cfg_delimiter``
      - in
      - 64
@@ -312,8 +316,11 @@ to one burst are sent in order, with no word for the same lane between them.
      - zero
 
 Grant words accepted between two ``dba_sof`` pulses belong to the frame that the
-second pulse starts. At most 128 allocations a lane a frame are stored, and at
-most ``GRANT_DEPTH`` bursts a lane a frame are queued. The FS burst of a grant is
+second pulse starts. At most 128 allocations a lane a frame are stored. A lane
+holds up to ``GRANT_DEPTH`` + 4 descriptors, in its grant queue and the four-entry
+crossing in front of it, before one waits (``GRANT_DEPTH`` is 16 in the delivered
+top). A descriptor can also wait for a few lane cycles when descriptors for one lane
+come faster than the crossing passes them on. The FS burst of a grant is
 ``2 + sum(words)`` words long, which must be even. The burst's window must begin
 at least 100 ns after the previous window of its lane ends where the two bursts
 are at different rates.
@@ -321,9 +328,11 @@ are at different rates.
 ``dba_ready`` is low during core reset and the sweep that follows it, for the
 first 1,024 core cycles after each ``dba_sof`` (so that the last bursts of the
 previous frame are parsed before their grant-table half is rewritten), and while
-a descriptor waits for room in its lane's grant queue. Grants for a
-lane whose ``lane_ready`` is low, and allocations over 128 in a frame, are
-accepted and dropped, and counted in ``GRANTS_DROPPED``.
+a descriptor waits for room in its lane. It falls in the cycle after a descriptor
+starts to wait, so up to two words accepted before then wait in the grant manager's
+input buffer. Every grant word is judged against ``CONTROL`` and ``lane_ready`` when
+it leaves that buffer. Grants for a lane whose ``lane_ready`` is low, and allocations
+over 128 in a frame, are accepted and dropped, and counted in ``GRANTS_DROPPED``.
 
 A burst takes the rate that the ``RATE`` register gives its lane in the cycle in
 which its first grant word is accepted, so every burst whose first word is accepted
@@ -332,8 +341,9 @@ the cycle of a ``dba_sof`` pulse belongs to the frame that the pulse starts. If 
 word of a burst is dropped, the burst gets no descriptor and its later words are
 dropped and counted too, and so are the remaining words of a burst still open when
 the frame changes, and a word that is not a first word with no burst open. A
-descriptor that waits for its lane's queue is discarded if the lane is disabled or
-its ``lane_ready`` falls. The frame parity is 0 after core reset.
+descriptor that waits for its lane is discarded if the lane is disabled or its
+``lane_ready`` falls. Its grant words are not counted in ``GRANTS_DROPPED``, because
+they were stored when they left the buffer. The frame parity is 0 after core reset.
 
 Upstream burst format
 ---------------------
@@ -343,9 +353,11 @@ delimiter (all 64 bits of ``DELIMITER`` in HI, bits 63:32 in LO), and the FS bur
 which is FEC-encoded and then scrambled. The delimiter may start at any bit
 offset of a word. Words with ``phyN_valid`` low are skipped as if absent.
 
-The burst begins at the frame time of its start word. The window can open somewhat
-before or after that, and the search also counts delimiters that begin shortly
-before its first word (specification, Frame time and windows and Delimiter search).
+The burst begins at the frame time of its start word. Frame time 0 is the core_clk
+edge that samples ``frame_sof`` high at the partition, one cycle after the edge that
+samples ``dba_sof`` high. The window can open somewhat before or after that, and
+the search also counts delimiters that begin shortly before its first word
+(specification, Frame time and windows and Delimiter search).
 When the preamble is within these lengths, a delimiter with at most ``THRESHOLD``
 bit errors lies within the search, and it is found unless an earlier window matches
 by chance.

@@ -105,13 +105,14 @@ Frame time and windows
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Frame time is kept in core_clk by a timer that ``frame_sof`` clears, in units of
-HI words. It adds 31,104 to a phase accumulator every core cycle and counts a word
-each time the phase passes 100,000, which is exactly 311.04 MHz. At each
-``frame_sof`` and after each clock switch the core half sends the timer value, with
-the frame parity, across a toggle handshake, and the lane loads its own word
-counter from it with the handshake's fixed latency added. Between loads the lane
-counter advances by 1 a lane cycle in HI and by 4 in LO. The lane counter is
-within two HI words of the timer in HI and three in LO. The timer itself is reset
+HI words. Frame time 0 is the core_clk edge that samples ``frame_sof`` (the
+registered ``dba_sof``) high. The timer adds 31,104 to a phase accumulator every core
+cycle and counts a word each time the phase passes 100,000, which is exactly
+311.04 MHz. At each ``frame_sof`` and after each clock switch the core half sends
+the timer value, with the frame parity, across a toggle handshake, and the lane
+loads its own word counter from it with the handshake's fixed latency added.
+Between loads the lane counter advances by 1 a lane cycle in HI and by 4 in LO.
+The lane counter is within two HI words of the timer in HI and three in LO. The timer itself is reset
 by ``core_rst_n`` alone, so that a lane reset cannot split the lane's frame parity
 from the grant manager's. Its snapshot handshake resets with both resets, and
 snapshots carry a tag so that only one taken after the lane's own request counts.
