@@ -480,10 +480,11 @@ ends with an ``egr_eop`` beat with ``egr_error`` high, and only such a beat may 
   burst or a lane reset.
 
 A loss is recorded on a lane when a burst window closes without a delimiter, when
-a burst is refused because a rate switch could not be made in time, when a
-codeword is dropped for want of a free slot, when a burst's FS header fails its
-HEC or names another ONU, when an XGEM header fails its HEC or its PLI runs past
-the allocation (the rest of the allocation is lost), and when the lane is reset.
+a descriptor's frame ends before its window could open, when a burst is refused
+because a rate switch could not be made in time, when a codeword is dropped for
+want of a free slot, when a burst's FS header fails its HEC or names another ONU,
+when an XGEM header fails its HEC or its PLI runs past the allocation (the rest of
+the allocation is lost), and when the lane is reset.
 
 A fragment is damaged when any codeword that holds its XGEM header or payload
 bytes was uncorrectable; padding does not count. An uncorrectable codeword leaves
@@ -545,8 +546,9 @@ Registers
 ---------
 
 Registers are 16 bits wide and live in core_clk. Unused addresses read as zero
-and ignore writes. Counters wrap at 16 bits. A write to a counter sets it, and an
-increment in the same cycle is added to the written value, so no event is lost.
+and ignore writes. Bits outside a register's field read as zero and ignore writes.
+Counters wrap at 16 bits. A write to a counter sets it, and an increment in the
+same cycle is added to the written value, so no event is lost.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +568,8 @@ increment in the same cycle is added to the written value, so no event is lost.
      - ``CONTROL``
      - RW
      - 0x0000
-     - bits 3:0 enable lanes 0 to 3. A disabled lane opens no window and its grants are dropped.
+     - bits 3:0 enable lanes 0 to 3. A disabled lane drops its new grants, and bursts
+       already in its grant queue still open.
    * - 0x0002
      - ``RATE``
      - RW
@@ -606,12 +609,14 @@ increment in the same cycle is added to the written value, so no event is lost.
      - ``BURSTS_LOST``
      - counter
      - 0
-     - windows closed without a delimiter, or refused for a rate switch
+     - lost markers: windows closed without a delimiter (a search of 0 words included),
+       descriptors whose frame ended before their window could open, and bursts refused
+       for a rate switch
    * - 0x0100 + 0x20 N + 10
      - ``CW_CORRECTED``
      - counter
      - 0
-     - codewords in which errors were corrected
+     - codewords with 1 to t byte errors, parity bytes included
    * - 0x0100 + 0x20 N + 11
      - ``CW_UNCORRECTABLE``
      - counter
@@ -626,7 +631,8 @@ increment in the same cycle is added to the written value, so no event is lost.
      - ``HEC_ERRORS``
      - counter
      - 0
-     - FS and XGEM headers whose HEC failed
+     - FS and XGEM headers whose HEC failed, and XGEM headers whose PLI runs past the
+       allocation
    * - 0x0100 + 0x20 N + 14
      - ``BIP_ERRORS``
      - counter
@@ -652,6 +658,13 @@ increment in the same cycle is added to the written value, so no event is lost.
      - counter
      - 0
      - XGEM frames dropped for a Port-ID over 1023
+
+Write a lane's ``DELIMITER``, ``THRESHOLD`` and ``SEARCH_WORDS`` only while the lane is
+disabled in ``CONTROL`` and none of its bursts is queued or open, because the lane
+reads them without synchronizers. No register shows the grant queue. Grants accepted
+after the lane was disabled open no window, and those accepted before it belong to
+the current frame or the next, so the writes are safe from the second ``dba_sof``
+after the lane was disabled, once its last granted burst has ended.
 
 The delimiter resets to 0xB2C5_0FA1_4C7D_93E6. The threshold's reset value suits
 the 64-bit HI delimiter. A lane that runs at LO should have a threshold of 3 or

@@ -401,10 +401,11 @@ grant-table rows in turn, checks the FS header's HEC and ONU-ID, skips each
 DBRu, and splits every allocation into XGEM frames by their headers. A header
 whose HEC fails, or whose PLI runs past the allocation, ends the allocation: its
 remaining bytes are dropped and a HEC error is counted. An FS header that fails,
-a codeword dropped, or a loss ends the burst. Frames are checked in this order: idle
-(Port-ID 0xFFFF), then PLI 0, both dropped, then a Port-ID over 1023, which is
-dropped and counted, since the block serves Port-IDs 0 to 1023 only. The trailer's BIP-32 is
-compared with the XOR of the burst's words.
+a codeword dropped, or a loss ends the burst. An FS header that names another ONU
+is a loss and is not counted in ``HEC_ERRORS``. Frames are checked in this order:
+idle (Port-ID 0xFFFF), then PLI 0, both dropped, then a Port-ID over 1023, which is
+dropped and counted, since the block serves Port-IDs 0 to 1023 only. The trailer's
+BIP-32 is compared with the XOR of the burst's words.
 
 The four parsers share one 18-item queue with one set of header checks in front of
 them, since the corrected stream carries at most one item a cycle and one codeword
