@@ -534,13 +534,13 @@ word 2. A request with a higher hop count leaves with the count one lower, and a
 response leaves unchanged, two ring cycles after it arrived. The node sends its
 own response only after two idle words, so a frame that arrives in the third
 cycle of that response, and any frame right behind it, leaves three cycles after
-arrival until the next idle word. For two ring cycles after ``ring_rst_n`` rises
-arriving words are dropped, and until the crossing is ready, and during a core
-reset, requests for this node are returned busy. The controller keeps
-one request outstanding at this node. A second request for the node that arrives
-while one is being served is returned at once with bits 15 and 7 set. Idle words
-have ``ring_in_frame`` low. A write has taken effect in core_clk before its response
-leaves the node.
+arrival until the next idle word or request that the node takes. For two ring
+cycles after ``ring_rst_n`` rises arriving words are dropped, and until the crossing
+is ready, and during a core reset, requests for this node are returned busy. The
+controller keeps one request outstanding at this node. A second request for the
+node that arrives while one is being served is returned at once with bits 15 and 7
+set. Idle words have ``ring_in_frame`` low. A write has taken effect in core_clk
+before its response leaves the node.
 
 Registers
 ---------

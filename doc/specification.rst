@@ -241,16 +241,17 @@ carries two descrambled lane words, the earlier in bits 63:32.
      - 0 data, 1 burst start, 2 burst lost, 3 unused
    * - 13:12
      - slot
-     - codeword slot, the lane's codeword count modulo 4 (data)
+     - codeword slot, the lane's codeword count modulo 4, from 0 after each reset
+       (data entries, zero in a marker)
    * - 11
      - first
-     - first entry of a codeword (data)
+     - first entry of a codeword (data entries, zero in a marker)
    * - 10
      - last
-     - last entry of a codeword, parity included (data)
+     - last entry of a codeword, parity included (data entries, zero in a marker)
    * - 9
      - burst_last
-     - the codeword is the burst's last (data)
+     - the codeword is the burst's last (data entries, zero in a marker)
    * - 8
      - rate
      - rate of the codeword or burst, 1 for HI
