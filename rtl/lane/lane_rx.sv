@@ -46,6 +46,7 @@ module lane_rx
   localparam int DESC_WIDTH = DESC_DROPPED + 1;
 
   logic                  raw_rst_n;
+  logic                  core_chain_rst_n;
   logic                  rst_core_n;
   logic                  rst_timer_n;
   logic                  rst_lane_n;
@@ -114,11 +115,17 @@ module lane_rx
   // Resets
   assign raw_rst_n = core_rst_n & lane_rst_n;
 
-  reset_sync u_reset_core (
+  // The top's core logic keeps running through a lane reset, so the lane reset reaches the core
+  // half only at core_clk edges, through the chain. Only core_rst_n asserts it at once.
+  reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_reset_core (
     .clock     (core_clk),
     .raw_rst_n (raw_rst_n),
-    .rst_n     (rst_core_n)
+    .rst_n     (core_chain_rst_n)
   );
+
+  assign rst_core_n = core_rst_n & core_chain_rst_n;
 
   // Frame time must survive a lane reset, because the grant manager's frame parity does
   reset_sync u_reset_timer (

@@ -7,6 +7,7 @@
 module register_file (
   input  logic             clock,
   input  logic             rst_n,
+  input  logic             core_raw_rst_n,
   input  logic             crossing_raw_rst_n,
   input  logic             request_toggle,
   input  logic             request_write,
@@ -61,17 +62,24 @@ module register_file (
   endfunction
 
   // Crossing reset and request detection
+  logic crossing_chain_rst_n;
   logic crossing_rst_n;
   logic request_now;
   logic request_seen;
   logic access_start;
   logic [3:0] access_step;
 
-  reset_sync u_crossing_reset (
+  // A ring reset alone leaves the registers running, so it reaches the crossing only at our
+  // clock edges, through the chain. Only core_rst_n asserts it at once.
+  reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_crossing_reset (
     .clock     (clock),
     .raw_rst_n (crossing_raw_rst_n),
-    .rst_n     (crossing_rst_n)
+    .rst_n     (crossing_chain_rst_n)
   );
+
+  assign crossing_rst_n = core_raw_rst_n & crossing_chain_rst_n;
 
   sync_bit u_request_sync (
     .clock (clock),
@@ -106,16 +114,23 @@ module register_file (
       request_seen <= 1'b0;
       access_step <= 4'd0;
       write_strobe <= 1'b0;
-      acknowledge_toggle <= 1'b0;
     end else begin
       if (access_start) begin
         request_seen <= request_now;
       end
       access_step <= {access_step[2:0], access_start};
       write_strobe <= access_step[0] && access_write;
-      if (access_step[3]) begin
-        acknowledge_toggle <= request_seen;
-      end
+    end
+  end
+
+  // The acknowledge resets a cycle after core_ready falls, never with it. The node then sees
+  // core_ready low no later than the acknowledge's change, which would otherwise look like an
+  // answer to a request in progress.
+  always_ff @(posedge clock) begin
+    if (!core_ready) begin
+      acknowledge_toggle <= 1'b0;
+    end else if (access_step[3]) begin
+      acknowledge_toggle <= request_seen;
     end
   end
 

@@ -8,6 +8,7 @@
 module ring_node (
   input  logic        clock,
   input  logic        rst_n,
+  input  logic        ring_raw_rst_n,
   input  logic        crossing_raw_rst_n,
   input  logic [15:0] ring_in_data,
   input  logic        ring_in_frame,
@@ -35,15 +36,22 @@ module ring_node (
   localparam logic [2:0] SERVE_SEND_DATA = 3'd5;
 
   // Crossing reset and handshake
+  logic crossing_chain_rst_n;
   logic crossing_rst_n;
   logic acknowledge_seen;
   logic crossing_ready;
 
-  reset_sync u_crossing_reset (
+  // A core reset alone leaves the ring running, so it reaches the crossing only at our clock
+  // edges, through the chain. Only ring_rst_n asserts it at once.
+  reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_crossing_reset (
     .clock     (clock),
     .raw_rst_n (crossing_raw_rst_n),
-    .rst_n     (crossing_rst_n)
+    .rst_n     (crossing_chain_rst_n)
   );
+
+  assign crossing_rst_n = ring_raw_rst_n & crossing_chain_rst_n;
 
   sync_bit u_acknowledge_sync (
     .clock (clock),

@@ -57,6 +57,7 @@ module tb_ring;
   ring_node u_ring_node (
     .clock              (ring_clock),
     .rst_n              (ring_domain_rst_n),
+    .ring_raw_rst_n     (ring_rst_n),
     .crossing_raw_rst_n (crossing_raw_rst_n),
     .ring_in_data       (ring_in_data),
     .ring_in_frame      (ring_in_frame),
@@ -74,6 +75,7 @@ module tb_ring;
   register_file u_register_file (
     .clock               (core_clock),
     .rst_n               (core_domain_rst_n),
+    .core_raw_rst_n      (core_rst_n),
     .crossing_raw_rst_n  (crossing_raw_rst_n),
     .request_toggle      (request_toggle),
     .request_write       (request_write),

@@ -56,17 +56,24 @@ module lane_crossings (
 );
 
   logic raw_rst_n;
+  logic core_chain_rst_n;
   logic lane_up;
   logic core_up;
 
   // Resets
   assign raw_rst_n = core_rst_n & lane_rst_n;
 
-  reset_sync u_reset_core (
+  // The top's core logic keeps running through a lane reset, so the lane reset reaches the core
+  // half only at core_clk edges, through the chain. Only core_rst_n asserts it at once.
+  reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_reset_core (
     .clock     (core_clk),
     .raw_rst_n (raw_rst_n),
-    .rst_n     (rst_core_n)
+    .rst_n     (core_chain_rst_n)
   );
+
+  assign rst_core_n = core_rst_n & core_chain_rst_n;
 
   reset_sync u_reset_timer (
     .clock     (core_clk),

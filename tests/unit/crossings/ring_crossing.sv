@@ -50,6 +50,7 @@ module ring_crossing (
   register_file u_register_file (
     .clock               (core_clk),
     .rst_n               (registers_rst_n),
+    .core_raw_rst_n      (core_rst_n),
     .crossing_raw_rst_n  (crossing_raw_rst_n),
     .request_toggle      (request_toggle),
     .request_write       (request_write),
@@ -81,6 +82,7 @@ module ring_crossing (
   ring_node u_ring_node (
     .clock              (ring_clk),
     .rst_n              (ring_domain_rst_n),
+    .ring_raw_rst_n     (ring_rst_n),
     .crossing_raw_rst_n (crossing_raw_rst_n),
     .ring_in_data       (ring_in_data),
     .ring_in_frame      (ring_in_frame),

@@ -375,8 +375,10 @@ module tb_lane_crossings;
     lane_quiet = !phases_checked;
   end
 
-  // Core side
+  // Core side. A lane reset alone reaches the core half through its two-stage synchronizer, so
+  // the core side's transfers in the first three core edges after it count as made before it.
   int           core_epoch_seen = 0;
+  int           epoch_delayed [3] = '{0, 0, 0};
   bit           core_up_seen = 1'b0;
   bit           lane_ready_seen = 1'b0;
   logic [31:0]  descriptor_count = '0;
@@ -521,7 +523,8 @@ module tb_lane_crossings;
       frame_sof <= 1'b1;
     end
 
-    core_epoch_seen = epoch;
+    epoch_delayed = '{epoch, epoch_delayed[0], epoch_delayed[1]};
+    core_epoch_seen = core_rst_n ? epoch_delayed[2] : epoch;
     core_up_seen = core_ready;
     lane_ready_seen = lane_ready;
     if (core_quiet > 0) begin
@@ -788,7 +791,9 @@ module tb_lane_crossings;
 `endif
     timer_known = 1'b0;
     lane_quiet = 1'b1;
-    core_quiet = 2;
+    // Under a lane reset alone the core half's reset synchronizer is drawn too, and it takes
+    // one more edge to pass the reset through
+    core_quiet = kind == 1 ? 3 : 2;
     syndrome_was_shown = 1'b0;
     descriptor_queue.delete();
     entry_queue.delete();

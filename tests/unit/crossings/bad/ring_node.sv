@@ -9,6 +9,7 @@
 module ring_node (
   input  logic        clock,
   input  logic        rst_n,
+  input  logic        ring_raw_rst_n,
   input  logic        crossing_raw_rst_n,
   input  logic [15:0] ring_in_data,
   input  logic        ring_in_frame,
