@@ -166,7 +166,15 @@ scheme = "static"
 from = ["cfg_delimiter", "cfg_threshold", "cfg_search_words"]
 reason = "the ring sets the delimiter settings only while the lane is disabled and its grant queue is empty"
 
+# A lane reset alone leaves the top's core logic running, so it reaches no core_clk register
+# without passing a synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_reset_core.stage", "u_sync_lane_up.stage"]
+reason = "the core half takes a lane reset through its own two-stage chain, which asserts as well as releases at core_clk edges, so that the core half stops and restarts cleanly while the top samples its outputs; lane_ready follows the lane domain's reset through a sync_bit"
+
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "lane_rst_n"]
-reason = "asserted asynchronously for 200 ns at least; each reset_sync releases its domain two clocks after the raw reset, and its AND with the raw reset only asserts"
+reason = "asserted asynchronously for 200 ns at least; a raw reset reaches registers without a clock only in the domains that it puts wholly into reset (core_rst_n the core half and the lane domain, lane_rst_n the lane domain), each reset_sync releases its domain two clocks after the raw reset, and its AND with the raw reset only asserts"

@@ -135,10 +135,24 @@ scheme = "other"
 from = ["u_lane*.synd_data", "u_lane*.synd_slot", "u_lane*.synd_rate", "u_lane*.synd_words"]
 reason = "each partition holds its syndromes in lane registers until synd_ack, and the decoder reads them only while synd_valid, which the partition synchronizes"
 
+# A reset of one side of the ring crossing alone leaves the other side running, so it reaches
+# that side only through the side's own chain
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_register_file.u_crossing_reset.stage"]
+reason = "a ring reset alone leaves the registers running, so the register file's half of the ring crossing takes it through a two-stage chain that asserts as well as releases at core_clk edges; a write is then either made in full or not at all"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_ring_node.u_crossing_reset.stage"]
+reason = "a core reset alone leaves the ring node forwarding frames, so its half of the ring crossing takes the core reset through a two-stage chain that asserts as well as releases at ring_clk edges, and crossing_ready changes only at those edges"
+
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n", "lane_rst_n*"]
-reason = "asserted asynchronously for 200 ns at least; each reset_sync releases its domain two clocks after the raw reset, and the partitions take the raw resets to their own"
+reason = "asserted asynchronously for 200 ns at least; a raw reset reaches registers without a clock only in the domains that it puts wholly into reset, each reset_sync releases its domain two clocks after the raw reset, and the partitions take the raw resets to their own"
 
 [[crossing]]
 scheme = "other"
