@@ -323,12 +323,99 @@ module latency_tb;
     end
   endtask
 
+  // Bank profile: bursts of two allocations that fill three full codewords with 1- to 4-byte
+  // SDUs, each in a 12-byte frame, on the eight Port-IDs of one ONU, all in one bank
+  int bank_allocation_words [2] = '{106, 54};
+  int bank_bursts = 4;
+
+  function automatic sdu_c short_sdu(int lane, int port);
+    sdu_c sdu;
+    port_record_c record;
+    int length;
+    length = rand_range(1, 4);
+    sdu = new(bench.world.next_sdu_id, port, lane, bench.world.epoch, length);
+    bench.world.next_sdu_id++;
+    bench.world.sdus_created++;
+    record = bench.world.port_record(port);
+    record.sdus.push_back(sdu);
+    return sdu;
+  endfunction
+
+  function automatic burst_c bank_burst(int lane);
+    burst_c b;
+    onu_c onu;
+    onu = bench.world.onus[lane][0];
+    b = new(lane, 1, 0);
+    b.onu_index = 0;
+    b.onu_id = onu.onu_id;
+    b.fs_words = 2;
+    foreach (bank_allocation_words[i]) begin
+      alloc_c alloc;
+      int room;
+      alloc = new(bank_allocation_words[i], 1'b0);
+      room = 4 * alloc.words;
+      while (room >= 12) begin
+        sdu_c sdu;
+        sdu = short_sdu(lane, onu.ports[rand_range(0, onu.ports.size() - 1)]);
+        alloc.preset.push_back(bench.preset_frame(sdu, sdu.data.size(), 1'b1));
+        room -= 12;
+      end
+      b.fs_words += alloc.words;
+      b.allocs.push_back(alloc);
+    end
+    for (int c = 0; c < b.codewords(); c++) begin
+      b.cw_force.push_back(chance(50) ? CW_FULL_T : CW_SOME);
+    end
+    b.extra_words = rand_range(0, 2);
+    b.bit_offset = rand_range(0, 31);
+    return b;
+  endfunction
+
+  function automatic frame_plan_c plan_bank(int number);
+    frame_plan_c plan;
+    int end_word;
+    plan = new(number);
+    plan.rates = '{4'hF, 4'hF, 4'hF};
+    end_word = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int cursor;
+      int previous_end;
+      int previous_cw_end;
+      int previous_rate;
+      if (!bench.traffic_lanes[lane]) begin
+        continue;
+      end
+      cursor = bench.first_word + rand_range(0, 20);
+      previous_end = -1000;
+      previous_cw_end = -1000;
+      previous_rate = 1;
+      for (int i = 0; i < bank_bursts; i++) begin
+        burst_c b;
+        b = bank_burst(lane);
+        bench.place_burst(b, cursor, previous_end, previous_cw_end, previous_rate);
+        plan.bursts[lane].push_back(b);
+      end
+      if (cursor > end_word) begin
+        end_word = cursor;
+      end
+    end
+    plan.words = (end_word + 32 > bench.frame_min_words) ? end_word + 32 : bench.frame_min_words;
+    return plan;
+  endfunction
+
+  function automatic frame_plan_c plan_of_frame(int number);
+    if (profile == "bank") begin
+      return plan_bank(number);
+    end
+    return bench.plan_frame(number);
+  endfunction
+
   // Frames with one lane at a time, so that no two codewords meet in the decoder
   task automatic run_frames();
     frame_plan_c current;
     frame_plan_c next;
     bench.traffic_lanes = 4'b0001;
-    current = bench.plan_frame(1);
+    current = plan_of_frame(1);
     bench.send_grants(current);
     for (int number = 1; number <= frames; number++) begin
       bench.wait_until(bench.frame_end_time);
@@ -336,7 +423,7 @@ module latency_tb;
       bench.current_plan = current;
       if (number < frames) begin
         bench.traffic_lanes = 4'(1 << (number % 4));
-        next = bench.plan_frame(number + 1);
+        next = plan_of_frame(number + 1);
         bench.send_grants(next);
         current = next;
       end
@@ -513,7 +600,11 @@ module latency_tb;
       bench.world.threshold = '{3, 3, 3, 3};
       bench.codewords_max = 3;
     end
-    bench.make_sources(2, 2, 3, -1);
+    if (profile == "bank") begin
+      bench.make_sources(1, 8, 8, seed % 4);
+    end else begin
+      bench.make_sources(2, 2, 3, -1);
+    end
     bench.started = 1'b1;
     bench.startup();
     if (rate_name == "lo") begin
