@@ -56,10 +56,11 @@ module context_bank
   logic [127:0]   write_context;
 
   // Output queue. A last beat may leave two egress beats, and the crossbar grants a beat only
-  // if the queue has room for the worst case of every beat in the pipeline. With three entries
-  // a last beat could follow a last beat only every other cycle, which loses line rate when
-  // all lanes send short SDUs to one bank, so the queue has four.
-  localparam int FIFO_DEPTH = 4;
+  // if the queue has room for the worst case of every beat in the pipeline. That worst case is
+  // counted before the row is read, so a clean LF last beat in the merge stage holds two entries
+  // even when it leaves one. The fifth entry lets one such beat follow another in every cycle
+  // while an egress beat waits, which short SDUs at one bank need to meet the latency budget.
+  localparam int FIFO_DEPTH = 5;
 
   egress_beat_t [FIFO_DEPTH-1:0] fifo;
   logic [2:0]                    fifo_count;
