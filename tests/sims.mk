@@ -94,10 +94,10 @@ sim-reset-bad: $(FLAVOUR_MODELS)
 	$(call simulate_bad,reset-netlist-short,reset_netlist,reset_tb,$(SIM_NO_DELAYS) +reset_ns=5,RESET)
 
 # Latency on the RTL, one lane at a time, long and short SDUs at each rate, and at HI codewords
-# full of 1- to 4-byte SDUs whose Port-IDs share one bank (bank = seed modulo 4)
+# full of 1- to 4-byte SDUs on eight Port-IDs, of one bank (bank = seed modulo 4) or spread
 LATENCY_FILES = $(RTL_FILES) $(MACRO_MODELS) $(KIT_MODELS) $(BENCH_PACKAGES) tests/latency/latency_tb.sv
 LATENCY_RUNS := hi:mixed:1 hi:mixed:2 hi:short:3 hi:short:4 lo:mixed:5 lo:mixed:6 lo:short:7 lo:short:8 \
-    hi:bank:9 hi:bank:10
+    hi:bank:9 hi:bank:10 hi:spread:9 hi:spread:10
 latency_name = latency-$(subst :,-,$(1))
 latency_plusargs = +rate=$(word 1,$(subst :, ,$(1))) +profile=$(word 2,$(subst :, ,$(1))) +seed=$(word 3,$(subst :, ,$(1)))
 

@@ -323,8 +323,9 @@ module latency_tb;
     end
   endtask
 
-  // Bank profile: bursts of two allocations that fill three full codewords with 1- to 4-byte
-  // SDUs, each in a 12-byte frame, on the eight Port-IDs of one ONU, all in one bank
+  // Bank and spread profiles: bursts of two allocations that fill three full codewords with 1- to
+  // 4-byte SDUs, each in a 12-byte frame, on the eight Port-IDs of one ONU. The bank profile
+  // takes them all from one bank, the spread profile from any.
   int bank_allocation_words [2] = '{106, 54};
   int bank_bursts = 4;
 
@@ -404,7 +405,7 @@ module latency_tb;
   endfunction
 
   function automatic frame_plan_c plan_of_frame(int number);
-    if (profile == "bank") begin
+    if (profile == "bank" || profile == "spread") begin
       return plan_bank(number);
     end
     return bench.plan_frame(number);
@@ -602,6 +603,8 @@ module latency_tb;
     end
     if (profile == "bank") begin
       bench.make_sources(1, 8, 8, seed % 4);
+    end else if (profile == "spread") begin
+      bench.make_sources(1, 8, 8, -1);
     end else begin
       bench.make_sources(2, 2, 3, -1);
     end
