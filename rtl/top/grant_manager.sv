@@ -4,8 +4,9 @@
 // Accepted words enter a two-entry buffer, so that dba_ready can come from a
 // register, and carry the frame and rate that held in their cycle of acceptance.
 // The head word is written at row 128 x parity + index of its lane and frame, and
-// the last word of a burst loads the lane's descriptor. The head waits while its
-// lane's last table write is pending or its last descriptor is still offered.
+// the last word of a burst loads the lane's descriptor, marked dropped if any word
+// of the burst was not stored. The head waits while its lane's last table write is
+// pending or its last descriptor is still offered.
 module grant_manager (
   input  logic             clock,
   input  logic             rst_n,
@@ -135,6 +136,7 @@ module grant_manager (
   logic [3:0][15:0] burst_start;
   logic [3:0][9:0]  burst_onu;
   logic [3:0]       burst_rate;
+  logic [3:0]       burst_frame;
 
   // Table write waiting for a free SRAM cycle
   logic [3:0]       write_pending;
@@ -146,12 +148,14 @@ module grant_manager (
   logic        head_open;
   logic        head_usable;
   logic        head_store;
+  logic        head_ends_burst;
   logic [7:0]  head_row;
   logic [7:0]  first_row;
   logic [15:0] fs_words;
   logic [15:0] first_start;
   logic [9:0]  first_onu;
   logic        first_rate;
+  logic        first_frame;
   logic [41:0] table_row;
   logic [63:0] descriptor;
   logic        lane_hold;
@@ -161,12 +165,14 @@ module grant_manager (
   assign head_usable = cfg_enable[head_lane] && lane_ready[head_lane];
   assign head_store = head_usable && !head_index[7] && (head_first || head_open);
   assign head_row = {head_frame, head_index[6:0]};
+  assign head_ends_burst = head_last && (head_first || burst_open[head_lane]);
 
   assign first_row = head_first ? head_row : burst_row[head_lane];
   assign fs_words = (head_first ? 16'd2 : burst_sum[head_lane]) + head_words;
   assign first_start = head_first ? head_start : burst_start[head_lane];
   assign first_onu = head_first ? head_onu : burst_onu[head_lane];
   assign first_rate = head_first ? head_rate : burst_rate[head_lane];
+  assign first_frame = head_first ? head_frame : burst_frame[head_lane];
 
   always_comb begin
     table_row = '0;
@@ -184,7 +190,8 @@ module grant_manager (
     descriptor[DESC_ONU_LSB +: 10] = first_onu;
     descriptor[DESC_ROW_LSB +: 8] = first_row;
     descriptor[DESC_RATE] = first_rate;
-    descriptor[DESC_FRAME] = head_frame;
+    descriptor[DESC_FRAME] = first_frame;
+    descriptor[DESC_DROPPED] = !head_store;
   end
 
   // The hold looks at every last word, stored or not, at any pending write and at any
@@ -193,7 +200,8 @@ module grant_manager (
   assign lane_hold = write_pending[head_lane] || (head_last && desc_valid[head_lane]);
   assign pop = head_valid && !lane_hold;
 
-  // Lane updates
+  // Lane updates. A burst stays open until its last word, stored or not, so that the last
+  // word can send its descriptor. Words of a burst still open at a frame change are dropped.
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       alloc_index <= '0;
@@ -205,11 +213,11 @@ module grant_manager (
         ev_grants_dropped[n] <= pop && (head_lane == 2'(n)) && !head_store;
         if (pop && (head_lane == 2'(n))) begin
           alloc_index[n] <= head_index + 8'(head_store);
-          burst_open[n] <= (head_first || head_open) && !head_last;
+          burst_open[n] <= (head_first || burst_open[n]) && !head_last;
           burst_damaged[n] <= !head_store || (!head_first && burst_damaged[n]);
         end else if (pop && head_new_frame) begin
           alloc_index[n] <= 8'd0;
-          burst_open[n] <= 1'b0;
+          burst_damaged[n] <= 1'b1;
         end
       end
     end
@@ -225,19 +233,20 @@ module grant_manager (
         burst_start[n] <= head_start;
         burst_onu[n] <= head_onu;
         burst_rate[n] <= head_rate;
+        burst_frame[n] <= head_frame;
       end
     end
   end
 
-  // Descriptors
+  // Descriptors. A lane in reset gets none, because its reset records the loss.
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       desc_valid <= '0;
     end else begin
       for (int n = 0; n < 4; n++) begin
-        if (!lane_ready[n] || !cfg_enable[n]) begin
+        if (!lane_ready[n]) begin
           desc_valid[n] <= 1'b0;
-        end else if (pop && (head_lane == 2'(n)) && head_store && head_last) begin
+        end else if (pop && (head_lane == 2'(n)) && head_ends_burst) begin
           desc_valid[n] <= 1'b1;
         end else if (desc_ready[n]) begin
           desc_valid[n] <= 1'b0;
@@ -248,7 +257,7 @@ module grant_manager (
 
   always_ff @(posedge clock) begin
     for (int n = 0; n < 4; n++) begin
-      if (pop && (head_lane == 2'(n)) && head_store && head_last) begin
+      if (pop && (head_lane == 2'(n)) && head_ends_burst) begin
         desc_data[n] <= descriptor;
       end
     end

@@ -73,11 +73,13 @@ module tb_grant;
   logic [15:0]      model_start [4];
   logic [9:0]       model_onu [4];
   bit               model_rate [4];
+  bit               model_frame [4];
   logic [63:0]      model_table [4][int];
   logic [63:0]      expected_descriptors [4][$];
   int               expected_drops [4];
   int               seen_drops [4];
   int               seen_descriptors [4];
+  int               seen_dropped [4];
 
   task automatic model_reset();
     model_parity = 1'b0;
@@ -90,6 +92,9 @@ module tb_grant;
     end
   endtask
 
+  // A burst that is still open at a frame change loses its remaining words. Every burst whose
+  // last word is seen gets a descriptor unless its lane is not ready, marked dropped when any
+  // of its words was not stored.
   task automatic model_word(input logic [63:0] word, input bit frame, input bit new_frame);
     int lane;
     bit first;
@@ -104,7 +109,7 @@ module tb_grant;
     if (new_frame) begin
       for (int n = 0; n < 4; n++) begin
         model_index[n] = 0;
-        model_open[n] = 1'b0;
+        model_damaged[n] = 1'b1;
       end
     end
     lane = int'(word[63:62]);
@@ -120,6 +125,7 @@ module tb_grant;
       model_start[lane] = word[45:30];
       model_onu[lane] = word[13:4];
       model_rate[lane] = cfg_rate[lane];
+      model_frame[lane] = frame;
     end else begin
       model_sum[lane] = model_sum[lane] + words;
     end
@@ -131,12 +137,13 @@ module tb_grant;
     end else begin
       expected_drops[lane]++;
     end
-    if (store && last) begin
-      descriptor = {12'd0, frame, model_rate[lane], model_first_row[lane], onu, model_sum[lane], model_start[lane]};
+    model_damaged[lane] = !store || (!first && model_damaged[lane]);
+    if (last && (first || model_open[lane]) && lane_ready[lane]) begin
+      descriptor = {11'd0, model_damaged[lane], model_frame[lane], model_rate[lane], model_first_row[lane], onu,
+                    model_sum[lane], model_start[lane]};
       expected_descriptors[lane].push_back(descriptor);
     end
-    model_open[lane] = (first || head_open) && !last;
-    model_damaged[lane] = !store || (!first && model_damaged[lane]);
+    model_open[lane] = (first || model_open[lane]) && !last;
   endtask
 
   // Edge monitor: acceptance, frame starts, descriptors, drops, reads
@@ -197,6 +204,9 @@ module tb_grant;
       for (int n = 0; n < 4; n++) begin
         if (desc_valid[n] && desc_ready[n]) begin
           seen_descriptors[n]++;
+          if (desc_data[n][52]) begin
+            seen_dropped[n]++;
+          end
           if (expected_descriptors[n].size() == 0) begin
             fail($sformatf("unexpected descriptor %h on lane %0d", desc_data[n], n));
           end else begin
@@ -355,6 +365,8 @@ module tb_grant;
   endtask
 
   int drops_before;
+  int dropped_before;
+  int descriptors_before;
 
   initial begin
     model_reset();
@@ -426,9 +438,12 @@ module tb_grant;
     check_counts("rates");
     cfg_rate = 4'hF;
 
-    // Disabled lane and lane not ready: accepted, dropped and counted
+    // Disabled lane and lane not ready: accepted, dropped and counted. The disabled lane's
+    // bursts still get dropped descriptors, and the lane that is not ready gets none.
     cfg_enable = 4'b1110;
     lane_ready = 4'b1011;
+    dropped_before = seen_dropped[0];
+    descriptors_before = seen_descriptors[2];
     for (int b = 0; b < 12; b++) begin
       queue_burst(b % 4, 3, b);
     end
@@ -437,6 +452,12 @@ module tb_grant;
     if (seen_drops[0] == 0 || seen_drops[2] == 0) begin
       fail("no drop was counted on a disabled or unready lane");
     end
+    if (seen_dropped[0] - dropped_before != 3) begin
+      fail($sformatf("disabled lane: %0d dropped descriptors, expected 3", seen_dropped[0] - dropped_before));
+    end
+    if (seen_descriptors[2] != descriptors_before) begin
+      fail("a lane that is not ready got a descriptor");
+    end
     cfg_enable = 4'hF;
     lane_ready = 4'hF;
 
@@ -444,6 +465,7 @@ module tb_grant;
     sof();
     wait_cycles(1030);
     drops_before = expected_drops[1];
+    dropped_before = seen_dropped[1];
     for (int b = 0; b < 63; b++) begin
       queue_burst(1, 2, b);
     end
@@ -455,7 +477,25 @@ module tb_grant;
     if (expected_drops[1] - drops_before != 2) begin
       fail($sformatf("allocation limit dropped %0d words, expected 2", expected_drops[1] - drops_before));
     end
+    if (seen_dropped[1] - dropped_before != 2) begin
+      fail($sformatf("allocation limit: %0d dropped descriptors, expected 2", seen_dropped[1] - dropped_before));
+    end
     check_tables("allocation limit");
+
+    // A burst still open at a frame change loses its last word and gets a dropped descriptor
+    // with the frame of its first word
+    dropped_before = seen_dropped[3];
+    grant_queue.push_back(grant(3, 1, 0, 900, 40, 12, 77, 0));
+    wait_drained();
+    sof();
+    wait_cycles(1030);
+    grant_queue.push_back(grant(3, 0, 1, 901, 0, 14, 0, 1));
+    wait_drained();
+    check_counts("burst across a frame change");
+    if (seen_dropped[3] - dropped_before != 1) begin
+      fail("a burst cut by a frame change gave no dropped descriptor");
+    end
+    check_tables("burst across a frame change");
 
     // Two dba_sof pulses with no grant between them restart the index
     sof();
@@ -482,6 +522,27 @@ module tb_grant;
     desc_ready[2] = 1'b1;
     wait_drained();
     check_counts("descriptor waits");
+
+    // A waiting descriptor survives a CONTROL disable of its lane
+    @(negedge clock);
+    desc_ready[1] = 1'b0;
+    descriptors_before = seen_descriptors[1];
+    queue_burst(1, 2, 5);
+    wait_cycles(40);
+    @(negedge clock);
+    cfg_enable[1] = 1'b0;
+    wait_cycles(10);
+    if (!desc_valid[1]) begin
+      fail("a waiting descriptor was discarded when its lane was disabled");
+    end
+    @(negedge clock);
+    desc_ready[1] = 1'b1;
+    wait_drained();
+    if (seen_descriptors[1] != descriptors_before + 1) begin
+      fail("the waiting descriptor of a disabled lane was not delivered");
+    end
+    cfg_enable[1] = 1'b1;
+    check_counts("disable while waiting");
 
     // Random lane readiness of the queues during traffic
     fork
