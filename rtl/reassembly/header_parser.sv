@@ -22,7 +22,12 @@ module header_parser
   output logic          ev_hec_error,
   output logic          ev_bip_error,
   output logic          ev_portid_dropped,
-  output logic [15:0]   loss_count
+  output logic [15:0]   loss_count,
+  output logic          parse_busy,
+  output logic          parse_half,
+  output logic          start_taken,
+  output logic          start_taken_half,
+  output logic          parse_cut
 );
 
   // Grant rows
@@ -609,6 +614,25 @@ module header_parser
       head_last_bytes <= head_last_bytes_next;
       head_fits <= head_fits_next;
       head_codeword <= head_codeword_next;
+    end
+  end
+
+  // Table half in use, for the grant manager's guard
+  assign parse_busy = burst;
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      parse_half <= 1'b0;
+      start_taken <= 1'b0;
+      start_taken_half <= 1'b0;
+      parse_cut <= 1'b0;
+    end else begin
+      if (prefetch_start) begin
+        parse_half <= present.data[MARK_ROW_LSB + 7];
+      end
+      start_taken <= consume && (present.kind == KIND_START);
+      start_taken_half <= present.data[MARK_ROW_LSB + 7];
+      parse_cut <= consume && present.cut;
     end
   end
 

@@ -31,7 +31,12 @@ module reassembly
   output logic [3:0]       ev_portid_dropped,
   output logic [3:0]       ev_sdu_error,
   output logic [3:0][15:0] loss_count,
-  output logic             sweep_done
+  output logic             sweep_done,
+  output logic [3:0]       parse_busy,
+  output logic [3:0]       parse_half,
+  output logic [3:0]       start_taken,
+  output logic [3:0]       start_taken_half,
+  output logic [3:0]       parse_cut
 );
 
   logic                 present_valid;
@@ -114,7 +119,12 @@ module reassembly
       .ev_hec_error      (ev_hec_error[lane]),
       .ev_bip_error      (ev_bip_error[lane]),
       .ev_portid_dropped (ev_portid_dropped[lane]),
-      .loss_count        (loss_count[lane])
+      .loss_count        (loss_count[lane]),
+      .parse_busy        (parse_busy[lane]),
+      .parse_half        (parse_half[lane]),
+      .start_taken       (start_taken[lane]),
+      .start_taken_half  (start_taken_half[lane]),
+      .parse_cut         (parse_cut[lane])
     );
 
     reassembly_lane #(.LANE(2'(lane)), .POOL_DEPTH(POOL_DEPTH)) u_lane (

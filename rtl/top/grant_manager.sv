@@ -6,7 +6,8 @@
 // The head word is written at row 128 x parity + index of its lane and frame, and
 // the last word of a burst loads the lane's descriptor, marked dropped if any word
 // of the burst was not stored. The head waits while its lane's last table write is
-// pending or its last descriptor is still offered.
+// pending, its last descriptor is still offered, or a burst still to be parsed
+// reads the table half that it would write.
 module grant_manager (
   input  logic             clock,
   input  logic             rst_n,
@@ -20,6 +21,13 @@ module grant_manager (
   input  logic             sweep_done,
   input  logic [3:0]       gt_read,
   input  logic [3:0][7:0]  gt_row,
+  input  logic [3:0]       start_popped,
+  input  logic [3:0]       start_popped_half,
+  input  logic [3:0]       start_taken,
+  input  logic [3:0]       start_taken_half,
+  input  logic [3:0]       parse_cut,
+  input  logic [3:0]       parse_busy,
+  input  logic [3:0]       parse_half,
   output logic             dba_ready,
   output logic             frame_sof,
   output logic [3:0][63:0] desc_data,
@@ -143,6 +151,46 @@ module grant_manager (
   logic [3:0][7:0]  write_address;
   logic [3:0][41:0] write_row;
 
+  // Parse guard. For each lane and table half we count the start markers that have left the
+  // lane FIFO but not yet reached the parser, and add the burst that the parser is in. A write
+  // to a guarded half waits, because a burst can run far into the next frame and its rows are
+  // read while it is parsed. A marker dropped at a full stream queue never reaches the parser,
+  // so the cut mark behind it clears the count, as a lane reset does. A marker that arrives
+  // after such a clear finds the count at zero and leaves it there. Six bits hold every marker
+  // that a lane can have in flight, since the marker and stream queues hold 26.
+  logic [3:0][1:0][5:0] starts_waiting;
+  logic [3:0][1:0]      start_in;
+  logic [3:0][1:0]      start_out;
+  logic [3:0][1:0]      guarded;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      for (int h = 0; h < 2; h++) begin
+        start_in[n][h] = start_popped[n] && (start_popped_half[n] == 1'(h));
+        start_out[n][h] = start_taken[n] && (start_taken_half[n] == 1'(h)) && (starts_waiting[n][h] != 6'd0);
+        guarded[n][h] = (starts_waiting[n][h] != 6'd0) || (parse_busy[n] && (parse_half[n] == 1'(h)));
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      starts_waiting <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        for (int h = 0; h < 2; h++) begin
+          if (!lane_ready[n]) begin
+            starts_waiting[n][h] <= 6'd0;
+          end else if (parse_cut[n]) begin
+            starts_waiting[n][h] <= 6'(start_in[n][h]);
+          end else begin
+            starts_waiting[n][h] <= starts_waiting[n][h] + 6'(start_in[n][h]) - 6'(start_out[n][h]);
+          end
+        end
+      end
+    end
+  end
+
   // Verdict on the head word
   logic [7:0]  head_index;
   logic        head_open;
@@ -197,7 +245,8 @@ module grant_manager (
   // The hold looks at every last word, stored or not, at any pending write and at any
   // descriptor not yet taken, so that it comes from registers alone and not from the parsers'
   // reads or the partitions' ready. A lane then takes a word every other cycle at most.
-  assign lane_hold = write_pending[head_lane] || (head_last && desc_valid[head_lane]);
+  assign lane_hold = write_pending[head_lane] || (head_last && desc_valid[head_lane]) ||
+                     (head_store && guarded[head_lane][head_frame]);
   assign pop = head_valid && !lane_hold;
 
   // Lane updates. A burst stays open until its last word, stored or not, so that the last

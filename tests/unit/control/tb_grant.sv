@@ -1,4 +1,4 @@
-// Unit bench for the grant manager: rows, descriptors, frame parity, dba_ready and drops
+// Unit bench for the grant manager: rows, descriptors, frame parity, dba_ready, drops and the parse guard
 `timescale 1ps/1ps
 
 module tb_grant;
@@ -19,6 +19,13 @@ module tb_grant;
   logic             sweep_done = 1'b0;
   logic [3:0]       gt_read = '0;
   logic [3:0][7:0]  gt_row = '0;
+  logic [3:0]       start_popped = '0;
+  logic [3:0]       start_popped_half = '0;
+  logic [3:0]       start_taken = '0;
+  logic [3:0]       start_taken_half = '0;
+  logic [3:0]       parse_cut = '0;
+  logic [3:0]       parse_busy = '0;
+  logic [3:0]       parse_half = '0;
   logic             dba_ready;
   logic             frame_sof;
   logic [3:0][63:0] desc_data;
@@ -39,6 +46,13 @@ module tb_grant;
     .sweep_done        (sweep_done),
     .gt_read           (gt_read),
     .gt_row            (gt_row),
+    .start_popped      (start_popped),
+    .start_popped_half (start_popped_half),
+    .start_taken       (start_taken),
+    .start_taken_half  (start_taken_half),
+    .parse_cut         (parse_cut),
+    .parse_busy        (parse_busy),
+    .parse_half        (parse_half),
     .dba_ready         (dba_ready),
     .frame_sof         (frame_sof),
     .desc_data         (desc_data),
@@ -152,6 +166,7 @@ module tb_grant;
   int   read_due [4][$];
   int   read_rows [4][$];
   int   reads_checked = 0;
+  bit   reads_by_model = 1'b1;
   bit   waiting_before = 1'b0;
   bit   not_ready_before = 1'b1;
   bit   check_ready_rules = 1'b1;
@@ -229,7 +244,7 @@ module tb_grant;
             fail($sformatf("lane %0d row %0d read %h, expected %h", n, row, gt_data[n], model_table[n][row]));
           end
         end
-        if (gt_read[n]) begin
+        if (gt_read[n] && reads_by_model) begin
           read_due[n].push_back(cycle + 2);
           read_rows[n].push_back(int'(gt_row[n]));
         end
@@ -364,9 +379,75 @@ module tb_grant;
     model_reset();
   endtask
 
+  // One row read outside the model's check
+  task automatic read_row(input int lane, input int row, output logic [63:0] data);
+    @(negedge clock);
+    reads_by_model = 1'b0;
+    gt_read[lane] = 1'b1;
+    gt_row[lane] = 8'(row);
+    @(negedge clock);
+    gt_read[lane] = 1'b0;
+    @(negedge clock);
+    data = gt_data[lane];
+    reads_by_model = 1'b1;
+  endtask
+
+  // One-cycle pulses of the parse guard inputs
+  task automatic pop_start(input int lane, input bit half);
+    @(negedge clock);
+    start_popped[lane] = 1'b1;
+    start_popped_half[lane] = half;
+    @(negedge clock);
+    start_popped[lane] = 1'b0;
+  endtask
+
+  task automatic take_start(input int lane, input bit half);
+    @(negedge clock);
+    start_taken[lane] = 1'b1;
+    start_taken_half[lane] = half;
+    @(negedge clock);
+    start_taken[lane] = 1'b0;
+  endtask
+
+  task automatic cut(input int lane);
+    @(negedge clock);
+    parse_cut[lane] = 1'b1;
+    @(negedge clock);
+    parse_cut[lane] = 1'b0;
+  endtask
+
+  // The lane's queued burst is still held: no descriptor, dba_ready low, rows unchanged
+  task automatic expect_held(input string phase, input int lane, input int descriptors, input int row,
+                             input logic [63:0] old_row);
+    logic [63:0] now;
+    if (seen_descriptors[lane] != descriptors) begin
+      fail($sformatf("%s: lane %0d took a guarded burst", phase, lane));
+    end
+    if (dba_ready) begin
+      fail($sformatf("%s: dba_ready high while a write waits for the guard", phase));
+    end
+    read_row(lane, row, now);
+    if (now != old_row) begin
+      fail($sformatf("%s: lane %0d row %0d rewritten under the guard", phase, lane, row));
+    end
+  endtask
+
+  task automatic expect_released(input string phase, input int lane, input int descriptors);
+    wait_drained();
+    if (seen_descriptors[lane] <= descriptors) begin
+      fail($sformatf("%s: lane %0d burst still held", phase, lane));
+    end
+    if (!dba_ready) begin
+      fail($sformatf("%s: dba_ready low after the guard was released", phase));
+    end
+  endtask
+
   int drops_before;
   int dropped_before;
   int descriptors_before;
+  int other_before;
+  bit half;
+  logic [63:0] row_before;
 
   initial begin
     model_reset();
@@ -609,6 +690,94 @@ module tb_grant;
     wait_cycles(10);
     check_counts("read priority");
     check_tables("read priority");
+
+    // Parse guard. The next grants go to half !parity.
+    sof();
+    wait_cycles(1030);
+    half = !model_parity;
+
+    // A marker of the other half holds nothing
+    descriptors_before = seen_descriptors[3];
+    pop_start(3, !half);
+    queue_burst(3, 1, 20);
+    expect_released("other half", 3, descriptors_before);
+
+    // Two markers and then the burst in parse hold lane 2's writes until the parser is done
+    read_row(2, int'({half, 7'd0}), row_before);
+    descriptors_before = seen_descriptors[2];
+    other_before = seen_descriptors[1];
+    pop_start(2, half);
+    pop_start(2, half);
+    queue_burst(2, 2, 21);
+    queue_burst(1, 1, 22);
+    wait_cycles(200);
+    expect_held("two markers", 2, descriptors_before, int'({half, 7'd0}), row_before);
+    if (seen_descriptors[1] != other_before) begin
+      fail("a word behind the guarded one went ahead");
+    end
+    take_start(2, half);
+    @(negedge clock);
+    parse_busy[2] = 1'b1;
+    parse_half[2] = half;
+    wait_cycles(50);
+    expect_held("one marker", 2, descriptors_before, int'({half, 7'd0}), row_before);
+    take_start(2, half);
+    wait_cycles(50);
+    expect_held("burst in parse", 2, descriptors_before, int'({half, 7'd0}), row_before);
+    @(negedge clock);
+    parse_busy[2] = 1'b0;
+    expect_released("parse done", 2, descriptors_before);
+    check_counts("parse guard");
+    check_tables("parse guard");
+
+    // A cut clears the count
+    read_row(0, int'({half, 7'd0}), row_before);
+    descriptors_before = seen_descriptors[0];
+    pop_start(0, half);
+    queue_burst(0, 1, 23);
+    queue_burst(0, 1, 24);
+    wait_cycles(100);
+    expect_held("before cut", 0, descriptors_before, int'({half, 7'd0}), row_before);
+    cut(0);
+    expect_released("cut", 0, descriptors_before);
+    check_counts("cut");
+
+    // A marker that reaches the parser after the cut leaves the count at zero, so the next
+    // marker still guards
+    read_row(0, int'({half, 7'd2}), row_before);
+    descriptors_before = seen_descriptors[0];
+    take_start(0, half);
+    pop_start(0, half);
+    queue_burst(0, 1, 27);
+    queue_burst(0, 1, 28);
+    wait_cycles(100);
+    expect_held("marker after a cut", 0, descriptors_before, int'({half, 7'd2}), row_before);
+    take_start(0, half);
+    expect_released("marker after a cut", 0, descriptors_before);
+    check_counts("marker after a cut");
+
+    // A lane reset clears the count. The held word leaves while its lane is in reset, so it is
+    // dropped, and the next burst of the half goes through.
+    descriptors_before = seen_descriptors[0];
+    pop_start(0, half);
+    queue_burst(0, 1, 25);
+    wait_cycles(100);
+    if (seen_descriptors[0] != descriptors_before) begin
+      fail("lane reset: lane 0 took a guarded burst");
+    end
+    @(negedge clock);
+    lane_ready[0] = 1'b0;
+    model_index[0]--;
+    model_table[0].delete(int'({half, 7'(model_index[0])}));
+    expected_drops[0]++;
+    void'(expected_descriptors[0].pop_back());
+    wait_cycles(4);
+    @(negedge clock);
+    lane_ready[0] = 1'b1;
+    queue_burst(0, 1, 26);
+    expect_released("lane reset", 0, descriptors_before);
+    check_counts("lane reset");
+    check_tables("lane reset");
 
     // Core reset in mid-traffic: dba_ready low, and the parity restarts
     for (int b = 0; b < 20; b++) begin
