@@ -2,11 +2,11 @@
 // We keep frame time in a word counter that the core timer's snapshots reload, switch the
 // lane clock in the gap before a window of the other rate, and search for the delimiter
 // once the counter reaches the window start. After a match we frame the burst into
-// codewords word by word, then hold phy_cdr_rst for 8 cycles before the next descriptor.
+// codewords word by word. phy_cdr_rst is then high for 8 cycles, and a switch may overlap it.
 module burst_window
   import deframer_pkg::*;
 #(
-  parameter int WIDTH = 52
+  parameter int WIDTH = DESC_DROPPED + 1
 ) (
   input  logic             clock,
   input  logic             rst_n,
@@ -45,14 +45,26 @@ module burst_window
   // A snapshot reaches the counter two to three lane cycles after the core took it
   localparam logic [15:0] LATENCY_HI = 16'd3;
   localparam logic [15:0] LATENCY_LO = 16'd11;
-  localparam logic [16:0] SWITCH_MARGIN = 17'd32;
 
-  typedef enum logic [2:0] {
+  // A window at the other rate must start 32 HI words after the previous window's last bit.
+  // We see that bit up to 1 HI word (4 in LO) late, at the end of its lane word, by a counter
+  // that may run 2 HI words (3 in LO) ahead of frame time. So we refuse a window only when it
+  // starts less than 29 (25 in LO) words after the end by our own count, and never one that
+  // the DBA engine may send.
+  localparam logic [16:0] SWITCH_LEAD_HI = 17'd29;
+  localparam logic [16:0] SWITCH_LEAD_LO = 17'd25;
+
+  // A window ends in the search pipeline two cycles after its last word was registered, so
+  // the count since its end starts at three cycles
+  localparam logic [5:0] END_LAG_HI = 6'd3;
+  localparam logic [5:0] END_LAG_LO = 6'd12;
+  localparam logic [5:0] LEAD_FREE = 6'd63;
+
+  typedef enum logic [1:0] {
     IDLE,
     SWITCH,
     SEARCH,
-    BURST,
-    CLOSE
+    BURST
   } state_t;
 
   state_t      state;
@@ -66,12 +78,19 @@ module burst_window
   logic [15:0] head_fs_words;
   logic        head_rate;
   logic        head_frame;
+  logic        head_dropped;
   logic        frame_match;
   logic        frame_seen;
   logic        considered;
   logic        head_done;
   logic        stale;
+  logic        dropped;
   logic        rate_change;
+  logic [5:0]  since_end;
+  logic [6:0]  since_next;
+  logic [16:0] lead_words;
+  logic [16:0] lead_needed;
+  logic        lead_short;
   logic        refuse;
   logic        begin_switch;
   logic        open;
@@ -95,17 +114,17 @@ module burst_window
   logic        next_final;
   logic        codeword_end;
   logic        burst_end;
+  logic        window_end;
   logic [2:0]  cdr_count;
   logic        cdr_reset;
 
-  // The CDR reset leaves through the lane reset, which asserts without a clock, so that the
-  // register's power-up value never reaches the PHY before the first lane clock edge.
-  assign phy_cdr_rst = cdr_reset & rst_n;
+  assign phy_cdr_rst = cdr_reset;
 
   assign head_start = head[DESC_START_LSB +: 16];
   assign head_fs_words = head[DESC_FS_WORDS_LSB +: 16];
   assign head_rate = head[DESC_RATE];
   assign head_frame = head[DESC_FRAME];
+  assign head_dropped = head[DESC_DROPPED];
 
   // Frame time
   assign switch_complete = (state == SWITCH) & switch_done;
@@ -147,13 +166,36 @@ module burst_window
   // Head descriptor decisions
   assign frame_match = parity == head_frame;
   assign considered = (state == IDLE) & head_valid & ~head_pop & time_valid & marker_ready;
-  assign stale = considered & frame_seen & ~frame_match;
+  assign dropped = considered & head_dropped;
+  assign stale = considered & ~head_dropped & frame_seen & ~frame_match;
   assign rate_change = head_rate != select_hi;
-  assign refuse = considered & ~stale & rate_change & frame_match
-                & ({1'b0, head_start} < {1'b0, counter} + SWITCH_MARGIN);
-  assign begin_switch = considered & ~stale & rate_change & ~refuse;
-  assign open = considered & ~stale & ~rate_change & frame_match & (counter >= head_start);
+
+  // Lead of a switched window over the previous window's end. A window of the next frame
+  // starts at least its start word after now, so we switch for it once that alone is enough,
+  // and otherwise wait for its frame.
+  assign lead_words = {1'b0, head_start} + {11'd0, since_end};
+  assign lead_needed = (frame_match ? {1'b0, counter} : 17'd0)
+                     + (select_hi ? SWITCH_LEAD_HI : SWITCH_LEAD_LO);
+  assign lead_short = (since_end != LEAD_FREE) & (lead_words < lead_needed);
+  assign refuse = considered & ~head_dropped & ~stale & rate_change & frame_match & lead_short;
+  assign begin_switch = considered & ~head_dropped & ~stale & rate_change & ~lead_short;
+  assign open = considered & ~head_dropped & ~stale & ~rate_change & frame_match & ~cdr_reset
+              & (counter >= head_start);
   assign open_empty = open & (search_words == 8'd0);
+
+  // HI words since the last window ended, held at LEAD_FREE once they no longer matter and
+  // after reset, when there is no previous window
+  assign since_next = {1'b0, since_end} + (select_hi ? 7'd1 : 7'd4);
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      since_end <= LEAD_FREE;
+    end else if (window_end) begin
+      since_end <= select_hi ? END_LAG_HI : END_LAG_LO;
+    end else if (since_end != LEAD_FREE) begin
+      since_end <= since_next[6] ? LEAD_FREE : since_next[5:0];
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!rst_n) begin
@@ -235,11 +277,14 @@ module burst_window
     end
   end
 
-  // Markers and pops. The pop is registered because it shifts the whole grant queue.
-  assign marker_valid = stale | refuse | open_empty | missed | matched;
+  // Markers and pops. The pop is registered because it shifts the whole grant queue. A burst
+  // needs its descriptor only up to the match, so we pop it there and know the next one by
+  // the time the burst ends, which a switch at the minimum lead needs.
+  assign marker_valid = dropped | stale | refuse | open_empty | missed | matched;
   assign marker_kind = matched ? KIND_START : KIND_LOST;
   assign marker_refused = refuse;
-  assign head_done = stale | refuse | open_empty | missed | matched_empty | burst_end;
+  assign window_end = open_empty | missed | matched_empty | burst_end;
+  assign head_done = dropped | stale | refuse | open_empty | missed | matched;
 
   always_ff @(posedge clock) begin
     if (!rst_n) begin
@@ -254,18 +299,13 @@ module burst_window
     if (!rst_n) begin
       state <= IDLE;
       select_hi <= 1'b1;
-      cdr_reset <= 1'b0;
-      cdr_count <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (begin_switch) begin
             state <= SWITCH;
             select_hi <= head_rate;
-          end else if (open_empty) begin
-            state <= CLOSE;
-            cdr_reset <= 1'b1;
-          end else if (open) begin
+          end else if (open & ~open_empty) begin
             state <= SEARCH;
           end
         end
@@ -276,26 +316,33 @@ module burst_window
         end
         SEARCH: begin
           if (missed | matched_empty) begin
-            state <= CLOSE;
-            cdr_reset <= 1'b1;
+            state <= IDLE;
           end else if (matched) begin
             state <= BURST;
           end
         end
-        BURST: begin
-          if (burst_end) begin
-            state <= CLOSE;
-            cdr_reset <= 1'b1;
-          end
-        end
         default: begin
-          cdr_count <= cdr_count + 3'd1;
-          if (cdr_count == 3'd7) begin
+          if (burst_end) begin
             state <= IDLE;
-            cdr_reset <= 1'b0;
           end
         end
       endcase
+    end
+  end
+
+  // CDR reset, 8 lane cycles after each window
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      cdr_reset <= 1'b0;
+      cdr_count <= '0;
+    end else if (window_end) begin
+      cdr_reset <= 1'b1;
+      cdr_count <= '0;
+    end else if (cdr_reset) begin
+      cdr_count <= cdr_count + 3'd1;
+      if (cdr_count == 3'd7) begin
+        cdr_reset <= 1'b0;
+      end
     end
   end
 

@@ -56,6 +56,7 @@ module lane_rx
   logic                  core_ready;
   logic                  lane_side_ready;
   logic                  select_hi;
+  logic [1:0]            window_rate_hi;
   logic                  switch_done;
   logic [31:0]           phy_word;
   logic                  phy_word_valid;
@@ -279,6 +280,16 @@ module lane_rx
     .phy_cdr_rst      (phy_cdr_rst)
   );
 
+  // The packer and the syndrome crossing read a window's rate until three cycles after it
+  // ends, while select_hi can change from the second, so they take it two cycles late
+  always_ff @(posedge lane_clock) begin
+    if (!rst_lane_n) begin
+      window_rate_hi <= 2'b11;
+    end else begin
+      window_rate_hi <= {window_rate_hi[0], select_hi};
+    end
+  end
+
   // Data path
   delimiter_search u_delimiter_search (
     .clock         (lane_clock),
@@ -354,7 +365,7 @@ module lane_rx
   codeword_packer u_codeword_packer (
     .clock           (lane_clock),
     .rst_n           (rst_lane_n),
-    .rate_hi         (select_hi),
+    .rate_hi         (window_rate_hi[1]),
     .word            (clear_word),
     .word_valid      (clear_valid),
     .word_first      (clear_first),
@@ -396,7 +407,7 @@ module lane_rx
     .capture    (syndrome_done),
     .syndromes  (syndromes),
     .slot       (syndrome_slot),
-    .rate_hi    (select_hi),
+    .rate_hi    (window_rate_hi[1]),
     .entries    (syndrome_entries),
     .core_clock (core_clk),
     .core_rst_n (rst_core_n),

@@ -10,8 +10,15 @@ THRESHOLD = 4
 PREAMBLE_WORDS = 8
 SEARCH_WORDS = 32
 LEAD_WORDS = 4
-TIMED, ALIGNED, AT_START = 0, 1, 2
+TIMED, ALIGNED, AT_START, AT_TIME = 0, 1, 2, 3
 FRAME_CORE_CYCLES = 9645
+FRAME_WORDS = 3000
+
+# A window at the other rate may begin this many HI words after the previous window ends.
+# The lane must refuse it below SWITCH_REFUSED, which depends on the rate that it leaves, and
+# in between its counter's lag decides.
+SWITCH_LEAD = 32
+SWITCH_REFUSED = {1: 27, 0: 22}
 
 # A window opens at most 64 bits after its start word in HI and 48 in LO, and the search
 # reaches 63 and 31 bits back, so these preambles are the shortest that are always found.
@@ -133,15 +140,31 @@ class Lane:
         self.syndromes = []
         self.windows = 0
         self.codewords = 0
-        self.reset_at = (0, 0, 0, 0)
+        self.switches = 0
+        self.rate = 1
+        self.frames = 0
+        self.group = 0
+        self.groups = 0
+        self.resets = []
+        self.leads = []
+        self.line_end = 0
 
-    def descriptor(self, frame, start, fs_words, onu_id, row, rate):
+    def descriptor(self, frame, start, fs_words, onu_id, row, rate, dropped=0):
         value_ = start | (fs_words << 16) | (onu_id << 32) | (row << 42) | (rate << 50) | ((frame & 1) << 51)
+        value_ |= dropped << 52
         self.descriptors.append((frame, value_))
+        self.frames = max(self.frames, frame)
+
+    def window_at(self, rate):
+        """A window that the lane opens, after a switch if its rate differs."""
+        self.windows += 1
+        if rate != self.rate:
+            self.switches += 1
+            self.rate = rate
 
     def marker(self, kind, fs_words, onu_id, row, rate, refused=0):
         data = row | (onu_id << 8) | (rate << 18) | (refused << 20) | (fs_words << 32)
-        self.entries.append((data, (kind << 14) | (rate << 8)))
+        self.entries.append((data, (kind << 14) | (rate << 8), self.group))
 
     def encode(self, fs_words, onu_id, rate, errors):
         """Random FS data as codewords: the scrambled line bits, and the entries and syndromes
@@ -181,15 +204,15 @@ class Lane:
         return [a ^ b for a, b in zip(payload, mask)], entries, codewords
 
     def deliver(self, entries, codewords):
-        self.entries += entries
-        self.syndromes += codewords
+        self.entries += [entry + (self.group,) for entry in entries]
+        self.syndromes += [codeword + (self.group,) for codeword in codewords]
         self.codewords += len(codewords)
 
     def burst(self, frame, start, fs_words, onu_id, row, rate, errors=None, delimiter_flips=0, gaps=0):
         """A burst on the line and what the lane must deliver for it."""
         errors = errors or {}
         self.descriptor(frame, start, fs_words, onu_id, row, rate)
-        self.windows += 1
+        self.window_at(rate)
         self.marker(1, fs_words, onu_id, row, rate)
         scrambled, entries, codewords = self.encode(fs_words, onu_id, rate, errors)
         self.deliver(entries, codewords)
@@ -211,7 +234,8 @@ class Lane:
             position = self.random.randrange(1, len(sequence))
             sequence.insert(position, (0, self.random.getrandbits(32)))
         first = start - 2 if rate else start - 8
-        self.bursts.append((frame, rate, first, TIMED, 0, 0, sequence))
+        self.bursts.append((frame, rate, first, TIMED, 0, 0, sequence, 0))
+        self.line_end = first + (len(sequence) - 2) * (1 if rate else 4)
 
     def reach(self, frame, start, fs_words, onu_id, row, rate, back, gap=False):
         """A burst whose delimiter begins back bits before the window's first searched word.
@@ -223,7 +247,7 @@ class Lane:
         width = 64 if rate else 32
         found = back < width
         self.descriptor(frame, start, fs_words, onu_id, row, rate)
-        self.windows += 1
+        self.window_at(rate)
         scrambled, entries, codewords = self.encode(fs_words, onu_id, rate, {})
         if found:
             self.marker(1, fs_words, onu_id, row, rate)
@@ -244,13 +268,14 @@ class Lane:
         if gap:
             sequence.insert(lead, (0, self.random.getrandbits(32)))
             lead += 1
-        self.bursts.append((frame, rate, start, ALIGNED, lead, 0, sequence))
+        self.bursts.append((frame, rate, start, ALIGNED, lead, 0, sequence, 0))
 
-    def lagged(self, frame, start, fs_words, onu_id, row, rate, preamble_bits):
+    def lagged(self, frame, start, fs_words, onu_id, row, rate, preamble_bits, mode=AT_START):
         """A burst whose first bit is on the line at its start word in frame time, after a line
-        of zeros. The testbench shifts it at run time from where the window will open."""
+        of zeros. The testbench shifts it at run time, from where the window will open or, at
+        its time, from where the clock edges fall."""
         self.descriptor(frame, start, fs_words, onu_id, row, rate)
-        self.windows += 1
+        self.window_at(rate)
         self.marker(1, fs_words, onu_id, row, rate)
         scrambled, entries, codewords = self.encode(fs_words, onu_id, rate, {})
         self.deliver(entries, codewords)
@@ -262,23 +287,51 @@ class Lane:
         bits = idle + preamble + delimiter_bits + scrambled
         check_delimiter(bits, delimiter_bits, len(idle) + len(preamble) + width - 1, THRESHOLD)
         sequence = [(1, word) for word in to_words(bits) + [0, 0]]
-        self.bursts.append((frame, rate, start, AT_START, len(idle), preamble_bits, sequence))
+        self.bursts.append((frame, rate, start, mode, len(idle), preamble_bits, sequence, self.group))
+        burst_bits = len(bits) - len(idle)
+        self.line_end = start + (burst_bits + (4 if rate else 1) * 8 - 1) // ((4 if rate else 1) * 8)
 
     def missed(self, frame, start, fs_words, onu_id, row, rate):
         self.descriptor(frame, start, fs_words, onu_id, row, rate)
-        self.windows += 1
+        self.window_at(rate)
         self.marker(2, fs_words, onu_id, row, rate)
 
     def refused(self, frame, start, fs_words, onu_id, row, rate):
         self.descriptor(frame, start, fs_words, onu_id, row, rate)
         self.marker(2, fs_words, onu_id, row, rate, refused=1)
 
-    def lane_reset(self, frame, word):
-        """A lane reset cuts the last burst: its entries may be seen only in part, and its
+    def dropped(self, frame, start, fs_words, onu_id, row, rate):
+        """A burst whose grants the grant manager dropped: a lost marker at its turn, and no
+        switch, window or CDR reset."""
+        self.descriptor(frame, start, fs_words, onu_id, row, rate, dropped=1)
+        self.marker(2, fs_words, onu_id, row, rate)
+
+    def switched(self, frame, gap, onu_id, row, rate):
+        """A short burst at the other rate, with a 64-bit preamble, whose first bit comes gap HI
+        words after the previous burst's last bit. Below SWITCH_REFUSED the lane must refuse
+        it, from SWITCH_LEAD on it must deliver it, and in between it may do either, so the
+        bench takes whichever comes and checks the rest of the run against it."""
+        start = self.line_end + gap
+        if gap < SWITCH_REFUSED[1 - rate]:
+            self.refused(frame, start, 2, onu_id, row, rate)
+        else:
+            if gap < SWITCH_LEAD:
+                self.groups += 1
+                self.group = self.groups
+                self.marker(2, 2, onu_id, row, rate, refused=1)
+                self.entries[-1] = self.entries[-1][:2] + (-self.group,)
+            self.lagged(frame, start, 2, onu_id, row, rate, 64, AT_TIME)
+            self.group = 0
+        self.leads.append((frame, start, gap, rate))
+
+    def reset(self, kind, frame, word, cdr=0):
+        """A lane or core reset, at a frame word or inside the first CDR reset pulse that
+        begins after it. It cuts the last burst: its entries may be seen only in part, and its
         window gives no CDR reset. The codeword slots count from 0 again afterwards."""
-        self.reset_at = (frame, word, len(self.entries), len(self.syndromes))
+        self.resets.append((kind, frame, word, cdr, len(self.entries), len(self.syndromes)))
         self.windows -= 1
         self.codewords = 0
+        self.rate = 1
 
     def write(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
@@ -286,20 +339,25 @@ class Lane:
             for frame, value_ in self.descriptors:
                 out.write(f"{frame} {value_:016x}\n")
         with open(folder / "line.txt", "w") as out:
-            for frame, rate, first, mode, anchor, preamble, sequence in self.bursts:
-                out.write(f"{frame} {rate} {first} {len(sequence)} {mode} {anchor} {preamble}\n")
+            for frame, rate, first, mode, anchor, preamble, sequence, group in self.bursts:
+                out.write(f"{frame} {rate} {first} {len(sequence)} {mode} {anchor} {preamble} {group}\n")
                 for valid, word in sequence:
                     out.write(f"{valid} {word:08x}\n")
         with open(folder / "entries.txt", "w") as out:
-            for data, tag in self.entries:
-                out.write(f"{data:016x} {tag:04x}\n")
+            for data, tag, group in self.entries:
+                out.write(f"{data:016x} {tag:04x} {group}\n")
         with open(folder / "syndromes.txt", "w") as out:
-            for packed, slot, rate, entries in self.syndromes:
-                out.write(f"{packed:064x} {slot} {rate} {entries}\n")
+            for packed, slot, rate, entries, group in self.syndromes:
+                out.write(f"{packed:064x} {slot} {rate} {entries} {group}\n")
+        with open(folder / "resets.txt", "w") as out:
+            for kind, frame, word, cdr, entries, codewords in self.resets:
+                out.write(f"{kind} {frame} {word} {cdr} {entries} {codewords}\n")
+        with open(folder / "leads.txt", "w") as out:
+            for frame, start, gap, rate in self.leads:
+                out.write(f"{frame} {start} {gap} {rate}\n")
         with open(folder / "summary.txt", "w") as out:
-            out.write(f"{len(self.descriptors)} {len(self.bursts)} {len(self.entries)} "
-                      f"{len(self.syndromes)} {self.windows}\n")
-            out.write("{} {} {} {}\n".format(*self.reset_at))
+            out.write(f"{len(self.descriptors)} {len(self.bursts)} {len(self.entries)} {len(self.syndromes)} "
+                      f"{self.windows} {self.frames} {self.switches} {len(self.resets)} {len(self.leads)}\n")
 
 
 def main():
@@ -315,29 +373,53 @@ def main():
     lane.burst(1, 900, 130, 0x2AB, 0x20, 1, errors={1: [5, 100, 247]}, delimiter_flips=2, gaps=6)
     lane.missed(1, 1500, 40, 0x001, 0x30, 1)
     lane.burst(1, 2000, 64, 0x3C3, 0x40, 0, errors={1: [3]}, gaps=3)
-    lane.refused(1, 2380, 20, 0x004, 0x48, 1)
+    lane.refused(1, lane.line_end + 16, 20, 0x004, 0x48, 1)
     lane.burst(1, 2700, 2, 0x0F0, 0x50, 1)
     lane.lagged(1, 2850, 2, 0x0F1, 0x51, 1, SHORTEST_PREAMBLE[1])
 
-    # Frame 2: more errors than t, then a LO descriptor for frame 3 that switches early
+    # Frame 2: more errors than t, cut by a core reset in its CDR reset, then a LO descriptor
+    # for frame 3 that switches early
     lane.burst(2, 200, 112, 0x066, 0x01, 1, errors={0: list(range(0, 170, 10))})
+    lane.reset("core", 2, 200, cdr=1)
     lane.burst(3, 100, 30, 0x1FF, 0x81, 0, errors={0: [0, 60]})
 
     # Frame 3: LO delimiters that begin before the window, and a window late by the counter's
-    # step, since the frame's snapshot leaves the LO counter at 3 modulo 4
+    # step, since the frame's snapshot leaves the LO counter at 3 modulo 4. A lane reset cuts
+    # the last one's CDR reset.
     for index, back in enumerate((1, 24, 31, 32)):
         lane.reach(3, 500 + 300 * index, 2, 0x200 + index, 0x90 + index, 0, back)
     lane.lagged(3, 1700, 2, 0x210, 0x98, 0, SHORTEST_PREAMBLE[0])
+    lane.reset("lane", 3, 1700, cdr=1)
 
     # Frame 4: a lane reset in the middle of a LO burst; frame 5: HI again without a switch
     lane.burst(4, 300, 400, 0x0AA, 0x02, 0)
-    lane.lane_reset(4, 900)
+    lane.reset("lane", 4, 900)
     lane.burst(5, 400, 90, 0x123, 0x83, 1, errors={1: [7]})
 
-    # Frame 5: HI delimiters that begin before the window, one across an invalid word
+    # Frame 5: bursts whose grants were dropped, at the other rate and at this one, then HI
+    # delimiters that begin before the window, one across an invalid word
+    lane.dropped(5, 600, 20, 0x0DD, 0x84, 0)
+    lane.dropped(5, 700, 10, 0x0DE, 0x85, 1)
     for index, back in enumerate((1, 31, 32, 63, 64)):
         lane.reach(5, 800 + 200 * index, 2, 0x300 + index, 0xA0 + index, 1, back)
     lane.reach(5, 1800, 2, 0x310, 0xA8, 1, 40, gap=True)
+
+    # Frames 6 on: a window at the other rate at each lead over the previous window's end, from
+    # HI to LO and back, seven pairs a frame, each pair far from the next
+    frame = 5
+    pairs = 7
+    index = 0
+    for first_rate, leads in ((1, range(16, 57)), (0, range(16, 101))):
+        for gap in leads:
+            if pairs == 7:
+                frame += 1
+                pairs = 0
+                start = 100
+            lane.lagged(frame, start, 2, 0x100 + index % 256, index % 256, first_rate, 64, AT_TIME)
+            lane.switched(frame, gap, 0x200 + index % 256, (index + 128) % 256, 1 - first_rate)
+            start = lane.line_end + 120
+            pairs += 1
+            index += 1
 
     lane.write(arguments.folder)
 
