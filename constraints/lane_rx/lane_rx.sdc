@@ -123,11 +123,6 @@ set raw_resets [get_ports {core_rst_n lane_rst_n}]
 set_max_delay 3000 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
 
-# The CDR reset also leaves through the lane reset, so the raw resets reach phy_cdr_rst without
-# a clock. A max delay counts the output's budget in, so that path gets the same 3 ns on top of
-# the budget.
-set_max_delay [expr {3000 + $cdr_max}] -ignore_clock_latency -from $raw_resets -to [get_ports phy_cdr_rst]
-
 # The delimiter settings change only while the lane has no open window, many lane cycles
 # before the search reads them. Bound them to 3 ns, under one HI lane period, in place of
 # the one core period of the other crossings below.

@@ -164,13 +164,6 @@ set raw_resets [get_ports {core_rst_n ring_rst_n lane_rst_n*}]
 set_max_delay 3000 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
 
-# Each partition's CDR reset also leaves through its lane reset, so the raw resets reach the
-# phyN_cdr_rst outputs without a clock. A max delay counts the output's budget in, so those
-# paths get the same 3 ns on top of the budget.
-foreach lane $lanes {
-    set_max_delay [expr {3000 + $cdr_max}] -ignore_clock_latency -from $raw_resets -to [get_ports phy${lane}_cdr_rst]
-}
-
 # Crossings
 if {$mode ne "shift"} {
     # Ring requests and acknowledges cross between ring_clk and core_clk by toggles through
