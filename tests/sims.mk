@@ -157,13 +157,16 @@ rate-switch-netlist: $(FLAVOUR_MODELS)
 	@echo "rate switch: partition $(RATE_SWITCH_DATABASE), delays $(if $(filter 1,$(RATE_SWITCH_DELAYS)),at SS and FF,left out)"
 	@$(call export_switch_netlist,ss,SS)
 	@$(if $(filter 1,$(RATE_SWITCH_DELAYS)),$(call export_switch_netlist,ff,FF))
-	@$(call file_list,rate_switch_rtl,$(RATE_SWITCH_RTL_FILES))
 	@$(call file_list,rate_switch_netlist,$(RATE_SWITCH_NETLIST_FILES))
 
-.PHONY: rate-switch-netlist
+.PHONY: rate-switch-netlist sim-rate-switch-rtl
 
-sim-rate-switch: rate-switch-netlist
+# The RTL run needs no layout
+sim-rate-switch-rtl:
+	@$(call file_list,rate_switch_rtl,$(RATE_SWITCH_RTL_FILES))
 	$(call simulate,rate-switch-rtl,rate_switch_rtl,rate_switch_tb,+seed=1,SWITCH)
+
+sim-rate-switch: sim-rate-switch-rtl rate-switch-netlist
 	$(call simulate,rate-switch-ss,rate_switch_netlist,rate_switch_tb,$(call rate_switch_delays,ss,rate-switch-ss) +seed=1,SWITCH)
 	$(call timing_checks,rate-switch-ss)
 	$(if $(filter 1,$(RATE_SWITCH_DELAYS)),$(call simulate,rate-switch-ff,rate_switch_netlist,rate_switch_tb,$(call rate_switch_delays,ff,rate-switch-ff) +seed=2,SWITCH))

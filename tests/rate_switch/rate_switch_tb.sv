@@ -376,6 +376,7 @@ module rate_switch_tb;
   function automatic void plan_lane(int lane);
     int cursor;
     int previous_end;
+    int window_end;
     int previous_rate;
     int count;
     previous_rate = 1;
@@ -411,11 +412,17 @@ module rate_switch_tb;
           plan.rate = rate;
           plan.after_switch = (rate != previous_rate);
           plan.row = plans[lane].size() % 256;
-          if (rate != previous_rate && cursor < previous_end + 120) begin
-            cursor = previous_end + 120;
+          // A window at the other rate starts at the documented minimum, 32 HI words after
+          // the frame time at which the last bit of the previous burst arrives. The PHY sends
+          // a burst from the first source edge at or after its time, so that burst may end up
+          // to one of its lane words late, and the lead counts from there.
+          if (rate != previous_rate && previous_end > -1000) begin
+            cursor = window_end + 32;
           end
           plan.start = cursor;
           plan.burst = b;
+          window_end = cursor + (b.lead_after + b.extra_words + b.delimiter_words() + b.burst_words() + b.gap_count + 1)
+                     * b.multiplier() + (b.bit_offset * b.multiplier() + 31) / 32;
           previous_end = cursor + (b.segment_words() + 4) * b.multiplier();
           cursor = previous_end + 16 * b.multiplier();
           previous_rate = rate;

@@ -40,8 +40,39 @@ module rate_switch_top_tb;
 
     // Each lane's first burst of the second phase is its first at the new rate. It is given to
     // an ONU of its own, with one allocation that a single SDU fills, so that every such burst
-    // carries whole SDUs on a Port-ID that no other burst uses.
+    // carries whole SDUs on a Port-ID that no other burst uses. Where the burst before it is a
+    // found burst of the same frame, it moves up to the documented minimum lead, 32 HI words
+    // after the frame time at which that burst's last bit arrives, unless the spacing of
+    // codeword ends that keeps the decoder lossless holds it later. The PHY driver sends each
+    // burst from the first lane clock edge at or after its time, so the previous one may end up
+    // to one of its lane words late, and the lead counts from there.
     int switch_onu [4];
+
+    function int last_bit_word(burst_c b);
+      return b.start + (b.lead_after + b.extra_words + b.delimiter_words() + b.burst_words() + b.gap_count)
+             * b.multiplier() + (b.bit_offset * b.multiplier() + 31) / 32;
+    endfunction
+
+    function int codeword_end_word(burst_c b, int c);
+      return b.start + (b.planned_codeword_end(c) - b.lead_before) * b.multiplier();
+    endfunction
+
+    function void move_to_lead(burst_c b, burst_c previous);
+      int start;
+      int first_offset;
+      start = last_bit_word(previous) + previous.multiplier() + 32;
+      first_offset = (b.planned_codeword_end(0) - b.lead_before) * b.multiplier();
+      if (spacing_rule && codeword_end_word(previous, previous.codewords() - 1) + 56 - first_offset > start) begin
+        start = codeword_end_word(previous, previous.codewords() - 1) + 56 - first_offset;
+      end
+      if (spacing_rule && previous.codewords() > 1
+          && codeword_end_word(previous, previous.codewords() - 2) + 112 - first_offset > start) begin
+        start = codeword_end_word(previous, previous.codewords() - 2) + 112 - first_offset;
+      end
+      if (start < b.start) begin
+        b.start = start;
+      end
+    endfunction
 
     function void mark_switch_bursts(frame_plan_c plan);
       if (plan.phases < 2) begin
@@ -60,6 +91,9 @@ module rate_switch_top_tb;
               void'(b.allocs.pop_back());
             end
             b.allocs[0].dbru = 1'b0;
+            if (i > 0 && plan.bursts[lane][i - 1].kind == BURST_NORMAL) begin
+              move_to_lead(b, plan.bursts[lane][i - 1]);
+            end
             switch_bursts[lane].push_back(b);
             break;
           end
