@@ -577,7 +577,9 @@ module chien_forney
       end else if (s4_marker) begin
         dec_data <= s4_marker_data;
       end else begin
-        dec_data <= 64'd0;
+        // Bit 63 marks a loss or drop item without a marker, so that the parser tells a lane
+        // reset's loss from a lost marker of ONU-ID 0
+        dec_data <= 64'h8000_0000_0000_0000;
       end
       dec_first <= s4_data & s4_first;
       dec_last <= s4_data & s4_last;

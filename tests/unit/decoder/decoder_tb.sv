@@ -520,7 +520,7 @@ module decoder_tb;
       expect_position[lane]++;
     end else if (dec_kind != 2'd0) begin
       if (item_kind[index] == ITEM_RESET) begin
-        if (dec_kind != 2'd2 || dec_data != 64'd0) begin
+        if (dec_kind != 2'd2 || dec_data != 64'h8000_0000_0000_0000) begin
           fail($sformatf("lane %0d: wrong loss item for reset item %0d", lane, index));
         end
       end else if (int'(dec_kind) != item_kind[index] || dec_data != item_marker[index]) begin
