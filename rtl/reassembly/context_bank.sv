@@ -156,8 +156,9 @@ module context_bank
   assign row_discarding = row_empty && context_row[DISCARD_BIT];
   assign row_open = !row_empty;
 
-  // Only an open row checks the loss count. A fragment at a closed row starts an SDU.
-  assign mismatch = merge_beat.first && row_open && (row_loss != merge_beat.loss);
+  // Only an open row checks for losses. The fragment's tag has a bit for each count the row can
+  // hold, so the check is a select after the SRAM read. A fragment at a closed row starts an SDU.
+  assign mismatch = merge_beat.first && row_open && merge_beat.loss.hits[row_loss];
   assign stray = row_empty && !row_discarding && !merge_beat.first;
 
   // The beat rotated behind the residue: its bytes past the residue complete this beat, the
@@ -228,7 +229,7 @@ module context_bank
     end else if (!merge_beat.last) begin
       beat_a_valid = 1'b1;
       beat_a.bytes = 5'd16;
-      next_context = {spill[127:8], 1'b1, shift, merge_beat.loss};
+      next_context = {spill[127:8], 1'b1, shift, merge_beat.loss.count};
     end else if (merge_beat.lf) begin
       beat_a_valid = 1'b1;
       beat_b_valid = (total > 6'd16);
@@ -238,9 +239,9 @@ module context_bank
     end else if (total >= 6'd16) begin
       beat_a_valid = 1'b1;
       beat_a.bytes = 5'd16;
-      next_context = {spill[127:8], 1'b1, 4'(total - 6'd16), merge_beat.loss};
+      next_context = {spill[127:8], 1'b1, 4'(total - 6'd16), merge_beat.loss.count};
     end else begin
-      next_context = {combined[127:8], sent, 4'(total), merge_beat.loss};
+      next_context = {combined[127:8], sent, 4'(total), merge_beat.loss.count};
     end
   end
 

@@ -253,6 +253,7 @@ module header_parser
     step_next.hec_aligned = present.hec_aligned;
     step_next.hec_straddle = present.hec_straddle;
     step_next.codeword = codeword;
+    step_next.marker_onu = present.data[MARK_ONU_LSB +: 10];
 
     if (!hold) begin
       // A failed FS header or a lane reset ends the burst ahead of the next item
@@ -267,9 +268,10 @@ module header_parser
         prefetch_stop = 1'b1;
       end
 
-      // Items were dropped ahead of this one
+      // Items were dropped ahead of this one, of any burst
       if (present_valid && present.cut) begin
         losses = losses + 2'd1;
+        step_next.loss_all = 1'b1;
         if (burst_next) begin
           step_next.stop = 1'b1;
           burst_next = 1'b0;
@@ -283,6 +285,7 @@ module header_parser
             consume = 1'b1;
             if (lane_ready) begin
               step_next.start = 1'b1;
+              step_next.marker_start = 1'b1;
               burst_next = 1'b1;
               expect_next = 1'b1;
               split_next = 1'b0;
@@ -300,6 +303,13 @@ module header_parser
           KIND_LOST, KIND_DROPPED: begin
             consume = 1'b1;
             losses = losses + 2'd1;
+
+            // A lost marker names its ONU. Beside a failed FS header of the burst before it,
+            // the step's losses reach the whole lane instead.
+            if (present.kind == KIND_LOST) begin
+              step_next.loss_marker = 1'b1;
+              step_next.loss_all = step_next.loss_all || present.data[ITEM_UNMARKED] || fs_fail;
+            end
             if (burst_next) begin
               step_next.stop = 1'b1;
               burst_next = 1'b0;
@@ -422,7 +432,7 @@ module header_parser
 
   // Frame stage state. The lane's loss count also advances at every XGEM header that fails,
   // because the frames dropped behind such a header may hold fragments of any open SDU of the
-  // lane. That failure is added a cycle late to keep it off the counter's carry path, so a
+  // burst's ONU. That failure is added a cycle late to keep it off the counter's carry path, so a
   // fragment start adds it to the count it carries.
   frame_mode_t mode;
   logic [11:0] pay_left;
@@ -444,6 +454,78 @@ module header_parser
 
   assign loss_now = loss_low[2:0] + 3'(loss_late);
   assign loss_low_sum = {1'b0, loss_low} + 5'(step.losses) + 5'(loss_late);
+
+  // Loss records, one for each value of the count modulo 8: the ONU-ID that the loss which set
+  // that value reached, or the whole lane, and whether that is the ONU of the burst in this
+  // stage. A fragment is checked only against the losses since its context's count, so a loss
+  // reaches the SDUs of its own ONU alone. Eight or more losses between two fragments of an SDU
+  // wrap the count, and only the last (count - held count) modulo 8 of them are then checked.
+  logic [9:0]      burst_onu;
+  logic [7:0][9:0] record_onu;
+  logic [7:0]      record_all;
+  logic [7:0]      record_hit;
+  logic [9:0]      burst_onu_next;
+  logic [7:0][9:0] record_onu_next;
+  logic [7:0]      record_all_next;
+  logic [7:0]      record_hit_next;
+  loss_tag_t       loss_tag;
+
+  // The late XGEM failure takes the first new count and the step's losses the rest. A new burst
+  // compares every record with its ONU-ID here, so that a fragment start needs no comparator.
+  always_comb begin
+    logic [9:0] step_onu;
+    logic       step_hit;
+    logic       late_hit;
+    logic [2:0] new_losses;
+    logic [2:0] offset;
+
+    burst_onu_next = step.marker_start ? step.marker_onu : burst_onu;
+    step_onu = step.loss_marker ? step.marker_onu : burst_onu;
+    step_hit = step.loss_all || (step_onu == burst_onu_next);
+    late_hit = (burst_onu == burst_onu_next);
+    new_losses = 3'(step.losses) + 3'(loss_late);
+
+    for (int value = 0; value < 8; value++) begin
+      offset = 3'(value) - loss_low[2:0];
+      record_onu_next[value] = record_onu[value];
+      record_all_next[value] = record_all[value];
+      record_hit_next[value] = step.marker_start ? (record_all[value] || (record_onu[value] == burst_onu_next))
+                                                 : record_hit[value];
+      if ((offset != 3'd0) && (offset <= new_losses)) begin
+        if (loss_late && (offset == 3'd1)) begin
+          record_onu_next[value] = burst_onu;
+          record_all_next[value] = 1'b0;
+          record_hit_next[value] = late_hit;
+        end else begin
+          record_onu_next[value] = step_onu;
+          record_all_next[value] = step.loss_all;
+          record_hit_next[value] = step_hit;
+        end
+      end
+    end
+  end
+
+  // Tag of a fragment that starts in this step, whose burst also had the late failure if any
+  always_comb begin
+    logic [7:0] reached;
+    logic [2:0] distance;
+
+    reached = record_hit;
+    if (loss_late) begin
+      reached[loss_low[2:0] + 3'd1] = 1'b1;
+    end
+
+    loss_tag.count = loss_now;
+    for (int held = 0; held < 8; held++) begin
+      distance = loss_now - 3'(held);
+      loss_tag.hits[held] = 1'b0;
+      for (int later = 1; later < 8; later++) begin
+        if (3'(later) <= distance) begin
+          loss_tag.hits[held] = loss_tag.hits[held] || reached[3'(held + later)];
+        end
+      end
+    end
+  end
 
   // The register file reads the count a cycle late, as the high part takes the low part's
   // carry from a register. The low part and the context count stay exact.
@@ -485,6 +567,10 @@ module header_parser
     header_pass = 1'b0;
     payload_next = '0;
     payload_next.codeword = step.codeword;
+
+    // The lane reads the loss tag only with a fragment start, so every step carries it, which
+    // keeps the header checks from steering its eleven bits
+    payload_next.loss = loss_tag;
 
     if (step.start) begin
       payload_next.cut = (mode_next == MODE_PAYLOAD);
@@ -528,7 +614,6 @@ module header_parser
               payload_next.start = 1'b1;
               payload_next.port_id = head_port_next;
               payload_next.lf = word[13];
-              payload_next.loss = loss_now;
               payload_next.start_codeword = head_codeword_next;
               mode_next = MODE_PAYLOAD;
             end
@@ -578,6 +663,20 @@ module header_parser
       loss_carry <= !hold && loss_low_sum[4];
       loss_high <= loss_high + 12'(loss_carry);
       loss_low_previous <= loss_low;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      burst_onu <= 10'd0;
+      record_onu <= '0;
+      record_all <= 8'h00;
+      record_hit <= 8'h00;
+    end else if (!hold) begin
+      burst_onu <= burst_onu_next;
+      record_onu <= record_onu_next;
+      record_all <= record_all_next;
+      record_hit <= record_hit_next;
     end
   end
 

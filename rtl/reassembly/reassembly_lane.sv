@@ -52,7 +52,7 @@ module reassembly_lane
   // Fragment in progress
   logic [9:0]       fragment_port;
   logic             fragment_lf;
-  logic [2:0]       fragment_loss;
+  loss_tag_t        fragment_loss;
   logic             fragment_error;
   logic [3:0]       fragment_codeword;
   logic             fragment_sent;
@@ -82,7 +82,7 @@ module reassembly_lane
   logic        ending;
   logic [9:0]  current_port;
   logic        current_lf;
-  logic [2:0]  current_loss;
+  loss_tag_t   current_loss;
   logic        current_sent;
   logic [3:0]  base_codeword;
   logic        base_error;

@@ -1,6 +1,10 @@
 // Formats passed between the parsing and reassembly units
 package reassembly_pkg;
 
+  // Data bit 63 of a loss or dropped-codeword item that no marker carries, such as a lane
+  // reset's loss, whose owner is unknown
+  localparam int ITEM_UNMARKED = 63;
+
   // Lane queue entry: a corrected-stream item with its header checks
   typedef struct packed {
     logic [1:0]  kind;
@@ -15,11 +19,18 @@ package reassembly_pkg;
     logic        cut;
   } lane_entry_t;
 
-  // Burst-level step to the frame splitter. Index 0 is the earlier word (data 63:32).
+  // Burst-level step to the frame splitter. Index 0 is the earlier word (data 63:32). The
+  // step's losses reach the ONU of its lost marker, or else the burst's own ONU, or every SDU of
+  // the lane. The marker's start and ONU-ID are copied for the loss records, so that their load
+  // stays off the splitter's paths.
   typedef struct packed {
     logic        start;
     logic        stop;
     logic [1:0]  losses;
+    logic        loss_marker;
+    logic        loss_all;
+    logic        marker_start;
+    logic [9:0]  marker_onu;
     logic [1:0]  word_valid;
     logic [1:0]  word_begin;
     logic [1:0]  word_tail;
@@ -31,6 +42,13 @@ package reassembly_pkg;
     logic [3:0]  codeword;
   } parse_step_t;
 
+  // Loss tag of a fragment: the lane's loss count modulo 8 at its start, and for each count
+  // that its context can hold, whether a loss since that count reached the fragment's ONU
+  typedef struct packed {
+    logic [7:0] hits;
+    logic [2:0] count;
+  } loss_tag_t;
+
   // Payload words of one fragment, from the parser to its reassembly lane
   typedef struct packed {
     logic [1:0]  count;
@@ -38,7 +56,7 @@ package reassembly_pkg;
     logic        start;
     logic [9:0]  port_id;
     logic        lf;
-    logic [2:0]  loss;
+    loss_tag_t   loss;
     logic [3:0]  start_codeword;
     logic        finish;
     logic [1:0]  last_bytes;
@@ -55,7 +73,7 @@ package reassembly_pkg;
     logic         last;
     logic         lf;
     logic         error;
-    logic [2:0]   loss;
+    loss_tag_t    loss;
   } fragment_beat_t;
 
   // Egress beat from a context bank

@@ -25,6 +25,10 @@ module reassembly_tb;
 
   localparam logic [63:0] TABLE_JUNK = 64'hA5A5_0F0F_C3C3_5A5A;
 
+  // Data of a loss item without a marker, and the model's owner of such a loss
+  localparam logic [63:0] UNMARKED = 64'h8000_0000_0000_0000;
+  localparam int LOSS_ALL = -1;
+
   // Clock, reset and ports
   logic clock = 1'b0;
   always #0.5 clock = ~clock;
@@ -173,6 +177,7 @@ module reassembly_tb;
 
   // Model of the lane counts and events
   int expected_loss [4];
+  int loss_owners [4][$];
   int expected_hec [4];
   int expected_portid [4];
   int expected_bip [4];
@@ -185,6 +190,7 @@ module reassembly_tb;
 
   class Fragment;
     int  lane;
+    int  onu;
     int  port;
     bit  lf;
     byte unsigned data[$];
@@ -287,6 +293,7 @@ module reassembly_tb;
       end else if (kind == FRAME_NORMAL) begin
         fragment = new();
         fragment.lane = burst_lane;
+        fragment.onu = burst_onu;
         fragment.port = port;
         fragment.lf = lf;
         fragment.data = payload;
@@ -367,11 +374,11 @@ module reassembly_tb;
       first_entry = codeword * codeword_entries;
       last_entry = (first_entry + codeword_entries > entries) ? entries - 1 : first_entry + codeword_entries - 1;
       if ((cut_kind == CUT_LANE_RESET) && (codeword == cut_codeword)) begin
-        lane_items[lane].push_back({1'b1, 2'(KIND_LOST), 64'h0, 3'b000});
+        lane_items[lane].push_back({1'b1, 2'(KIND_LOST), UNMARKED, 3'b000});
         break;
       end
       if ((cut_kind == CUT_DROPPED) && (codeword == cut_codeword)) begin
-        lane_items[lane].push_back({1'b0, 2'(KIND_DROPPED), 64'h0, 3'b000});
+        lane_items[lane].push_back({1'b0, 2'(KIND_DROPPED), UNMARKED, 3'b000});
         continue;
       end
       first_item = lane_items[lane].size();
@@ -410,6 +417,7 @@ module reassembly_tb;
     header_fails = (fs_fault != 0);
     if (header_fails) begin
       expected_loss[lane]++;
+      loss_owners[lane].push_back(burst_onu);
       if (fs_fault == 1) begin
         expected_hec[lane]++;
       end
@@ -443,6 +451,7 @@ module reassembly_tb;
         if (burst_fail_words[index] < cut_word) begin
           expected_hec[lane]++;
           expected_loss[lane]++;
+          loss_owners[lane].push_back(burst_onu);
         end
       end
       foreach (burst_foreign_words[index]) begin
@@ -452,15 +461,18 @@ module reassembly_tb;
       end
       if (cut_kind != CUT_NONE) begin
         expected_loss[lane]++;
+        loss_owners[lane].push_back((cut_kind == CUT_LANE_RESET) ? LOSS_ALL : burst_onu);
       end else if (bip_fault) begin
         expected_bip[lane]++;
       end
     end
   endtask
 
-  task automatic add_loss(input int lane);
-    lane_items[lane].push_back({1'b0, 2'(KIND_LOST), 64'h0, 3'b000});
+  // A window of the given ONU lost, its lost marker carrying a grant-table row
+  task automatic add_loss(input int lane, input int onu);
+    lane_items[lane].push_back({1'b0, 2'(KIND_LOST), 46'h0, 10'(onu), 8'(next_row[lane]), 3'b000});
     expected_loss[lane]++;
+    loss_owners[lane].push_back(onu);
   endtask
 
   // Stream scheduler in the decoder's manner: one codeword at a time, its entries on
@@ -700,6 +712,7 @@ module reassembly_tb;
   int covered_split;
   int covered_pool_pass;
   int covered_pool_follow;
+  int covered_late_loss;
 
   always @(posedge clock) begin
     if (rst_n) begin
@@ -728,6 +741,8 @@ module reassembly_tb;
                         + int'(dut.g_bank[3].u_bank.merge_valid && dut.g_bank[3].u_bank.mismatch && dut.g_bank[3].u_bank.row_open);
       covered_split += int'(dut.g_lane[0].u_parser.split) + int'(dut.g_lane[1].u_parser.split)
                      + int'(dut.g_lane[2].u_parser.split) + int'(dut.g_lane[3].u_parser.split);
+      covered_late_loss += int'(!dut.g_lane[0].u_parser.hold && dut.g_lane[0].u_parser.loss_late &&
+                                dut.g_lane[0].u_parser.payload_next.start);
     end
   end
 
@@ -786,8 +801,19 @@ module reassembly_tb;
     end
   endtask
 
+  // Whether a loss after count held, up to count now, reached the ONU or the whole lane. The row
+  // keeps the count modulo 8, so only the last (now - held) modulo 8 losses are seen.
+  function automatic bit loss_reached(input int lane, input int held, input int now, input int onu);
+    for (int index = now - ((now - held) % 8); index < now; index++) begin
+      if ((loss_owners[lane][index] == LOSS_ALL) || (loss_owners[lane][index] == onu)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Context model over whole fragments: 0 closed, 1 discarding, 2 open. Only an open context
-  // compares loss counts, modulo 8 as the row keeps them.
+  // checks for losses.
   task automatic check_results(input string name);
     int checked;
     checked = 0;
@@ -809,7 +835,7 @@ module reassembly_tb;
           loss = fragment.gap;
           continue;
         end
-        if ((state == 2) && ((fragment.gap % 8) != (loss % 8))) begin
+        if ((state == 2) && loss_reached(fragment.lane, loss, fragment.gap, fragment.onu)) begin
           Sdu sdu;
           sdu = new();
           sdu.error = 1'b1;
@@ -897,6 +923,7 @@ module reassembly_tb;
       lane_rows[lane].delete();
       lane_position[lane] = 0;
       expected_loss[lane] = 0;
+      loss_owners[lane].delete();
       expected_hec[lane] = 0;
       expected_portid[lane] = 0;
       expected_bip[lane] = 0;
@@ -930,6 +957,7 @@ module reassembly_tb;
     covered_split = 0;
     covered_pool_pass = 0;
     covered_pool_follow = 0;
+    covered_late_loss = 0;
     queue_high = 0;
     repeat (5) @(posedge clock);
     if (scramble) begin
@@ -1192,14 +1220,14 @@ module reassembly_tb;
   task automatic test_loss();
     reset_all();
 
-    // A loss between two fragments of an SDU
+    // A lost burst of the SDU's own ONU between two fragments of an SDU
     burst_begin(1, 12);
     alloc_begin(1'b0);
     add_frame(600, 1'b0, 30);
     add_frame(601, 1'b0, 7);
     alloc_end(0);
     burst_end();
-    add_loss(1);
+    add_loss(1, 12);
     burst_begin(1, 12);
     alloc_begin(1'b0);
     add_frame(600, 1'b1, 9);
@@ -1257,7 +1285,144 @@ module reassembly_tb;
     burst_end(0, 1'b1);
     run_traffic("loss");
     check_results("loss");
-    expect_covered("loss", "an open SDU ended by a changed loss count", covered_mismatch);
+    expect_covered("loss", "an open SDU ended by a loss", covered_mismatch);
+  endtask
+
+  // The SDUs that a port delivered, checked against the case's own figures as well as the model
+  task automatic expect_sdu(input string name, input int port, input bit error, input int bytes = -1);
+    if (observed[port].size() != 1) begin
+      fail($sformatf("%s: port %0d delivered %0d SDUs, expected 1", name, port, observed[port].size()));
+    end else if (observed[port][0].error != error) begin
+      fail($sformatf("%s: port %0d SDU error %0d, expected %0d", name, port, observed[port][0].error, error));
+    end else if ((bytes >= 0) && (observed[port][0].data.size() != bytes)) begin
+      fail($sformatf("%s: port %0d SDU of %0d bytes, expected %0d", name, port, observed[port][0].data.size(),
+                     bytes));
+    end
+  endtask
+
+  // One SDU of the given ONU left open on a Port-ID
+  task automatic open_sdu(input int lane, input int onu, input int port, input int length);
+    burst_begin(lane, onu);
+    alloc_begin(1'b0);
+    add_frame(port, 1'b0, length);
+    alloc_end(0);
+    burst_end();
+  endtask
+
+  task automatic close_sdu(input int lane, input int onu, input int port, input int length);
+    burst_begin(lane, onu);
+    alloc_begin(1'b0);
+    add_frame(port, 1'b1, length);
+    alloc_end(0);
+    burst_end();
+  endtask
+
+  // A loss reaches only the SDUs of the ONU whose burst it cut, or every SDU of the lane where
+  // its owner is unknown. ONU B has ONU-ID 0, so that its lost marker is not taken for a lane
+  // reset's loss.
+  task automatic test_onu_loss();
+    localparam int LANE = 0;
+    localparam int ONU_A = 21;
+    localparam int ONU_B = 0;
+    localparam int ONU_C = 23;
+    reset_all();
+
+    // B's window lost between two fragments of A's SDU
+    open_sdu(LANE, ONU_A, 610, 800);
+    add_loss(LANE, ONU_B);
+    close_sdu(LANE, ONU_A, 610, 1700);
+
+    // A's own window lost
+    open_sdu(LANE, ONU_A, 611, 100);
+    open_sdu(LANE, ONU_B, 620, 100);
+    add_loss(LANE, ONU_A);
+    close_sdu(LANE, ONU_A, 611, 50);
+    close_sdu(LANE, ONU_B, 620, 50);
+
+    // A failed XGEM header in A's burst, with A's next fragment in the step right after it
+    open_sdu(LANE, ONU_A, 612, 100);
+    open_sdu(LANE, ONU_B, 621, 100);
+    burst_begin(LANE, ONU_A);
+    alloc_begin(1'b0);
+    add_frame(613, 1'b1, 0, FRAME_BAD_HEC);
+    alloc_end(0);
+    alloc_begin(1'b0);
+    add_frame(612, 1'b1, 50);
+    alloc_end(0);
+    burst_end();
+    close_sdu(LANE, ONU_B, 621, 50);
+
+    // A codeword of A's burst dropped
+    open_sdu(LANE, ONU_A, 614, 100);
+    open_sdu(LANE, ONU_B, 622, 100);
+    burst_begin(LANE, ONU_A);
+    alloc_begin(1'b0);
+    add_frame(615, 1'b1, 10);
+    add_frame(616, 1'b1, 120);
+    alloc_end(0);
+    burst_end(0, 1'b0, 6, FLAG_MID, CUT_DROPPED, 1);
+    close_sdu(LANE, ONU_A, 614, 50);
+    close_sdu(LANE, ONU_B, 622, 50);
+
+    // A's FS header failed, by HEC and by ONU-ID
+    open_sdu(LANE, ONU_A, 617, 100);
+    open_sdu(LANE, ONU_B, 623, 100);
+    burst_begin(LANE, ONU_A);
+    alloc_begin(1'b0);
+    add_frame(618, 1'b1, 40);
+    alloc_end(0);
+    burst_end(1);
+    close_sdu(LANE, ONU_A, 617, 50);
+    close_sdu(LANE, ONU_B, 623, 50);
+    open_sdu(LANE, ONU_A, 619, 100);
+    burst_begin(LANE, ONU_A);
+    alloc_begin(1'b0);
+    add_frame(618, 1'b1, 40);
+    alloc_end(0);
+    burst_end(2);
+    close_sdu(LANE, ONU_A, 619, 50);
+
+    // A lane reset in C's burst reaches every open SDU
+    open_sdu(LANE, ONU_A, 624, 100);
+    open_sdu(LANE, ONU_B, 625, 100);
+    burst_begin(LANE, ONU_C);
+    alloc_begin(1'b0);
+    add_frame(630, 1'b1, 200);
+    alloc_end(0);
+    burst_end(0, 1'b0, 4, FLAG_MID, CUT_LANE_RESET, 2);
+    close_sdu(LANE, ONU_A, 624, 50);
+    close_sdu(LANE, ONU_B, 625, 50);
+
+    // Seven losses between two fragments, A's the oldest, then seven of B alone. A loss of A
+    // before the SDU began does not reach it.
+    open_sdu(LANE, ONU_A, 626, 100);
+    add_loss(LANE, ONU_A);
+    repeat (6) add_loss(LANE, ONU_B);
+    close_sdu(LANE, ONU_A, 626, 50);
+    open_sdu(LANE, ONU_A, 627, 100);
+    repeat (7) add_loss(LANE, ONU_B);
+    close_sdu(LANE, ONU_A, 627, 50);
+
+    run_traffic("ONU loss");
+    check_results("ONU loss");
+    expect_sdu("ONU loss", 610, 1'b0, 2500);
+    expect_sdu("ONU loss", 611, 1'b1);
+    expect_sdu("ONU loss", 620, 1'b0, 150);
+    expect_sdu("ONU loss", 612, 1'b1);
+    expect_sdu("ONU loss", 621, 1'b0, 150);
+    expect_sdu("ONU loss", 614, 1'b1);
+    expect_sdu("ONU loss", 622, 1'b0, 150);
+    expect_sdu("ONU loss", 617, 1'b1);
+    expect_sdu("ONU loss", 623, 1'b0, 150);
+    expect_sdu("ONU loss", 619, 1'b1);
+    expect_sdu("ONU loss", 624, 1'b1);
+    expect_sdu("ONU loss", 625, 1'b1);
+    expect_sdu("ONU loss", 626, 1'b1);
+    expect_sdu("ONU loss", 627, 1'b0, 150);
+    expect_covered("ONU loss", "a fragment start beside a late XGEM failure", covered_late_loss);
+    if (loss_count[LANE] != 16'd21) begin
+      fail($sformatf("ONU loss: loss count %0d, expected 21", loss_count[LANE]));
+    end
   endtask
 
   task automatic test_uncorrectable();
@@ -1535,7 +1700,7 @@ module reassembly_tb;
     check_results("after reset");
   endtask
 
-  // Random traffic on all lanes
+  // Random traffic on all lanes, each with two ONUs of three Port-IDs each and a silent third ONU
   task automatic test_random(input int bursts);
     int remaining [1024];
     int owned [4][$];
@@ -1553,10 +1718,12 @@ module reassembly_tb;
     end
     for (int count = 0; count < bursts; count++) begin
       int lane;
+      int onu;
       int allocations;
       int chance;
       lane = $urandom_range(3, 0);
-      burst_begin(lane, 40 + lane);
+      onu = $urandom_range(1, 0);
+      burst_begin(lane, 40 + 10 * onu + lane);
       allocations = $urandom_range(3, 1);
       for (int allocation = 0; allocation < allocations; allocation++) begin
         int frames;
@@ -1565,7 +1732,7 @@ module reassembly_tb;
         for (int frame = 0; frame < frames; frame++) begin
           int port;
           int length;
-          port = owned[lane][$urandom_range(owned[lane].size() - 1, 0)];
+          port = owned[lane][3 * onu + $urandom_range(2, 0)];
           if (remaining[port] == 0) begin
             remaining[port] = ($urandom_range(3, 0) == 0) ? $urandom_range(600, 1) : $urandom_range(60, 1);
           end
@@ -1586,7 +1753,7 @@ module reassembly_tb;
       end
       chance = $urandom_range(99, 0);
       if (chance < 3) begin
-        add_loss(lane);
+        add_loss(lane, 40 + 10 * $urandom_range(2, 0) + lane);
       end
       if (chance >= 97) begin
         burst_end(0, 1'b0, $urandom_range(27, 2), FLAG_RANDOM, CUT_DROPPED, $urandom_range(2, 0));
@@ -1624,6 +1791,7 @@ module reassembly_tb;
     if (only == "" || only == "hec") test_hec_failure();
     if (only == "" || only == "foreign") test_foreign_port();
     if (only == "" || only == "loss") test_loss();
+    if (only == "" || only == "onu_loss") test_onu_loss();
     if (only == "" || only == "uncorrectable") test_uncorrectable();
     if (only == "" || only == "short") test_short_sdus();
     if (only == "" || only == "small") test_small_allocations();
