@@ -608,7 +608,7 @@ module header_parser
               xgem_fail = 1'b1;
               mode_next = MODE_SKIP;
             end else if (head_idle_next || head_foreign_next || head_empty_next) begin
-              foreign_drop = head_foreign_next && !head_idle_next;
+              foreign_drop = head_foreign_next && !head_idle_next && !head_empty_next;
               mode_next = head_empty_next ? MODE_HEADER : MODE_DROP;
             end else begin
               payload_next.start = 1'b1;

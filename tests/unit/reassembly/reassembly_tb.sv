@@ -1206,7 +1206,7 @@ module reassembly_tb;
     add_frame(501, 1'b1, 8);
     add_frame(0, 1'b1, 19, FRAME_IDLE);
     add_frame(500, 1'b0, 10);
-    add_frame(1024, 1'b1, 0, FRAME_FOREIGN);
+    add_frame(1024, 1'b1, 0, FRAME_EMPTY);
     add_frame(77, 1'b1, 0, FRAME_EMPTY);
     add_frame(500, 1'b1, 10);
     add_frame(65534, 1'b0, 3, FRAME_FOREIGN);
@@ -1422,6 +1422,23 @@ module reassembly_tb;
     expect_covered("ONU loss", "a fragment start beside a late XGEM failure", covered_late_loss);
     if (loss_count[LANE] != 16'd21) begin
       fail($sformatf("ONU loss: loss count %0d, expected 21", loss_count[LANE]));
+    end
+  endtask
+
+  // A frame of PLI 0 is dropped uncounted whatever its Port-ID
+  task automatic test_pli_zero();
+    reset_all();
+    burst_begin(0, 19);
+    alloc_begin(1'b0);
+    add_frame(2000, 1'b1, 0, FRAME_EMPTY);
+    add_frame(640, 1'b1, 24);
+    alloc_end(0);
+    burst_end();
+    run_traffic("PLI 0");
+    check_results("PLI 0");
+    expect_sdu("PLI 0", 640, 1'b0, 24);
+    if (seen_portid[0] != 0) begin
+      fail($sformatf("PLI 0: %0d frames counted in PORTID_DROPPED, expected 0", seen_portid[0]));
     end
   endtask
 
@@ -1792,6 +1809,7 @@ module reassembly_tb;
     if (only == "" || only == "foreign") test_foreign_port();
     if (only == "" || only == "loss") test_loss();
     if (only == "" || only == "onu_loss") test_onu_loss();
+    if (only == "" || only == "pli_zero") test_pli_zero();
     if (only == "" || only == "uncorrectable") test_uncorrectable();
     if (only == "" || only == "short") test_short_sdus();
     if (only == "" || only == "small") test_small_allocations();
