@@ -564,6 +564,7 @@ class LaneCounters:
     hec_errors: int = 0
     bip_errors: int = 0
     sdu_errors: int = 0
+    grants_dropped: int = 0
     portid_dropped: int = 0
     loss_count: int = 0
 
@@ -585,25 +586,47 @@ class BurstCut(Exception):
 
 
 class Deframer:
-    """Bursts in, SDUs out, for the four lanes and the shared Port-ID contexts."""
+    """Bursts in, SDUs out, for the four lanes and the shared Port-ID contexts.
+
+    A loss of one burst reaches only the SDUs of the ONU that the burst was granted to, and
+    a lane reset reaches every SDU of the lane. LOSS_COUNT counts both.
+    """
 
     def __init__(self, delimiter: int = DEFAULT_DELIMITER, threshold: int = DEFAULT_THRESHOLD,
                  search_words: int = DEFAULT_SEARCH_WORDS):
         self.delimiter = delimiter
         self.threshold = threshold
         self.search_words = search_words
-        self.counters = [LaneCounters() for _ in range(4)]
-        self.contexts: dict[int, Context] = {}
+        self.core_reset()
 
-    def record_loss(self, lane: int) -> None:
+    def record_loss(self, lane: int, onu_id: int | None = None) -> None:
         self.counters[lane].loss_count = (self.counters[lane].loss_count + 1) & 0xFFFF
+        if onu_id is None:
+            self.lane_losses[lane] += 1
+        else:
+            self.onu_losses[lane][onu_id] = self.onu_losses[lane].get(onu_id, 0) + 1
+
+    def losses_seen(self, lane: int, onu_id: int) -> int:
+        return self.lane_losses[lane] + self.onu_losses[lane].get(onu_id, 0)
 
     def core_reset(self) -> None:
         self.counters = [LaneCounters() for _ in range(4)]
-        self.contexts = {}
+        self.lane_losses = [0] * 4
+        self.onu_losses: list[dict[int, int]] = [{} for _ in range(4)]
+        self.contexts: dict[int, Context] = {}
 
     def lane_reset(self, lane: int) -> None:
         self.record_loss(lane)
+
+    def lost_burst(self, grant_words: list[int], dropped: bool = False) -> None:
+        """A burst that the block does not receive: refused at a rate switch, or dropped
+        with its grants (allocation 129 and on, a disabled lane, a damaged grant burst)."""
+        grant = Grant.from_word(grant_words[0])
+        counters = self.counters[grant.lane]
+        counters.bursts_lost += 1
+        if dropped:
+            counters.grants_dropped += len(grant_words)
+        self.record_loss(grant.lane, grant.onu_id)
 
     # One burst window
 
@@ -629,7 +652,7 @@ class Deframer:
         start = find_delimiter(bits, pattern, self.threshold, 32 * self.search_words, len(history))
         if start is None:
             counters.bursts_lost += 1
-            self.record_loss(lane)
+            self.record_loss(lane, onu_id)
             return []
         counters.bursts += 1
 
@@ -665,7 +688,9 @@ class Deframer:
         if stop_at is not None and stop_at < len(sizes):
             if stop_reason == "dropped":
                 counters.cw_dropped += 1
-            self.record_loss(lane)
+                self.record_loss(lane, onu_id)
+            else:
+                self.record_loss(lane)
         return sdus
 
     def _parse(self, lane, onu_id, grants, data, owner, flags, sdus) -> None:
@@ -680,10 +705,10 @@ class Deframer:
         header = int.from_bytes(bytes(data[0:4]), "big")
         if not fs_header_ok(header):
             counters.hec_errors += 1
-            self.record_loss(lane)
+            self.record_loss(lane, onu_id)
             return
         if header >> 22 != onu_id:
-            self.record_loss(lane)
+            self.record_loss(lane, onu_id)
             return
 
         # Allocations
@@ -700,7 +725,7 @@ class Deframer:
                 last_fragment = bool((header >> 13) & 1)
                 if not xgem_header_ok(header) or position + 8 + round_up4(pli) > end:
                     counters.hec_errors += 1
-                    self.record_loss(lane)
+                    self.record_loss(lane, onu_id)
                     break
 
                 payload_end = position + 8 + pli
@@ -713,7 +738,7 @@ class Deframer:
                     carried = owner[position:payload_end]
                     flagged = cut or any(flags[index] for index in set(carried))
                     payload = bytes(data[position + 8:payload_end])
-                    sdus += self._fragment(lane, port_id, payload, last_fragment, flagged)
+                    sdus += self._fragment(lane, onu_id, port_id, payload, last_fragment, flagged)
                     if cut:
                         raise BurstCut
                 position += 8 + round_up4(pli)
@@ -725,9 +750,10 @@ class Deframer:
         if trailer != bip32(bytes_to_words(data[:position])):
             counters.bip_errors += 1
 
-    def _fragment(self, lane: int, port_id: int, payload: bytes, last: bool, flagged: bool) -> list[Sdu]:
+    def _fragment(self, lane: int, onu_id: int, port_id: int, payload: bytes, last: bool,
+                  flagged: bool) -> list[Sdu]:
         counters = self.counters[lane]
-        loss = counters.loss_count % 8
+        loss = self.losses_seen(lane, onu_id) % 8
         context = self.contexts.setdefault(port_id, Context())
         finished = []
 

@@ -7,7 +7,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 import deframer  # noqa: E402
 
 GOOD, ERROR, ABSENT = 1, 2, 4
-ORPHAN, REFUSED = 6, 5
+ORPHAN, REFUSED, DROPPED = 6, 5, 8
 COUNTERS = ["bursts", "bursts_lost", "cw_corrected", "cw_uncorrectable", "cw_dropped", "hec_errors",
             "bip_errors", None, None, "loss_count", "portid_dropped"]
 
@@ -29,9 +29,8 @@ def read(path):
             if kind == ORPHAN:
                 continue
             model.delimiter, model.threshold, model.search_words = delimiter, threshold, search
-            if kind == REFUSED:
-                model.counters[lane].bursts_lost += 1
-                model.record_loss(lane)
+            if kind in (REFUSED, DROPPED):
+                model.lost_burst(grants, dropped=kind == DROPPED)
                 continue
             for sdu in model.receive(grants, phy, rate):
                 delivered.setdefault(sdu.port_id, []).append(sdu)

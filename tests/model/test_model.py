@@ -439,6 +439,80 @@ def test_lane_reset_is_a_loss_for_open_sdus():
     assert [(sdu.port_id, sdu.error) for sdu in sdus] == [(5, True)]
 
 
+def test_lost_burst_reaches_only_its_own_onu():
+    rng = random.Random(1700)
+    head, tail, other_head, other_tail = sdus_of(rng, [792, 1708, 392, 608])
+    deframer = model.Deframer()
+    first = [model.BurstPlan(0x0A, 0, 1, [model.Allocation(1, 100, [model.Frame(6, other_head, last_fragment=False)])],
+                             lane=2),
+             model.BurstPlan(0x0B, 0, 1, [model.Allocation(1, 200, [model.Frame(5, head, last_fragment=False)])],
+                             lane=2),
+             model.BurstPlan(0x0A, 0, 1, [model.Allocation(1, 60)], lane=2, silent=True)]
+    second = [model.BurstPlan(0x0B, 0, 1, [model.Allocation(1, 800, [model.Frame(5, tail)])], lane=2),
+              model.BurstPlan(0x0A, 0, 1, [model.Allocation(1, 200, [model.Frame(6, other_tail)])], lane=2)]
+    for plan in first:
+        assert deframer.receive(plan.grant_words(), model.build_burst(plan), 1) == []
+    sdus = []
+    for plan in second:
+        sdus += deframer.receive(plan.grant_words(), model.build_burst(plan), 1)
+    assert [(sdu.port_id, sdu.data, sdu.error) for sdu in sdus] == [(5, head + tail, False), (6, other_head, True)]
+    assert deframer.counters[2].bursts_lost == 1
+    assert deframer.counters[2].loss_count == 1
+
+
+def test_lane_reset_reaches_every_onu():
+    rng = random.Random(1800)
+    heads = sdus_of(rng, [40, 50])
+    deframer = model.Deframer()
+    for onu_id, port, head in ((0x11, 21, heads[0]), (0x12, 22, heads[1])):
+        plan = model.BurstPlan(onu_id, 0, 1, [model.Allocation(1, 30, [model.Frame(port, head, last_fragment=False)])])
+        deframer.receive(plan.grant_words(), model.build_burst(plan), 1)
+    deframer.lane_reset(0)
+    sdus = []
+    for onu_id, port in ((0x11, 21), (0x12, 22)):
+        plan = model.BurstPlan(onu_id, 0, 1, [model.Allocation(1, 30, [model.Frame(port, b"end")])])
+        sdus += deframer.receive(plan.grant_words(), model.build_burst(plan), 1)
+    assert [(sdu.port_id, sdu.error) for sdu in sdus] == [(21, True), (22, True)]
+
+
+@pytest.mark.parametrize("dropped", [True, False])
+def test_burst_lost_without_a_window_cuts_its_onu_sdu(dropped):
+    rng = random.Random(1900)
+    head, middle, tail, other = sdus_of(rng, [576, 392, 2032, 30])
+    deframer = model.Deframer()
+    opening = model.BurstPlan(0x21, 0, 1, [model.Allocation(1, 160, [model.Frame(7, head, last_fragment=False)]),
+                                           model.Allocation(2, 20, [model.Frame(8, other, last_fragment=False)])],
+                              lane=1)
+    lost = model.BurstPlan(0x21, 0, 1, [model.Allocation(1, 100, [model.Frame(7, middle, last_fragment=False)])],
+                           lane=1)
+    bystander = model.BurstPlan(0x22, 0, 1, [model.Allocation(1, 20, [model.Frame(9, other, last_fragment=False)])],
+                                lane=1)
+    closing = model.BurstPlan(0x21, 0, 1, [model.Allocation(1, 900, [model.Frame(7, tail), model.Frame(8, b"x")])],
+                              lane=1)
+    ending = model.BurstPlan(0x22, 0, 1, [model.Allocation(1, 20, [model.Frame(9, b"y")])], lane=1)
+    for plan in (opening, bystander):
+        assert deframer.receive(plan.grant_words(), model.build_burst(plan), 1) == []
+    deframer.lost_burst(lost.grant_words(), dropped=dropped)
+    sdus = []
+    for plan in (closing, ending):
+        sdus += deframer.receive(plan.grant_words(), model.build_burst(plan), 1)
+    assert [(sdu.port_id, sdu.error) for sdu in sdus] == [(7, True), (8, True), (9, False)]
+    assert sdus[2].data == other + b"y"
+    counters = deframer.counters[1]
+    assert (counters.bursts_lost, counters.loss_count) == (1, 1)
+    assert counters.grants_dropped == (1 if dropped else 0)
+
+
+def test_empty_frame_with_a_port_over_1023_is_not_counted():
+    frames = [model.Frame(2000, b"", last_fragment=True), model.Frame(1100, b"", last_fragment=False),
+              model.Frame(40, b"kept")]
+    plan = model.BurstPlan(9, 0, 1, [model.Allocation(1, 20, frames)])
+    deframer = model.Deframer()
+    sdus = deframer.receive(plan.grant_words(), model.build_burst(plan), 1)
+    assert [(sdu.port_id, sdu.data) for sdu in sdus] == [(40, b"kept")]
+    assert deframer.counters[0].portid_dropped == 0
+
+
 def test_idle_empty_and_out_of_range_frames_are_dropped():
     frames = [model.Frame(model.IDLE_PORT, bytes(12)), model.Frame(30, b""), model.Frame(1024, b"abc"),
               model.Frame(1023, b"kept")]
