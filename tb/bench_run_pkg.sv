@@ -142,7 +142,7 @@ package bench_run_pkg;
                 windows_expected[lane]++;
                 cdr_rate[lane] = head.rate[0];
               end
-              if (head.kind != BURST_MISSING) begin
+              if (head.kind != BURST_MISSING && head.kind != BURST_REFUSED && head.kind != BURST_DROPPED) begin
                 current = head;
                 index = 0;
                 lane_busy_until[lane] = now + (head.rate ? HI_NS : LO_NS) * head.seg_data.size();
@@ -274,6 +274,13 @@ package bench_run_pkg;
         end
       end
       return count;
+    endfunction
+
+    // A word dropped so is counted, and its burst may or may not be lost
+    function void doubtful_grants(int lane);
+      world.expected_max[lane][C_GRANTS_DROPPED] += grants_in_doubt(lane);
+      world.expected_max[lane][C_BURSTS_LOST] += grants_in_doubt(lane);
+      world.expected_max[lane][C_LOSS_COUNT] += grants_in_doubt(lane);
     endfunction
 
     task dba_send(logic [63:0] words[$]);
@@ -600,6 +607,13 @@ package bench_run_pkg;
     // average and within its four slots.
     int second_cw_end [4] = '{-100000, -100000, -100000, -100000};
 
+    // A window at the other rate starts SWITCH_LEAD HI words after the frame time at which
+    // the last word of the lane's previous window has arrived, the shortest lead that the
+    // interface allows, and a refused one well inside that lead
+    localparam int SWITCH_LEAD = 32;
+    localparam int REFUSED_LEAD = 10;
+    int window_end [4] = '{-100000, -100000, -100000, -100000};
+
     function void place_burst(burst_c b, inout int cursor, inout int previous_end, inout int previous_cw_end,
                               inout int previous_rate);
       int start;
@@ -611,12 +625,15 @@ package bench_run_pkg;
       if (previous_cw_end <= -1000) begin
         second_cw_end[b.lane] = -100000;
       end
+      if (previous_end <= -1000) begin
+        window_end[b.lane] = -100000;
+      end
       start = cursor;
       if (b.kind == BURST_REFUSED) begin
-        start = previous_end + 10;
+        start = window_end[b.lane] + REFUSED_LEAD;
       end else begin
-        if (b.rate != previous_rate) begin
-          start = (start > previous_end + 100) ? start : previous_end + 100;
+        if (b.rate != previous_rate && window_end[b.lane] > -100000) begin
+          start = window_end[b.lane] + SWITCH_LEAD;
         end
         first_offset = (b.planned_codeword_end(0) - b.lead_before) * mult;
         if (spacing_rule && previous_cw_end + 56 - first_offset > start) begin
@@ -633,8 +650,20 @@ package bench_run_pkg;
           extent = world.search_words[b.lane] + 8;
         end
       end
+      // A refused or dropped burst has no window and puts nothing on the line
+      if (b.kind == BURST_REFUSED || b.kind == BURST_DROPPED) begin
+        if (b.kind == BURST_DROPPED) begin
+          cursor = start + guard_words * mult;
+        end
+        return;
+      end
       previous_end = start + extent * mult;
-      if (b.kind != BURST_REFUSED && b.kind != BURST_MISSING && b.kind != BURST_BAD_DELIMITER) begin
+      if (b.kind == BURST_MISSING || b.kind == BURST_BAD_DELIMITER) begin
+        window_end[b.lane] = previous_end;
+      end else begin
+        window_end[b.lane] = start + (b.line_words() - b.lead_before) * mult;
+      end
+      if (b.kind != BURST_MISSING && b.kind != BURST_BAD_DELIMITER) begin
         codewords = b.codewords();
         if (codewords > 1) begin
           second_cw_end[b.lane] = start + (b.planned_codeword_end(codewords - 2) - b.lead_before) * mult;
@@ -643,9 +672,7 @@ package bench_run_pkg;
         end
         previous_cw_end = start + (b.planned_codeword_end(codewords - 1) - b.lead_before) * mult;
       end
-      if (b.kind != BURST_REFUSED) begin
-        previous_rate = b.rate;
-      end
+      previous_rate = b.rate;
       cursor = previous_end + guard_words * mult;
     endfunction
 
@@ -714,6 +741,7 @@ package bench_run_pkg;
           burst_c b;
           int phase;
           int rate;
+          int codewords;
           bit early;
           phase = (i < switch_index) ? 0 : 1;
           rate = plan.rates[phase][lane];
@@ -723,7 +751,13 @@ package bench_run_pkg;
             place_burst(b, cursor, previous_end, previous_cw_end, previous_rate);
             plan.bursts[lane].push_back(b);
           end
-          b = planned_burst(lane, rate, aligned ? BURST_NORMAL : pick_kind(), rand_range(codewords_min, codewords_max));
+          // The first burst after a switch starts with a full codeword, so that the spacing rule
+          // leaves it at the shortest lead
+          codewords = rand_range(codewords_min, codewords_max);
+          if (i == switch_index && switching[lane] && codewords < 2) begin
+            codewords = 2;
+          end
+          b = planned_burst(lane, rate, aligned ? BURST_NORMAL : pick_kind(), codewords);
           b.phase = phase;
           // The first window after a switch, and a share of the others, has its delimiter as
           // early as the counter's tolerance allows, so a counter not reloaded after the clock
@@ -795,8 +829,11 @@ package bench_run_pkg;
                   b.sent_grants.push_back(words[words.size() - 1]);
                 end
               end
+              // The block drops the grants of a disabled lane, and the burst is lost
               if (!control_register[candidate]) begin
-                b.kind = BURST_ORPHAN;
+                b.kind = BURST_DROPPED;
+              end
+              if (b.kind == BURST_DROPPED) begin
                 world.count(candidate, C_GRANTS_DROPPED, b.raw_grants.size() > 0 ? b.raw_grants.size() : b.allocs.size());
               end
               pending = 1'b1;
@@ -917,12 +954,17 @@ package bench_run_pkg;
     endtask
 
     // A grant presented in the first core cycle after a release. It is accepted when
-    // dba_ready rises and, with the lane not ready or disabled, dropped and counted.
+    // dba_ready rises and, with the lane not ready or disabled, dropped and counted. A disabled
+    // lane that is already ready loses the burst, and whether lane_ready rises first is not
+    // specified, so the lost counts may include it. Its ONU sends nothing, and its start word
+    // comes before every burst that the lane is granted next.
+    localparam int SILENT_ONU = 1023;
+
     task first_cycle_grant(int lane, bit must_accept_at_once);
       alloc_c alloc;
       logic [63:0] word;
       alloc = new(10, 1'b0);
-      word = grant_word(lane, 1'b1, 1'b1, alloc, 2000, 5);
+      word = grant_word(lane, 1'b1, 1'b1, alloc, 0, SILENT_ONU);
       @(negedge bus.core_clk);
       pin_dba_valid = 1'b1;
       pin_dba_data = word;
@@ -937,6 +979,8 @@ package bench_run_pkg;
       pin_dba_valid = 1'b0;
       -> pins;
       world.count(lane, C_GRANTS_DROPPED, 1);
+      world.expected_max[lane][C_BURSTS_LOST] += 1;
+      world.expected_max[lane][C_LOSS_COUNT] += 1;
     endtask
 
     // Open SDUs of a lane, in the model
@@ -1452,7 +1496,7 @@ package bench_run_pkg;
       lane_disturbed[lane] = 1'b1;
       cdr_count_checked[lane] = 1'b0;
       world.lane_reset(lane, $realtime, 600.0);
-      world.expected_max[lane][C_GRANTS_DROPPED] += grants_in_doubt(lane);
+      doubtful_grants(lane);
       for (int i = 0; i < phy_queue[lane].size(); i++) begin
         if (!phy_queue[lane][i].built) begin
           phy_queue[lane][i].kind = BURST_ORPHAN;
@@ -1535,7 +1579,7 @@ package bench_run_pkg;
         lane_disturbed[lane] = 1'b1;
         cdr_count_checked[lane] = 1'b0;
         world.lane_reset(lane, $realtime, 600.0);
-        world.expected_max[lane][C_GRANTS_DROPPED] += grants_in_doubt(lane);
+        doubtful_grants(lane);
         for (int i = 0; i < phy_queue[lane].size(); i++) begin
           if (!phy_queue[lane][i].built) begin
             phy_queue[lane][i].kind = BURST_ORPHAN;

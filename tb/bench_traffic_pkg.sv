@@ -17,6 +17,7 @@ package bench_traffic_pkg;
   localparam int BURST_REFUSED = 5;
   localparam int BURST_ORPHAN = 6;
   localparam int BURST_EXTERNAL = 7;
+  localparam int BURST_DROPPED = 8;
 
   localparam int FRAME_DATA = 0;
   localparam int FRAME_IDLE = 1;
@@ -273,6 +274,11 @@ package bench_traffic_pkg;
       return (rate != 0) ? 2 : 1;
     endfunction
 
+    // Lane words that the segment puts on the line, the last one holding the burst's last bit
+    function int line_words();
+      return lead_before + lead_after + extra_words + delimiter_words() + burst_words() + gap_count + ((bit_offset > 0) ? 1 : 0);
+    endfunction
+
     function int multiplier();
       return (rate != 0) ? 1 : 4;
     endfunction
@@ -376,6 +382,7 @@ package bench_traffic_pkg;
     sdu_c ctx_sdu[1024];
     bit port_fresh[1024];
     int lane_loss[4];
+    int onu_loss[4][int];
     int expected_min[4][COUNTERS];
     int expected_max[4][COUNTERS];
     bit counters_exact;
@@ -464,9 +471,21 @@ package bench_traffic_pkg;
       b.contribution[counter] += amount;
     endfunction
 
+    // A loss of one burst reaches the SDUs of that burst's ONU alone, a lane-wide loss
+    // (lane reset) reaches every SDU of the lane
     function void loss_event(burst_c b);
-      lane_loss[b.lane]++;
+      if (!onu_loss[b.lane].exists(b.onu_id)) begin
+        onu_loss[b.lane][b.onu_id] = 0;
+      end
+      onu_loss[b.lane][b.onu_id]++;
       count_burst(b, C_LOSS_COUNT, 1);
+    endfunction
+
+    function int losses_seen(int lane, int onu_id);
+      if (onu_loss[lane].exists(onu_id)) begin
+        return lane_loss[lane] + onu_loss[lane][onu_id];
+      end
+      return lane_loss[lane];
     endfunction
 
     function int pick_size(int mode);
@@ -584,6 +603,10 @@ package bench_traffic_pkg;
       if (alloc.preset.size() > 0) begin
         foreach (alloc.preset[i]) begin
           frame = alloc.preset[i];
+          if (frame.sdu == null) begin
+            push_frame(b, stream, frame, alloc_index);
+            continue;
+          end
           frame.first = (frame.sdu.placed == 0);
           frame.pli = frame.payload_len;
           push_frame(b, stream, frame, alloc_index);
@@ -615,8 +638,11 @@ package bench_traffic_pkg;
 
         // Frames that the design drops
         if (avail >= 4 && chance(pli0_percent)) begin
+          int draw;
           frame = new(FRAME_PLI0);
-          frame.port = UNUSED_PORT_BASE + rand_range(0, 15);
+          // Half of them carry a Port-ID over 1023, which must not count as one
+          draw = rand_range(0, 15);
+          frame.port = (draw % 2 == 0) ? UNUSED_PORT_BASE + draw : 1024 + 61 * draw;
           frame.pli = 0;
           frame.lf = 1'($urandom);
           push_frame(b, stream, frame, alloc_index);
@@ -1193,13 +1219,15 @@ package bench_traffic_pkg;
       port_fresh[sdu.port] = 1'b0;
     endfunction
 
-    function void feed_fragment(xgem_c frame, bit uncorrectable, real end_time);
+    function void feed_fragment(xgem_c frame, int onu_id, bit uncorrectable, real end_time);
       sdu_c sdu;
       int port;
       int loss;
+      int seen;
       sdu = frame.sdu;
       port = frame.port;
-      loss = lane_loss[sdu.lane] % 8;
+      seen = losses_seen(sdu.lane, onu_id);
+      loss = seen % 8;
       if (port == trace_port) begin
         $display("trace: %0.1f ns fragment of SDU %0d (%0d bytes): %0d bytes from %0d, first %0d last %0d uncorrectable %0d, context %0d loss %0d/%0d",
                  end_time, sdu.id, sdu.data.size(), frame.payload_len, frame.payload_pos, frame.first, frame.lf,
@@ -1221,7 +1249,7 @@ package bench_traffic_pkg;
           end else begin
             ctx_state[port] = CTX_OPEN;
             ctx_loss[port] = loss;
-            ctx_loss_total[port] = lane_loss[sdu.lane];
+            ctx_loss_total[port] = seen;
             ctx_sdu[port] = sdu;
           end
         end
@@ -1236,7 +1264,7 @@ package bench_traffic_pkg;
           end else if (ctx_sdu[port] != sdu) begin
             // Eight losses since the context's last fragment wrap its count, and the two SDUs
             // are joined silently, which the specification allows. What leaves is not checked.
-            if (ctx_loss_total[port] == lane_loss[sdu.lane]) begin
+            if (ctx_loss_total[port] == seen) begin
               bench_fail($sformatf("bench: SDU %0d would join SDU %0d on Port-ID %0d", sdu.id, ctx_sdu[port].id, port));
             end
             ctx_sdu[port].joined = 1'b1;
@@ -1244,12 +1272,12 @@ package bench_traffic_pkg;
             resolve(ctx_sdu[port], OUT_GOOD | OUT_ERROR | OUT_ABSENT);
             resolve(sdu, OUT_ABSENT);
             ctx_sdu[port] = sdu;
-            ctx_loss_total[port] = lane_loss[sdu.lane];
+            ctx_loss_total[port] = seen;
             if (frame.lf) begin
               ctx_state[port] = CTX_CLOSED;
             end
           end else begin
-            ctx_loss_total[port] = lane_loss[sdu.lane];
+            ctx_loss_total[port] = seen;
             if (uncorrectable) begin
               resolve(sdu, OUT_ERROR);
               ctx_state[port] = frame.lf ? CTX_CLOSED : CTX_DISCARD;
@@ -1283,7 +1311,7 @@ package bench_traffic_pkg;
         BURST_ORPHAN: begin
           return;
         end
-        BURST_MISSING, BURST_BAD_DELIMITER, BURST_REFUSED: begin
+        BURST_MISSING, BURST_BAD_DELIMITER, BURST_REFUSED, BURST_DROPPED: begin
           count_burst(b, C_BURSTS_LOST, 1);
           loss_event(b);
           return;
@@ -1367,7 +1395,7 @@ package bench_traffic_pkg;
           uncorrectable |= b.cw_uncorrectable[c];
         end
         end_time = b.seg_time + word_ns * ((last_cw < b.cw_end_index.size()) ? b.cw_end_index[last_cw] : 0);
-        feed_fragment(frame, uncorrectable, end_time);
+        feed_fragment(frame, b.onu_id, uncorrectable, end_time);
       end
     endfunction
 
@@ -1447,6 +1475,7 @@ package bench_traffic_pkg;
           end
         end
         lane_loss[lane] = 0;
+        onu_loss[lane].delete();
         built_bursts[lane].delete();
         for (int c = 0; c < COUNTERS; c++) begin
           expected_min[lane][c] = 0;
