@@ -803,6 +803,7 @@ package bench_run_pkg;
       for (int phase = 0; phase < plan.phases; phase++) begin
         logic [63:0] words[$];
         bit pending;
+        phase_hook(plan, phase);
         if (plan.rates[phase] != rate_register) begin
           ring_write(REG_RATE, {12'h000, plan.rates[phase]});
           rate_register = plan.rates[phase];
@@ -1205,6 +1206,37 @@ package bench_run_pkg;
           codewords_max = 3;
           make_sources(2, 2, 3, -1);
         end
+        "drop_alloc", "drop_disabled", "silent_onu", "pli0_port": begin
+          directed = 1'b1;
+          world.cw_weight = '{50, 50, 0, 0};
+          frames_to_run = (test_name == "pli0_port") ? 1 : 2;
+          case (test_name)
+            "drop_alloc": directed_lane = 1;
+            "silent_onu": directed_lane = 2;
+            "drop_disabled": directed_lane = 3;
+            default: directed_lane = 0;
+          endcase
+          make_sources(1, 1, 2, -1);
+          for (int k = 0; k < 2; k++) begin
+            directed_onus[k] = directed_onu(directed_lane, take_port(-1));
+          end
+        end
+        "long_burst": begin
+          directed = 1'b1;
+          world.cw_weight = '{40, 50, 10, 0};
+          world.pli0_percent = 0;
+          frames_to_run = 3;
+          directed_lane = 0;
+          make_sources(2, 2, 3, -1);
+        end
+        "switch_lead": begin
+          directed = 1'b1;
+          world.cw_weight = '{30, 60, 10, 0};
+          world.pli0_percent = 0;
+          world.threshold = '{3, 3, 3, 3};
+          frames_to_run = 2;
+          make_sources(2, 2, 3, -1);
+        end
         "cases": begin
           world.badport_percent = 0;
           world.pli0_percent = 0;
@@ -1312,6 +1344,9 @@ package bench_run_pkg;
       end
       if (test_name == "stress") begin
         return (number > STRESS_ROUND_FRAMES) ? plan_slot_stress(number) : plan_stress(number);
+      end
+      if (directed) begin
+        return plan_directed(number);
       end
       return plan_frame(number);
     endfunction
@@ -1458,6 +1493,314 @@ package bench_run_pkg;
 
     burst_c directed_long = null;
     burst_c directed_short = null;
+
+    // Directed runs: one lane's bursts laid out by hand, each burst from one ONU, with the
+    // fragments of chosen SDUs placed in chosen allocations
+    localparam int LONG_LEAD = 100;
+    bit directed = 1'b0;
+    int directed_lane = 0;
+    int directed_onus [4];
+    sdu_c directed_sdus [4];
+
+    function frame_plan_c directed_plan(int number, int words);
+      frame_plan_c plan;
+      plan = new(number);
+      plan.phases = 1;
+      for (int phase = 0; phase < 3; phase++) begin
+        plan.rates[phase] = 4'hF;
+      end
+      plan.words = words;
+      return plan;
+    endfunction
+
+    function sdu_c directed_sdu(int lane, int port, int length);
+      sdu_c sdu;
+      port_record_c record;
+      sdu = new(world.next_sdu_id, port, lane, world.epoch, length);
+      world.next_sdu_id++;
+      world.sdus_created++;
+      record = world.port_record(port);
+      record.lane = lane;
+      record.sdus.push_back(sdu);
+      return sdu;
+    endfunction
+
+    // A burst of allocations of the given sizes. Allocations without preset frames are
+    // filled from the ONU's own SDUs.
+    function burst_c directed_burst(int lane, int rate, int onu_index, int sizes[$]);
+      burst_c b;
+      b = new(lane, rate, 0);
+      b.onu_index = onu_index;
+      b.onu_id = world.onus[lane][onu_index].onu_id;
+      b.fs_words = 2;
+      foreach (sizes[i]) begin
+        alloc_c alloc;
+        alloc = new(sizes[i], 1'b0);
+        b.allocs.push_back(alloc);
+        b.fs_words += sizes[i];
+      end
+      if (b.fs_words % 2 != 0) begin
+        b.allocs[b.allocs.size() - 1].words++;
+        b.fs_words++;
+      end
+      b.extra_words = 0;
+      b.bit_offset = rand_range(0, 31);
+      return b;
+    endfunction
+
+    // A burst of one allocation that carries one fragment of an SDU
+    function burst_c fragment_burst(int lane, int onu_index, int words, sdu_c sdu, int length, bit last);
+      burst_c b;
+      int sizes[$];
+      sizes.push_back(words);
+      b = directed_burst(lane, 1, onu_index, sizes);
+      b.allocs[0].preset.push_back(preset_frame(sdu, length, last));
+      return b;
+    endfunction
+
+    // Lay a lane's bursts out from a start word, and make the frame long enough for them
+    function void lay_out(frame_plan_c plan, int lane, int first);
+      int cursor;
+      int previous_end;
+      int previous_cw_end;
+      int previous_rate;
+      cursor = first;
+      previous_end = -1000;
+      previous_cw_end = -1000;
+      previous_rate = plan.rates[0][lane];
+      foreach (plan.bursts[lane][i]) begin
+        place_burst(plan.bursts[lane][i], cursor, previous_end, previous_cw_end, previous_rate);
+      end
+      if (cursor + 32 > plan.words) begin
+        plan.words = cursor + 32;
+      end
+    endfunction
+
+    function frame_plan_c plan_directed(int number);
+      frame_plan_c plan;
+      int lane;
+      lane = directed_lane;
+      plan = directed_plan(number, 700);
+      case (test_name)
+
+        // Allocations 1 to 120 of a frame in idle bursts, 121 to 128 open an SDU, and the
+        // 129th, which the block drops, carries its middle fragment
+        "drop_alloc": begin
+          if (number == 1) begin
+            sdu_c sdu;
+            burst_c b;
+            int sizes[$];
+            sdu = directed_sdu(lane, world.onus[lane][directed_onus[0]].ports[0], 3000);
+            directed_sdus[0] = sdu;
+            for (int k = 0; k < 8; k++) begin
+              sizes = '{};
+              for (int i = 0; i < 15; i++) begin
+                sizes.push_back(2);
+              end
+              b = directed_burst(lane, 1, directed_onus[0], sizes);
+              foreach (b.allocs[i]) begin
+                b.allocs[i].preset.push_back(world.idle_frame(8));
+              end
+              plan.bursts[lane].push_back(b);
+            end
+            sizes = '{};
+            for (int i = 0; i < 8; i++) begin
+              sizes.push_back(20);
+            end
+            b = directed_burst(lane, 1, directed_onus[0], sizes);
+            foreach (b.allocs[i]) begin
+              b.allocs[i].preset.push_back(preset_frame(sdu, 72, 1'b0));
+            end
+            plan.bursts[lane].push_back(b);
+            b = fragment_burst(lane, directed_onus[0], 100, sdu, 392, 1'b0);
+            b.kind = BURST_DROPPED;
+            plan.bursts[lane].push_back(b);
+          end else begin
+            plan.bursts[lane].push_back(fragment_burst(lane, directed_onus[0], 900, directed_sdus[0], 2032, 1'b1));
+          end
+          lay_out(plan, lane, first_word);
+        end
+
+        // The middle fragment's burst is granted while the lane is disabled
+        "drop_disabled": begin
+          if (number == 1) begin
+            sdu_c sdu;
+            sdu = directed_sdu(lane, world.onus[lane][directed_onus[0]].ports[0], 2500);
+            directed_sdus[0] = sdu;
+            plan.bursts[lane].push_back(fragment_burst(lane, directed_onus[0], 200, sdu, 792, 1'b0));
+          end else begin
+            burst_c b;
+            plan.phases = 2;
+            plan.bursts[lane].push_back(fragment_burst(lane, directed_onus[0], 200, directed_sdus[0], 792, 1'b0));
+            b = fragment_burst(lane, directed_onus[0], 240, directed_sdus[0], 916, 1'b1);
+            b.phase = 1;
+            plan.bursts[lane].push_back(b);
+          end
+          lay_out(plan, lane, first_word);
+        end
+
+        // A long burst that runs far into the next frame, while the grants of the frame after
+        // that, which reuse its table half, are sent early in that frame
+        "long_burst": begin
+          case (number)
+            1: begin
+              int sizes[$];
+              for (int k = 0; k < 3; k++) begin
+                sizes = '{};
+                for (int i = 0; i < 10; i++) begin
+                  sizes.push_back(6);
+                end
+                plan.bursts[lane].push_back(directed_burst(lane, 1, pick_onu(lane), sizes));
+              end
+              sizes = '{};
+              for (int i = 0; i < 10; i++) begin
+                sizes.push_back(rand_range(250, 320));
+              end
+              directed_long_burst = directed_burst(lane, 1, pick_onu(lane), sizes);
+              plan.bursts[lane].push_back(directed_long_burst);
+              lay_out(plan, lane, first_word);
+              plan.words = directed_long_burst.start + 300;
+            end
+            2: begin
+              int overlap;
+              overlap = directed_long_burst.start + directed_long_burst.line_words() - directed_long_burst.lead_before -
+                        current_plan.words;
+              $display("note: the long burst ends %0d HI words into frame 2", overlap);
+              if (overlap < 1000) begin
+                bench_fail("bench: the long burst ends too early in frame 2 to meet the next grants");
+              end
+              plan.words = overlap + 200;
+            end
+            default: begin
+              for (int k = 0; k < 6; k++) begin
+                int sizes[$];
+                for (int i = 0; i < 8; i++) begin
+                  sizes.push_back(rand_range(3, 7));
+                end
+                plan.bursts[lane].push_back(directed_burst(lane, 1, pick_onu(lane), sizes));
+              end
+              lay_out(plan, lane, first_word);
+            end
+          endcase
+          for (int other = 0; other < 4; other++) begin
+            if (other != lane) begin
+              plan.bursts[other].push_back(planned_burst(other, 1, BURST_NORMAL, rand_range(1, 3)));
+              lay_out(plan, other, (number == 1) ? directed_long_burst.start : first_word);
+            end
+          end
+        end
+
+        // ONU A opens an SDU, ONU B's window finds no delimiter, and A ends its SDU in the next
+        // frame. B's own SDU spans its lost burst.
+        "silent_onu": begin
+          if (number == 1) begin
+            burst_c b;
+            int sizes[$];
+            directed_sdus[0] = directed_sdu(lane, world.onus[lane][directed_onus[0]].ports[0], 2500);
+            directed_sdus[1] = directed_sdu(lane, world.onus[lane][directed_onus[1]].ports[0], 1000);
+            plan.bursts[lane].push_back(fragment_burst(lane, directed_onus[1], 100, directed_sdus[1], 392, 1'b0));
+            plan.bursts[lane].push_back(fragment_burst(lane, directed_onus[0], 200, directed_sdus[0], 792, 1'b0));
+            sizes.push_back(60);
+            b = directed_burst(lane, 1, directed_onus[1], sizes);
+            b.allocs[0].preset.push_back(world.idle_frame(240));
+            b.kind = BURST_MISSING;
+            plan.bursts[lane].push_back(b);
+          end else begin
+            plan.bursts[lane].push_back(fragment_burst(lane, directed_onus[0], 800, directed_sdus[0], 1708, 1'b1));
+            plan.bursts[lane].push_back(fragment_burst(lane, directed_onus[1], 200, directed_sdus[1], 608, 1'b1));
+          end
+          lay_out(plan, lane, first_word);
+        end
+
+        // PLI 0 frames with Port-IDs over 1023 beside one that is counted
+        "pli0_port": begin
+          burst_c b;
+          xgem_c frame;
+          int sizes[$];
+          int ports [2];
+          ports = '{2000, 1100};
+          sizes.push_back(60);
+          b = directed_burst(lane, 1, directed_onus[0], sizes);
+          for (int k = 0; k < 2; k++) begin
+            sdu_c sdu;
+            frame = new(FRAME_PLI0);
+            frame.port = ports[k];
+            frame.pli = 0;
+            frame.lf = (k == 0);
+            b.allocs[0].preset.push_back(frame);
+            sdu = directed_sdu(lane, world.onus[lane][directed_onus[0]].ports[0], 100 - 48 * k);
+            b.allocs[0].preset.push_back(preset_frame(sdu, sdu.data.size(), 1'b1));
+          end
+          frame = new(FRAME_BADPORT);
+          frame.port = 1500;
+          frame.pli = 8;
+          frame.payload_len = 8;
+          b.allocs[0].preset.push_back(frame);
+          plan.bursts[lane].push_back(b);
+          lay_out(plan, lane, first_word);
+        end
+
+        // HI, LO and HI again on every lane, each switch at the shortest lead. In the first
+        // frame lanes 2 and 3 go to LO at a lead of LONG_LEAD words, so that their way back to
+        // HI at the shortest lead is tried even where a switch to LO at that lead fails.
+        "switch_lead": begin
+          plan.phases = 3;
+          plan.rates = '{4'hF, 4'h0, 4'hF};
+          for (int each = 0; each < 4; each++) begin
+            int delay;
+            for (int phase = 0; phase < 3; phase++) begin
+              burst_c b;
+              b = planned_burst(each, plan.rates[phase][each], BURST_NORMAL, 2);
+              b.phase = phase;
+              if (phase > 0) begin
+                b.lead_after = plan.rates[phase][each] ? 3 : 2;
+                b.extra_words = 0;
+              end
+              plan.bursts[each].push_back(b);
+            end
+            lay_out(plan, each, first_word + rand_range(0, 20));
+            delay = (number == 1 && each >= 2) ? LONG_LEAD - SWITCH_LEAD : 0;
+            for (int i = 1; i < 3; i++) begin
+              plan.bursts[each][i].start += delay;
+            end
+            if (plan.bursts[each][2].start + 400 > plan.words) begin
+              plan.words = plan.bursts[each][2].start + 400;
+            end
+            for (int i = 1; i < 3; i++) begin
+              burst_c earlier;
+              burst_c later;
+              int lead;
+              earlier = plan.bursts[each][i - 1];
+              later = plan.bursts[each][i];
+              lead = later.start - earlier.start - (earlier.line_words() - earlier.lead_before) * earlier.multiplier();
+              if (lead != ((i == 1) ? SWITCH_LEAD + delay : SWITCH_LEAD)) begin
+                bench_fail($sformatf("bench: lane %0d switch %0d planned at a lead of %0d HI words", each, i, lead));
+              end
+            end
+          end
+        end
+
+        default: begin
+        end
+      endcase
+      return plan;
+    endfunction
+
+    burst_c directed_long_burst = null;
+
+    // Lane enables around the grants of the dropped burst
+    task phase_hook(frame_plan_c plan, int phase);
+      if (test_name != "drop_disabled" || plan.number != 2) begin
+        return;
+      end
+      if (phase == 0) begin
+        wait_until(burst_end(current_plan.bursts[directed_lane][0]) + 2000.0);
+        control_register = control_wanted & ~(4'b1 << directed_lane);
+      end else begin
+        control_register = control_wanted;
+      end
+      ring_write(REG_CONTROL, {12'h000, control_register});
+    endtask
 
     // A lane reset alone, either between two bursts of the lane while one of its SDUs is
     // fragmented, or in the middle of a burst
@@ -3028,7 +3371,8 @@ package bench_run_pkg;
         end
       end
       for (int lane = 0; lane < 4; lane++) begin
-        if (cdr_count_checked[lane] && test_name != "rate" && test_name != "cases" && cdr_pulses[lane] != windows_expected[lane]) begin
+        if (cdr_count_checked[lane] && test_name != "rate" && test_name != "switch_lead" && test_name != "cases" &&
+            cdr_pulses[lane] != windows_expected[lane]) begin
           bench_fail($sformatf("phy%0d_cdr_rst pulsed %0d times for %0d windows", lane, cdr_pulses[lane], windows_expected[lane]));
         end
       end
