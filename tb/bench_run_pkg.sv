@@ -609,10 +609,12 @@ package bench_run_pkg;
 
     // A window at the other rate starts SWITCH_LEAD HI words after the frame time at which
     // the last word of the lane's previous window has arrived, the shortest lead that the
-    // interface allows, and a refused one well inside that lead
+    // interface allows, and a refused one well inside that lead. The window after a refused
+    // one keeps the same lead from the refused window's end, so that the two do not overlap.
     localparam int SWITCH_LEAD = 32;
     localparam int REFUSED_LEAD = 10;
     int window_end [4] = '{-100000, -100000, -100000, -100000};
+    int refused_end [4] = '{-100000, -100000, -100000, -100000};
 
     function void place_burst(burst_c b, inout int cursor, inout int previous_end, inout int previous_cw_end,
                               inout int previous_rate);
@@ -627,6 +629,7 @@ package bench_run_pkg;
       end
       if (previous_end <= -1000) begin
         window_end[b.lane] = -100000;
+        refused_end[b.lane] = -100000;
       end
       start = cursor;
       if (b.kind == BURST_REFUSED) begin
@@ -634,6 +637,9 @@ package bench_run_pkg;
       end else begin
         if (b.rate != previous_rate && window_end[b.lane] > -100000) begin
           start = window_end[b.lane] + SWITCH_LEAD;
+          if (refused_end[b.lane] + SWITCH_LEAD > start) begin
+            start = refused_end[b.lane] + SWITCH_LEAD;
+          end
         end
         first_offset = (b.planned_codeword_end(0) - b.lead_before) * mult;
         if (spacing_rule && previous_cw_end + 56 - first_offset > start) begin
@@ -654,6 +660,8 @@ package bench_run_pkg;
       if (b.kind == BURST_REFUSED || b.kind == BURST_DROPPED) begin
         if (b.kind == BURST_DROPPED) begin
           cursor = start + guard_words * mult;
+        end else begin
+          refused_end[b.lane] = start + extent * mult;
         end
         return;
       end
@@ -3239,6 +3247,9 @@ package bench_run_pkg;
       for (int c = 0; c < COUNTERS; c++) begin
         world.expected_max[0][c] = world.expected_min[0][c];
       end
+      // The start-up grant to lane 0, dropped while the lane is disabled, may lose its burst
+      world.expected_max[0][C_BURSTS_LOST] += 1;
+      world.expected_max[0][C_LOSS_COUNT] += 1;
       model_sdu_errors = case_counts[7];
       dummy_bursts = 0;
     endtask
