@@ -36,7 +36,7 @@ First review
    * - R4
      - A rate switch in mid-frame leaves the lane's frame counter 70 to 160 ns late after eight switches, so the first burst after a switch is missed.
      - high
-     - Descriptors carry their rate, the lane switches only with 100 ns clear, and frame time is a core_clk timer that the lane reloads from after each switch.
+     - Descriptors carry their rate, the DBA engine leaves 100 ns before a window at the other rate and the lane switches in that gap, and frame time is a core_clk timer that the lane reloads from after each switch.
      - bench run ``test=rate``, where every window's delimiter is as early as the counter's tolerance allows, and the rate-switch netlist simulation (``make sim-rate-switch``)
    * - R5
      - A zero-syndrome codeword is dispatched before its last entries reach the buffer, and the corrector reads the slot's previous codeword.

@@ -368,6 +368,10 @@ accepts a transfer while the logic behind it is in reset.
        progress is carried out entirely or not at all, and gets no response. Register
        values are kept.
 
+``phyN_cdr_rst`` is low while its lane is in reset, from the first rising edge of the
+lane clock after a lane or core reset asserts until the first window after the reset
+closes, and it changes only at rising lane clock edges.
+
 At power-up we expect this order:
 
 1. Supplies up, ``scan_mode`` and ``scan_en`` low, every reset low.
@@ -402,12 +406,18 @@ These rules hold:
   write's response has left the node takes the new rate. A grant accepted in the
   cycle of the write takes the old rate.
 - The DBA engine must start the first window at the new rate at least 100 ns (32 HI
-  words) after the previous window of that lane ends. A burst that comes sooner is
-  refused and counted in ``BURSTS_LOST`` as a loss, so an SDU that it would have
-  continued ends with ``egr_error``.
-- The lane switches in that gap. Its clock stops for at most 50 ns, during which no
-  PHY word is taken, and the lane reloads its frame time from the core's timer before
-  it opens the next window.
+  words) after the previous burst of that lane ends. A burst that starts less than
+  27 HI words after a HI window, or 22 after a LO window, is refused and counted in
+  ``BURSTS_LOST`` as a loss of its ONU, so an SDU of that ONU that it would have
+  continued ends with ``egr_error``. Between those figures and 32 a burst can be
+  refused, delivered or lost.
+- The lane switches in that gap, even while ``phyN_cdr_rst`` is still high. Its clock
+  stops for at most 50 ns, during which no PHY word is taken, and the lane reloads
+  its frame time from the core's timer before it opens the next window. A CDR reset
+  that the switch overlaps lasts through the stop.
+- The first burst at the new rate needs a preamble of at least 64 bits. Bursts at one
+  rate keep the shorter gaps given in the interface document (Grant words and
+  Upstream burst format).
 - A lane at LO should have a ``THRESHOLD`` of 3 or less (interface document,
   Registers).
 
@@ -572,8 +582,7 @@ so the reasons are given here:
        12.86 ns (``lane_loN`` in ``hi`` and ``shift``, ``lane_hiN`` in ``lo``)
      - the partition views carry arcs from both sources at the south pins, but the idle
        source's gate is shut for the whole mode, so no path runs through those arcs
-   * - raw resets: at most 3 ns, ignoring clock latency, and no hold check; to
-       ``phyN_cdr_rst`` 3 ns on top of its output budget
+   * - raw resets: at most 3 ns, ignoring clock latency, and no hold check
      - asserted asynchronously for 200 ns at least and released through each domain's
        ``reset_sync``; 3 ns is under one HI lane period
    * - ``ring_clk`` and ``core_clk`` each way: at most 1.0 ns, no hold check

@@ -75,7 +75,8 @@ synchronous to the clock in the last column.
      - out
      - 1
      - lane N
-     - CDR reset, high for 8 lane cycles after each burst window
+     - CDR reset, high for 8 lane cycles after each burst window. It changes only at
+       rising edges of the lane clock.
    * - ``dba_data``
      - in
      - 64
@@ -321,9 +322,33 @@ holds up to ``GRANT_DEPTH`` + 4 descriptors, in its grant queue and the four-ent
 crossing in front of it, before one waits (``GRANT_DEPTH`` is 16 in the delivered
 top). A descriptor can also wait for a few lane cycles when descriptors for one lane
 come faster than the crossing passes them on. The FS burst of a grant is
-``2 + sum(words)`` words long, which must be even. The burst's window must begin
-at least 100 ns after the previous window of its lane ends where the two bursts
-are at different rates.
+``2 + sum(words)`` words long, which must be even.
+
+The DBA engine must keep these gaps between the bursts of one lane. A gap counts in
+HI words from the frame time of the previous burst's last bit to the next burst's
+start word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - bursts
+     - shortest gap
+     - why
+   * - both at HI
+     - 12 HI words
+     - the next window opens only after the previous one's CDR reset (8 HI cycles)
+   * - both at LO
+     - 44 HI words
+     - the next window opens only after the previous one's CDR reset (8 LO cycles)
+   * - at different rates
+     - 32 HI words (100 ns)
+     - the lane switches its clock in the gap
+
+A burst at the other rate that starts less than 27 HI words after a HI burst, or less
+than 22 after a LO burst, is refused and counted in ``BURSTS_LOST``. Between those
+figures and 32 it can be refused, delivered or lost. No gap applies to the first
+burst of a lane after a reset.
 
 ``dba_ready`` is low during core reset and the sweep that follows it, for the
 first 1,024 core cycles after each ``dba_sof`` (so that the last bursts of the
@@ -378,9 +403,14 @@ by chance.
 
 A shorter preamble loses the burst when the window opens late enough, and a longer
 one when it opens early enough. With the reset value of ``SEARCH_WORDS`` the longest
-preambles are 896 and 968 bits. Both limits assume that the lane is idle when the
-window is due, so a burst must not start while the lane still closes the window
-before it.
+preambles are 896 and 968 bits. The table holds for bursts that keep the gaps under
+Grant words and start at word 2 of the frame or later (HI), or at word 7 or later
+(LO). These bursts need a longer preamble:
+
+* a burst that starts earlier in its frame, at least 101 bits (HI) or 81 bits (LO),
+  because its window waits for the frame's snapshot to reach the lane;
+* the first burst after a rate switch, at least 64 bits, because its window waits
+  for the switch and a fresh snapshot.
 
 FS burst
 ~~~~~~~~
@@ -714,6 +744,10 @@ holds when a reset asserts is discarded on both sides and is never delivered
 after the reset. For a lane reset the loss item and ``LOSS_COUNT`` account for it,
 and a core reset empties everything downstream as well. A word that enters a
 crossing after the reset is delivered exactly once and in order.
+
+Under a lane or core reset ``phyN_cdr_rst`` goes low at the first rising edge of the
+lane clock and stays low until the first window after the reset closes. From
+power-up until that edge its value is undefined.
 
 In the first cycles after a reset ends, the ports behave as follows:
 

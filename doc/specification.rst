@@ -125,7 +125,8 @@ the first searched word can begin a little before or after the frame time of the
 start word. The table gives the bounds in HI words and in line bits. They hold when
 the lane is idle, with the descriptor at the head of its queue and the frame's
 snapshot loaded, by the time the counter reaches the start word. Otherwise the
-window opens as soon as that is so.
+window opens as soon as that is so. A window at the lane's rate opens only once the
+previous window's CDR reset has ended.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +146,8 @@ The delimiter is then searched for ``cfg_search_words`` lane words. If it
 is found at bit offset o, the next ``fs_words + n x 2t / 4`` words from the bit
 after the delimiter belong to the burst (n codewords), and the window closes after
 the last of them. Otherwise the window closes when the search ends. Either way
-``phy_cdr_rst`` is high for the next 8 lane cycles.
+``phy_cdr_rst`` is high for the next 8 lane cycles. The descriptor leaves the grant
+queue at the match, so the next one is at the head when the burst ends.
 
 Descriptor
 ~~~~~~~~~~
@@ -204,15 +206,34 @@ well.
 Rate switch
 ~~~~~~~~~~~
 
-When the head descriptor's rate differs from the lane's, the lane switches in the
-gap before its window, and only if the window starts at least 32 HI words (100 ns)
-after the current counter value. Otherwise the descriptor is refused and a lost
-marker is written. The mux stops the lane clock for at most 50 ns (31.6 ns from HI
-to LO and 13.4 ns back were seen in simulation, and the synchronizers' worst case
-is about 47 ns), then the lane asks for a fresh snapshot of the core timer and
-opens no window until it has one. A descriptor whose frame ends before its window
-could open is written as a lost marker. A search window of 0 words gives a lost
-marker at once.
+When the head descriptor's rate differs from the lane's, the lane switches as soon
+as that descriptor is at the head, even while ``phy_cdr_rst`` is high. The lane
+counts HI words since the previous window ended (its last word, or the end of its
+search), and it refuses the descriptor with a lost marker only when the window
+starts less than 29 HI words (leaving HI) or 25 (leaving LO) after that end by its
+own count. The lane sees the previous burst's last bit at the end of its lane word,
+up to 1 HI word late (4 at LO), by a counter up to 2 HI words (3 at LO) ahead of
+frame time, so no window 32 or more HI words after that bit is refused (29 + 1 + 2
+and 25 + 4 + 3). Below 27 (from HI) and 22 (from LO) every such window is refused,
+and in between it can be refused, delivered or lost. A descriptor of the next frame
+whose start word alone is too close waits for its frame and is then judged in the
+same way. After a reset there is no previous window, and no lead applies.
+
+The mux stops the lane clock for at most 50 ns (31.6 ns from HI to LO and 13.4 ns
+back were seen in simulation, and the synchronizers' worst case is about 47 ns),
+then the lane asks for a fresh snapshot of the core timer and opens no window until
+it has one. With a lead of 32 HI words the first window after a switch opened at
+most 7.3 HI words late at LO and 1.3 at HI in the lane's unit bench, which a 64-bit
+preamble covers. A CDR reset that a switch overlaps counts cycles of both clocks
+and lasts through the stop (94 to 104 ns from HI to LO and about 54 ns back in that
+bench). The packer and the syndrome crossing take the rate two lane cycles late,
+because the last codeword's entries and syndromes are still in the pipeline when
+the switch begins.
+
+A descriptor whose frame ends before its window could open is written as a lost
+marker. A search window of 0 words gives a lost marker at once. A descriptor
+marked dropped gives a lost marker in its turn, without a switch, a window or a
+CDR reset.
 
 ``lane_clock_mux`` gates each source with a ``clock_gate`` whose enable comes from
 two flops on that source's falling edge, and ORs the gated clocks. A source is
@@ -812,7 +833,8 @@ reset sweep drives each crossing with every reset that touches it, at its minimu
 length, in each cycle of one transfer, in a unit bench of the crossing modules and in
 one run of the top-level testbench. The rate switch is simulated on the routed
 partition alone and on the routed top with the partitions' netlists inside, with
-delays from both levels' extraction at SS and at FF.
+delays from both levels' extraction at SS and at FF. Each window at the new rate
+starts 32 HI words after the previous burst's last bit, in both directions.
 
 Sign-off
 ~~~~~~~~
