@@ -139,7 +139,7 @@ Second review
    * - R22
      - A burst-start or lost marker carries the descriptor's rate and ``fs_words`` across the lane FIFO, and no unit at the top reads them (two mutant survivors in the codeword packer).
      - low
-     - None needed. The header parser takes a burst's length from its grant-table rows and each codeword's rate from the codeword's own tag. The fields cost the packer 17 flops and their selects in each partition, and are to be removed at the next change to the partition's RTL.
+     - None needed. The header parser takes a burst's length from its grant-table rows and each codeword's rate from the codeword's own tag. The fields cost the packer 17 flops and their selects in each partition, and the packer can drop them.
      - mutant survivors in the run record 'Bench checks for the lane units' surviving mutants'; no test, since nothing reads the fields
 
 The reviewers found the partition size, the top's height, the partition's pin

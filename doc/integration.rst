@@ -452,8 +452,9 @@ Budgets are in ``core_clk`` and count from the mean clock arrival at the block's
 registers (339.9 ps after the pin at SS), with every input driven by a BUFx4 and every
 output loaded with 5 fF. The DBA engine sits on the far side of the MAC, hence its
 larger budget; the packet buffer is adjacent. ``dba_ready`` is low during core reset
-and the context sweep, for the first 1,024 core cycles after each ``dba_sof``, and
-while a descriptor waits for room in its lane's grant queue. Egress cannot be
+and the context sweep, for the first 1,024 core cycles after each ``dba_sof``, while a
+grant word waits to rewrite a grant-table half that a burst still to be parsed reads,
+and while a descriptor waits for room in its lane's grant queue. Egress cannot be
 stalled, because the PHY cannot, so the packet buffer must accept one beat a cycle;
 the four lanes deliver at most 5 bytes of payload a cycle against 16 a beat. The
 formats are in the interface document.
@@ -595,7 +596,7 @@ so the reasons are given here:
        other source.
    * - delimiter settings into the partitions (``cfg_delimiter``, ``cfg_threshold``,
        ``cfg_search_words``): at most 3 ns
-     - they change only while the lane is disabled and its grant queue is empty
+     - they change only while the lane is disabled and none of its windows can open
    * - ``hi`` and ``lo``: ``scan_out`` with a 50 ps output delay against ``core_clk``
        (``ring_clk`` for ``scan_out[7]``)
      - the chains' last flops keep toggling with the logic, and nothing reads ``scan_out``

@@ -272,8 +272,9 @@ the north edge belong to ``core_clk``, those on the south edge to the lane.
      - core
      - both halves of the lane are out of reset
 
-The static ``cfg_*`` inputs must change only while the lane has no open window
-(the lane disabled in ``CONTROL`` and its grant queue empty).
+The static ``cfg_*`` inputs must change only while the lane has no open window and
+no descriptor that can open one (the lane disabled in ``CONTROL``, and its earlier
+bursts ended).
 
 Grant words
 -----------
@@ -318,11 +319,11 @@ to one burst are sent in order, with no word for the same lane between them.
 
 Grant words accepted between two ``dba_sof`` pulses belong to the frame that the
 second pulse starts. At most 128 allocations a lane a frame are stored. A lane
-holds up to ``GRANT_DEPTH`` + 4 descriptors, in its grant queue and the four-entry
-crossing in front of it, before one waits (``GRANT_DEPTH`` is 16 in the delivered
-top). A descriptor can also wait for a few lane cycles when descriptors for one lane
-come faster than the crossing passes them on. The FS burst of a grant is
-``2 + sum(words)`` words long, which must be even.
+holds up to ``GRANT_DEPTH`` + 4 descriptors, dropped bursts included, in its grant
+queue and the four-entry crossing in front of it, before one waits (``GRANT_DEPTH``
+is 16 in the delivered top). A descriptor can also wait for a few lane cycles when
+descriptors for one lane come faster than the crossing passes them on. The FS burst
+of a grant is ``2 + sum(words)`` words long, which must be even.
 
 The DBA engine must keep these gaps between the bursts of one lane. A gap counts in
 HI words from the frame time of the previous burst's last bit to the next burst's
@@ -351,24 +352,34 @@ figures and 32 it can be refused, delivered or lost. No gap applies to the first
 burst of a lane after a reset.
 
 ``dba_ready`` is low during core reset and the sweep that follows it, for the
-first 1,024 core cycles after each ``dba_sof`` (so that the last bursts of the
-previous frame are parsed before their grant-table half is rewritten), and while
-a descriptor waits for room in its lane. It falls in the cycle after a descriptor
-starts to wait, so up to two words accepted before then wait in the grant manager's
-input buffer. Every grant word is judged against ``CONTROL`` and ``lane_ready`` when
-it leaves that buffer. Grants for a lane whose ``lane_ready`` is low, and allocations
-over 128 in a frame, are accepted and dropped, and counted in ``GRANTS_DROPPED``.
+first 1,024 core cycles after each ``dba_sof`` (so that the windows of the frame
+that the pulse ends find their delimiters before their grant-table half can be
+rewritten), while a grant word waits to write a grant-table half that a burst still
+to be parsed on its lane reads, and while a descriptor waits for room in its lane.
+It falls in the cycle after a descriptor starts to wait, or after a word is accepted
+behind one that waits, so up to two accepted words wait in the grant manager's input
+buffer. A word that waits holds the words of every lane behind it. Every grant word
+is judged against ``CONTROL`` and ``lane_ready`` when it leaves that buffer. Grants
+for a lane whose ``lane_ready`` is low, grants for a lane disabled in ``CONTROL``,
+and allocations over 128 in a frame are accepted, dropped and counted in
+``GRANTS_DROPPED``.
 
 A burst takes the rate that the ``RATE`` register gives its lane in the cycle in
 which its first grant word is accepted, so every burst whose first word is accepted
 after a ring write to ``RATE`` has completed takes the new rate. A word accepted in
-the cycle of a ``dba_sof`` pulse belongs to the frame that the pulse starts. If any
-word of a burst is dropped, the burst gets no descriptor and its later words are
-dropped and counted too, and so are the remaining words of a burst still open when
-the frame changes, and a word that is not a first word with no burst open. A
-descriptor that waits for its lane is discarded if the lane is disabled or its
-``lane_ready`` falls. Its grant words are not counted in ``GRANTS_DROPPED``, because
-they were stored when they left the buffer. The frame parity is 0 after core reset.
+the cycle of a ``dba_sof`` pulse belongs to the frame that the pulse starts.
+
+The last word of every burst gives the lane a descriptor, unless the lane's
+``lane_ready`` is low. If any word of the burst was dropped, the descriptor is
+marked dropped. It opens no window, and the lane records a lost burst in its turn,
+because the ONU still sends the burst. Once a word of a burst is dropped, its later
+words are dropped and counted too, and so are the remaining words of a burst still
+open when the frame changes (its descriptor keeps the frame of its first word). A
+word that is not a first word, with no burst open, is dropped and counted and gives
+no descriptor. A descriptor that waits for its lane is discarded only if the lane's
+``lane_ready`` falls, and the lane reset then records the loss. ``GRANTS_DROPPED``
+does not count the words of a discarded descriptor again. The frame parity is 0
+after core reset.
 
 Upstream burst format
 ---------------------
@@ -511,10 +522,11 @@ ends with an ``egr_eop`` beat with ``egr_error`` high, and only such a beat may 
 
 A loss is recorded on a lane when a burst window closes without a delimiter, when
 a descriptor's frame ends before its window could open, when a burst is refused
-because a rate switch could not be made in time, when a codeword is dropped for
-want of a free slot, when a burst's FS header fails its HEC or names another ONU,
-when an XGEM header fails its HEC or its PLI runs past the allocation (the rest of
-the allocation is lost), and when the lane is reset.
+because a rate switch could not be made in time, when a burst's grants were dropped
+by the grant manager, when a codeword is dropped for want of a free slot, when a
+burst's FS header fails its HEC or names another ONU, when an XGEM header fails its
+HEC or its PLI runs past the allocation (the rest of the allocation is lost), and
+when the lane is reset.
 
 A fragment is damaged when any codeword that holds its XGEM header or payload
 bytes was uncorrectable; padding does not count. An uncorrectable codeword leaves
@@ -598,8 +610,8 @@ same cycle is added to the written value, so no event is lost.
      - ``CONTROL``
      - RW
      - 0x0000
-     - bits 3:0 enable lanes 0 to 3. A disabled lane drops its new grants, and bursts
-       already in its grant queue still open.
+     - bits 3:0 enable lanes 0 to 3. A disabled lane drops its new grants and records
+       a loss for each of their bursts. Bursts already in its grant queue still open.
    * - 0x0002
      - ``RATE``
      - RW
@@ -640,8 +652,8 @@ same cycle is added to the written value, so no event is lost.
      - counter
      - 0
      - lost markers: windows closed without a delimiter (a search of 0 words included),
-       descriptors whose frame ended before their window could open, and bursts refused
-       for a rate switch
+       descriptors whose frame ended before their window could open, bursts refused
+       for a rate switch, and bursts whose grants were dropped
    * - 0x0100 + 0x20 N + 10
      - ``CW_CORRECTED``
      - counter
@@ -690,11 +702,11 @@ same cycle is added to the written value, so no event is lost.
      - XGEM frames dropped for a Port-ID over 1023
 
 Write a lane's ``DELIMITER``, ``THRESHOLD`` and ``SEARCH_WORDS`` only while the lane is
-disabled in ``CONTROL`` and none of its bursts is queued or open, because the lane
-reads them without synchronizers. No register shows the grant queue. Grants accepted
-after the lane was disabled open no window, and those accepted before it belong to
-the current frame or the next, so the writes are safe from the second ``dba_sof``
-after the lane was disabled, once its last granted burst has ended.
+disabled in ``CONTROL`` and none of its bursts can still open a window, because the
+lane reads them without synchronizers. No register shows the grant queue. Grants
+accepted after the lane was disabled open no window, and those accepted before it
+belong to the current frame or the next, so the writes are safe from the second
+``dba_sof`` after the lane was disabled, once its last granted burst has ended.
 
 The delimiter resets to 0xB2C5_0FA1_4C7D_93E6. The threshold's reset value suits
 the 64-bit HI delimiter. A lane that runs at LO should have a threshold of 3 or
@@ -764,10 +776,10 @@ In the first cycles after a reset ends, the ports behave as follows:
    * - ``fifo_valid``, ``synd_valid`` (partition)
      - low in every cycle in which ``lane_ready`` is low
    * - ``dba_ready``
-     - after a lane reset, high in the first core cycle after the release, unless the
-       first 1,024 cycles after ``dba_sof`` or a descriptor that waits for room hold it
-       low. A grant for the lane in that cycle is accepted, dropped and counted in
-       ``GRANTS_DROPPED``, because the lane's ``lane_ready`` is still low.
+     - after a lane reset, high in the first core cycle after the release, unless one
+       of the holds under Grant words keeps it low. A grant for the lane in that
+       cycle is accepted, dropped and counted in ``GRANTS_DROPPED``, because the
+       lane's ``lane_ready`` is still low.
    * - ``ring_in_*``
      - after ``ring_rst_n``, a request that arrives in the first two ring cycles is
        dropped, and later ones are returned busy until the crossing is ready. After
@@ -791,6 +803,10 @@ Conflicts
      - the corrector reads, and the drain waits a cycle
    * - parser read and DBA write at one grant table
      - the parser reads, and the write waits in the grant manager
+   * - DBA write to a grant-table half that a burst still to be parsed on its lane
+       reads
+     - the word waits at the head of the grant manager's buffer, with every word
+       behind it, until that burst has been parsed
    * - ring write and a counter increment on one register
      - the increment is added to the written value
    * - ring write to ``RATE`` and a grant word in one cycle

@@ -177,7 +177,10 @@ Descriptor
    * - 51
      - frame
      - frame parity
-   * - 63:52
+   * - 52
+     - dropped
+     - the grant manager dropped a word of the burst
+   * - 63:53
      -
      - zero
 
@@ -284,11 +287,11 @@ A burst-start or burst-lost entry carries the descriptor's row in data bits 7:0,
 its ONU-ID in 17:8, its rate in 18 and its ``fs_words`` in 47:32. The header parser
 reads the row and the ONU-ID. No unit reads the rate or ``fs_words`` of a marker,
 because a burst's length comes from its grant-table rows and each codeword's rate
-from its own tag, so these two fields are to leave the marker at the next change to
-the partition's RTL. A burst-start
-entry precedes the burst's first codeword. A lost entry stands for a window that
-closed without a delimiter or a descriptor refused at a rate switch, and bit 20 of
-its data is 1 for the latter.
+from its own tag, so these two fields can leave the marker. A burst-start entry
+precedes the burst's first codeword. A lost entry stands for a window that closed
+without a delimiter (a search of 0 words included), a descriptor whose frame ended
+first, a descriptor refused at a rate switch, or a descriptor marked dropped.
+Bit 20 of its data is 1 for a refused descriptor.
 
 Syndromes
 ~~~~~~~~~
@@ -309,11 +312,13 @@ Grant manager
 ~~~~~~~~~~~~~
 
 The grant manager keeps the frame parity, which toggles at each ``dba_sof``, and
-writes each accepted grant word into its lane's grant table at row
+writes each grant word that it stores into its lane's grant table at row
 ``128 x parity' + index``, where parity' is the parity of the frame that the grant
 belongs to and index counts the lane's allocations in that frame. On the last word
-of a burst it sends the lane a descriptor with the row of the burst's first word,
-the sum of the words plus two, the rate and the parity.
+of every burst it sends the lane a descriptor with the row of the burst's first
+word, the sum of the words plus two, the rate and the parity of the burst's first
+word, and bit 52 set when any word of the burst was dropped. A lane whose
+``lane_ready`` is low gets no descriptor, since its reset records the loss.
 
 .. list-table::
    :header-rows: 1
@@ -343,6 +348,19 @@ the sum of the words plus two, the rate and the parity.
 
 Each header parser reads its lane's grant table through a port of its own, with
 the data two cycles after the request. A read wins over a pending write.
+
+A burst can run far into the next frame, and its parser reads its rows while it
+parses it, so the grant manager guards each table half of each lane. It counts the
+start markers of that half that have left the lane FIFO and have not yet been taken
+by the parser, and adds the burst that the parser is in, which the parser reports
+with its half. A grant word that would write a guarded half waits at the head of the
+input buffer. The parser's cut mark (start markers dropped at a full stream queue
+are never taken) and a lane reset clear the count, and a marker taken after such a
+clear leaves it at zero, so the count cannot hold the DBA port for good. The
+parser's reports and the FIFO pops reach the grant manager through one register
+each. The 1,024-cycle hold after ``dba_sof`` covers bursts whose start marker has not
+yet left the lane FIFO, provided that a window opened at the end of its frame finds
+its delimiter within those cycles.
 
 Codeword buffers and decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
