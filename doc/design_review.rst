@@ -61,7 +61,7 @@ First review
    * - R9
      - A HEC failure drops an SDU's last fragment, and the next SDU of that Port-ID is appended to it without an error.
      - medium
-     - A loss count per lane, stored by each context with its fragment. A fragment that finds it changed ends the SDU with ``egr_error``.
+     - A loss count per lane, stored by each context with its fragment. A fragment that finds a loss of its ONU, or of the whole lane, recorded since then ends the SDU with ``egr_error``.
      - bench run ``test=loss``
    * - R10
      - In shift mode ring_clk had no test mux, and the lane mux's enable flops were unclocked.
@@ -114,8 +114,8 @@ Second review
    * - R17
      - A silent ONU advances its lane's loss count, so fragmented SDUs of every other ONU on the lane end with ``egr_error``.
      - medium
-     - None yet. The context row keeps 8 state bits beside a 15-byte residue, which leaves no room for a count per Alloc-ID. The block fails safe, since an SDU is ended with an error and never joined. Open.
-     - bench run ``test=loss`` shows the conservative behaviour
+     - Each parser records which ONU each loss reached, as named by the grant of the burst that it cut, or the whole lane for a lane reset. A fragment ends its open SDU only for a loss of its own ONU or of the whole lane since the count in its context row, which keeps its format.
+     - reassembly unit bench, case ``onu_loss``. No top-level bench run covers it yet.
    * - R18
      - Port-IDs that differ only in bits 15:10 share a context and are joined silently.
      - high

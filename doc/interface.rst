@@ -516,7 +516,8 @@ ends with an ``egr_eop`` beat with ``egr_error`` high, and only such a beat may 
 
 * a codeword that carried any byte of the SDU or of its XGEM headers was
   uncorrectable;
-* a loss was recorded on the lane (see below) between two fragments of the SDU;
+* a loss that reached the SDU's ONU, or the whole lane, was recorded between two
+  fragments of the SDU (see below);
 * the rest of the SDU was cut off by a HEC failure, a dropped codeword, a lost
   burst or a lane reset.
 
@@ -526,7 +527,9 @@ because a rate switch could not be made in time, when a burst's grants were drop
 by the grant manager, when a codeword is dropped for want of a free slot, when a
 burst's FS header fails its HEC or names another ONU, when an XGEM header fails its
 HEC or its PLI runs past the allocation (the rest of the allocation is lost), and
-when the lane is reset.
+when the lane is reset. A loss reaches only the SDUs of the ONU whose burst it cut,
+as named by the burst's grant. A lane reset reaches every SDU of the lane, and so do
+the few other losses that the specification lists under Parsing and reassembly.
 
 A fragment is damaged when any codeword that holds its XGEM header or payload
 bytes was uncorrectable; padding does not count. An uncorrectable codeword leaves
@@ -699,7 +702,7 @@ same cycle is added to the written value, so no event is lost.
      - ``PORTID_DROPPED``
      - counter
      - 0
-     - XGEM frames dropped for a Port-ID over 1023
+     - XGEM frames of PLI 1 or more dropped for a Port-ID over 1023
 
 Write a lane's ``DELIMITER``, ``THRESHOLD`` and ``SEARCH_WORDS`` only while the lane is
 disabled in ``CONTROL`` and none of its bursts can still open a window, because the

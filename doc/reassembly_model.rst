@@ -123,10 +123,11 @@ lost. Two rules would close that case:
 With both rules no SDU leaves good without its first fragment, up to the wrap of
 the count (check ``fragments_closed_checks_loss_head``, run without the clean SDU
 property). The loss count belongs to the lane, however, not to the Port-ID. Every
-loss on a lane then changes the count against every closed context of the lane, and
-every core reset against all of them, so the first SDU of every Port-ID of the lane
-after each loss or reset is discarded, although all of its fragments arrive clean.
-Check ``fragments_closed_checks_loss`` shows it: a lost burst that held another
+loss of an ONU then changes the count against every closed context of that ONU,
+every lane reset against every closed context of the lane, and every core reset
+against all of them, so the first SDU of every such Port-ID after each loss or reset
+is discarded, although all of its fragments arrive clean. Check
+``fragments_closed_checks_loss`` shows it: a lost burst of P's ONU that held another
 Port-ID's fragment, then a whole clean SDU of P, which is discarded. That price
 falls on an error-free line, so M2 and M3 are not adopted, and the case they would
 close is a limit of the framing (below). Restricting the check to the first XGEM
@@ -144,8 +145,9 @@ document state as limits:
   shorter SDU without ``egr_error``, and the packet buffer's length checks must
   catch it (check ``fragments_head_lost``, which asserts that every good SDU starts
   at its first fragment).
-* The loss count is kept modulo 8, so eight losses on a lane between two fragments
-  of one open SDU join them silently (check ``fragments_loss_wrap``).
+* The loss count is kept modulo 8. Of k losses on a lane between two fragments of
+  one open SDU only the last k modulo 8 are checked, so eight losses join the
+  fragments silently (check ``fragments_loss_wrap``).
 * An SDU whose remaining fragments are all lost stays open at egress until its
   Port-ID sends again, and then ends with an error beat. The packet buffer needs its
   own timeout for a Port-ID that stops (check ``fragments_strict_end``).
@@ -301,7 +303,10 @@ message pass any message of another Port-ID, which includes every order that the
 pool gives. The pool's depth, its sharing among lanes and its priority at the
 crossbar are not modelled. The message model has one core reset a run and treats the
 reset as atomic, not cycle by cycle. It does not model byte counts, miscorrected
-codewords or a codeword that carries the ends of several fragments.
+codewords or a codeword that carries the ends of several fragments. Its Port-IDs
+belong to one ONU, so every loss reaches both of them. That a loss reaches only the
+SDUs of the ONU whose burst it cut, and every SDU of the lane for a lane reset, is
+not modelled. The reassembly unit bench covers it (case ``onu_loss``).
 
 The pipeline model has two fragments a lane and SDUs of up to 8 bytes (4 with two
 banks, which ran past five minutes at 8). Its loss count is one bit, which only

@@ -431,7 +431,9 @@ The corrected stream to the header parsers is shared and carries one item a cycl
 
 A codeword's flag comes before the first data of the next codeword of its lane. A
 loss item is sent for a lost marker and, once for each lane reset, before any item
-of the lane that follows the reset.
+of the lane that follows the reset. A loss item of a lane reset and a dropped
+codeword's item carry no marker, and their ``dec_data`` has bit 63 set and every
+other bit 0.
 
 Parsing and reassembly
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -490,24 +492,36 @@ Each context row holds the state of one Port-ID (rows are Port-ID bits 9:2):
      - 0 to 15 bytes
    * - 2:0
      - loss
-     - the lane's loss count modulo 8, as carried by the header of the context's
-       last fragment, kept only while the row is open
+     - the lane's loss count modulo 8 at the start of the context's last fragment,
+       kept only while the row is open
 
 A closed row is all zero, a discarding row has bit 8 alone, and an open row has
 bit 7 set or a nonzero count. The loss count advances once for each loss item,
 dropped codeword, failed FS or XGEM header, and item dropped at a full stream
 queue, and it is 0 after a core reset.
 
+Each loss reaches the SDUs of one ONU or the whole lane. A lost marker reaches the
+ONU-ID in its data bits 17:8, which the grant of the lost burst named, or the whole
+lane where it meets the loss of a failed FS header in one parser step. A failed FS
+or XGEM header and a dropped codeword reach the ONU of the burst in progress. A lane
+reset's loss item and items dropped at a full stream queue reach the whole lane. The
+parser keeps, for each value of the count modulo 8, the ONU-ID that the loss which
+set it reached, or a mark for the whole lane. When a burst starts it compares every
+record with the burst's ONU-ID, so that a fragment carries its count and one bit for
+each count that its row can hold: whether a loss recorded since then reached this
+ONU or the whole lane. The bank selects that bit with the row's count after the SRAM
+read.
+
 A fragment that finds its context closed starts an SDU, whatever the loss count.
-One that finds it open continues it, prepending the residue, unless the loss
-count has changed since. The bank then ends the open SDU with an error beat that
-carries its residue (0 to 15 bytes, with ``egr_sop`` if no beat has left), discards
-the fragment and keeps discarding until LF. A fragment that is uncorrectable or cut
-ends its SDU with its merged bytes (up to 16) in an error beat, and the context
-closes at LF or discards until LF otherwise. A fresh SDU that is cut before any
-byte has left sends nothing. At LF the SDU's last beat leaves with ``egr_eop`` and
-the context closes. Otherwise the residue, the first-sent bit and the fragment's
-loss count are written back.
+One that finds it open continues it, prepending the residue, unless a loss recorded
+on the lane since the row's count reached the fragment's ONU or the whole lane. The
+bank then ends the open SDU with an error beat that carries its residue (0 to 15
+bytes, with ``egr_sop`` if no beat has left), discards the fragment and keeps
+discarding until LF. A fragment that is uncorrectable or cut ends its SDU with its
+merged bytes (up to 16) in an error beat, and the context closes at LF or discards
+until LF otherwise. A fresh SDU that is cut before any byte has left sends nothing.
+At LF the SDU's last beat leaves with ``egr_eop`` and the context closes. Otherwise
+the residue, the first-sent bit and the fragment's loss count are written back.
 
 The bank reads a row when the crossbar grants a beat, merges in the next cycle and
 writes the cycle after, and it takes a beat of a new row only in a cycle without a
@@ -518,21 +532,25 @@ the row that the bank took in the cycle before is taken in any cycle; the earlie
 beat's write is then dropped, since the later one writes the row again, and the
 port is free for a read. The beats of one fragment therefore go at one a cycle. A beat
 is granted only when the bank's four-entry egress queue has room for every beat in
-its pipeline, because a last beat can make two egress beats. A Port-ID's fragments
-must arrive on one lane, since the loss count belongs to it. After a core reset the
-bank writes all 256 rows closed before ``lane_ready`` rises, because neither the
-SRAM's power-up contents nor a context from before the reset may be continued.
+its pipeline, because a last beat can make two egress beats. All fragments of an
+SDU must come from one ONU, the owner of its Port-ID, and arrive on one lane,
+because the loss check follows that lane's count and that ONU's losses. After a core
+reset the bank writes all 256 rows closed before ``lane_ready`` rises, because
+neither the SRAM's power-up contents nor a context from before the reset may be
+continued.
 
 The ordering of these rules was model-checked before the RTL. The models, what
 they leave out and their counterexamples are described in the reassembly ordering
 models document. Its rules M2 and M3 (a closed context that checks the loss count,
-and a core reset counted as a loss) are not adopted. With one loss count for each
-lane they would discard the first SDU of every Port-ID on the lane after each loss
-and after each reset, on an error-free line. The tail of an SDU whose first
+and a core reset counted as a loss) are not adopted. They would discard the first
+SDU of every Port-ID of an ONU after each of its losses, and of every Port-ID on the
+lane after each reset, on an error-free line. The tail of an SDU whose first
 fragment was lost therefore leaves as a shorter SDU without ``egr_error``, which is
-a limit of XGEM framing, as the interface document states. Eight losses between two
-fragments wrap the count and can join them silently, and an SDU whose remaining
-fragments are all lost stays open at egress until its Port-ID sends again.
+a limit of XGEM framing, as the interface document states. When k losses are
+recorded on the lane between two fragments of an SDU, only the last k modulo 8 are
+checked, so eight or more can join the fragments silently (for example nine, the
+first of them a loss of the SDU's own ONU). An SDU whose remaining fragments are all
+lost stays open at egress until its Port-ID sends again.
 
 Clocks, resets and modes
 ------------------------
