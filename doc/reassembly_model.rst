@@ -98,7 +98,7 @@ follow them.
    * - M9
      - Take beats A and B of one Port-ID that a bank is granted in cycles 1 and 2. A reads in cycle 1, merges in cycle 2 and writes in cycle 3. B needs no read, because it merges in cycle 3 with A's row from the write stage (M8), so the crossbar grants it in any cycle, also in one with a write. A's write in cycle 3 is dropped, which frees the port for another Port-ID's read, and B writes the row in cycle 4 even if it leaves the row unchanged. Without that write the row would keep the context from before A for a later read to find (check ``bank_per_beat_no_redo``). Any other beat reads in its grant cycle, and the crossbar does not grant it in a cycle with a write that is not dropped, because the SRAM has one port. The beat waits one cycle in its lane. Back-to-back beats of one Port-ID go at one a cycle, and a beat behind a write of another Port-ID waits one cycle. The earlier rule, under which every beat that reads waits for a cycle without a write, also passes (``FOLLOW`` at 0, check ``bank_per_beat_no_follow``).
    * - M10
-     - A last beat can make two egress beats (a residue of 9 bytes and a last beat of 16 give 16 and 9), and banks meet at the egress port. Each bank has an egress queue of three beats, and the crossbar grants a beat only if the queue has room for the worst case of every beat in the bank's pipeline (two for a last beat, one otherwise). The RTL counts two only for a clean last beat with LF, the only kind that can make two. The models pass with three entries, and in a separate run with four, the design's size (one bank in 119 s, two banks in 162 s, two banks per beat in 168 s). The design takes four for line rate, as the specification states.
+     - A last beat can make two egress beats (a residue of 9 bytes and a last beat of 16 give 16 and 9), and banks meet at the egress port. Each bank has an egress queue of three beats, and the crossbar grants a beat only if the queue has room for the worst case of every beat in the bank's pipeline (two for a last beat, one otherwise). The RTL counts two only for a clean last beat with LF, the only kind that can make two. The models pass with three entries, in separate runs with four (one bank in 119 s, two banks in 162 s, two banks per beat in 168 s), and with five, the design's size (one bank, 18,063,228 states in 143 s on two threads). The design takes five, so that such beats reach one bank in every cycle at line rate and within the latency budget, as the specification states.
    * - M11
      - The bank sets SOP on the first beat of an SDU that leaves, so the row must tell whether that beat has left. The row has no state field. Bit 7 is set once the first beat has left, and bits 6:3 count 0 to 15 residue bytes. A row whose bit 7, count and bit 8 are all zero is closed, and one with bit 8 set and bits 7:3 zero discards until LF. Every other row is open. Bit 8 belongs to the residue, which is empty in both codes. An open SDU always holds a residue byte or has sent a beat, because the parser drops frames with PLI 0, so it never shows either code. The pipeline model asserts this on every context that it keeps (check ``bank_empty_fragment`` lets a fragment carry no byte).
 

@@ -530,14 +530,16 @@ or a discarded beat before LF), so such beats go at one a cycle. Back-to-back
 beats of one row take the row from the write stage and need no read, so a beat of
 the row that the bank took in the cycle before is taken in any cycle; the earlier
 beat's write is then dropped, since the later one writes the row again, and the
-port is free for a read. The beats of one fragment therefore go at one a cycle. A beat
-is granted only when the bank's four-entry egress queue has room for every beat in
-its pipeline, because a last beat can make two egress beats. All fragments of an
-SDU must come from one ONU, the owner of its Port-ID, and arrive on one lane,
-because the loss check follows that lane's count and that ONU's losses. After a core
-reset the bank writes all 256 rows closed before ``lane_ready`` rises, because
-neither the SRAM's power-up contents nor a context from before the reset may be
-continued.
+port is free for a read. The beats of one fragment therefore go at one a cycle.
+
+A beat is granted only when the bank's five-entry egress queue has room for every
+beat in its pipeline, counting two for a clean LF last beat, because such a beat can
+make two egress beats. The fifth entry lets such beats come in every cycle while one
+egress beat waits. All fragments of an SDU must come from one ONU, the owner of its
+Port-ID, and arrive on one lane, because the loss check follows that lane's count
+and that ONU's losses. After a core reset the bank writes all 256 rows closed before
+``lane_ready`` rises, because neither the SRAM's power-up contents nor a context from
+before the reset may be continued.
 
 The ordering of these rules was model-checked before the RTL. The models, what
 they leave out and their counterexamples are described in the reassembly ordering
@@ -829,9 +831,10 @@ last entry by a cycle. A parser stops while the hold pool is full, which happens
 when a codeword full of short SDUs leaves more last beats than the pool holds
 before its flag is known. A context bank takes a new row's beat only in a cycle
 without a write, but takes a beat of the row that it took in the cycle before in
-any cycle, since that beat needs no read. The latency simulation reads at most 118
-cycles at t = 16 for codewords full of short SDUs, 112 for mixed traffic and 92 at
-t = 8.
+any cycle, since that beat needs no read. The latency simulation reads at most 120
+cycles at t = 16 for codewords full of 1- to 4-byte SDUs on eight Port-IDs of one
+bank, 119 with the Port-IDs spread over the banks, 115 for short SDUs, 112 for mixed
+traffic and 92 at t = 8.
 
 Sustained throughput is four lanes at HI with no loss, 39.8 Gb/s at least as
 measured by the workload run. No codeword is dropped while, on every lane,
