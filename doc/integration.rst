@@ -339,12 +339,13 @@ checked for duty distortion at SS and FF.
 Resets
 ------
 
-All resets are active low, asserted asynchronously and released through a two-stage
-``reset_sync`` in each clock domain they reach, so each can come from a chip reset
-without synchronizers of its own. Each reset must be held low for at least 200 ns
-while all clocks run. That covers three LO cycles, a clock switch in progress (50 ns
-at most) and the synchronizers of every domain that the reset reaches. No port
-accepts a transfer while the logic behind it is in reset.
+All resets are active low and are released through a two-stage ``reset_sync`` in each
+clock domain they reach, so each can come from a chip reset without synchronizers of
+its own. A reset asserts without a clock in the domains that it resets as a whole,
+and through the synchronizer in a domain that keeps running. Each reset must be held
+low for at least 200 ns while all clocks run. That covers three LO cycles, a clock
+switch in progress (50 ns at most) and the synchronizers of every domain that the
+reset reaches. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1

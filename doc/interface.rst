@@ -722,10 +722,15 @@ Resets
 
 Each reset must be held low for at least 200 ns. That covers three LO cycles,
 a clock switch in progress (50 ns at most) and the two-stage synchronizers of every
-domain that the reset reaches. A reset asserts without a clock, and every register
-with a reset that it reaches takes its reset value at the next edge of its own
-clock and holds it until the reset ends. No port accepts a transfer until the
-logic behind it is out of reset.
+domain that the reset reaches. A reset asserts without a clock in the domains that
+it resets as a whole, and their registers take their reset values at the next edge
+of their own clock. Where a reset reaches a domain that keeps running (a lane reset
+at the partition's core half, a ring reset at the register file's half of the ring
+crossing, a core reset at the ring node's half), it first passes a two-stage
+synchronizer of that domain, so those registers take their reset values at the
+third edge of their clock after the reset asserts. Every register holds its reset
+value until the reset ends. No port accepts a transfer until the logic behind it is
+out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -739,9 +744,10 @@ logic behind it is out of reset.
        both sides and the lane logic restarts. Open windows are abandoned. After
        the release the four context banks are written closed (256 cycles), and only
        then do ``STATUS`` bit 4, ``lane_ready`` and ``dba_ready`` rise. Bytes of SDUs
-       open at the reset are never sent. A ring request in progress is answered if
-       the register file had already finished it, and otherwise gets no response.
-       It is never carried out after the reset ends.
+       open at the reset are never sent. A ring request in progress gets a response
+       only if the register file finished it before the reset, and it is never
+       carried out after the reset ends. A finished request can still go unanswered
+       when its acknowledge reaches the ring node in the same ring cycle as the reset.
    * - ``lane_rst_nN``
      - Resets lane N's domain, its clock mux (to HI) and both halves of its
        crossings. Its queued descriptors and open window are abandoned. The core
@@ -753,8 +759,9 @@ logic behind it is out of reset.
        progress is either carried out entirely or not at all, and gets no response.
        Register values are kept.
 
-A transfer that a port completes at the first clock edge after a reset asserts
-still counts as made before the reset. What a crossing
+A transfer that a port completes at the first clock edge after a reset asserts,
+or at the partition's core-side ports in the first three core edges after a lane
+reset alone asserts, still counts as made before the reset. What a crossing
 holds when a reset asserts is discarded on both sides and is never delivered
 after the reset. For a lane reset the loss item and ``LOSS_COUNT`` account for it,
 and a core reset empties everything downstream as well. A word that enters a

@@ -620,9 +620,17 @@ straight from the port, the pins of the two outer partitions had taken scan_clk 
 Registers use synchronous reset from a ``reset_sync`` in each domain, because
 ASAP7's scan flops have no asynchronous reset. The reset of each domain is also
 carried through its own ``reset_sync`` into the other domain of every crossing that
-it touches, so both halves of a crossing reset together. Valid and ready stay low
-on both sides until both report out of reset. The effect of each reset alone and
-the minimum length (200 ns) are given in the interface document.
+it touches, so both halves of a crossing reset together. A raw reset asserts
+without a clock only in a domain that it puts wholly into reset. Where the other
+domain keeps running, its ``reset_sync`` passes the assertion through its chain too
+(``ASYNC_ASSERT`` off), so the reset changes only at that domain's clock edges. These
+are the partition's core half under a lane reset, the register file's half of the
+ring crossing under a ring reset, and the ring node's half under a core reset. The
+register file resets its acknowledge a cycle after ``core_ready`` falls, so the ring
+node never sees that reset of the acknowledge before ``core_ready`` low, where it
+would look like an answer. Valid and ready stay low on both sides until both report
+out of reset. The effect of each reset alone and the minimum length (200 ns) are
+given in the interface document.
 
 The minimum length is set by the lane clock. A reset can find the lane mux in the
 middle of a switch, with the lane clock stopped. The mux's reset then clears the
@@ -630,8 +638,8 @@ LO enables at the next LO falling edge (12.9 ns at most) and sets the HI enables
 two HI falling edges later (6.4 ns), and the lane registers take their reset
 values at the first edge of the restarted clock (3.2 ns), about 23 ns in all.
 Three LO cycles take 38.6 ns. The 200 ns leave a wide margin: the sweep below
-passes with 50 ns resets and fails at 30 ns on the ring crossing and at 20 ns on
-every lane crossing.
+passes with 60 ns resets and fails at 50 ns on the ring crossing, where an answered
+request leaves after the reset ends, and at 20 ns on every lane crossing.
 
 The crossings unit bench sweeps each reset that reaches a crossing, at 200 ns,
 alone and together, across one transfer of that crossing. The reset asserts at
