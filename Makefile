@@ -12,7 +12,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CI_OUT ?= $(FLOW_BUILD)/ci
 
-.PHONY: all test ci ci-parts model-tests unit-tests bench-lane bench-top bench-reset-sweep bench-reset-sweep-bad \
+.PHONY: all test ci ci-parts model-tests unit-tests bench-lane bench-top bench-directed bench-reset-sweep bench-reset-sweep-bad \
         coverage-lane coverage-top mutants-lane mutants-top flow-ci equivalence-ci early-ci early-lane-ci early-top-ci \
         floorplan-ci own-checks-ci cases signoff signoff-lane signoff-top sims
 
@@ -20,7 +20,7 @@ all: lane_rx-place upstream_deframer-place
 
 # The landing checks, in order of cost. .ci/run runs the same parts side by side and refuses to
 # start when one of them is missing from its schedule.
-CI_PARTS := model-tests unit-tests bench-lane bench-top coverage-lane coverage-top mutants-lane mutants-top flow-ci \
+CI_PARTS := model-tests unit-tests bench-lane bench-top bench-directed coverage-lane coverage-top mutants-lane mutants-top flow-ci \
     floorplan-ci equivalence-ci early-lane-ci early-top-ci own-checks-ci
 test ci: $(CI_PARTS)
 
@@ -54,6 +54,11 @@ bench-reset-sweep:
 
 bench-reset-sweep-bad:
 	bash tests/unit/crossings/top_run.sh bad
+
+# Directed runs of the top bench beyond the twelve: dropped grants, a burst past its frame, a
+# silent ONU, PLI 0 with a high Port-ID and switches at the shortest lead
+bench-directed:
+	THREADS=$(THREADS) bash tests/directed/run.sh
 
 coverage-lane:
 	$(SIGNOFF) run signoff/lane_rx.toml --only coverage --out $(CI_OUT)/lane_rx_coverage -j $(THREADS)

@@ -161,13 +161,7 @@
       "+test=reset_core +seed=9",
       "+test=reset_ring +seed=10",
       "+test=reset_all +seed=11",
-      "+test=cases +seed=12",
-      "+test=drop_alloc +seed=13",
-      "+test=drop_disabled +seed=14",
-      "+test=long_burst +seed=15",
-      "+test=silent_onu +seed=16",
-      "+test=pli0_port +seed=17",
-      "+test=switch_lead +seed=18"
+      "+test=cases +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
