@@ -472,27 +472,29 @@ module header_parser
 
   // The late XGEM failure takes the first new count and the step's losses the rest. A new burst
   // compares every record with its ONU-ID here, so that a fragment start needs no comparator.
+  logic [9:0]      step_onu;
+  logic            step_hit;
+  logic            late_hit;
+  logic [2:0]      new_losses;
+  logic [2:0]      late_value;
+  logic [7:0][2:0] record_offset;
+
+  assign burst_onu_next = step.marker_start ? step.marker_onu : burst_onu;
+  assign step_onu = step.loss_marker ? step.marker_onu : burst_onu;
+  assign step_hit = step.loss_all || (step_onu == burst_onu_next);
+  assign late_hit = (burst_onu == burst_onu_next);
+  assign new_losses = 3'(step.losses) + 3'(loss_late);
+  assign late_value = loss_low[2:0] + 3'd1;
+
   always_comb begin
-    logic [9:0] step_onu;
-    logic       step_hit;
-    logic       late_hit;
-    logic [2:0] new_losses;
-    logic [2:0] offset;
-
-    burst_onu_next = step.marker_start ? step.marker_onu : burst_onu;
-    step_onu = step.loss_marker ? step.marker_onu : burst_onu;
-    step_hit = step.loss_all || (step_onu == burst_onu_next);
-    late_hit = (burst_onu == burst_onu_next);
-    new_losses = 3'(step.losses) + 3'(loss_late);
-
     for (int value = 0; value < 8; value++) begin
-      offset = 3'(value) - loss_low[2:0];
+      record_offset[value] = 3'(value) - loss_low[2:0];
       record_onu_next[value] = record_onu[value];
       record_all_next[value] = record_all[value];
       record_hit_next[value] = step.marker_start ? (record_all[value] || (record_onu[value] == burst_onu_next))
                                                  : record_hit[value];
-      if ((offset != 3'd0) && (offset <= new_losses)) begin
-        if (loss_late && (offset == 3'd1)) begin
+      if ((record_offset[value] != 3'd0) && (record_offset[value] <= new_losses)) begin
+        if (loss_late && (late_value == 3'(value))) begin
           record_onu_next[value] = burst_onu;
           record_all_next[value] = 1'b0;
           record_hit_next[value] = late_hit;
@@ -505,27 +507,31 @@ module header_parser
     end
   end
 
-  // Tag of a fragment that starts in this step, whose burst also had the late failure if any
+  // Tag of a fragment that starts in this step, whose burst also had the late failure if any.
+  // Every term has its own signal, because synthesis read an earlier form with variables
+  // declared in the block and a bit written at a computed index differently from simulation.
+  logic [7:0]      reached;
+  logic [7:0][2:0] held_distance;
+  logic [7:0][6:0] hit_terms;
+  logic [7:0]      tag_hits;
+
   always_comb begin
-    logic [7:0] reached;
-    logic [2:0] distance;
-
-    reached = record_hit;
-    if (loss_late) begin
-      reached[loss_low[2:0] + 3'd1] = 1'b1;
-    end
-
-    loss_tag.count = loss_now;
-    for (int held = 0; held < 8; held++) begin
-      distance = loss_now - 3'(held);
-      loss_tag.hits[held] = 1'b0;
-      for (int later = 1; later < 8; later++) begin
-        if (3'(later) <= distance) begin
-          loss_tag.hits[held] = loss_tag.hits[held] || reached[3'(held + later)];
-        end
-      end
+    for (int value = 0; value < 8; value++) begin
+      reached[value] = record_hit[value] || (loss_late && (late_value == 3'(value)));
+      held_distance[value] = loss_now - 3'(value);
     end
   end
+
+  always_comb begin
+    for (int held = 0; held < 8; held++) begin
+      for (int later = 1; later < 8; later++) begin
+        hit_terms[held][later - 1] = (3'(later) <= held_distance[held]) && reached[(held + later) % 8];
+      end
+      tag_hits[held] = |hit_terms[held];
+    end
+  end
+
+  assign loss_tag = {tag_hits, loss_now};
 
   // The register file reads the count a cycle late, as the high part takes the low part's
   // carry from a register. The low part and the context count stay exact.
