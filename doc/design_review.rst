@@ -115,7 +115,7 @@ Second review
      - A silent ONU advances its lane's loss count, so fragmented SDUs of every other ONU on the lane end with ``egr_error``.
      - medium
      - Each parser records which ONU each loss reached, as named by the grant of the burst that it cut, or the whole lane for a lane reset. A fragment ends its open SDU only for a loss of its own ONU or of the whole lane since the count in its context row, which keeps its format.
-     - reassembly unit bench, case ``onu_loss``. No top-level bench run covers it yet.
+     - reassembly unit bench, case ``onu_loss``, and the directed bench run ``test=silent_onu`` (``make bench-directed``)
    * - R18
      - Port-IDs that differ only in bits 15:10 share a context and are joined silently.
      - high

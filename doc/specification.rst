@@ -705,7 +705,11 @@ resets in all, at 0 to 36.3 ns after the end of a burst in steps of 3.3 ns, whic
 walks through every lane cycle of the lane pipeline and the FIFO and syndrome
 crossings at changing core phases. The sign-off command takes at most twelve
 bench runs, so this run stands outside it as ``make bench-reset-sweep``, which
-builds and runs the bench as that command does. Each bench has bad inputs that it
+builds and runs the bench as that command does. So do six directed runs (``make
+bench-directed``): grants dropped at allocation 129 and on a disabled lane, a burst
+that runs about 3,000 HI words into the next frame, a silent ONU beside another ONU's
+fragmented SDU, PLI 0 frames with Port-IDs over 1023, and rate switches in both
+directions at the 32-word lead. Each bench has bad inputs that it
 must fail on: a descriptor crossing that shows an entry before both halves are
 ready, resets of 10 ns, a ring node whose crossing reset takes the ring reset
 alone, and, for the top-level run, a lane partition whose core half takes
