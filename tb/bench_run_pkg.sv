@@ -2329,9 +2329,10 @@ package bench_run_pkg;
     endtask
 
     // The next plan's grants, one for each of the current plan's last windows. The aim follows
-    // the RTL's latencies: a window pops five lane cycles after its last PHY word, and a grant
-    // reaches the queue at the third lane edge after the crossing takes it, three core cycles
-    // after acceptance. The offsets shift the aim by up to two lane cycles.
+    // the RTL's latencies: a window pops at its delimiter match, five lane cycles after the PHY
+    // word that holds the delimiter's last bit, and a grant reaches the queue at the third lane
+    // edge after the crossing takes it, three core cycles after acceptance. The offsets shift
+    // the aim by up to two lane cycles.
     task timed_grants(frame_plan_c current, frame_plan_c next, int offsets[$]);
       int first;
       first = current.bursts[0].size() - next.bursts[0].size();
@@ -2339,6 +2340,7 @@ package bench_run_pkg;
         burst_c target;
         burst_c b;
         logic [63:0] word;
+        int match_word;
         real pop;
         bit on_time;
         target = current.bursts[0][first + k];
@@ -2346,7 +2348,9 @@ package bench_run_pkg;
         while (!target.built) begin
           #20;
         end
-        pop = target.seg_time + (target.seg_data.size() + 4 + offsets[k]) * HI_NS;
+        match_word = target.lead_before + target.lead_after + target.extra_words +
+                     (target.bit_offset + 32 * target.delimiter_words() - 1) / 32;
+        pop = target.seg_time + (match_word + 5 + offsets[k]) * HI_NS;
         word = grant_word(0, 1'b1, 1'b1, b.allocs[0], b.start, b.onu_id);
         b.sent_grants.push_back(word);
         timed_grant(word, pop - 2.5 * HI_NS - 3.0 * core_period, on_time);
