@@ -1118,7 +1118,7 @@ package bench_run_pkg;
           aligned_percent = 100;
           forced_switch = 4'b1100;
           forced_switch_frame = 3;
-          sweep_frames = 4;
+          sweep_frames = 8;
           sweep_thresholds = '{14, 6, 11, 2};
           make_sources(2, 2, 3, -1);
           for (int lane = 0; lane < 2; lane++) begin
@@ -2040,6 +2040,9 @@ package bench_run_pkg;
     // next bit offset of a shuffled round, with exactly threshold errors, or one or two more so
     // that it must be missed, behind near misses in the searched preamble. Sixteen bursts a lane
     // a frame also keep the grant queues full while the next frame's grants wait for room.
+    // Rounds from sweep_random_rounds on are all found, and at HI with a threshold of 4 to 14
+    // they split their errors over the halves, layouts 1 and 2 in turn, so that every offset
+    // sees both.
     int sweep_frames = 0;
     bit scan_freeze_runs = 1'b0;
     int sweep_bursts = 16;
@@ -2048,9 +2051,12 @@ package bench_run_pkg;
     logic [3:0] sweep_rates = 4'hF;
     bit sweep_active = 1'b0;
     int sweep_offsets [4][$];
+    int sweep_taken [4] = '{0, 0, 0, 0};
+    int sweep_random_rounds = 2;
     int sweep_found [4] = '{0, 0, 0, 0};
 
     function int sweep_offset(int lane);
+      sweep_taken[lane]++;
       if (sweep_offsets[lane].size() == 0) begin
         for (int i = 0; i < 32; i++) begin
           sweep_offsets[lane].push_back(i);
@@ -2082,7 +2088,13 @@ package bench_run_pkg;
         for (int i = 0; i < sweep_bursts; i++) begin
           burst_c b;
           int kind;
-          kind = chance(12) ? BURST_BAD_DELIMITER : BURST_NORMAL;
+          int round;
+          round = sweep_taken[lane] / 32;
+          if (round < sweep_random_rounds) begin
+            kind = chance(12) ? BURST_BAD_DELIMITER : BURST_NORMAL;
+          end else begin
+            kind = BURST_NORMAL;
+          end
           if (world.search_words[lane] == 0) begin
             kind = BURST_MISSING;
           end
@@ -2092,6 +2104,10 @@ package bench_run_pkg;
             b.delimiter_errors += chance(80) ? 1 : 2;
           end else if (kind == BURST_NORMAL) begin
             sweep_found[lane]++;
+          end
+          if (round >= sweep_random_rounds && sweep_rates[lane] && world.threshold[lane] >= 4 &&
+              world.threshold[lane] <= 14) begin
+            b.error_split = 1 + round % 2;
           end
           b.bit_offset = sweep_offset(lane);
           b.near_misses = 1'b1;

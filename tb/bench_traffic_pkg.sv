@@ -201,6 +201,7 @@ package bench_traffic_pkg;
     int size_mode;
     int cw_force[$];
     int delimiter_errors;
+    int error_split;
     bit near_misses;
     int lead_before;
     int lead_after;
@@ -233,6 +234,7 @@ package bench_traffic_pkg;
       bip_bad = 1'b0;
       size_mode = -1;
       delimiter_errors = 0;
+      error_split = 0;
       near_misses = 1'b0;
       built = 1'b0;
       stress = 1'b0;
@@ -1062,6 +1064,27 @@ package bench_traffic_pkg;
       end
     endfunction
 
+    // Bit errors split over the two halves of the HI pattern: 4 to 7 in bits 27:14 of the low
+    // half and the rest in bits 13:0 of the high half (layout 1), or the other way round
+    // (layout 2). The correlator counts each half as bits 13:0 and 28, bits 27:14 and 29, then
+    // bits 30 and 31, so one count of each half reaches its bit 2 while its partner is zero.
+    function void split_bits(ref logic [63:0] pattern, input int layout, input int errors);
+      int first_count;
+      int places[$];
+      first_count = rand_range((errors > 11) ? errors - 7 : 4, (errors < 7) ? errors : 7);
+      for (int i = 0; i < 14; i++) begin
+        places.push_back(i);
+      end
+      places.shuffle();
+      for (int i = 0; i < first_count; i++) begin
+        pattern[((layout == 1) ? 14 : 0) + places[i]] ^= 1'b1;
+      end
+      places.shuffle();
+      for (int i = 0; i < errors - first_count; i++) begin
+        pattern[((layout == 1) ? 32 : 46) + places[i]] ^= 1'b1;
+      end
+    endfunction
+
     // Preamble, delimiter at the bit offset, scrambled FEC stream
     function void build_segment(burst_c b, byte unsigned fec[$]);
       byte unsigned scrambled[];
@@ -1121,7 +1144,9 @@ package bench_traffic_pkg;
         end
         delimiter_start = stream.size();
         pattern = delimiter[lane];
-        if (b.kind == BURST_BAD_DELIMITER || (attempt < 60 && b.delimiter_errors > 0)) begin
+        if (b.kind != BURST_BAD_DELIMITER && attempt < 60 && b.error_split != 0) begin
+          split_bits(pattern, b.error_split, b.delimiter_errors);
+        end else if (b.kind == BURST_BAD_DELIMITER || (attempt < 60 && b.delimiter_errors > 0)) begin
           flip_bits(pattern, pattern_bits, b.delimiter_errors);
         end
         for (int i = 0; i < pattern_bits; i++) begin
