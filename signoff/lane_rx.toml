@@ -103,8 +103,8 @@ reason = "the FIFO entry's tag sits in fifo_tag[15:8]; bits 7:0 are spare and re
 
 [[allow]]
 what = "unread_input"
-names = ["desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
-reason = "a descriptor fills desc_data[51:0] (start, FS words, ONU, grant-table row, rate and frame); bits 63:52 are spare and the top drives them low"
+names = ["desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "a descriptor fills desc_data[52:0] (start, FS words, ONU, grant-table row, rate, frame and the dropped mark); bits 63:53 are spare and the top drives them low"
 
 # Scan flops and chains come in after synthesis
 [[inserted]]
