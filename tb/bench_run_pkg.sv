@@ -219,7 +219,11 @@ package bench_run_pkg;
       forever begin
         lane_edge(lane, (high > 0) ? rate : cdr_rate[lane]);
         #0.2;
-        if (bus.phy_cdr_rst[lane] === 1'b1) begin
+        // The output holds its power-up value until the first lane edge in a reset, and is low
+        // in a reset from then on, so nothing seen in a reset is a pulse
+        if (!pin_lane_rst_n[lane] || !pin_core_rst_n) begin
+          high = 0;
+        end else if (bus.phy_cdr_rst[lane] === 1'b1) begin
           if (high == 0) begin
             rate = cdr_rate[lane];
           end
