@@ -3,9 +3,10 @@
 source flow/load.tcl
 
 # Outline
-# The core holds the cells at 53% once every DFFHQN has become its scan twin, 1.1 times as tall
-# as wide. The tree, the repairs and the scan chains add about 9% of cell area, so the routed
-# partition ends near the plan's 58% (a start at 58% ended at 62.8%).
+# The core is the one frozen at RTL freeze, 73.926 x 81.540 um. It was sized for the cells at
+# 53% once every DFFHQN has become its scan twin, 1.1 times as tall as wide, and the tree, the
+# repairs and the scan chains add about 9% of cell area, so the routed partition ends near
+# the plan's 58%. The cell area is printed against it.
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -15,12 +16,8 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set utilization 0.53
-set aspect 1.1
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {$site_width * ceil(sqrt($cell_area / $utilization / $aspect) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_width * $aspect / $row_height)}]
+set core_width 73.926
+set core_height 81.540
 
 # A margin of four rows round the core carries the pin escapes
 set margin 1.08
