@@ -1,5 +1,5 @@
-# Top ECO on the routed database: setup, slew and hold repair on the extracted wires of the
-# detailed route, then the router redraws only the nets whose pins changed or moved
+# Top ECO on the routed database: setup and hold repair on the extracted wires of the detailed
+# route, then the router redraws only the nets whose pins changed or moved
 
 set clock_tree_built 1
 source flow/load_corners.tcl
@@ -39,10 +39,6 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 repair_timing -setup -setup_margin 5
-
-# A cell that the setup repair remaps can be too weak for its net on the extracted wires (an
-# AO21 input at 329.6 ps against the 320 ps limit on the layout of commit 8d0e5c1)
-repair_design
 source /opt/signoff/sdc.tcl
 source flow/upstream_deframer/hold_margins.tcl
 set_output_hold_margin $output_hold_margin

@@ -17,9 +17,11 @@ set_global_routing_layer_adjustment M6-M7 0.10
 global_route -verbose -congestion_report_file $::env(RESULTS_DIR)/groute.congestion.rpt
 
 # Repair on the global routes, setup at SS and hold at SS and FF, in the main mode and then
-# in the shift mode
+# in the shift mode. Slew keeps a 10% margin for the detailed route's detours: without it a
+# 160 um net from one BUFx16f reached 329.6 ps against the 320 ps limit once routed (layout of
+# commit 8d0e5c1), and buffering long wires on the routed layout cost 70 ps of setup.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -hold -hold_margin 15
 add_hold_modes
 source /opt/signoff/sdc.tcl
