@@ -57,7 +57,7 @@ First review
      - The latency figure was not defined for bytes that wait for a later codeword, and the FIFO read port is invisible to the bench.
      - high
      - The figure ends at the last beat that the codeword completes, and the project's latency simulation watches the FIFO read port.
-     - ``make sim-latency``: 120 cycles at t = 16 for codewords of short SDUs on one bank, 92 at t = 8
+     - ``make sim-latency``: 120 cycles at t = 16 for codewords of short SDUs on one bank, 95 at t = 8
    * - R9
      - A HEC failure drops an SDU's last fragment, and the next SDU of that Port-ID is appended to it without an error.
      - medium
@@ -135,7 +135,7 @@ Second review
      - A codeword of 13 short SDUs holds 13 EOP beats until the flag at cycle 109, and the last leaves at about 124.
      - medium
      - The corrector counts roots at 16 positions a cycle ahead of the correction, so the flag is known by entry 16.
-     - ``make sim-latency``: 115 cycles at t = 16 for short SDUs and 120 with their Port-IDs on one bank, with the hold pool of six entries that takes the later beats of a pooled Port-ID, its head sent to the crossbar beside the lanes, a fragment's beats taken at one a cycle and a five-entry bank egress queue
+     - ``make sim-latency``: 116 cycles at t = 16 for short SDUs and 120 with their Port-IDs on one bank, with the hold pool of six entries that takes the later beats of a pooled Port-ID, its head sent to the crossbar beside the lanes, a fragment's beats taken at one a cycle and a five-entry bank egress queue
    * - R22
      - A burst-start or lost marker carries the descriptor's rate and ``fs_words`` across the lane FIFO, and no unit at the top reads them (two mutant survivors in the codeword packer).
      - low

@@ -845,8 +845,8 @@ before its flag is known. A context bank takes a new row's beat only in a cycle
 without a write, but takes a beat of the row that it took in the cycle before in
 any cycle, since that beat needs no read. The latency simulation reads at most 120
 cycles at t = 16 for codewords full of 1- to 4-byte SDUs on eight Port-IDs of one
-bank, 119 with the Port-IDs spread over the banks, 115 for short SDUs, 112 for mixed
-traffic and 92 at t = 8.
+bank, 119 with the Port-IDs spread over the banks, 116 for short SDUs, 114 for mixed
+traffic and 95 at t = 8.
 
 Sustained throughput is four lanes at HI with no loss, 39.8 Gb/s at least as
 measured by the workload run. No codeword is dropped while, on every lane,
