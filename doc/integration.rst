@@ -10,12 +10,11 @@ packet buffer, also on the north edge. The configuration controller reaches it o
 the register ring on the west edge.
 
 The layouts below come from one ``make signoff`` in a clean checkout of commit
-dbb9c38, the commit of release 1.0, as the run record 'Clean sign-off run and release
-1.0' describes them. The partition's layout is byte for byte that of commit 8a766d4,
-and the top's that of every clean run since commit 846e487. In that run both levels
-passed the sign-off command with its release bars (SIGNOFF PASS), and every one of the
-project's own checks and simulations passed. The hand-off views are taken from these
-layouts.
+138a3f1, release 1.0 with the mends that the run record 'Mends after release 1.0'
+describes. In that run the partition passed the sign-off command (SIGNOFF PASS) and
+the top passed every item but its size, which misses the locked limit and stands on
+the pending list (SIGNOFF OPEN), so the block is not signed off. Every one of the project's own checks and simulations passed but the top's scan shift simulation, which had not finished at its time-out (see Test). The
+hand-off views are taken from these layouts.
 
 Hand-off views
 --------------
@@ -263,43 +262,42 @@ each clock port, to every register and SRAM, partitions included:
      - chip tree may add at SS (ps)
    * - ``core_clk``
      - hi, lo
-     - 390.2
-     - 236.3 (top's registers and SRAMs)
+     - 373.2
+     - 219.5 (top's registers and SRAMs)
      - 560
-     - 169.8
+     - 186.8
    * - ``lane_hi0`` to ``lane_hi3``
      - hi
-     - 302.8, 327.4, 332.1, 306.4
-     - 179.3, 194.9, 196.5, 181.7
+     - 291.8, 313.6, 325.0, 296.6
+     - 173.6, 187.1, 193.8, 176.3
      - 400
-     - 97.2, 72.6, 67.9, 93.6
+     - 108.2, 86.4, 75.0, 103.4
    * - ``lane_lo0`` to ``lane_lo3``
      - lo
-     - 302.6, 325.5, 331.8, 307.4
+     - 292.9, 316.9, 323.9, 297.4
      - not read
      - 400
-     - 97.4, 74.5, 68.2, 92.6
+     - 107.1, 83.1, 76.1, 102.6
    * - ``ring_clk``
      - hi, lo
-     - 144.2 (top's flow report)
-     - 91.3
+     - 152.8 (top's flow report)
+     - 94.9
      - none
      -
    * - ``scan_clk``
      - shift
-     - 467.3 (mean)
-     - 258.9 (mean)
+     - not read on these layouts
+     - not read
      - none
      -
 
 The SS figures of ``core_clk`` and the lane clocks are from the project's flat check
-of insertion and skew (``make check-insertion``) in the run record 'Clean sign-off
-run and release 1.0'. The FF figures, and ``ring_clk``,
+of insertion and skew (``make check-insertion``) in the clean ``make signoff`` of
+commit 138a3f1 (run record 'Mends after release 1.0'). The FF figures, and ``ring_clk``,
 are from the routed levels' own clock reports (``final.clocks.rpt`` of the top and the
 partition, main mode ``hi``); a lane's figure at FF adds the top's wire to the
-partition (26.4 to 43.6 ps) to the partition's tree with its mux (152.9 ps), so it is
-not a flat figure. The ``scan_clk`` figures are the mean arrival over the registers
-from the top's sign-off run in the same record (333.3 ps at TT).
+partition (26.5 to 46.7 ps) to the partition's tree with its mux (147.1 ps), so it is
+not a flat figure. The ``scan_clk`` arrival was not read on these layouts.
 ``clock_tree_delays.txt`` in the hand-off gives the views' own clock tree arcs for
 every mode and corner, without a driving cell.
 
@@ -326,11 +324,11 @@ source's falling edge, and enables a source only after the other's enable has be
 seen low, so the output never shows a phase under 1.6 ns. A switch stops the lane
 clock for at most 50 ns (up to 33.5 ns in the rate-switch simulations of the
 partition and of the routed top). The
-HI half period is 1,607.5 ps, only 7.5 ps above that floor. The mux adds +4.9 ps of
-duty error at SS (+0.6 ps at FF), from the partition's clock report, and the
-rate-switch simulation of the routed top read a shortest phase of 1.6009 ns at SS with
-ideal clocks at the block's pins (run record 'Clean sign-off run and release 1.0').
-The chip therefore has about 0.9 ps left for the duty
+HI half period is 1,607.5 ps, only 7.5 ps above that floor. The mux adds +5.3 ps of
+duty error at SS (+0.7 ps at FF), from the partition's clock report, and the
+rate-switch simulation of the routed top read a shortest phase of 1.6004 ns at SS with
+ideal clocks at the block's pins (run record 'Mends after release 1.0').
+The chip therefore has about 0.4 ps left for the duty
 distortion of each ``lane_hiN`` at the pin, the PHY's and its own wire's together: the
 low phase at the pin must not be shorter than the high phase by more than that. The
 route from the PHY to ``lane_hiN`` should use buffers with matched rise and fall and be
@@ -423,10 +421,11 @@ These rules hold:
   Registers).
 
 The rate-switch simulation of the routed top, with the four partitions inside,
-switches each lane eight times under burst traffic in runs of 36,681 (SS) and 36,711
-(FF) core cycles and passes at both corners: no mux phase under 1.6 ns (1.6009 ns at
-SS, 1.6036 ns at FF) and all 32 first bursts after a switch exact (run record 'Clean
-sign-off run and release 1.0').
+switches each lane eight times under burst traffic, each window at the new rate 32 HI
+words after the previous window ends, in runs of 37,681 (SS) and 39,991 (FF) core
+cycles and passes at both corners: no mux phase under 1.6 ns (1.6004 ns at SS,
+1.6037 ns at FF) and all 32 first bursts after a switch exact (run record 'Mends after
+release 1.0').
 
 DBA and egress
 --------------
@@ -482,27 +481,29 @@ chain.
      - flops each
      - note
    * - 0 to 7 (top)
-     - 2,642 or 2,643
+     - 2,817 or 2,818
      - chain 7 ends in the ring domain behind one lockup latch
    * - 8 to 39 (partitions)
-     - 478 or 479
+     - 481 or 482
      - the first chain of each partition (8, 16, 24, 32) holds one lockup latch
 
 Every chain inverts once per flop, because ASAP7's scan flop has only an inverted
 output, so the pattern that leaves a chain depends on its length's parity, which
 ``scan/LEVEL_chains.txt`` gives. The scan shift simulation on the final netlists shifts
-a pattern through all 40 chains in 2,803 cycles (run record 'Clean sign-off run and
-release 1.0').
+a pattern through the partition's eight chains in 642 cycles; the top's, 2,978 cycles
+through all 40 chains, had not finished at its time-out in the clean run of commit
+138a3f1, so the top's chains are not yet shown to shift (run record 'Mends after release
+1.0').
 
 At chip level the two copies' chains can be joined across the channel, each of port 0's
-``scan_out[k]`` to port 1's ``scan_in[k]``. That gives 40 chip chains with 5,286 shift
-cycles, limited by the top's chains. Kept apart, the 80 chains shift in 2,643 cycles.
+``scan_out[k]`` to port 1's ``scan_in[k]``. That gives 40 chip chains with 5,636 shift
+cycles, limited by the top's chains. Kept apart, the 80 chains shift in 2,818 cycles.
 Where the chip has fewer scan pins, the partition chains are the ones to join with
-each other (five of them make 2,395 flops), which keeps the shift at 2,643 cycles, but
+each other (five of them make 2,410 flops), which keeps the shift at 2,818 cycles, but
 that needs wires from the east edge back to the west edge. Each joint between the copies
 should have a lockup latch clocked by the chip's ``scan_clk`` on the port 0 side,
 because each copy takes ``scan_clk`` at its own insertion (443 to 613 ps inside the
-block at SS, from the ``shift`` view).
+block at SS on release 1.0's ``shift`` view, not read again on these layouts).
 
 Power
 -----

@@ -27,7 +27,10 @@ global route ended with 55 gcell edges over the adjusted capacity (87 for its tr
 and none short of tracks, and the router left no DRC violation. For the top of 'Clean
 sign-off run and release 1.0', worst hold at FF is +15.0 ps, the global route ended
 with 87 gcell edges over the adjusted capacity and none short of tracks, and the
-router left no DRC violation. The record of each run is the file named in the first
+router left no DRC violation. For those of 'Mends after release 1.0', worst hold at FF
+is +10.2 ps (partition) and +14.2 ps (top), the top's global route ended with 282 gcell
+edges over the adjusted capacity and none short of tracks, and the router left no DRC
+violation at either level. The record of each run is the file named in the first
 column.
 
 .. list-table::
@@ -259,3 +262,20 @@ column.
      - 0.0
      - 161,429
      - 21,427
+   * - ``r16_mends_after_release``
+     - lane_rx
+     - clean ``make signoff`` with ``--record`` (SIGNOFF PASS), mends after release 1.0
+     - 138a3f1
+     - +155.8
+     - 0.0
+     - 22,652
+     - 3,439
+   * - ``r16_mends_after_release``
+     - upstream_deframer
+     - clean ``make signoff`` with ``--record`` (SIGNOFF OPEN, size pending), mends
+       after release 1.0
+     - 138a3f1
+     - +27.1
+     - 0.0
+     - 161,426
+     - 22,182

@@ -20,125 +20,140 @@ in its own colour, and `doc/images/lane_rx_final.png` the routed partition.
 
 ## Status
 
-**Not signed off: the top misses its size limit.** The top's own cells (105,570 at
+**Not signed off: the top misses its size limit, and its scan shift simulation did not
+finish.** The top's own cells (111,956 at
 sign-off) are over the locked limit of 40,000 (60,000 by the sign-off command's rule),
-and the block places about 250,800 cells against the requirements' 116,000, so
+and the block places about 252,000 cells against the requirements' 116,000, so
 `signoff/pending` lists the top's `size` check and the design is not signed off while
-that row stands. Release 1.0 (commit dbb9c38) was judged against a limit raised to
-212,000: one `make signoff` from a clean checkout of that commit, with an empty build
-folder, 4 layout threads and `--release` passed to both sign-off runs, gave SIGNOFF PASS
-lane_rx: 28 passed and SIGNOFF PASS upstream_deframer: 30 passed, and every one of the
-project's own checks and simulations passed on the same routed databases (`make
-signoff: every part passed`, 5,799 s). The earlier clean runs, each of which built
-the same two layouts: in the first (846e487) the top failed `levels`, because the
-target started the top's sign-off run before the partition's had ended (fixed in
-commit 557f745); the second lost the top's run to the out-of-memory killer; the third
-and sixth ended when the machine was replaced; the fourth (89de86c) failed the top's
-`record` alone, since the first run had recorded the top's power without the
-partitions (corrected in commit 80240e8); the fifth (80240e8) passed both levels but
-lost the top's scan shift simulation to its time-out (one simulator thread since
-commit 67bb04c); the seventh was stopped because its clone lay where the sign-off
-command found no locked limits to compare. The run record 'Clean sign-off run and
-release 1.0' gives them all.
+that row stands. One `make signoff` from a clean checkout of commit 138a3f1, with an
+empty build folder, 4 layout threads and `--record`, ended:
 
-Figures below come from the release run at commit dbb9c38 unless a row names another
-source. The commits from the first clean run (846e487) to dbb9c38 change the order of
-the `make signoff` target, the scan shift's thread count, the sign-off record and
-documents, not the flow. Figures of the top that pass through an SRAM rest on the
-kit's typical-only SRAM views, and the top's sign-off sees the partitions through
-their abstracts, so they are estimates (marked *est.*).
+    SIGNOFF PASS lane_rx: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN upstream_deframer (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+    make signoff: failed in top-sign-off (the make errors above name the parts)
+
+It took 5,579 s: the layouts 888 s, the partition's sign-off run to 1,298 s, the top's
+beside the scan shift and the simulations of the flow's netlists to 5,275 s, and the
+checks with the top's rate-switch runs to 5,579 s. The `top-sign-off` step failed on
+the top's scan shift simulation alone, which had not finished at its 3,600 s time-out
+(one simulator thread; release 1.0's took 521 s). `signoff/pending` lists it, and its
+cause is not found. Every other project check and simulation passed on the same routed
+databases. The check lines of both levels are in
+`runs/excerpts/`.
+
+The design is release 1.0 (commit dbb9c38) with eight mends to its RTL, each but the
+reset crossings' with a test that fails on the release RTL (the run record 'Mends after release 1.0'): a window at
+the other rate is switched to at the documented lead of 32 HI words, a burst whose
+grants are dropped records a loss, grant-table rows are not rewritten under a burst
+that runs past its frame, a loss ends only the SDUs of its own ONU (review row R17),
+short SDUs on one bank stay within 120 cycles, PLI 0 frames are not counted in
+`PORTID_DROPPED`, resets reach domains that keep running only at their own clock
+edges, and `phyN_cdr_rst` changes only at lane clock edges. Both levels went through
+the whole flow again inside their frozen outlines. Release 1.0 itself was judged
+against a top cell limit raised to 212,000, under which it passed at both levels.
+
+Figures below come from that run at commit 138a3f1 unless a row names another source.
+Figures of the top that pass through an SRAM rest on the kit's typical-only SRAM
+views, and the top's sign-off sees the partitions through their abstracts, so they are
+estimates (marked *est.*).
 
 Closed work:
 
 - specification, interface, integration notes and the design review table
 - the Python reference model with known-answer cases, and the Murphi ordering models
-- the full RTL of both levels, with scan chains stitched by location (40 chains)
-- the self-checking testbench (twelve runs and a reset sweep), its coverage and its
-  mutants, in CI; the mutants that it does not catch cannot be seen at the ports, for
-  the reasons in the run records 'Bench checks for the lane units' surviving mutants'
-  and 'Mutants of the decoder and the reassembly'
+- the full RTL of both levels, with scan chains stitched by location (40 chains), and
+  the eight mends after release 1.0
+- the self-checking testbench (twelve runs, a reset sweep and six directed runs), its
+  coverage and its mutants, in CI; the mutants that it does not catch cannot be seen at
+  the ports, for the reasons in the run records 'Bench checks for the lane units'
+  surviving mutants', 'Mutants of the decoder and the reassembly' and 'Mends after
+  release 1.0', except one (open, below)
 - the reset sweep of every crossing between clocks, in a unit bench and in one run of
   the top-level testbench (no fault found)
-- the delimiter search's reach before the window, settled in the specification from
-  the window's opening tolerance and checked by the lane bench and the model
 - constraints of both levels in `hi`, `lo` and `shift`
 - the flow of both levels to GDS, with the partition's views (both lane sources) from
   its routed layout, and an ECO stage on the top's routed database
 - the project's own checks and simulations, each seen to fail on a bad input, the
-  rate switch on the routed top among them
-- one `make signoff` from a clean checkout with `--release`: SIGNOFF PASS at both
-  levels and every project check and simulation passing (release 1.0)
+  rate switch on the routed top among them, at the 32-word lead in both directions (the
+  top's scan shift aside, below)
 - the hand-off views (`make handoff`) and the integration notes
 
-Open (none of these is a sign-off item; each is a known limitation of release 1.0):
+Open:
 
+- the top's size (pending): 111,956 own cells against 60,000, about 252,000
+  placed in the block against 116,000; the decoder and the reassembly follow from the
+  function (run record 'First synthesis: cells by unit')
+- the top's scan shift simulation (pending): it did not finish at its 3,600 s time-out
+  in the clean run, where release 1.0's took 521 s, and a rerun progressed unevenly
+  without reporting a chain; the cause is not found, and the partition's passes
+- one surviving mutant has no test: the hold pool's sixth entry with its flag wait stuck
+  at 1 (`hold_pool.sv` line 92) delays a beat that was placed without a flag wait until
+  its codeword's flag; in every run that flag was already known, and the case that would
+  show it (latency or a stream-queue drop) is not built
 - placement guidance: the placed top shows the decoder in the east end and the parsers
   with the stream queue in the west end, up to about 300 um from the SRAMs and pins
-  that they use, because the top's logic needs about 32,000 um2 at the placer's
-  density and the rows between the SRAMs hold about 21,000; timing passes through the
-  relay registers, and keeping them nearer needs a floorplan change
-- the mux output's shortest phase on the routed top is 1.6009 ns at SS, 0.9 ps above
-  its floor, as the HI half period is only 7.5 ps above it by design
-- the interface gives no shortest gap between two windows of a lane at the same
-  rate, and the frame timer assumes that the lane clock has no frequency offset
-  from 311.04 MHz; neither is checked
+  that they use; timing passes through the relay registers, and keeping them nearer
+  needs a floorplan change
+- the mux output's shortest phase on the routed top is 1.6004 ns at SS, as the HI
+  half period is only 7.5 ps above the 1.6 ns floor by design
+- the frame timer assumes that the lane clock has no frequency offset from 311.04 MHz,
+  which is not checked
 - the top's rate-switch runs allow timing-check violations at the scheduler's
   `synd_nonzero` and `examined_*` registers, on reasoning from the RTL, and the reset
   sweep's top-level run sweeps lane resets only
-- the marker's rate and `fs_words` fields, which no unit reads (review row R22), leave
-  the partition at its next RTL change
+- the marker's rate and `fs_words` fields, which no unit reads (review row R22), still
+  cross the lane FIFO
 - the sign-off command adds the 40 mW that the specification's limits give the SRAMs
   for the static drop to the 33.9 mW that their typical views give for the workload,
   so the top's power (an estimate) may count the SRAMs twice
+- weaknesses of the mends, found by reasoning or probes and listed in the run record
+  'Mends after release 1.0': eight or more losses on a lane between two fragments of an
+  SDU wrap the loss count, and only the last few are then checked; the grant-table guard
+  clears at a cut mark and leaves bursts whose start marker has not left the lane FIFO to
+  the 1,024-cycle hold; a refused window followed at once by a switched window at the
+  shortest lead can lose the second; after a lane reset alone the core half can see the
+  lane side's reset a core cycle before its own, which no constraint orders
 
 | target | specification | measured | source |
 |---|---|---|---|
 | testbench, twelve runs | all pass | all pass, sustained 39.813 Gb/s | sign-off `bench` of both levels |
-| reset sweep at every crossing | no word lost, duplicated or corrupted uncounted | 13 sweeps and the top run pass | `make unit-tests` (CI), `make bench-reset-sweep` |
-| line and branch coverage | 90% | passes at both levels | sign-off `coverage` |
-| mutants | 85% of 30 drawn, 70% of 20 in control | top 29 of 30 and 18 of 20, partition 28 of 30 and 17 of 20 | sign-off `mutants` |
-| setup, hold in the flow (partition, extracted) | 0 ps | +125.5 ps at SS, +12.2 ps at FF, all scenes | `final.timing.rpt` |
-| setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | +41.9 ps at SS, +15.0 ps at FF, all scenes | `final.timing.rpt` |
-| setup, hold at sign-off (partition) | 0 ps | +127.7 ps, +8.3 ps, every mode and corner (45 of 45 items) | sign-off `slack` |
-| setup, hold at sign-off (top), *est.* | 0 ps | +38.7 ps, +14.6 ps, every mode and corner (54 of 54 items) | sign-off `slack` |
-| flat timing across the hierarchy, *est.* | 0 ps | passes every mode and corner: setup +39.1 ps at SS (hi, lo), hold +13.4 ps at FF (hi, lo), +38.7 ps at SS and +11.9 ps at FF (shift) | `make check-flat-timing` |
-| core_clk insertion and skew across the hierarchy (SS, derate), *est.* | 560 ps, 100 ps | 390.2 ps, 34.5 ps | `make check-insertion` |
-| lane clock insertion and skew with the mux | 400 ps, 80 ps | 302.6 to 332.1 ps, 9.5 ps | `make check-insertion` |
-| mux output duty error (R13) | phases of 1.6 ns at least | +4.9 ps at SS, +0.6 ps at FF | `final.clocks.rpt` of the partition |
-| static drop, partition and top added (R12), *est.* | 2% per rail | VDD 0.97%, VSS 1.00%, both pass; top 0.76% and 0.77% (share 1.6%), partition 0.21% and 0.24% (share 0.4%) | `make check-ir-sum` |
-| power, sustained workload, hi, TT, *est.* | no limit | top 141.4 mW (SRAMs 73.9 mW, partitions 4 x 3.51 mW), partition 3.51 mW | sign-off `power` |
-| block size | about 116,000 placed cells and 12 SRAMs (24,000 a partition, 20,000 of the top's own) | **missed**: about 250,800 placed (161,429 at the top, 22,351 in each partition) | `final.def` of each level |
-| partition cells | 48,000 at most | 19,797 at synthesis | sign-off `size` |
-| top's own cells | 40,000 at most (60,000 by the sign-off rule) | **missed**: 1.0557e+05 with 16 macros, buffers and ties aside (pending) | sign-off `size` |
+| directed runs (dropped grants, a burst past its frame, a silent ONU, PLI 0, the switch lead) | all pass | all six pass | `make bench-directed` (CI) |
+| reset sweep at every crossing | no word lost, duplicated or corrupted uncounted | 13 unit sweeps and the top run pass | `make unit-tests` (CI), `make bench-reset-sweep` |
+| line and branch coverage | 90% | top 98.7% and 98.1%, partition 100% and 100% | sign-off `coverage` |
+| mutants | 85% of 30 drawn, 70% of 20 in control | top 28 of 30 and 19 of 20, partition 28 of 30 and 17 of 20 | sign-off `mutants` |
+| setup, hold in the flow (partition, extracted) | 0 ps | +155.8 ps at SS, +11.4 ps at FF, all scenes | `final.timing.rpt` |
+| setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | +27.1 ps at SS, +14.8 ps at FF, all scenes, no slew or capacitance violation | `final.timing.rpt` |
+| setup, hold at sign-off (partition) | 0 ps | +158.9 ps, +10.2 ps, every mode and corner (45 of 45 items) | sign-off `slack` |
+| setup, hold at sign-off (top), *est.* | 0 ps | +29.7 ps, +14.2 ps, every mode and corner (54 of 54 items) | sign-off `slack` |
+| flat timing across the hierarchy, *est.* | 0 ps | passes every mode and corner: setup +29.4 ps at SS (hi, lo), hold +13.3 ps at FF (every mode) | `make check-flat-timing` |
+| core_clk insertion and skew across the hierarchy (SS, derate), *est.* | 560 ps, 100 ps | 373.2 ps, 32.3 ps | `make check-insertion` |
+| lane clock insertion and skew with the mux | 400 ps, 80 ps | 291.8 to 325.0 ps, 10.4 ps | `make check-insertion` |
+| mux output duty error (R13) | phases of 1.6 ns at least | +5.3 ps at SS, +0.7 ps at FF | `final.clocks.rpt` of the partition |
+| static drop, partition and top added (R12), *est.* | 2% per rail | VDD 1.04%, VSS 1.06%, both pass; top 0.76% and 0.77% (share 1.6%), partition 0.27% and 0.29% (share 0.4%) | `make check-ir-sum` |
+| power, sustained workload, hi, TT, *est.* | no limit | top 143.2 mW (SRAMs 73.9 mW, partitions 4 x 3.48 mW), partition 3.48 mW | sign-off `power` |
+| block size | about 116,000 placed cells and 12 SRAMs (24,000 a partition, 20,000 of the top's own) | **missed**: 252,034 placed (161,426 at the top, 22,652 in each partition) | `make check-slvt` |
+| partition cells | 48,000 at most | 20,176 at synthesis | sign-off `size` |
+| top's own cells | 40,000 at most (60,000 by the sign-off rule) | **missed**: 1.1196e+05 with 16 macros, buffers and ties aside (pending) | sign-off `size` |
 | die area | 6,369 um2 (partition), 92,982 um2 (top) | 6,368.4 um2, 92,981 um2 | sign-off `goals` |
-| partition utilization | 55% to 58% | 56.6% routed | `make check-utilization` |
+| partition utilization | 55% to 58% | 57.1% routed | `make check-utilization` |
 | channels between partitions | 10 um at most | 4.27 to 4.41 um, no rows | `make check-channels` |
-| SLVT share | 28% at most | 0.1% partition, 9.6% top, 6.2% block | `make check-slvt` |
-| latency, last FIFO entry to egress | 120 cycles at most | 118 at t = 16 with short SDUs, 112 mixed; 92 at t = 8 | `make sim-latency` |
+| SLVT share | 28% at most | 0.2% partition, 15.0% top, 9.6% block | `make check-slvt` |
+| latency, last FIFO entry to egress | 120 cycles at most | 120 at t = 16 with short SDUs on one bank, 119 spread over the banks, 116 short, 114 mixed; 95 at t = 8 | `make sim-latency` |
 | four-state reset | no unknown control output | passes on RTL and both final netlists | `make sim-reset` |
-| rate switch on the routed partition | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6064 ns at FF, no error | `make sim-rate-switch` |
-| rate switch on the routed top, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6009 ns at SS, 1.6036 ns at FF; 32 of 32 first bursts exact, no loss counted | `make sim-rate-switch-top-ss`, `-ff` |
-| scan shift, 40 chains, final netlists | every chain shifts | all 40 pass (the top's 2,803 cycles) | `make scan-shift` |
-| CI | about 20 minutes | 12.3 minutes on 15 cores (736 s, 14 parts passing), in a fresh clone of commit dbb9c38 with an empty HOME and nothing beside it; 25.7 minutes at commit df66a91 with `CI_CORES=10`, beside a sign-off run's timing audits | `.ci/run` |
+| rate switch on the routed partition, window at the 32-word lead | no phase under 1.6 ns, no error | 1.6013 ns at SS, 1.6064 ns at FF, 32 of 32 first bursts exact at each corner | `make sim-rate-switch` |
+| rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6004 ns at SS, 1.6037 ns at FF; 32 of 32 first bursts exact at each corner, a loss counted only for the start-up grant to the disabled lane 0 | `make sim-rate-switch-top-ss`, `-ff` |
+| scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles); **the top's did not finish** at its 3,600 s time-out (pending) | `make scan-shift` |
+| CI | about 20 minutes | 17.7 minutes on 12 threads (`CI_CORES=12`), every part passing, in a fresh clone of commit d7762ca with an empty HOME, beside a scan shift simulation | `.ci/run` |
 
 ## Release 1.0
 
-Release 1.0 is the design at commit dbb9c38, of 26 December 2026, signed off at both
-levels. One `make signoff THREADS=4 SIGNOFF_SIDE=2 SIGNOFF_LANE_JOBS=12
-SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release` in a clean checkout of that commit, with
-an empty build folder, ended:
+Release 1.0 is commit dbb9c38, of 26 December 2026. One `make signoff` with `--release`
+in a clean checkout of that commit gave SIGNOFF PASS lane_rx: 28 passed and SIGNOFF PASS
+upstream_deframer: 30 passed in 5,799 s, with the top's cells held to a limit of 212,000;
+the run record 'Clean sign-off run and release 1.0' and the release note 'Release 1.0'
+in `doc/` give it in full. make still rebuilds it from that commit.
 
-    SIGNOFF PASS lane_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS upstream_deframer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    make signoff: every part passed
-
-It took 5,799 s: the layouts 1,032 s, the partition's sign-off run to 1,642 s, the
-top's beside the scan shift and the simulations of the flow's netlists to 5,492 s, and
-the checks with the top's rate-switch runs to 5,799 s. The check lines of both levels
-are in `runs/excerpts/`. `make handoff` in the same checkout (`THREADS=3`) took 612 s
-and wrote 35 files; its `MANIFEST` names commit dbb9c38. What is closed and what is
-open is under Status, every figure's run and commit in the targets table, and the
-release note 'Release 1.0' in `doc/` gives the same with the known limitations.
+## Hand-off
 
 The hand-off (`make handoff`, into `build/handoff/`):
 
@@ -153,8 +168,6 @@ The hand-off (`make handoff`, into `build/handoff/`):
 | test | `scan/LEVEL_chains.txt` |
 | clocks | `clock_tree_delays.txt` |
 | manifest | `MANIFEST`, sizes and SHA-256 of every file, the commit and each layout's DEF checksum |
-
-## Hand-off
 
 `make handoff` builds the views listed above from the routed databases in
 `build/LEVEL/` and checks each as it goes: the abstracts against the routed die and
@@ -183,7 +196,7 @@ The frozen outlines are:
 
 | level | die (um) | core (um) | utilization |
 |---|---|---|---|
-| `lane_rx` | 76.086 x 83.700 | 73.926 x 81.540 | 56.6% of the core in standard cells, routed |
+| `lane_rx` | 76.086 x 83.700 | 73.926 x 81.540 | 57.5% of the core in standard cells, routed |
 | `upstream_deframer` | 472.392 x 196.830 | 470.232 x 193.590 | 62% of the core with the partitions and SRAMs; the top's own cells take about 38% of what they leave |
 
 The run record 'First full pass and RTL freeze' gives the figures behind them.
@@ -193,8 +206,11 @@ shift inside the partitions (-153.1 ps at SS), as the run record 'Third full pas
 scan clock feeds and the top's constraint audit' describes. The reassembly's hold
 pool and context banks changed (commit 6600492), because the latency simulation read
 126 cycles against 120, as the run record 'Fourth full pass: latency within budget
-and the grid under the SRAMs' describes.
-The tool steps and versions are in `tools/README.rst`.
+and the grid under the SRAMs' describes. The eight mends after release 1.0 (commits
+020b1f3 to cdae052) changed both levels, each for a failing test or report named in
+its commit, as the run record 'Mends after release 1.0' describes; the partition's
+floorplan now holds its frozen core in the script instead of sizing it from the cell
+area. The tool steps and versions are in `tools/README.rst`.
 
 ## Building and testing
 
@@ -205,6 +221,7 @@ placed one and merges the GDS, and Python 3 with pytest runs the reference model
 tests.
 
     make test                      # the landing checks (what CI runs)
+    make bench-directed            # the six directed runs of the top bench beyond the sign-off command's twelve
     make lane_rx-gds               # the partition to GDS, and lane_rx-abstract its views
     make upstream_deframer-gds     # the top to GDS, after the partition's views
     make signoff                   # both levels to GDS, the sign-off command, own checks and simulations
@@ -216,7 +233,8 @@ tests.
 
 `make test` (CI, through `.ci/run`, which runs its parts side by side on up to 15
 threads) runs the model's self-tests, the unit benches, the sign-off command's
-lock, design, bench, coverage and mutants checks on both levels, the partition's
+lock, design, bench, coverage and mutants checks on both levels, the six directed runs
+of the top bench, the partition's
 flow through chain stitching with the floorplan check and the equivalence proof,
 the top's synthesis on the routed partition's views, the early sign-off of both
 levels, the bad-input tests of the project's checks and simulations, the reset
