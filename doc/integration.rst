@@ -167,11 +167,11 @@ reference registers, so that every budget counts from the clock edge at the port
 worst hold at SS then fell from +38.6 to -148.8 ps).
 
 On the current layouts (the MANIFEST gives the checksum of each routed DEF),
-``make handoff`` built and checked every view in 612 s in the release's clean
-checkout (commit dbb9c38, ``THREADS=3``), beside that checkout's sign-off runs, and
-wrote 35 files with the same sizes and checksums as a second clean checkout of the same
-commit (710 s); earlier clean checkouts took 665 s, 758 s, 659 s and 698 s beside other
-runs. On the earlier
+``make handoff`` built and checked every view in 412 s in the clean checkout of commit
+138a3f1 (``THREADS=3``), beside two scan shift simulations, and wrote 35 files. Its
+MANIFEST names that commit "with changes", since the sign-off run's ``--record`` had
+rewritten the sign-off record in the checkout. In release 1.0's clean checkout it took
+612 s. On the earlier
 top of commit 5aee9aa, with ``THREADS=3``, it took 1,061 s, of which the 18 timing
 view sessions took 9 minutes (about 35 s each at the top and 20 s in the partition),
 the six constraint sessions 47 s, and the constraint check 6.5 minutes at the top,
