@@ -269,6 +269,32 @@ the working tree (top DEF 0bf29552, partition 017797dc).
      - 118 / 92
      - 120 / 95
 
+Weaknesses of the mends
+-----------------------
+
+These were found by reasoning or by probes during the work, and none has a test that
+fails on it:
+
+- The lane's counter is accurate to 2 HI words at HI and 3 at LO, so the lane refuses a
+  switched window below 29 (leaving HI) or 25 (leaving LO) words by its own count. A
+  window 27 to 31 words after the previous one may be refused, delivered or lost, as the
+  interface states. A refused window followed at once by a legal switched window at the
+  shortest lead can lose the second, since refusing takes two lane cycles.
+- Eight or more losses on a lane between two fragments of an SDU wrap the 3-bit count,
+  and only the last (count - held count) modulo 8 of them are then checked, so a lane
+  with many silent ONUs can join an SDU whose own ONU lost a burst early among them.
+- The grant-table guard clears its count at a cut mark, since the dropped item may have
+  been a start marker, so bursts in flight are then unguarded; a burst whose start marker
+  has not left the lane FIFO (a LO window still searching past the frame's end with a
+  long ``SEARCH_WORDS``) relies on the 1,024-cycle hold; a burst whose last entry is lost
+  keeps the guard until its lane's next item; and a held word holds every lane's words.
+- After a lane reset alone the partition's core half takes its reset through a two-flop
+  chain, so it can see the lane side's reset one core cycle before its own and pass one
+  stale FIFO entry to the decoder, which the lane reset's discard then drops; no
+  constraint orders the raw reset against the lane side's first change.
+- The bank's fifth egress entry brings the one-bank case to exactly 120 cycles, with no
+  margin left.
+
 Not run or not checked: the six directed runs and the unit benches are not part of
 ``make signoff`` (they run in CI); no DRC or LVS was run on the GDS beyond the sign-off
 command's; the lane-reset ordering named in the README's open list was not simulated.
