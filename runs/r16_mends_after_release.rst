@@ -289,9 +289,9 @@ fails on it:
   long ``SEARCH_WORDS``) relies on the 1,024-cycle hold; a burst whose last entry is lost
   keeps the guard until its lane's next item; and a held word holds every lane's words.
 - After a lane reset alone the partition's core half takes its reset through a two-flop
-  chain, so it can see the lane side's reset one core cycle before its own and pass one
-  stale FIFO entry to the decoder, which the lane reset's discard then drops; no
-  constraint orders the raw reset against the lane side's first change.
+  chain, so it can see the lane side's reset one core cycle before its own and may pass
+  one stale FIFO entry to the decoder (not simulated); no constraint orders the raw
+  reset against the lane side's first change.
 - The bank's fifth egress entry brings the one-bank case to exactly 120 cycles, with no
   margin left.
 
