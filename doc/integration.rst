@@ -13,7 +13,7 @@ The layouts below come from one ``make signoff`` in a clean checkout of commit
 138a3f1, release 1.0 with the mends that the run record 'Mends after release 1.0'
 describes. In that run the partition passed the sign-off command (SIGNOFF PASS) and
 the top passed every item but its size, which misses the locked limit and stands on
-the pending list (SIGNOFF OPEN), so the block is not signed off. Every one of the project's own checks and simulations passed but the top's scan shift simulation, which had not finished at its time-out (see Test). The
+the pending list (SIGNOFF OPEN), so the block is not signed off. Every one of the project's own checks and simulations passed but the top's scan shift simulation, which timed out on one simulator thread and passed on four (see Test). The
 hand-off views are taken from these layouts.
 
 Hand-off views
@@ -490,10 +490,10 @@ chain.
 Every chain inverts once per flop, because ASAP7's scan flop has only an inverted
 output, so the pattern that leaves a chain depends on its length's parity, which
 ``scan/LEVEL_chains.txt`` gives. The scan shift simulation on the final netlists shifts
-a pattern through the partition's eight chains in 642 cycles; the top's, 2,978 cycles
-through all 40 chains, had not finished at its time-out in the clean run of commit
-138a3f1, so the top's chains are not yet shown to shift (run record 'Mends after release
-1.0').
+a pattern through the partition's eight chains in 642 cycles and through all 40 chains
+of the top in 2,978 cycles. The top's passed on four simulator threads, run by hand,
+after the one-thread run of the clean ``make signoff`` of commit 138a3f1 had timed out
+(run record 'Mends after release 1.0').
 
 At chip level the two copies' chains can be joined across the channel, each of port 0's
 ``scan_out[k]`` to port 1's ``scan_in[k]``. That gives 40 chip chains with 5,636 shift

@@ -228,7 +228,12 @@ The third clean run, at commit 138a3f1 with ``--record``, gave::
 The layouts took 888 s, the partition's run ended at 1,298 s, the top's step at
 5,275 s and the checks at 5,579 s. The top's size is the pending miss (1.1196e+05 of its
 own cells against 60,000). Every project check and simulation passed but the top's scan
-shift, which had not finished at its 3,600 s time-out with one simulator thread (release 1.0's took 521 s). A rerun on the same netlist reached about 250 cycles in 90 s and then moved in bursts between stalls of tens of seconds, without a chain reported; the cause is not found, and the item stands in ``signoff/pending``. The layouts were byte for byte those of the same commit in
+shift, which had not finished at its 3,600 s time-out with one simulator thread (release 1.0's took 521 s). A rerun on the same netlist reached about 250 cycles in 90 s and then moved in bursts between stalls of tens of seconds, without a chain reported, and a second one-thread run of the make target timed out
+again. The same netlist then passed on four simulator threads in 2,029 s (``SCAN PASS``,
+all 40 chains, no bit wrong), run by hand beside that second run. So every chain
+shifts, and the make target's one thread with its 3,600 s limit is what falls short;
+the cause of the slow one-thread run is not found, and the item stands in
+``signoff/pending``. The layouts were byte for byte those of the same commit in
 the working tree (top DEF 0bf29552, partition 017797dc).
 
 .. list-table::

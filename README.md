@@ -20,8 +20,8 @@ in its own colour, and `doc/images/lane_rx_final.png` the routed partition.
 
 ## Status
 
-**Not signed off: the top misses its size limit, and its scan shift simulation did not
-finish.** The top's own cells (111,956 at
+**Not signed off: the top misses its size limit, and the top's scan shift simulation
+timed out in the clean run.** The top's own cells (111,956 at
 sign-off) are over the locked limit of 40,000 (60,000 by the sign-off command's rule),
 and the block places about 252,000 cells against the requirements' 116,000, so
 `signoff/pending` lists the top's `size` check and the design is not signed off while
@@ -36,8 +36,10 @@ It took 5,579 s: the layouts 888 s, the partition's sign-off run to 1,298 s, the
 beside the scan shift and the simulations of the flow's netlists to 5,275 s, and the
 checks with the top's rate-switch runs to 5,579 s. The `top-sign-off` step failed on
 the top's scan shift simulation alone, which had not finished at its 3,600 s time-out
-(one simulator thread; release 1.0's took 521 s). `signoff/pending` lists it, and its
-cause is not found. Every other project check and simulation passed on the same routed
+on one simulator thread (release 1.0's took 521 s). The same netlist passed by hand on
+four simulator threads in 2,029 s, every chain shifting, while a second one-thread run
+timed out again; `signoff/pending` lists the item, and the cause of the slow one-thread
+run is not found. Every other project check and simulation passed on the same routed
 databases. The check lines of both levels are in
 `runs/excerpts/`.
 
@@ -83,9 +85,10 @@ Open:
 - the top's size (pending): 111,956 own cells against 60,000, about 252,000
   placed in the block against 116,000; the decoder and the reassembly follow from the
   function (run record 'First synthesis: cells by unit')
-- the top's scan shift simulation (pending): it did not finish at its 3,600 s time-out
-  in the clean run, where release 1.0's took 521 s, and a rerun progressed unevenly
-  without reporting a chain; the cause is not found, and the partition's passes
+- the top's scan shift simulation (pending): on one simulator thread it did not finish
+  at its 3,600 s time-out in the clean run or in a rerun, where release 1.0's took
+  521 s; on four threads it passed in 2,029 s by hand, so the make target's thread count
+  or time-out falls short, and the cause of the slow one-thread run is not found
 - one surviving mutant has no test: the hold pool's sixth entry with its flag wait stuck
   at 1 (`hold_pool.sv` line 92) delays a beat that was placed without a flag wait until
   its codeword's flag; in every run that flag was already known, and the case that would
@@ -142,7 +145,7 @@ Open:
 | four-state reset | no unknown control output | passes on RTL and both final netlists | `make sim-reset` |
 | rate switch on the routed partition, window at the 32-word lead | no phase under 1.6 ns, no error | 1.6013 ns at SS, 1.6064 ns at FF, 32 of 32 first bursts exact at each corner | `make sim-rate-switch` |
 | rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6004 ns at SS, 1.6037 ns at FF; 32 of 32 first bursts exact at each corner, a loss counted only for the start-up grant to the disabled lane 0 | `make sim-rate-switch-top-ss`, `-ff` |
-| scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles); **the top's did not finish** at its 3,600 s time-out (pending) | `make scan-shift` |
+| scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles); the top's 40 pass (2,978 cycles) on four simulator threads by hand in 2,029 s, and **timed out** at 3,600 s on one thread in the clean run (pending) | `make scan-shift` |
 | CI | about 20 minutes | 17.7 minutes on 12 threads (`CI_CORES=12`), every part passing, in a fresh clone of commit d7762ca with an empty HOME, beside a scan shift simulation | `.ci/run` |
 
 ## Release 1.0
