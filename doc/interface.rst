@@ -75,8 +75,9 @@ synchronous to the clock in the last column.
      - out
      - 1
      - lane N
-     - CDR reset, high for 8 lane cycles after each burst window. It changes only at
-       rising edges of the lane clock.
+     - CDR reset, high for 8 lane cycles after each burst window. A pulse that a rate
+       switch overlaps counts cycles of both clocks and lasts through the clock stop, at
+       most 118 ns. It changes only at rising edges of the lane clock.
    * - ``dba_data``
      - in
      - 64

@@ -228,10 +228,14 @@ then the lane asks for a fresh snapshot of the core timer and opens no window un
 it has one. With a lead of 32 HI words the first window after a switch opened at
 most 7.3 HI words late at LO and 1.3 at HI in the lane's unit bench, which a 64-bit
 preamble covers. A CDR reset that a switch overlaps counts cycles of both clocks
-and lasts through the stop (94 to 104 ns from HI to LO and about 54 ns back in that
-bench). The packer and the syndrome crossing take the rate two lane cycles late,
-because the last codeword's entries and syndromes are still in the pipeline when
-the switch begins.
+and lasts through the stop. It is longest when a switch to LO begins in the pulse's
+first cycle. The select then changes at the pulse's second HI edge, the HI clock
+stops after the third, and the pulse ends at the sixth LO edge, so it lasts 2 HI
+cycles, the stop (at most 47 ns) and 5 LO cycles, 118 ns at most. From LO it lasts
+at most 7 LO cycles and a stop of about 18 ns, 108 ns. The lane's unit bench saw 94
+to 104 ns from HI to LO and about 54 ns back. The packer and the syndrome crossing
+take the rate two lane cycles late, because the last codeword's entries and
+syndromes are still in the pipeline when the switch begins.
 
 A descriptor whose frame ends before its window could open is written as a lost
 marker. A search window of 0 words gives a lost marker at once. A descriptor
