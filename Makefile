@@ -97,9 +97,11 @@ own-checks-ci: lane_rx-stitch upstream_deframer-synth
 # Sign-off of both levels from their routed layouts, then the project's own checks and
 # simulations. Every part runs; the target fails at the end if one of them failed. The parts
 # run in four steps, each one make with SIGNOFF_SIDE jobs side by side: the layouts; the
-# partition's sign-off run; the top's, beside the scan shift and the simulations of the flow's
-# own netlists; then the checks and the top's rate-switch runs, which read the sign-off runs'
-# extraction. The top's run copies the project when it starts, and its levels check needs the
+# partition's sign-off run beside the scan shift; the top's, beside the simulations of the
+# flow's own netlists; then the checks and the top's rate-switch runs, which read the sign-off
+# runs' extraction. The top's scan shift needs about 9 GB and took 858 s on its own, but beside
+# the top's sign-off run it twice passed its 3,600 s time-out, so it runs beside the lighter
+# partition run. The top's run copies the project when it starts, and its levels check needs the
 # partition's finished run in that copy, so the partition's run has a step of its own. Each
 # step is one make so that no two makes write the same stage's inputs file. SIGNOFF_FLAGS
 # passes --record or --release to both sign-off runs.
@@ -126,8 +128,8 @@ signoff:
 	    echo "make signoff: $$name ended after $$(( $$(date +%s) - start )) s"; }; \
 	step layouts lane_rx-gds lane_rx-abstract upstream_deframer-gds; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed in$$failed"; exit 1; fi; \
-	step partition-sign-off signoff-lane; \
-	step top-sign-off signoff-top scan-shift $(SIMS_FROM_FLOW); \
+	step partition-sign-off signoff-lane scan-shift; \
+	step top-sign-off signoff-top $(SIMS_FROM_FLOW); \
 	step checks checks $(SIMS_FROM_SIGNOFF); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed in$$failed (the make errors above name the parts)"; exit 1; fi; \
 	echo "make signoff: every part passed"

@@ -13,10 +13,10 @@ SCAN_LANE = --top lane_rx --netlist $(FLOW_BUILD)/lane_rx/scan_netlist_$(SCAN_ST
 
 scan_settings = @test -n "$(SIM_RUN)" || { echo "$(1): no simulator settings (SIM_RUN) from tools/"; exit 1; }
 
-# The shift runs on one simulator thread. With four, the top's took 746 s in one run of make
-# signoff and had not ended at the 3,600 s time-out in another, as the load beside it changed;
-# with one it took 890 s beside the top's sign-off run (run record 'Clean sign-off run and
-# release 1.0').
+# The shift runs on one simulator thread. The top's took 858 s alone on the layouts of commit
+# 138a3f1, and it slows many times over beside the top's sign-off run (run records 'Clean
+# sign-off run and release 1.0' and 'Mends after release 1.0'), so make signoff runs it beside
+# the partition's.
 SCAN_THREADS ?= 1
 scan-shift lane_rx-scan-shift upstream_deframer-scan-shift scan-shift-faults: SIM_THREADS = $(SCAN_THREADS)
 
