@@ -1241,6 +1241,17 @@ package bench_run_pkg;
           directed_lane = 0;
           make_sources(2, 2, 3, -1);
         end
+        "late_lo_burst": begin
+          directed = 1'b1;
+          world.cw_weight = '{40, 50, 10, 0};
+          world.pli0_percent = 0;
+          world.threshold[0] = 3;
+          world.search_words[0] = 255;
+          frames_to_run = 3;
+          directed_lane = 0;
+          watchdog_ns = 200000.0;
+          make_sources(2, 2, 3, -1);
+        end
         "switch_lead": begin
           directed = 1'b1;
           world.cw_weight = '{30, 60, 10, 0};
@@ -1702,6 +1713,67 @@ package bench_run_pkg;
           end
         end
 
+        // Lane 0 at LO with a search of 255 words. Frame 1 ends with a burst whose window opens
+        // 20 HI words before frame 2 and finds its delimiter after a preamble of 247 LO words,
+        // about 3,100 core cycles into frame 2. Frame 3's grants reuse that burst's table half
+        // and go out as soon as dba_ready rises in frame 2, 128 allocations in 16 bursts.
+        "late_lo_burst": begin
+          plan.words = LATE_FRAME_WORDS;
+          for (int phase = 0; phase < 3; phase++) begin
+            plan.rates[phase] = 4'hE;
+          end
+          case (number)
+            1: begin
+              int sizes[$];
+              int cursor;
+              int previous_end;
+              int previous_cw_end;
+              int previous_rate;
+              for (int k = 0; k < 4; k++) begin
+                sizes = '{};
+                for (int i = 0; i < 4; i++) begin
+                  sizes.push_back(rand_range(6, 20));
+                end
+                plan.bursts[lane].push_back(directed_burst(lane, 0, pick_onu(lane), sizes));
+              end
+              lay_out(plan, lane, LATE_FIRST_WORD);
+              sizes = '{};
+              for (int i = 0; i < 6; i++) begin
+                sizes.push_back(rand_range(10, 29));
+              end
+              directed_late_burst = directed_burst(lane, 0, pick_onu(lane), sizes);
+              directed_late_burst.lead_after = LATE_PREAMBLE_WORDS;
+              directed_late_burst.extra_words = 0;
+              directed_late_burst.bit_offset = 0;
+              cursor = LATE_START_WORD;
+              previous_end = -1000;
+              previous_cw_end = -1000;
+              previous_rate = 0;
+              place_burst(directed_late_burst, cursor, previous_end, previous_cw_end, previous_rate);
+              plan.bursts[lane].push_back(directed_late_burst);
+              plan.words = LATE_FRAME_WORDS;
+              if (directed_late_burst.start != LATE_START_WORD) begin
+                bench_fail($sformatf("bench: the late burst starts at word %0d", directed_late_burst.start));
+              end
+            end
+            2: begin
+              $display("note: the late burst's delimiter ends about %0d core cycles into frame 2",
+                       int'(((LATE_START_WORD - LATE_FRAME_WORDS) * HI_NS +
+                             (LATE_PREAMBLE_WORDS + 1) * directed_late_burst.multiplier() * HI_NS) / core_period));
+            end
+            default: begin
+              for (int k = 0; k < 16; k++) begin
+                int sizes[$];
+                for (int i = 0; i < 8; i++) begin
+                  sizes.push_back(rand_range(3, 8));
+                end
+                plan.bursts[lane].push_back(directed_burst(lane, 0, pick_onu(lane), sizes));
+              end
+              lay_out(plan, lane, LATE_FIRST_WORD);
+            end
+          endcase
+        end
+
         // ONU A opens an SDU, ONU B's window finds no delimiter, and A ends its SDU in the next
         // frame. B's own SDU spans its lost burst.
         "silent_onu": begin
@@ -1799,6 +1871,13 @@ package bench_run_pkg;
     endfunction
 
     burst_c directed_long_burst = null;
+
+    // Late LO burst: frames of 30,000 core cycles, start word 20 HI words before the frame end
+    localparam int LATE_FRAME_WORDS = 9331;
+    localparam int LATE_START_WORD = 9311;
+    localparam int LATE_FIRST_WORD = 200;
+    localparam int LATE_PREAMBLE_WORDS = 247;
+    burst_c directed_late_burst = null;
 
     // Lane enables around the grants of the dropped burst
     task phase_hook(frame_plan_c plan, int phase);
