@@ -36,7 +36,10 @@ module reassembly
   output logic [3:0]       parse_half,
   output logic [3:0]       start_taken,
   output logic [3:0]       start_taken_half,
-  output logic [3:0]       parse_cut
+  output logic [3:0]       parse_cut,
+  output logic [3:0]       marker_gone,
+  output logic [3:0]       marker_gone_half,
+  output logic [3:0]       reset_gone
 );
 
   logic                 present_valid;
@@ -86,6 +89,8 @@ module reassembly
   logic [3:0]           out_pop;
   logic [3:0]           bank_swept;
 
+  logic queue_dropped;
+
   stream_queue #(.DEPTH(QUEUE_DEPTH)) u_queue (
     .clock          (clock),
     .rst_n          (rst_n),
@@ -99,7 +104,8 @@ module reassembly
     .consume        (|consume),
     .present_valid  (present_valid),
     .present_lane   (present_lane),
-    .present        (present)
+    .present        (present),
+    .dropped        (queue_dropped)
   );
 
   // Lanes
@@ -229,5 +235,34 @@ module reassembly
     .egr_valid    (egr_valid),
     .ev_sdu_error (ev_sdu_error)
   );
+
+  // Markers that leave without a parse, for the grant manager's guard: a lost marker that its
+  // parser takes, a start or lost marker dropped at the full queue, and the loss item of a lane
+  // reset taken or dropped. One item is taken or dropped in a cycle, never both.
+  logic is_marker;
+  logic is_reset_loss;
+  logic arrival_marker;
+  logic arrival_reset_loss;
+
+  assign is_marker = (present.kind == deframer_pkg::KIND_LOST) && !present.data[ITEM_UNMARKED];
+  assign is_reset_loss = (present.kind == deframer_pkg::KIND_LOST) && present.data[ITEM_UNMARKED];
+  assign arrival_marker = queue_dropped && ((dec_kind == deframer_pkg::KIND_START) ||
+                          ((dec_kind == deframer_pkg::KIND_LOST) && !dec_data[ITEM_UNMARKED]));
+  assign arrival_reset_loss = queue_dropped && (dec_kind == deframer_pkg::KIND_LOST) && dec_data[ITEM_UNMARKED];
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      marker_gone <= 4'b0000;
+      marker_gone_half <= 4'b0000;
+      reset_gone <= 4'b0000;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        marker_gone[lane] <= (consume[lane] && is_marker) || (arrival_marker && (dec_lane == 2'(lane)));
+        marker_gone_half[lane] <= consume[lane] ? present.data[deframer_pkg::MARK_ROW_LSB + 7]
+                                                : dec_data[deframer_pkg::MARK_ROW_LSB + 7];
+        reset_gone[lane] <= (consume[lane] && is_reset_loss) || (arrival_reset_loss && (dec_lane == 2'(lane)));
+      end
+    end
+  end
 
 endmodule

@@ -23,7 +23,8 @@ module stream_queue
   input  logic        consume,
   output logic        present_valid,
   output logic [1:0]  present_lane,
-  output lane_entry_t present
+  output lane_entry_t present,
+  output logic        dropped
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -141,5 +142,8 @@ module stream_queue
       end
     end
   end
+
+  // Arrival dropped at the full queue, for the grant manager's count of markers in flight
+  assign dropped = overflow;
 
 endmodule

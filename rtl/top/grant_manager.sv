@@ -6,8 +6,8 @@
 // The head word is written at row 128 x parity + index of its lane and frame, and
 // the last word of a burst loads the lane's descriptor, marked dropped if any word
 // of the burst was not stored. The head waits while its lane's last table write is
-// pending, its last descriptor is still offered, or a burst still to be parsed
-// reads the table half that it would write.
+// pending, its last descriptor is still offered, or a burst of an earlier frame still
+// to be parsed reads the table half that it would write.
 module grant_manager (
   input  logic             clock,
   input  logic             rst_n,
@@ -21,11 +21,11 @@ module grant_manager (
   input  logic             sweep_done,
   input  logic [3:0]       gt_read,
   input  logic [3:0][7:0]  gt_row,
-  input  logic [3:0]       start_popped,
-  input  logic [3:0]       start_popped_half,
   input  logic [3:0]       start_taken,
   input  logic [3:0]       start_taken_half,
-  input  logic [3:0]       parse_cut,
+  input  logic [3:0]       marker_gone,
+  input  logic [3:0]       marker_gone_half,
+  input  logic [3:0]       reset_gone,
   input  logic [3:0]       parse_busy,
   input  logic [3:0]       parse_half,
   output logic             dba_ready,
@@ -151,46 +151,6 @@ module grant_manager (
   logic [3:0][7:0]  write_address;
   logic [3:0][41:0] write_row;
 
-  // Parse guard. For each lane and table half we count the start markers that have left the
-  // lane FIFO but not yet reached the parser, and add the burst that the parser is in. A write
-  // to a guarded half waits, because a burst can run far into the next frame and its rows are
-  // read while it is parsed. A marker dropped at a full stream queue never reaches the parser,
-  // so the cut mark behind it clears the count, as a lane reset does. A marker that arrives
-  // after such a clear finds the count at zero and leaves it there. Six bits hold every marker
-  // that a lane can have in flight, since the marker and stream queues hold 26.
-  logic [3:0][1:0][5:0] starts_waiting;
-  logic [3:0][1:0]      start_in;
-  logic [3:0][1:0]      start_out;
-  logic [3:0][1:0]      guarded;
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      for (int h = 0; h < 2; h++) begin
-        start_in[n][h] = start_popped[n] && (start_popped_half[n] == 1'(h));
-        start_out[n][h] = start_taken[n] && (start_taken_half[n] == 1'(h)) && (starts_waiting[n][h] != 6'd0);
-        guarded[n][h] = (starts_waiting[n][h] != 6'd0) || (parse_busy[n] && (parse_half[n] == 1'(h)));
-      end
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (!rst_n) begin
-      starts_waiting <= '0;
-    end else begin
-      for (int n = 0; n < 4; n++) begin
-        for (int h = 0; h < 2; h++) begin
-          if (!lane_ready[n]) begin
-            starts_waiting[n][h] <= 6'd0;
-          end else if (parse_cut[n]) begin
-            starts_waiting[n][h] <= 6'(start_in[n][h]);
-          end else begin
-            starts_waiting[n][h] <= starts_waiting[n][h] + 6'(start_in[n][h]) - 6'(start_out[n][h]);
-          end
-        end
-      end
-    end
-  end
-
   // Verdict on the head word
   logic [7:0]  head_index;
   logic        head_open;
@@ -242,11 +202,139 @@ module grant_manager (
     descriptor[DESC_DROPPED] = !head_store;
   end
 
+  // Parse guard. We count every burst from the moment its descriptor is issued until the parser
+  // has finished with it: its start marker taken (the parser then reports the burst it is in
+  // with its half), its lost marker taken, or its marker dropped at the full stream queue. The
+  // grants of frame g are written into half parity(g) during frame g-1, so only bursts issued
+  // before the word stream reached that frame may hold them. A frame change in the word stream
+  // therefore moves the lane's current bursts to the earlier ones, and only the earlier ones
+  // hold writes. Markers reach the parser in issue order, so each one that finishes is the
+  // oldest counted in its half.
+  //
+  // A lane reset flushes the bursts still between the grant manager and the codeword buffer's
+  // queues, while later ones survive and reach the parser ahead of the reset's loss item. We
+  // mark every burst counted during the reset as stale, and when that loss item reaches the
+  // parser the stale bursts still counted were flushed and leave the count.
+  //
+  // Seven bits hold every burst that a lane can have in flight at the largest GRANT_DEPTH.
+  logic                 frame_change;
+  logic [3:0]           issue;
+  logic [3:0][1:0][6:0] earlier_bursts;
+  logic [3:0][1:0][6:0] current_bursts;
+  logic [3:0][1:0][6:0] stale_bursts;
+  logic [3:0][1:0][6:0] earlier_next;
+  logic [3:0][1:0][6:0] current_next;
+  logic [3:0][1:0][6:0] stale_next;
+  logic [3:0][1:0][6:0] finished;
+  logic [3:0]           parsing_earlier;
+  logic [3:0][1:0]      held_by_earlier;
+  logic [3:0][1:0]      held_by_any;
+  logic                 guarded;
+
+  assign frame_change = pop && head_new_frame;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      issue[n] = pop && (head_lane == 2'(n)) && head_ends_burst && lane_ready[n];
+    end
+  end
+
+  // At most one marker of a lane reaches the parser or is dropped in a cycle, and the sum
+  // keeps the count exact even if both reports meet.
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      for (int h = 0; h < 2; h++) begin
+        finished[n][h] = 7'(start_taken[n] && (start_taken_half[n] == 1'(h))) +
+                         7'(marker_gone[n] && (marker_gone_half[n] == 1'(h)));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      for (int h = 0; h < 2; h++) begin
+        earlier_next[n][h] = earlier_bursts[n][h];
+        current_next[n][h] = current_bursts[n][h];
+        stale_next[n][h] = stale_bursts[n][h];
+
+        if (frame_change) begin
+          earlier_next[n][h] = earlier_next[n][h] + current_next[n][h];
+          current_next[n][h] = 7'd0;
+        end
+
+        // Finished bursts, oldest first
+        if (earlier_next[n][h] >= finished[n][h]) begin
+          earlier_next[n][h] = earlier_next[n][h] - finished[n][h];
+        end else begin
+          current_next[n][h] = (current_next[n][h] >= finished[n][h] - earlier_next[n][h]) ?
+                               current_next[n][h] - (finished[n][h] - earlier_next[n][h]) : 7'd0;
+          earlier_next[n][h] = 7'd0;
+        end
+        stale_next[n][h] = (stale_next[n][h] >= finished[n][h]) ? stale_next[n][h] - finished[n][h] : 7'd0;
+
+        // Stale bursts that never reached the parser
+        if (reset_gone[n]) begin
+          if (earlier_next[n][h] >= stale_next[n][h]) begin
+            earlier_next[n][h] = earlier_next[n][h] - stale_next[n][h];
+          end else begin
+            current_next[n][h] = (current_next[n][h] >= stale_next[n][h] - earlier_next[n][h]) ?
+                                 current_next[n][h] - (stale_next[n][h] - earlier_next[n][h]) : 7'd0;
+            earlier_next[n][h] = 7'd0;
+          end
+          stale_next[n][h] = 7'd0;
+        end
+
+        if (issue[n] && (first_frame == 1'(h))) begin
+          current_next[n][h] = current_next[n][h] + 7'd1;
+        end
+
+        if (!lane_ready[n]) begin
+          stale_next[n][h] = earlier_next[n][h] + current_next[n][h];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      earlier_bursts <= '0;
+      current_bursts <= '0;
+      stale_bursts <= '0;
+      parsing_earlier <= '0;
+    end else begin
+      earlier_bursts <= earlier_next;
+      current_bursts <= current_next;
+      stale_bursts <= stale_next;
+      for (int n = 0; n < 4; n++) begin
+        if (frame_change) begin
+          parsing_earlier[n] <= 1'b1;
+        end else if (start_taken[n]) begin
+          parsing_earlier[n] <= (earlier_bursts[n][start_taken_half[n]] != 7'd0);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      for (int h = 0; h < 2; h++) begin
+        held_by_earlier[n][h] = (earlier_bursts[n][h] != 7'd0) ||
+                                (parse_busy[n] && (parse_half[n] == 1'(h)) && parsing_earlier[n]);
+        held_by_any[n][h] = held_by_earlier[n][h] || (current_bursts[n][h] != 7'd0) ||
+                            (parse_busy[n] && (parse_half[n] == 1'(h)));
+      end
+    end
+  end
+
+  // The first word of a new frame in the word stream is held by every burst counted in its half,
+  // since all of them belong to earlier frames once it is taken.
+  assign guarded = head_new_frame ? held_by_any[head_lane][head_frame] : held_by_earlier[head_lane][head_frame];
+
   // The hold looks at every last word, stored or not, at any pending write and at any
   // descriptor not yet taken, so that it comes from registers alone and not from the parsers'
   // reads or the partitions' ready. A lane then takes a word every other cycle at most.
   assign lane_hold = write_pending[head_lane] || (head_last && desc_valid[head_lane]) ||
-                     (head_store && guarded[head_lane][head_frame]);
+                     (head_store && guarded);
   assign pop = head_valid && !lane_hold;
 
   // Lane updates. A burst stays open until its last word, stored or not, so that the last

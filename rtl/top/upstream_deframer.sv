@@ -456,7 +456,9 @@ module upstream_deframer (
   logic [3:0]       parse_half;
   logic [3:0]       start_taken;
   logic [3:0]       start_taken_half;
-  logic [3:0]       parse_cut;
+  logic [3:0]       marker_gone;
+  logic [3:0]       marker_gone_half;
+  logic [3:0]       reset_gone;
 
   reassembly u_reassembly (
     .clock              (core_clock),
@@ -492,7 +494,10 @@ module upstream_deframer (
     .parse_half         (parse_half),
     .start_taken        (start_taken),
     .start_taken_half   (start_taken_half),
-    .parse_cut          (parse_cut)
+    .parse_cut          (),
+    .marker_gone        (marker_gone),
+    .marker_gone_half   (marker_gone_half),
+    .reset_gone         (reset_gone)
   );
 
   // Grant manager
@@ -507,26 +512,22 @@ module upstream_deframer (
     grants_rate <= cfg_rate;
   end
 
-  // Parse guard relay. The FIFO read ports and the parsers stand away from the grant tables,
-  // so each guard signal takes a register on its way. A start marker counts only when the
-  // codeword buffer takes it, so the pop is qualified with the buffer's own copy of lane_ready.
-  logic [3:0] guard_start_popped;
-  logic [3:0] guard_start_popped_half;
+  // Parse guard relay. The parsers stand away from the grant tables, so each guard signal
+  // takes a register on its way.
   logic [3:0] guard_start_taken;
   logic [3:0] guard_start_taken_half;
-  logic [3:0] guard_parse_cut;
+  logic [3:0] guard_marker_gone;
+  logic [3:0] guard_marker_gone_half;
+  logic [3:0] guard_reset_gone;
   logic [3:0] guard_parse_busy;
   logic [3:0] guard_parse_half;
 
   always_ff @(posedge core_clock) begin
-    for (int n = 0; n < 4; n++) begin
-      guard_start_popped[n] <= fifo_pop[n] && fifo_valid[n] && decoder_lane_ready[n] &&
-          (fifo_tag[n][deframer_pkg::TAG_KIND_MSB:deframer_pkg::TAG_KIND_LSB] == deframer_pkg::KIND_START);
-      guard_start_popped_half[n] <= fifo_data[n][deframer_pkg::MARK_ROW_LSB + 7];
-    end
     guard_start_taken <= start_taken;
     guard_start_taken_half <= start_taken_half;
-    guard_parse_cut <= parse_cut;
+    guard_marker_gone <= marker_gone;
+    guard_marker_gone_half <= marker_gone_half;
+    guard_reset_gone <= reset_gone;
     guard_parse_busy <= parse_busy;
     guard_parse_half <= parse_half;
   end
@@ -544,11 +545,11 @@ module upstream_deframer (
     .sweep_done        (sweep_done),
     .gt_read           (gt_read),
     .gt_row            (gt_row),
-    .start_popped      (guard_start_popped),
-    .start_popped_half (guard_start_popped_half),
     .start_taken       (guard_start_taken),
     .start_taken_half  (guard_start_taken_half),
-    .parse_cut         (guard_parse_cut),
+    .marker_gone       (guard_marker_gone),
+    .marker_gone_half  (guard_marker_gone_half),
+    .reset_gone        (guard_reset_gone),
     .parse_busy        (guard_parse_busy),
     .parse_half        (guard_parse_half),
     .dba_ready         (grants_ready),

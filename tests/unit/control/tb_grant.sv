@@ -19,11 +19,11 @@ module tb_grant;
   logic             sweep_done = 1'b0;
   logic [3:0]       gt_read = '0;
   logic [3:0][7:0]  gt_row = '0;
-  logic [3:0]       start_popped = '0;
-  logic [3:0]       start_popped_half = '0;
   logic [3:0]       start_taken = '0;
   logic [3:0]       start_taken_half = '0;
-  logic [3:0]       parse_cut = '0;
+  logic [3:0]       marker_gone = '0;
+  logic [3:0]       marker_gone_half = '0;
+  logic [3:0]       reset_gone = '0;
   logic [3:0]       parse_busy = '0;
   logic [3:0]       parse_half = '0;
   logic             dba_ready;
@@ -46,11 +46,11 @@ module tb_grant;
     .sweep_done        (sweep_done),
     .gt_read           (gt_read),
     .gt_row            (gt_row),
-    .start_popped      (start_popped),
-    .start_popped_half (start_popped_half),
     .start_taken       (start_taken),
     .start_taken_half  (start_taken_half),
-    .parse_cut         (parse_cut),
+    .marker_gone       (marker_gone),
+    .marker_gone_half  (marker_gone_half),
+    .reset_gone        (reset_gone),
     .parse_busy        (parse_busy),
     .parse_half        (parse_half),
     .dba_ready         (dba_ready),
@@ -373,6 +373,10 @@ module tb_grant;
     rst_n = 1'b0;
     dba_valid = 1'b0;
     grant_queue.delete();
+    for (int n = 0; n < 4; n++) begin
+      in_flight[n].delete();
+      reset_due[n] = 1'b0;
+    end
     wait_cycles(200);
     @(negedge clock);
     rst_n = 1'b1;
@@ -392,28 +396,101 @@ module tb_grant;
     reads_by_model = 1'b1;
   endtask
 
-  // One-cycle pulses of the parse guard inputs
-  task automatic pop_start(input int lane, input bit half);
+  // Lanes and parsers. Every descriptor that a lane takes is finished with later, in order,
+  // as a marker that leaves the parser, and a lane reset ends with the loss item that flushes
+  // what it abandoned. The guard checks turn this off and drive the reports themselves.
+  bit auto_finish = 1'b1;
+  bit in_flight [4][$];
+  bit reset_due [4];
+
+  always @(posedge clock) begin
+    for (int n = 0; n < 4; n++) begin
+      if (rst_n && desc_valid[n] && desc_ready[n]) begin
+        in_flight[n].push_back(desc_data[n][51]);
+      end
+    end
+  end
+
+  always @(negedge clock) begin
+    if (auto_finish) begin
+      for (int n = 0; n < 4; n++) begin
+        marker_gone[n] = 1'b0;
+        reset_gone[n] = 1'b0;
+        if (!lane_ready[n]) begin
+          in_flight[n].delete();
+          reset_due[n] = 1'b1;
+        end else if (reset_due[n]) begin
+          reset_gone[n] = 1'b1;
+          reset_due[n] = 1'b0;
+        end else if (in_flight[n].size() > 0 && $urandom_range(3) == 0) begin
+          marker_gone[n] = 1'b1;
+          marker_gone_half[n] = in_flight[n].pop_front();
+        end
+      end
+    end
+  end
+
+  // Let the lanes finish every burst, then hand the reports to the checks
+  task automatic settle();
+    int pending;
+    auto_finish = 1'b1;
+    do begin
+      @(negedge clock);
+      pending = 0;
+      for (int n = 0; n < 4; n++) begin
+        pending += in_flight[n].size() + int'(reset_due[n]);
+      end
+    end while (pending > 0);
+    wait_cycles(4);
+    auto_finish = 1'b0;
     @(negedge clock);
-    start_popped[lane] = 1'b1;
-    start_popped_half[lane] = half;
-    @(negedge clock);
-    start_popped[lane] = 1'b0;
+    marker_gone = '0;
+    reset_gone = '0;
   endtask
 
+  // One-cycle pulses of the parse guard inputs, each for the lane's oldest burst in flight.
+  // The parser reports the burst that it starts in the cycle that it takes the start marker.
   task automatic take_start(input int lane, input bit half);
     @(negedge clock);
     start_taken[lane] = 1'b1;
     start_taken_half[lane] = half;
+    parse_busy[lane] = 1'b1;
+    parse_half[lane] = half;
+    void'(in_flight[lane].pop_front());
     @(negedge clock);
     start_taken[lane] = 1'b0;
   endtask
 
-  task automatic cut(input int lane);
+  // A lost marker taken by the parser, or a start or lost marker dropped at the stream queue
+  task automatic marker_leaves(input int lane, input bit half);
     @(negedge clock);
-    parse_cut[lane] = 1'b1;
+    marker_gone[lane] = 1'b1;
+    marker_gone_half[lane] = half;
+    void'(in_flight[lane].pop_front());
     @(negedge clock);
-    parse_cut[lane] = 1'b0;
+    marker_gone[lane] = 1'b0;
+  endtask
+
+  // The loss item of a lane reset, behind every burst that survived the reset
+  task automatic reset_loss(input int lane);
+    @(negedge clock);
+    reset_gone[lane] = 1'b1;
+    in_flight[lane].delete();
+    @(negedge clock);
+    reset_gone[lane] = 1'b0;
+  endtask
+
+  task automatic parse_done(input int lane);
+    @(negedge clock);
+    parse_busy[lane] = 1'b0;
+  endtask
+
+  // Two frame starts with no grant between them, so the next grants reuse the same half
+  task automatic two_frames();
+    sof();
+    wait_cycles(1030);
+    sof();
+    wait_cycles(1030);
   endtask
 
   // The lane's queued burst is still held: no descriptor, dba_ready low, rows unchanged
@@ -691,93 +768,139 @@ module tb_grant;
     check_counts("read priority");
     check_tables("read priority");
 
-    // Parse guard. The next grants go to half !parity.
+    // Parse guard. A burst counts from its descriptor until the parser is done with it, and
+    // holds the writes of the frame after next, which reuse its table half.
+    settle();
     sof();
     wait_cycles(1030);
     half = !model_parity;
 
-    // A marker of the other half holds nothing
-    descriptors_before = seen_descriptors[3];
-    pop_start(3, !half);
-    queue_burst(3, 1, 20);
-    expect_released("other half", 3, descriptors_before);
-
-    // Two markers and then the burst in parse hold lane 2's writes until the parser is done
+    // Started and parsed. Lane 2's burst is counted, not yet parsed, when lane 1's word opens
+    // the frame after next and lane 2's word follows it.
+    queue_burst(2, 2, 30);
+    wait_drained();
+    two_frames();
     read_row(2, int'({half, 7'd0}), row_before);
     descriptors_before = seen_descriptors[2];
-    other_before = seen_descriptors[1];
-    pop_start(2, half);
-    pop_start(2, half);
-    queue_burst(2, 2, 21);
-    queue_burst(1, 1, 22);
+    other_before = seen_descriptors[3];
+    queue_burst(1, 1, 31);
+    queue_burst(2, 1, 32);
+    queue_burst(3, 1, 33);
     wait_cycles(200);
-    expect_held("two markers", 2, descriptors_before, int'({half, 7'd0}), row_before);
-    if (seen_descriptors[1] != other_before) begin
+    expect_held("descriptor issued", 2, descriptors_before, int'({half, 7'd0}), row_before);
+    if (seen_descriptors[3] != other_before) begin
       fail("a word behind the guarded one went ahead");
     end
     take_start(2, half);
-    @(negedge clock);
-    parse_busy[2] = 1'b1;
-    parse_half[2] = half;
-    wait_cycles(50);
-    expect_held("one marker", 2, descriptors_before, int'({half, 7'd0}), row_before);
-    take_start(2, half);
     wait_cycles(50);
     expect_held("burst in parse", 2, descriptors_before, int'({half, 7'd0}), row_before);
-    @(negedge clock);
-    parse_busy[2] = 1'b0;
-    expect_released("parse done", 2, descriptors_before);
-    check_counts("parse guard");
-    check_tables("parse guard");
+    parse_done(2);
+    expect_released("burst parsed", 2, descriptors_before);
+    check_counts("burst parsed");
+    check_tables("burst parsed");
+    settle();
 
-    // A cut clears the count
+    // Lost marker taken. The held word itself opens the frame after next.
+    half = !model_parity;
+    queue_burst(0, 3, 34);
+    wait_drained();
+    two_frames();
     read_row(0, int'({half, 7'd0}), row_before);
     descriptors_before = seen_descriptors[0];
-    pop_start(0, half);
-    queue_burst(0, 1, 23);
-    queue_burst(0, 1, 24);
-    wait_cycles(100);
-    expect_held("before cut", 0, descriptors_before, int'({half, 7'd0}), row_before);
-    cut(0);
-    expect_released("cut", 0, descriptors_before);
-    check_counts("cut");
+    queue_burst(0, 1, 35);
+    queue_burst(2, 1, 35);
+    wait_cycles(200);
+    expect_held("lost marker to come", 0, descriptors_before, int'({half, 7'd0}), row_before);
+    marker_leaves(0, half);
+    expect_released("lost marker taken", 0, descriptors_before);
+    check_counts("lost marker taken");
+    settle();
 
-    // A marker that reaches the parser after the cut leaves the count at zero, so the next
-    // marker still guards
-    read_row(0, int'({half, 7'd2}), row_before);
-    descriptors_before = seen_descriptors[0];
-    take_start(0, half);
-    pop_start(0, half);
-    queue_burst(0, 1, 27);
-    queue_burst(0, 1, 28);
-    wait_cycles(100);
-    expect_held("marker after a cut", 0, descriptors_before, int'({half, 7'd2}), row_before);
-    take_start(0, half);
-    expect_released("marker after a cut", 0, descriptors_before);
-    check_counts("marker after a cut");
+    // Marker dropped at the stream queue, one of two bursts of the half
+    half = !model_parity;
+    queue_burst(3, 1, 36);
+    queue_burst(3, 2, 37);
+    wait_drained();
+    two_frames();
+    read_row(3, int'({half, 7'd0}), row_before);
+    descriptors_before = seen_descriptors[3];
+    queue_burst(3, 1, 38);
+    queue_burst(0, 1, 38);
+    wait_cycles(200);
+    expect_held("two markers to come", 3, descriptors_before, int'({half, 7'd0}), row_before);
+    marker_leaves(3, half);
+    wait_cycles(50);
+    expect_held("one marker dropped", 3, descriptors_before, int'({half, 7'd0}), row_before);
+    marker_leaves(3, half);
+    expect_released("both markers gone", 3, descriptors_before);
+    check_counts("marker dropped");
+    settle();
 
-    // A lane reset clears the count. The held word leaves while its lane is in reset, so it is
-    // dropped, and the next burst of the half goes through.
-    descriptors_before = seen_descriptors[0];
-    pop_start(0, half);
-    queue_burst(0, 1, 25);
-    wait_cycles(100);
-    if (seen_descriptors[0] != descriptors_before) begin
-      fail("lane reset: lane 0 took a guarded burst");
-    end
+    // Lane reset. Lane 1's two bursts become stale, the first survives the reset and is parsed,
+    // and the loss item of the reset releases the second, which the reset flushed.
+    half = !model_parity;
+    queue_burst(1, 1, 39);
+    queue_burst(1, 1, 40);
+    wait_drained();
+    two_frames();
     @(negedge clock);
-    lane_ready[0] = 1'b0;
-    model_index[0]--;
-    model_table[0].delete(int'({half, 7'(model_index[0])}));
-    expected_drops[0]++;
-    void'(expected_descriptors[0].pop_back());
-    wait_cycles(4);
+    lane_ready[1] = 1'b0;
+    wait_cycles(20);
     @(negedge clock);
-    lane_ready[0] = 1'b1;
-    queue_burst(0, 1, 26);
-    expect_released("lane reset", 0, descriptors_before);
+    lane_ready[1] = 1'b1;
+    wait_cycles(5);
+    read_row(1, int'({half, 7'd0}), row_before);
+    descriptors_before = seen_descriptors[1];
+    queue_burst(1, 1, 41);
+    queue_burst(3, 1, 41);
+    wait_cycles(200);
+    expect_held("after the lane reset", 1, descriptors_before, int'({half, 7'd0}), row_before);
+    take_start(1, half);
+    wait_cycles(50);
+    expect_held("survivor in parse", 1, descriptors_before, int'({half, 7'd0}), row_before);
+    parse_done(1);
+    wait_cycles(50);
+    expect_held("stale burst", 1, descriptors_before, int'({half, 7'd0}), row_before);
+    reset_loss(1);
+    expect_released("loss item of the reset", 1, descriptors_before);
     check_counts("lane reset");
     check_tables("lane reset");
+    settle();
+
+    // A frame's own bursts hold none of its writes, counted or in parse. Lane 0's third
+    // descriptor waits for the lane across dba_sof, and the fourth burst, held behind it,
+    // must follow as soon as the lane takes the third, while the first is parsed.
+    half = !model_parity;
+    descriptors_before = seen_descriptors[0];
+    queue_burst(0, 1, 42);
+    queue_burst(0, 1, 43);
+    wait_drained();
+    if (seen_descriptors[0] != descriptors_before + 2) begin
+      fail("own frame: a burst of the frame held the frame's own writes");
+    end
+    @(negedge clock);
+    desc_ready[0] = 1'b0;
+    queue_burst(0, 1, 44);
+    queue_burst(0, 1, 45);
+    wait_cycles(50);
+    sof();
+    take_start(0, half);
+    wait_cycles(20);
+    @(negedge clock);
+    desc_ready[0] = 1'b1;
+    wait_cycles(20);
+    if (seen_descriptors[0] != descriptors_before + 4) begin
+      fail("own frame: the burst in parse held a write of its own frame");
+    end
+    parse_done(0);
+    for (int k = 0; k < 3; k++) begin
+      marker_leaves(0, half);
+    end
+    wait_cycles(1030);
+    check_counts("own frame");
+    check_tables("own frame");
+    settle();
+    auto_finish = 1'b1;
 
     // Core reset in mid-traffic: dba_ready low, and the parity restarts
     for (int b = 0; b < 20; b++) begin
