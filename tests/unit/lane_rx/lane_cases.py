@@ -148,6 +148,8 @@ class Lane:
         self.resets = []
         self.leads = []
         self.line_end = 0
+        self.stalls = []
+        self.droppable = set()
 
     def descriptor(self, frame, start, fs_words, onu_id, row, rate, dropped=0):
         value_ = start | (fs_words << 16) | (onu_id << 32) | (row << 42) | (rate << 50) | ((frame & 1) << 51)
@@ -203,19 +205,23 @@ class Lane:
         mask = scrambler_bits(onu_id, len(payload))
         return [a ^ b for a, b in zip(payload, mask)], entries, codewords
 
-    def deliver(self, entries, codewords):
+    def deliver(self, entries, codewords, droppable=False):
+        if droppable:
+            self.droppable.update(range(len(self.entries), len(self.entries) + len(entries)))
         self.entries += [entry + (self.group,) for entry in entries]
         self.syndromes += [codeword + (self.group,) for codeword in codewords]
         self.codewords += len(codewords)
 
-    def burst(self, frame, start, fs_words, onu_id, row, rate, errors=None, delimiter_flips=0, gaps=0):
-        """A burst on the line and what the lane must deliver for it."""
+    def burst(self, frame, start, fs_words, onu_id, row, rate, errors=None, delimiter_flips=0, gaps=0,
+              droppable=False):
+        """A burst on the line and what the lane must deliver for it. The data entries of a
+        droppable burst may be missing, since they can meet a full FIFO, but never its marker."""
         errors = errors or {}
         self.descriptor(frame, start, fs_words, onu_id, row, rate)
         self.window_at(rate)
         self.marker(1, fs_words, onu_id, row, rate)
         scrambled, entries, codewords = self.encode(fs_words, onu_id, rate, errors)
-        self.deliver(entries, codewords)
+        self.deliver(entries, codewords, droppable)
 
         width = 64 if rate else 32
         pattern = DELIMITER if rate else DELIMITER >> 32
@@ -324,6 +330,10 @@ class Lane:
             self.group = 0
         self.leads.append((frame, start, gap, rate))
 
+    def stall(self, frame, first, last):
+        """The core side reads no FIFO entry from frame word first to frame word last."""
+        self.stalls.append((frame, first, last))
+
     def reset(self, kind, frame, word, cdr=0):
         """A lane or core reset, at a frame word or inside the first CDR reset pulse that
         begins after it. It cuts the last burst: its entries may be seen only in part, and its
@@ -344,8 +354,8 @@ class Lane:
                 for valid, word in sequence:
                     out.write(f"{valid} {word:08x}\n")
         with open(folder / "entries.txt", "w") as out:
-            for data, tag, group in self.entries:
-                out.write(f"{data:016x} {tag:04x} {group}\n")
+            for index, (data, tag, group) in enumerate(self.entries):
+                out.write(f"{data:016x} {tag:04x} {group} {int(index in self.droppable)}\n")
         with open(folder / "syndromes.txt", "w") as out:
             for packed, slot, rate, entries, group in self.syndromes:
                 out.write(f"{packed:064x} {slot} {rate} {entries} {group}\n")
@@ -355,9 +365,13 @@ class Lane:
         with open(folder / "leads.txt", "w") as out:
             for frame, start, gap, rate in self.leads:
                 out.write(f"{frame} {start} {gap} {rate}\n")
+        with open(folder / "stalls.txt", "w") as out:
+            for frame, first, last in self.stalls:
+                out.write(f"{frame} {first} {last}\n")
         with open(folder / "summary.txt", "w") as out:
             out.write(f"{len(self.descriptors)} {len(self.bursts)} {len(self.entries)} {len(self.syndromes)} "
-                      f"{self.windows} {self.frames} {self.switches} {len(self.resets)} {len(self.leads)}\n")
+                      f"{self.windows} {self.frames} {self.switches} {len(self.resets)} {len(self.leads)} "
+                      f"{len(self.stalls)}\n")
 
 
 def main():
@@ -420,6 +434,28 @@ def main():
             start = lane.line_end + 120
             pairs += 1
             index += 1
+
+    # Last frame: the core side stops reading while the FIFO fills. Lost markers of dropped
+    # bursts, then a start marker, meet the full FIFO, the second stall ends in the middle of
+    # its burst, and the third with lost markers queued behind a start marker.
+    frame += 1
+    lane.stall(frame, 150, 600)
+    lane.burst(frame, 200, 130, 0x041, 0x00, 1, droppable=True)
+    lane.dropped(frame, 400, 20, 0x042, 0x01, 0)
+    lane.dropped(frame, 410, 10, 0x043, 0x02, 1)
+    lane.dropped(frame, 420, 10, 0x044, 0x03, 1)
+    lane.burst(frame, 800, 30, 0x045, 0x04, 1)
+
+    lane.stall(frame, 1100, 1500)
+    lane.burst(frame, 1200, 130, 0x046, 0x05, 1, droppable=True)
+    lane.burst(frame, 1420, 130, 0x047, 0x06, 1, droppable=True)
+
+    lane.stall(frame, 2000, 2600)
+    lane.burst(frame, 2100, 130, 0x048, 0x07, 1, droppable=True)
+    lane.burst(frame, 2320, 20, 0x049, 0x08, 1, droppable=True)
+    lane.dropped(frame, 2400, 20, 0x04A, 0x09, 0)
+    lane.dropped(frame, 2410, 10, 0x04B, 0x0A, 1)
+    lane.burst(frame, 2700, 2, 0x04C, 0x0B, 1)
 
     lane.write(arguments.folder)
 

@@ -20,6 +20,7 @@ module tb_lane_rx;
   localparam int MAX_CODEWORDS = 512;
   localparam int MAX_RESETS = 8;
   localparam int MAX_LEADS = 256;
+  localparam int MAX_STALLS = 8;
 
   logic         core_clk = 1'b0;
   logic         scan_clk = 1'b0;
@@ -128,6 +129,7 @@ module tb_lane_rx;
   logic [63:0]  entry_data [MAX_ENTRIES];
   logic [15:0]  entry_tag [MAX_ENTRIES];
   int           entry_group [MAX_ENTRIES];
+  logic         entry_droppable [MAX_ENTRIES];
   int           codeword_count;
   logic [255:0] codeword_syndromes [MAX_CODEWORDS];
   int           codeword_slot [MAX_CODEWORDS];
@@ -150,6 +152,10 @@ module tb_lane_rx;
   int           lead_gap [MAX_LEADS];
   int           lead_rate [MAX_LEADS];
   int           lead_outcome [MAX_LEADS];
+  int           stall_count;
+  int           stall_frame [MAX_STALLS];
+  int           stall_first [MAX_STALLS];
+  int           stall_last [MAX_STALLS];
 
   int           errors = 0;
   int           checks = 0;
@@ -184,16 +190,23 @@ module tb_lane_rx;
     int items;
     int words = 0;
     int valid;
+    int droppable;
     logic [31:0] word;
     file = $fopen({folder, "/summary.txt"}, "r");
     if (file == 0) $fatal(1, "no cases in %s", folder);
-    items = $fscanf(file, "%d %d %d %d %d %d %d %d %d", descriptor_count, burst_count, entry_count, codeword_count,
-                    window_count, frame_count, switch_count, reset_count, lead_count);
+    items = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d", descriptor_count, burst_count, entry_count, codeword_count,
+                    window_count, frame_count, switch_count, reset_count, lead_count, stall_count);
     $fclose(file);
-    if (items != 9 || frame_count + 2 > MAX_FRAMES || burst_count > MAX_BURSTS || entry_count > MAX_ENTRIES
-        || codeword_count > MAX_CODEWORDS || reset_count > MAX_RESETS || lead_count > MAX_LEADS) begin
+    if (items != 10 || frame_count + 2 > MAX_FRAMES || burst_count > MAX_BURSTS || entry_count > MAX_ENTRIES
+        || codeword_count > MAX_CODEWORDS || reset_count > MAX_RESETS || lead_count > MAX_LEADS
+        || stall_count > MAX_STALLS) begin
       $fatal(1, "cases in %s do not fit the bench", folder);
     end
+    file = $fopen({folder, "/stalls.txt"}, "r");
+    for (int i = 0; i < stall_count; i++) begin
+      items = $fscanf(file, "%d %d %d", stall_frame[i], stall_first[i], stall_last[i]);
+    end
+    $fclose(file);
     file = $fopen({folder, "/resets.txt"}, "r");
     for (int i = 0; i < reset_count; i++) begin
       items = $fscanf(file, "%s %d %d %d %d %d", reset_kind[i], reset_frame[i], reset_word[i], reset_in_cdr[i],
@@ -229,7 +242,8 @@ module tb_lane_rx;
     $fclose(file);
     file = $fopen({folder, "/entries.txt"}, "r");
     for (int i = 0; i < entry_count; i++) begin
-      items = $fscanf(file, "%h %h %d", entry_data[i], entry_tag[i], entry_group[i]);
+      items = $fscanf(file, "%h %h %d %d", entry_data[i], entry_tag[i], entry_group[i], droppable);
+      entry_droppable[i] = droppable[0];
     end
     $fclose(file);
     file = $fopen({folder, "/syndromes.txt"}, "r");
@@ -485,17 +499,43 @@ module tb_lane_rx;
     end
   endtask
 
+  // The data entries of a burst that met a full FIFO may be missing, but its marker and every
+  // marker after it must come, so only droppable entries are passed over to find a match
+  int   dropped_entries = 0;
+
+  function automatic logic entry_matches(input int index);
+    entry_matches = fifo_data === entry_data[index] && fifo_tag === shifted_tag(entry_tag[index], entry_slot_shift);
+  endfunction
+
+  task automatic skip_dropped();
+    while (entry_index < entry_count && entry_droppable[entry_index] && !entry_matches(entry_index)) begin
+      entry_index++;
+      dropped_entries++;
+    end
+  endtask
+
+  // Core side stalls, in frame words
+  function automatic logic stalled();
+    stalled = 1'b0;
+    for (int i = 0; i < stall_count; i++) begin
+      if (sof_seen[stall_frame[i]] && $time >= sof_time[stall_frame[i]] + longint'(stall_first[i]) * HI_PERIOD
+          && $time < sof_time[stall_frame[i]] + longint'(stall_last[i]) * HI_PERIOD) begin
+        stalled = 1'b1;
+      end
+    end
+  endfunction
+
   always @(negedge core_clk) begin
     fifo_pop <= 1'b0;
-    if (fifo_valid && ($urandom_range(3) != 0)) begin
+    if (fifo_valid && !stalled() && ($urandom_range(3) != 0)) begin
       fifo_pop <= 1'b1;
       if (entry_index < entry_count && entry_group[entry_index] < 0) pick_outcome();
+      skip_dropped();
       if (entry_index >= entry_count) begin
         fail($sformatf("unexpected entry %016h tag %04h", fifo_data, fifo_tag));
       end else begin
         checks++;
-        if (fifo_data !== entry_data[entry_index]
-            || fifo_tag !== shifted_tag(entry_tag[entry_index], entry_slot_shift)) begin
+        if (!entry_matches(entry_index)) begin
           fail($sformatf("entry %0d is %016h tag %04h, expected %016h tag %04h", entry_index, fifo_data,
                          fifo_tag, entry_data[entry_index], shifted_tag(entry_tag[entry_index], entry_slot_shift)));
         end
@@ -541,6 +581,20 @@ module tb_lane_rx;
         codeword_index++;
       end else begin
         ack_wait--;
+      end
+    end
+  end
+
+  // Markers made while the FIFO is full, which a stall must produce for its check to count
+  int start_markers_at_full = 0;
+  int lost_markers_at_full = 0;
+
+  always @(posedge u_dut.lane_clock) begin
+    if (lane_ready && u_dut.marker_valid && u_dut.u_lane_fifo.full) begin
+      if (u_dut.marker_kind == KIND_START) begin
+        start_markers_at_full++;
+      end else begin
+        lost_markers_at_full++;
       end
     end
   end
@@ -687,8 +741,18 @@ module tb_lane_rx;
     int refused [2];
     int lost [2];
     int delivered [2];
+    while (entry_index < entry_count && entry_droppable[entry_index]) begin
+      entry_index++;
+      dropped_entries++;
+    end
     checks++;
     if (entry_index != entry_count) fail($sformatf("%0d of %0d entries seen", entry_index, entry_count));
+    if (stall_count != 0) begin
+      checks++;
+      if (start_markers_at_full == 0 || lost_markers_at_full == 0 || dropped_entries == 0) begin
+        fail("the stalls never brought a start and a lost marker to a full FIFO");
+      end
+    end
     checks++;
     if (codeword_index != codeword_count) begin
       fail($sformatf("%0d of %0d syndrome sets seen", codeword_index, codeword_count));
@@ -729,6 +793,8 @@ module tb_lane_rx;
              refused[0], lost[0], delivered[0]);
     $display("windows after a switch to HI: refused up to %0d HI words after the previous window, %0d lost, delivered from %0d",
              refused[1], lost[1], delivered[1]);
+    $display("core side stalls: %0d start and %0d lost markers made at a full FIFO, %0d data entries dropped",
+             start_markers_at_full, lost_markers_at_full, dropped_entries);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) $fatal(1, "lane_rx unit bench failed");
     $finish;
