@@ -1,7 +1,7 @@
 // Pairs lane words into 64-bit FIFO entries with their tags, and merges marker entries.
 // Every codeword has an even number of words, so a codeword's first word always opens an
 // entry. A marker waits in its own register for a cycle without a data entry, which comes
-// at least every other cycle.
+// at least every other cycle, and stays there until the FIFO has taken it.
 module codeword_packer
   import deframer_pkg::*;
 (
@@ -22,6 +22,7 @@ module codeword_packer
   input  logic        marker_rate,
   input  logic [15:0] marker_fs_words,
   output logic        marker_ready,
+  input  logic        fifo_full,
   output logic        write_valid,
   output logic [63:0] write_data,
   output logic [15:8] write_tag
@@ -32,6 +33,8 @@ module codeword_packer
   logic        second_half;
   logic        data_write;
   logic        pending;
+  logic        pending_blocked;
+  logic        marker_write;
   logic [1:0]  pending_kind;
   logic        pending_refused;
   logic [7:0]  pending_row;
@@ -60,16 +63,31 @@ module codeword_packer
     end
   end
 
-  // Pending marker
+  // Pending marker. No head descriptor is decided while marker_ready is low, and a window's
+  // START or LOST marker can only follow an opening made with marker_ready high, so a new
+  // marker never finds one pending and one register is enough.
   assign marker_ready = ~pending;
+
+  // Data wins only in a marker's first cycle, which can hold the last pair of the window
+  // before. A marker that has found the FIFO full takes the first free slot instead and that
+  // cycle's data entry is dropped, because data must never pass it.
+  assign marker_write = pending & (~data_write | pending_blocked);
 
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       pending <= 1'b0;
     end else if (marker_valid) begin
       pending <= 1'b1;
-    end else if (~data_write) begin
+    end else if (marker_write & ~fifo_full) begin
       pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      pending_blocked <= 1'b0;
+    end else if (marker_write) begin
+      pending_blocked <= fifo_full;
     end
   end
 
@@ -111,7 +129,7 @@ module codeword_packer
   end
 
   assign write_valid = data_write | pending;
-  assign write_data = data_write ? {held_word, word} : marker_data;
-  assign write_tag = data_write ? data_tag : marker_tag;
+  assign write_data = marker_write ? marker_data : {held_word, word};
+  assign write_tag = marker_write ? marker_tag : data_tag;
 
 endmodule

@@ -8,6 +8,7 @@ module lane_fifo (
   input  logic        write_valid,
   input  logic [63:0] write_data,
   input  logic [15:8] write_tag,
+  output logic        write_full,
   input  logic        core_clock,
   input  logic        core_rst_n,
   input  logic        core_ready,
@@ -33,8 +34,10 @@ module lane_fifo (
   logic [15:8] head_tag;
 
   // The lane cannot stall, so an entry that finds the FIFO full is dropped. At line rate
-  // the core drains it far faster than the lane fills it.
+  // the core drains it far faster than the lane fills it. The packer sees full and keeps a
+  // marker until it is taken.
   assign full = write_gray == {~read_gray_sync[4:3], read_gray_sync[2:0]};
+  assign write_full = full;
   assign accept = write_valid & ~full;
   assign write_pointer_next = write_pointer + {4'd0, accept};
 

@@ -106,6 +106,7 @@ module lane_rx
   logic [1:0]            marker_kind;
   logic                  marker_refused;
   logic                  marker_ready;
+  logic                  fifo_full;
   logic                  write_valid;
   logic [63:0]           write_data;
   logic [15:8]           write_tag;
@@ -380,6 +381,7 @@ module lane_rx
     .marker_rate     (head[DESC_RATE]),
     .marker_fs_words (head[DESC_FS_WORDS_LSB +: 16]),
     .marker_ready    (marker_ready),
+    .fifo_full       (fifo_full),
     .write_valid     (write_valid),
     .write_data      (write_data),
     .write_tag       (write_tag)
@@ -392,6 +394,7 @@ module lane_rx
     .write_valid (write_valid),
     .write_data  (write_data),
     .write_tag   (write_tag),
+    .write_full  (fifo_full),
     .core_clock  (core_clk),
     .core_rst_n  (rst_core_n),
     .core_ready  (core_ready),
