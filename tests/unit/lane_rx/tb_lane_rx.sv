@@ -599,6 +599,13 @@ module tb_lane_rx;
     end
   end
 
+  // The packer has one marker register, so a new marker must never find one pending
+  always @(posedge u_dut.lane_clock) begin
+    if (lane_ready && u_dut.marker_valid && u_dut.u_codeword_packer.pending) begin
+      fail($sformatf("marker of the window at %0d made while another is pending", u_dut.u_burst_window.head_start));
+    end
+  end
+
   // CDR reset: 8 lane cycles after each window
   int cdr_cycles = 0;
   int cdr_pulses = 0;
