@@ -86,6 +86,25 @@ module reassembly
   logic [3:0]           out_pop;
   logic [3:0]           bank_swept;
 
+  // Loss epochs between the parsers and the banks' lap scans
+  logic [3:0][7:0]      loss_parity;
+  logic [3:0][7:0]      loss_entered;
+  logic [3:0][7:0]      loss_clean;
+  logic [3:0][3:0][7:0] bank_clean;
+  logic [3:0]           bank_landed;
+  logic [3:0][1:0]      bank_landed_lane;
+  logic [3:0]           bank_landed_half;
+  logic [3:0][3:0]      lane_landed;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      loss_clean[lane] = bank_clean[0][lane] & bank_clean[1][lane] & bank_clean[2][lane] & bank_clean[3][lane];
+      for (int bank = 0; bank < 4; bank++) begin
+        lane_landed[lane][bank] = bank_landed[bank] && (bank_landed_lane[bank] == 2'(lane));
+      end
+    end
+  end
+
   stream_queue #(.DEPTH(QUEUE_DEPTH)) u_queue (
     .clock          (clock),
     .rst_n          (rst_n),
@@ -120,6 +139,11 @@ module reassembly
       .ev_bip_error      (ev_bip_error[lane]),
       .ev_portid_dropped (ev_portid_dropped[lane]),
       .loss_count        (loss_count[lane]),
+      .loss_parity       (loss_parity[lane]),
+      .loss_entered      (loss_entered[lane]),
+      .loss_clean        (loss_clean[lane]),
+      .landed            (lane_landed[lane]),
+      .landed_half       (bank_landed_half),
       .parse_busy        (parse_busy[lane]),
       .parse_half        (parse_half[lane]),
       .start_taken       (start_taken[lane]),
@@ -194,21 +218,27 @@ module reassembly
 
   // Banks
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    context_bank u_bank (
-      .clock      (clock),
-      .rst_n      (rst_n),
-      .in_valid   (bank_valid[bank]),
-      .in_lane    (bank_lane[bank]),
-      .in_beat    (bank_beat[bank]),
-      .accept_one (accept_one[bank]),
-      .accept_two (accept_two[bank]),
-      .follow_one (follow_one[bank]),
-      .follow_two (follow_two[bank]),
-      .follow_row (follow_row[bank]),
-      .out_valid  (out_valid[bank]),
-      .out_beat   (out_beat[bank]),
-      .out_pop    (out_pop[bank]),
-      .sweep_done (bank_swept[bank])
+    context_bank #(.BANK(2'(bank))) u_bank (
+      .clock        (clock),
+      .rst_n        (rst_n),
+      .in_valid     (bank_valid[bank]),
+      .in_lane      (bank_lane[bank]),
+      .in_beat      (bank_beat[bank]),
+      .accept_one   (accept_one[bank]),
+      .accept_two   (accept_two[bank]),
+      .follow_one   (follow_one[bank]),
+      .follow_two   (follow_two[bank]),
+      .follow_row   (follow_row[bank]),
+      .out_valid    (out_valid[bank]),
+      .out_beat     (out_beat[bank]),
+      .out_pop      (out_pop[bank]),
+      .sweep_done   (bank_swept[bank]),
+      .lane_parity  (loss_parity),
+      .lane_entered (loss_entered),
+      .clean        (bank_clean[bank]),
+      .landed       (bank_landed[bank]),
+      .landed_lane  (bank_landed_lane[bank]),
+      .landed_half  (bank_landed_half[bank])
     );
   end
 

@@ -42,9 +42,11 @@ package reassembly_pkg;
     logic [3:0]  codeword;
   } parse_step_t;
 
-  // Loss tag of a fragment: the lane's loss count modulo 8 at its start, and for each count
-  // that its context can hold, whether a loss since that count reached the fragment's ONU
+  // Loss tag of a fragment: the lane's loss epoch at its start, the lap parity of every epoch
+  // value then, and for each value that its context can hold, whether a loss recorded since the
+  // lane last entered that value reached the fragment's ONU or the whole lane
   typedef struct packed {
+    logic [7:0] parity;
     logic [7:0] hits;
     logic [2:0] count;
   } loss_tag_t;
