@@ -578,7 +578,34 @@ DISCARDING = "discarding"
 class Context:
     state: str = CLOSED
     data: bytearray = field(default_factory=bytearray)
-    loss: int = 0
+    lane: int = 0
+    epoch: int = 0
+
+
+WHOLE_LANE = -1
+EPOCH_VALUES = 8
+
+
+@dataclass
+class LossEpoch:
+    """The losses of one lane as the loss check sees them.
+
+    A loss advances the epoch unless no fragment has started on the lane since the last
+    advance and the loss reaches the same ONU as the current record, or either reaches the
+    whole lane; it is then merged into the current record. records[n] is the ONU-ID that the
+    losses of epoch n reached, or WHOLE_LANE.
+    """
+    advances: int = 0
+    started: bool = True
+    records: list[int] = field(default_factory=lambda: [0])
+
+    def reached(self, since: int, onu_id: int) -> bool:
+        """Whether a fragment of the ONU, starting now, ends an SDU whose context holds epoch
+        since: a loss recorded after it reached the ONU or the whole lane, or the epoch has
+        come round to the same value again."""
+        if self.advances - since >= EPOCH_VALUES:
+            return True
+        return any(reach in (WHOLE_LANE, onu_id) for reach in self.records[since + 1:self.advances + 1])
 
 
 class BurstCut(Exception):
@@ -589,7 +616,9 @@ class Deframer:
     """Bursts in, SDUs out, for the four lanes and the shared Port-ID contexts.
 
     A loss of one burst reaches only the SDUs of the ONU that the burst was granted to, and
-    a lane reset reaches every SDU of the lane. LOSS_COUNT counts both.
+    a lane reset reaches every SDU of the lane. LOSS_COUNT counts both. An open context whose
+    lane's epoch comes round to its value again is ended at once, as the banks' lap scan does;
+    the SDUs that this ends are returned by the next call that returns SDUs.
     """
 
     def __init__(self, delimiter: int = DEFAULT_DELIMITER, threshold: int = DEFAULT_THRESHOLD,
@@ -601,24 +630,41 @@ class Deframer:
 
     def record_loss(self, lane: int, onu_id: int | None = None) -> None:
         self.counters[lane].loss_count = (self.counters[lane].loss_count + 1) & 0xFFFF
-        if onu_id is None:
-            self.lane_losses[lane] += 1
+        epoch = self.epochs[lane]
+        reach = WHOLE_LANE if onu_id is None else onu_id
+        current = epoch.records[epoch.advances]
+        if not epoch.started and WHOLE_LANE in (reach, current):
+            epoch.records[epoch.advances] = WHOLE_LANE
+        elif not epoch.started and reach == current:
+            pass
         else:
-            self.onu_losses[lane][onu_id] = self.onu_losses[lane].get(onu_id, 0) + 1
+            epoch.advances += 1
+            epoch.records.append(reach)
+            self._end_lapped(lane)
+        epoch.started = False
 
-    def losses_seen(self, lane: int, onu_id: int) -> int:
-        return self.lane_losses[lane] + self.onu_losses[lane].get(onu_id, 0)
+    def _end_lapped(self, lane: int) -> None:
+        advances = self.epochs[lane].advances
+        for port_id, context in self.contexts.items():
+            if context.state == OPEN and context.lane == lane and advances - context.epoch >= EPOCH_VALUES:
+                self.scanned.append(Sdu(lane, port_id, bytes(context.data), True))
+                self.counters[lane].sdu_errors += 1
+                context.state = DISCARDING
+
+    def take_scanned(self) -> list[Sdu]:
+        scanned, self.scanned = self.scanned, []
+        return scanned
 
     def core_reset(self) -> None:
         self.counters = [LaneCounters() for _ in range(4)]
-        self.lane_losses = [0] * 4
-        self.onu_losses: list[dict[int, int]] = [{} for _ in range(4)]
+        self.epochs = [LossEpoch() for _ in range(4)]
         self.contexts: dict[int, Context] = {}
+        self.scanned: list[Sdu] = []
 
     def lane_reset(self, lane: int) -> None:
         self.record_loss(lane)
 
-    def lost_burst(self, grant_words: list[int], dropped: bool = False) -> None:
+    def lost_burst(self, grant_words: list[int], dropped: bool = False) -> list[Sdu]:
         """A burst that the block does not receive: refused at a rate switch, or dropped
         with its grants (allocation 129 and on, a disabled lane, a damaged grant burst)."""
         grant = Grant.from_word(grant_words[0])
@@ -627,6 +673,7 @@ class Deframer:
         if dropped:
             counters.grants_dropped += len(grant_words)
         self.record_loss(grant.lane, grant.onu_id)
+        return self.take_scanned()
 
     # One burst window
 
@@ -653,7 +700,7 @@ class Deframer:
         if start is None:
             counters.bursts_lost += 1
             self.record_loss(lane, onu_id)
-            return []
+            return self.take_scanned()
         counters.bursts += 1
 
         # Descramble and decode
@@ -680,7 +727,7 @@ class Deframer:
             data += result.data
             owner += [index] * size
 
-        sdus = []
+        sdus = self.take_scanned()
         try:
             self._parse(lane, onu_id, grants, data, owner, flags, sdus)
         except BurstCut:
@@ -691,7 +738,7 @@ class Deframer:
                 self.record_loss(lane, onu_id)
             else:
                 self.record_loss(lane)
-        return sdus
+        return sdus + self.take_scanned()
 
     def _parse(self, lane, onu_id, grants, data, owner, flags, sdus) -> None:
         counters = self.counters[lane]
@@ -738,6 +785,7 @@ class Deframer:
                     carried = owner[position:payload_end]
                     flagged = cut or any(flags[index] for index in set(carried))
                     payload = bytes(data[position + 8:payload_end])
+                    sdus += self.take_scanned()
                     sdus += self._fragment(lane, onu_id, port_id, payload, last_fragment, flagged)
                     if cut:
                         raise BurstCut
@@ -753,13 +801,13 @@ class Deframer:
     def _fragment(self, lane: int, onu_id: int, port_id: int, payload: bytes, last: bool,
                   flagged: bool) -> list[Sdu]:
         counters = self.counters[lane]
-        loss = self.losses_seen(lane, onu_id) % 8
+        epoch = self.epochs[lane]
         context = self.contexts.setdefault(port_id, Context())
         finished = []
 
         if context.state == DISCARDING:
             context.state = CLOSED if last else DISCARDING
-        elif context.state == OPEN and context.loss != loss:
+        elif context.state == OPEN and self.epochs[context.lane].reached(context.epoch, onu_id):
             finished.append(Sdu(lane, port_id, bytes(context.data), True))
             context.state = CLOSED if last else DISCARDING
         else:
@@ -774,7 +822,9 @@ class Deframer:
                 context.state = CLOSED
             else:
                 context.state = OPEN
-        context.loss = loss
+        context.lane = lane
+        context.epoch = epoch.advances
+        epoch.started = True
 
         counters.sdu_errors += sum(sdu.error for sdu in finished)
         return finished

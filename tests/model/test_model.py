@@ -562,3 +562,44 @@ def test_rs_case_layout(name, rate):
         assert (result.uncorrectable, result.data) == (bool(flag), data)
         if errors <= code.t:
             assert not flag
+
+
+def lost_window(onu_id, lane=0):
+    return model.BurstPlan(onu_id, 0, 1, [model.Allocation(1, 100)], lane=lane).grant_words()
+
+
+@pytest.mark.parametrize("own, others, error", [
+    (1, 7, True), (1, 8, True), (1, 9, True), (1, 15, True),
+    (8, 0, True), (16, 0, True), (0, 12, False),
+])
+def test_losses_between_fragments_never_wrap(own, others, error):
+    rng = random.Random(2000 + 20 * own + others)
+    head, tail = sdus_of(rng, [392, 800])
+    deframer = model.Deframer()
+    opening = model.BurstPlan(0x31, 0, 1, [model.Allocation(1, 100, [model.Frame(12, head, last_fragment=False)])])
+    closing = model.BurstPlan(0x31, 0, 1, [model.Allocation(1, 300, [model.Frame(12, tail)])])
+    assert deframer.receive(opening.grant_words(), model.build_burst(opening), 1) == []
+    for _ in range(own):
+        assert deframer.lost_burst(lost_window(0x31)) == []
+    for _ in range(others):
+        assert deframer.lost_burst(lost_window(0x32)) == []
+    sdus = deframer.receive(closing.grant_words(), model.build_burst(closing), 1)
+    assert [(sdu.port_id, sdu.error) for sdu in sdus] == [(12, error)]
+    if not error:
+        assert sdus[0].data == head + tail
+    assert deframer.counters[0].loss_count == own + others
+
+
+def test_eight_values_of_other_losses_end_an_open_sdu_at_once():
+    rng = random.Random(2100)
+    head, tail = sdus_of(rng, [300, 60])
+    deframer = model.Deframer()
+    opening = model.BurstPlan(0x31, 0, 1, [model.Allocation(1, 100, [model.Frame(12, head, last_fragment=False)])])
+    closing = model.BurstPlan(0x31, 0, 1, [model.Allocation(1, 30, [model.Frame(12, tail)])])
+    deframer.receive(opening.grant_words(), model.build_burst(opening), 1)
+    for index in range(7):
+        assert deframer.lost_burst(lost_window(0x32 + index % 2)) == []
+    ended = deframer.lost_burst(lost_window(0x32 + 7 % 2))
+    assert [(sdu.port_id, sdu.error, sdu.data) for sdu in ended] == [(12, True, head)]
+    assert deframer.receive(closing.grant_words(), model.build_burst(closing), 1) == []
+    assert deframer.counters[0].sdu_errors == 1
