@@ -1255,6 +1255,19 @@ package bench_run_pkg;
           watchdog_ns = 150000.0;
           make_sources(1, 1, 1, -1);
         end
+
+        // Many losses between two fragments of one SDU
+        "loss_epoch": begin
+          directed = 1'b1;
+          world.cw_weight = '{50, 50, 0, 0};
+          frames_to_run = 2;
+          directed_lane = 1;
+          make_sources(1, 1, 2, -1);
+          for (int k = 0; k < 2; k++) begin
+            directed_onus[k] = directed_onu(directed_lane, take_port(-1));
+          end
+        end
+
         default: begin
           $display("BENCH FAIL unknown test %s", test_name);
           $finish;
@@ -1790,6 +1803,32 @@ package bench_run_pkg;
               end
             end
           end
+        end
+
+        // ONU A's SDU of 1,200 bytes: its head, its middle in a window with no delimiter, then
+        // eight windows of ONU B with no delimiter, and A's tail with LF in the next frame. A's
+        // loss lies between the fragments, so the SDU must end with egr_error.
+        "loss_epoch": begin
+          if (number == 1) begin
+            burst_c b;
+            int sizes[$];
+            directed_sdus[0] = directed_sdu(lane, world.onus[lane][directed_onus[0]].ports[0], 1200);
+            plan.bursts[lane].push_back(fragment_burst(lane, directed_onus[0], 100, directed_sdus[0], 392, 1'b0));
+            b = fragment_burst(lane, directed_onus[0], 100, directed_sdus[0], 392, 1'b0);
+            b.kind = BURST_MISSING;
+            plan.bursts[lane].push_back(b);
+            for (int k = 0; k < 8; k++) begin
+              sizes = '{};
+              sizes.push_back(60);
+              b = directed_burst(lane, 1, directed_onus[1], sizes);
+              b.allocs[0].preset.push_back(world.idle_frame(240));
+              b.kind = BURST_MISSING;
+              plan.bursts[lane].push_back(b);
+            end
+          end else begin
+            plan.bursts[lane].push_back(fragment_burst(lane, directed_onus[0], 300, directed_sdus[0], 416, 1'b1));
+          end
+          lay_out(plan, lane, first_word);
         end
 
         default: begin

@@ -15,6 +15,7 @@ runs=(
   "+test=silent_onu +seed=16"
   "+test=pli0_port +seed=17"
   "+test=switch_lead +seed=18"
+  "+test=loss_epoch +seed=19"
 )
 
 cd "$root"
