@@ -603,3 +603,23 @@ def test_eight_values_of_other_losses_end_an_open_sdu_at_once():
     assert [(sdu.port_id, sdu.error, sdu.data) for sdu in ended] == [(12, True, head)]
     assert deframer.receive(closing.grant_words(), model.build_burst(closing), 1) == []
     assert deframer.counters[0].sdu_errors == 1
+
+
+@pytest.mark.parametrize("marker", [True, False])
+def test_lost_marker_beside_a_failed_fs_header_reaches_the_whole_lane(marker):
+    rng = random.Random(2200)
+    head, tail = sdus_of(rng, [200, 80])
+    deframer = model.Deframer()
+    opening = model.BurstPlan(0x33, 0, 1, [model.Allocation(1, 60, [model.Frame(14, head, last_fragment=False)])])
+    closing = model.BurstPlan(0x33, 0, 1, [model.Allocation(1, 30, [model.Frame(14, tail)])])
+    failed = model.BurstPlan(0x31, 0, 1, [model.Allocation(2, 0)], bad_fs_hec=True)
+    assert deframer.receive(opening.grant_words(), model.build_burst(opening), 1) == []
+    assert deframer.receive(failed.grant_words(), model.build_burst(failed), 1) == []
+    if marker:
+        assert deframer.lost_burst(lost_window(0x32)) == []
+    sdus = deframer.receive(closing.grant_words(), model.build_burst(closing), 1)
+    assert [(sdu.port_id, sdu.error) for sdu in sdus] == [(14, marker)]
+    assert deframer.counters[0].hec_errors == 1
+    assert deframer.counters[0].loss_count == 1 + marker
+    assert deframer.epochs[0].advances == 1
+    assert deframer.epochs[0].records[1] == (model.WHOLE_LANE if marker else 0x31)
