@@ -30,9 +30,10 @@ def read(path):
                 continue
             model.delimiter, model.threshold, model.search_words = delimiter, threshold, search
             if kind in (REFUSED, DROPPED):
-                model.lost_burst(grants, dropped=kind == DROPPED)
-                continue
-            for sdu in model.receive(grants, phy, rate):
+                sdus = model.lost_burst(grants, dropped=kind == DROPPED)
+            else:
+                sdus = model.receive(grants, phy, rate)
+            for sdu in sdus:
                 delivered.setdefault(sdu.port_id, []).append(sdu)
         elif token[1] == "expect":
             port, mask, length = int(token[2]), int(token[4]), int(token[5])
@@ -40,6 +41,8 @@ def read(path):
             expected.setdefault(port, []).append((mask, data))
         elif token[1] == "counter":
             ranges[(int(token[2]), int(token[3]))] = (int(token[4]), int(token[5]))
+    for sdu in model.settle():
+        delivered.setdefault(sdu.port_id, []).append(sdu)
     return model, delivered, expected, ranges, bursts
 
 
