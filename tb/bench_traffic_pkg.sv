@@ -29,6 +29,10 @@ package bench_traffic_pkg;
   localparam int CTX_DISCARD = 1;
   localparam int CTX_OPEN = 2;
 
+  // Loss epoch of a lane
+  localparam int EPOCH_VALUES = 8;
+  localparam int WHOLE_LANE = -1;
+
   // Codeword error classes
   localparam int CW_CLEAN = 0;
   localparam int CW_SOME = 1;
@@ -105,7 +109,6 @@ package bench_traffic_pkg;
     int placed;
     int mask;
     bit resolved;
-    bit joined;
     bit fed_any;
     real last_time;
     int fates[$];
@@ -124,7 +127,6 @@ package bench_traffic_pkg;
       placed = 0;
       mask = 0;
       resolved = 1'b0;
-      joined = 1'b0;
       fed_any = 1'b0;
       last_time = 0.0;
       mask_no = 0;
@@ -379,12 +381,17 @@ package bench_traffic_pkg;
     onu_c onus[4][$];
     port_record_c ports[int];
     int ctx_state[1024];
-    int ctx_loss[1024];
-    int ctx_loss_total[1024];
+    int ctx_advances[1024];
     sdu_c ctx_sdu[1024];
     bit port_fresh[1024];
-    int lane_loss[4];
-    int onu_loss[4][int];
+
+    // Loss epoch of each lane: advances since the core reset, what the losses of each value
+    // entered reached (an ONU-ID or WHOLE_LANE), and whether a fragment has started since the
+    // last advance
+    int loss_advances[4];
+    int loss_reach[4][$];
+    bit loss_started[4];
+
     int expected_min[4][COUNTERS];
     int expected_max[4][COUNTERS];
     bit counters_exact;
@@ -420,13 +427,12 @@ package bench_traffic_pkg;
       delimiter_error_percent = 20;
       for (int p = 0; p < 1024; p++) begin
         ctx_state[p] = CTX_CLOSED;
-        ctx_loss[p] = 0;
-        ctx_loss_total[p] = 0;
+        ctx_advances[p] = 0;
         ctx_sdu[p] = null;
         port_fresh[p] = 1'b0;
       end
       for (int lane = 0; lane < 4; lane++) begin
-        lane_loss[lane] = 0;
+        restart_epoch(lane);
         codewords_built[lane] = 0;
         for (int c = 0; c < COUNTERS; c++) begin
           expected_min[lane][c] = 0;
@@ -473,21 +479,60 @@ package bench_traffic_pkg;
       b.contribution[counter] += amount;
     endfunction
 
-    // A loss of one burst reaches the SDUs of that burst's ONU alone, a lane-wide loss
-    // (lane reset) reaches every SDU of the lane
-    function void loss_event(burst_c b);
-      if (!onu_loss[b.lane].exists(b.onu_id)) begin
-        onu_loss[b.lane][b.onu_id] = 0;
-      end
-      onu_loss[b.lane][b.onu_id]++;
-      count_burst(b, C_LOSS_COUNT, 1);
+    // Loss epoch. A lane starts as if a fragment had just begun, so its first loss advances.
+    function void restart_epoch(int lane);
+      loss_advances[lane] = 0;
+      loss_reach[lane].delete();
+      loss_reach[lane].push_back(0);
+      loss_started[lane] = 1'b1;
     endfunction
 
-    function int losses_seen(int lane, int onu_id);
-      if (onu_loss[lane].exists(onu_id)) begin
-        return lane_loss[lane] + onu_loss[lane][onu_id];
+    // A loss joins the current value when no fragment has started since the last advance and
+    // it reaches the same ONU, or either reaches the whole lane, which the value then does
+    function void record_loss(int lane, int reach);
+      int current;
+      current = loss_reach[lane][loss_advances[lane]];
+      if (!loss_started[lane] && (reach == WHOLE_LANE || current == WHOLE_LANE)) begin
+        loss_reach[lane][loss_advances[lane]] = WHOLE_LANE;
+      end else if (loss_started[lane] || reach != current) begin
+        loss_advances[lane]++;
+        loss_reach[lane].push_back(reach);
+        end_lapped(lane);
       end
-      return lane_loss[lane];
+      loss_started[lane] = 1'b0;
+    endfunction
+
+    // A loss of one burst reaches the SDUs of that burst's ONU alone
+    function void loss_event(burst_c b);
+      count_burst(b, C_LOSS_COUNT, 1);
+      record_loss(b.lane, b.onu_id);
+    endfunction
+
+    // Whether a fragment of the ONU, starting now, ends the open SDU of a context that holds
+    // the given advance count
+    function bit loss_reached(int lane, int since, int onu_id);
+      if (loss_advances[lane] - since >= EPOCH_VALUES) begin
+        return 1'b1;
+      end
+      for (int n = since + 1; n <= loss_advances[lane]; n++) begin
+        if (loss_reach[lane][n] == WHOLE_LANE || loss_reach[lane][n] == onu_id) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Lap scan of the banks: an open SDU whose lane's epoch has come round to its value ends
+    // in error, and its context discards until LF
+    function void end_lapped(int lane);
+      for (int p = 0; p < 1024; p++) begin
+        if (ctx_state[p] == CTX_OPEN && ctx_sdu[p].lane == lane &&
+            loss_advances[lane] - ctx_advances[p] >= EPOCH_VALUES) begin
+          resolve(ctx_sdu[p], OUT_ERROR);
+          ctx_sdu[p].note = "ended by the lap scan";
+          ctx_state[p] = CTX_DISCARD;
+        end
+      end
     endfunction
 
     function int pick_size(int mode);
@@ -682,7 +727,7 @@ package bench_traffic_pkg;
               record = port_record(port);
               record.sdus.push_back(sdu);
             end
-            sdu.mask = OUT_ERROR | OUT_ABSENT;
+            sdu.mask = OUT_ABSENT;
             sdu.resolved = 1'b1;
             sdu.note = "PLI past the allocation";
             frame = new(FRAME_OVERRUN);
@@ -1232,7 +1277,9 @@ package bench_traffic_pkg;
       end
     endfunction
 
-    // Model
+    // Model. After a lane reset, whether the block still held a Port-ID's context open depends on
+    // where the reset fell among the fragments in flight, so the next SDU there may also leave
+    // good or not at all.
     function void resolve(sdu_c sdu, int outcome);
       if (!sdu.resolved) begin
         sdu.mask |= outcome;
@@ -1247,16 +1294,14 @@ package bench_traffic_pkg;
     function void feed_fragment(xgem_c frame, int onu_id, bit uncorrectable, real end_time);
       sdu_c sdu;
       int port;
-      int loss;
-      int seen;
+      int lane;
       sdu = frame.sdu;
       port = frame.port;
-      seen = losses_seen(sdu.lane, onu_id);
-      loss = seen % 8;
+      lane = sdu.lane;
       if (port == trace_port) begin
-        $display("trace: %0.1f ns fragment of SDU %0d (%0d bytes): %0d bytes from %0d, first %0d last %0d uncorrectable %0d, context %0d loss %0d/%0d",
+        $display("trace: %0.1f ns fragment of SDU %0d (%0d bytes): %0d bytes from %0d, first %0d last %0d uncorrectable %0d, context %0d advances %0d/%0d",
                  end_time, sdu.id, sdu.data.size(), frame.payload_len, frame.payload_pos, frame.first, frame.lf,
-                 uncorrectable, ctx_state[port], ctx_loss[port], loss);
+                 uncorrectable, ctx_state[port], ctx_advances[port], loss_advances[lane]);
       end
       sdu.fed_any = 1'b1;
       sdu.last_time = end_time;
@@ -1273,43 +1318,28 @@ package bench_traffic_pkg;
             resolve(sdu, OUT_GOOD);
           end else begin
             ctx_state[port] = CTX_OPEN;
-            ctx_loss[port] = loss;
-            ctx_loss_total[port] = seen;
             ctx_sdu[port] = sdu;
           end
         end
         CTX_OPEN: begin
-          if (ctx_loss[port] != loss) begin
+          // Every fragment that the traffic leaves out is lost with a loss of its ONU, so a new
+          // SDU that finds the last one open without such a loss would be joined to it
+          if (ctx_sdu[port] != sdu && !loss_reached(lane, ctx_advances[port], onu_id)) begin
+            bench_fail($sformatf("bench: SDU %0d would join SDU %0d on Port-ID %0d", sdu.id, ctx_sdu[port].id, port));
+          end
+          if (ctx_sdu[port] != sdu || loss_reached(lane, ctx_advances[port], onu_id)) begin
             resolve(ctx_sdu[port], OUT_ERROR);
             if (ctx_sdu[port] != sdu) begin
               resolve(sdu, OUT_ABSENT);
             end
             ctx_state[port] = frame.lf ? CTX_CLOSED : CTX_DISCARD;
             ctx_sdu[port] = sdu;
-          end else if (ctx_sdu[port] != sdu) begin
-            // Eight losses since the context's last fragment wrap its count, and the two SDUs
-            // are joined silently, which the specification allows. What leaves is not checked.
-            if (ctx_loss_total[port] == seen) begin
-              bench_fail($sformatf("bench: SDU %0d would join SDU %0d on Port-ID %0d", sdu.id, ctx_sdu[port].id, port));
-            end
-            ctx_sdu[port].joined = 1'b1;
-            ctx_sdu[port].note = "joined at a wrapped loss count";
-            resolve(ctx_sdu[port], OUT_GOOD | OUT_ERROR | OUT_ABSENT);
-            resolve(sdu, OUT_ABSENT);
-            ctx_sdu[port] = sdu;
-            ctx_loss_total[port] = seen;
-            if (frame.lf) begin
-              ctx_state[port] = CTX_CLOSED;
-            end
-          end else begin
-            ctx_loss_total[port] = seen;
-            if (uncorrectable) begin
-              resolve(sdu, OUT_ERROR);
-              ctx_state[port] = frame.lf ? CTX_CLOSED : CTX_DISCARD;
-            end else if (frame.lf) begin
-              resolve(sdu, OUT_GOOD);
-              ctx_state[port] = CTX_CLOSED;
-            end
+          end else if (uncorrectable) begin
+            resolve(sdu, OUT_ERROR);
+            ctx_state[port] = frame.lf ? CTX_CLOSED : CTX_DISCARD;
+          end else if (frame.lf) begin
+            resolve(sdu, OUT_GOOD);
+            ctx_state[port] = CTX_CLOSED;
           end
         end
         default: begin
@@ -1322,6 +1352,8 @@ package bench_traffic_pkg;
           end
         end
       endcase
+      ctx_advances[port] = loss_advances[lane];
+      loss_started[lane] = 1'b1;
     endfunction
 
     function void feed_burst(burst_c b, byte unsigned received_fs[], real word_ns);
@@ -1469,7 +1501,7 @@ package bench_traffic_pkg;
         end
       end
       built_bursts[lane].delete();
-      lane_loss[lane]++;
+      record_loss(lane, WHOLE_LANE);
       count(lane, C_LOSS_COUNT, 1);
     endfunction
 
@@ -1499,8 +1531,7 @@ package bench_traffic_pkg;
             onus[lane][i].current = null;
           end
         end
-        lane_loss[lane] = 0;
-        onu_loss[lane].delete();
+        restart_epoch(lane);
         built_bursts[lane].delete();
         for (int c = 0; c < COUNTERS; c++) begin
           expected_min[lane][c] = 0;
@@ -1583,9 +1614,6 @@ package bench_traffic_pkg;
       mask = sdu_mask(sdu);
       if (sdu.epoch != seen.epoch) begin
         return 1'b0;
-      end
-      if (sdu.joined) begin
-        return 1'b1;
       end
       if (seen.error) begin
         return (mask & OUT_ERROR) != 0;
