@@ -87,6 +87,12 @@ module header_parser
   logic        fs_hec_event;
   logic        bip_event;
 
+  // A lost marker waits one step behind a failed FS header's loss. A step's losses share one
+  // reach, and the two reach different ONUs, so together they would end SDUs of every ONU.
+  logic        marker_waits;
+
+  assign marker_waits = fs_fail && present_valid && (present.kind == KIND_LOST);
+
   // The parser also stops while the loss epoch may not enter its next value, or the one after
   // it in a step that holds a late XGEM failure and losses of its own
   logic        wait_one;
@@ -283,7 +289,7 @@ module header_parser
       end
 
       // Items were dropped ahead of this one, of any burst
-      if (present_valid && present.cut) begin
+      if (present_valid && !marker_waits && present.cut) begin
         losses = losses + 2'd1;
         step_next.loss_all = 1'b1;
         if (burst_next) begin
@@ -293,7 +299,7 @@ module header_parser
         end
       end
 
-      if (present_valid) begin
+      if (present_valid && !marker_waits) begin
         case (present.kind)
           KIND_START: begin
             consume = 1'b1;
@@ -318,11 +324,10 @@ module header_parser
             consume = 1'b1;
             losses = losses + 2'd1;
 
-            // A lost marker names its ONU. Beside a failed FS header of the burst before it,
-            // the step's losses reach the whole lane instead.
+            // A lost marker names its ONU, and a loss item without a marker reaches the whole lane
             if (present.kind == KIND_LOST) begin
               step_next.loss_marker = 1'b1;
-              step_next.loss_all = step_next.loss_all || present.data[ITEM_UNMARKED] || fs_fail;
+              step_next.loss_all = step_next.loss_all || present.data[ITEM_UNMARKED];
             end
             if (burst_next) begin
               step_next.stop = 1'b1;

@@ -1513,6 +1513,59 @@ module reassembly_tb;
     end
   endtask
 
+  // A failed FS header as its burst's last entry, then a lost marker of another ONU, while an
+  // SDU of a third ONU is open on the lane. The two losses reach only their own ONUs, so the
+  // SDU continues whether the marker comes right behind the header or after idle cycles.
+  int covered_marker_beside_header;
+
+  always @(posedge clock) begin
+    if (rst_n) begin
+      covered_marker_beside_header += int'(!dut.g_lane[0].u_parser.stall && dut.g_lane[0].u_parser.fs_fail &&
+                                           dut.g_lane[0].u_parser.present_valid &&
+                                           (dut.g_lane[0].u_parser.present.kind == 2'(KIND_LOST)));
+    end
+  end
+
+  task automatic marker_case(input string name, input int gap_cycles, input int fs_fault);
+    localparam int LANE = 0;
+    localparam int ONU_OPEN = 31;
+    localparam int ONU_FAILED = 32;
+    localparam int ONU_LOST = 33;
+    reset_all();
+    covered_marker_beside_header = 0;
+    interleave = (gap_cycles == 0);
+
+    open_sdu(LANE, ONU_OPEN, 660, 100);
+    burst_begin(LANE, ONU_FAILED);
+    alloc_begin(1'b0);
+    alloc_end(0);
+    burst_end(fs_fault);
+    if (gap_cycles != 0) begin
+      add_gap(LANE, gap_cycles);
+    end
+    add_loss(LANE, ONU_LOST);
+    close_sdu(LANE, ONU_OPEN, 660, 50);
+
+    run_traffic(name);
+    check_results(name);
+    expect_sdu(name, 660, 1'b0, 150);
+    if (loss_count[LANE] != 16'd2) begin
+      fail($sformatf("%s: loss count %0d, expected 2", name, loss_count[LANE]));
+    end
+    if (gap_cycles == 0) begin
+      expect_covered(name, "a lost marker in the step of a failed FS header's loss", covered_marker_beside_header);
+    end else if (covered_marker_beside_header != 0) begin
+      fail($sformatf("%s: the lost marker met the failed FS header's loss despite the gap", name));
+    end
+    interleave = 1'b0;
+  endtask
+
+  task automatic test_marker_beside_header();
+    marker_case("marker behind a failed FS HEC", 0, 1);
+    marker_case("marker behind a wrong FS ONU-ID", 0, 2);
+    marker_case("marker after a gap behind a failed FS HEC", 20, 1);
+  endtask
+
   // Many losses between two fragments of A's SDU. A's own loss ends the SDU however many
   // losses of B follow it, a run of A's own losses takes one epoch value, and B's losses alone
   // leave it whole. Each lane runs one case, so that their epochs stay apart.
@@ -2032,6 +2085,7 @@ module reassembly_tb;
     if (only == "" || only == "foreign") test_foreign_port();
     if (only == "" || only == "loss") test_loss();
     if (only == "" || only == "onu_loss") test_onu_loss();
+    if (only == "" || only == "marker_header") test_marker_beside_header();
     if (only == "" || only == "many_losses") test_many_losses();
     if (only == "" || only == "epoch_laps") test_epoch_laps();
     if (only == "" || only == "pli_zero") test_pli_zero();
