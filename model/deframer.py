@@ -628,9 +628,8 @@ class Deframer:
         self.search_words = search_words
         self.core_reset()
 
-    def record_loss(self, lane: int, onu_id: int | None = None, counted: bool = False) -> None:
-        if not counted:
-            self.counters[lane].loss_count = (self.counters[lane].loss_count + 1) & 0xFFFF
+    def record_loss(self, lane: int, onu_id: int | None = None) -> None:
+        self.counters[lane].loss_count = (self.counters[lane].loss_count + 1) & 0xFFFF
         epoch = self.epochs[lane]
         reach = WHOLE_LANE if onu_id is None else onu_id
         current = epoch.records[epoch.advances]
@@ -656,24 +655,8 @@ class Deframer:
         scanned, self.scanned = self.scanned, []
         return scanned
 
-    # A failed FS header whose entry is the last item of its burst leaves its loss to the
-    # parser's next step, which also takes the lane's next item. A lost marker there (a lane
-    # reset's loss item is one) makes the two losses one record of the whole lane.
-    def _marker_loss(self, lane: int, onu_id: int | None) -> None:
-        if self.header_failed[lane] is not None:
-            self.header_failed[lane] = None
-            onu_id = None
-        self.record_loss(lane, onu_id)
-
-    def _loss_before_item(self, lane: int) -> None:
-        if self.header_failed[lane] is not None:
-            onu_id, self.header_failed[lane] = self.header_failed[lane], None
-            self.record_loss(lane, onu_id, counted=True)
-
     def settle(self) -> list[Sdu]:
-        """Losses still waiting for the next item of their lane, recorded at the end of input."""
-        for lane in range(4):
-            self._loss_before_item(lane)
+        """SDUs that the lap scan ended after the last call that returned SDUs, at the end of input."""
         return self.take_scanned()
 
     def core_reset(self) -> None:
@@ -681,10 +664,9 @@ class Deframer:
         self.epochs = [LossEpoch() for _ in range(4)]
         self.contexts: dict[int, Context] = {}
         self.scanned: list[Sdu] = []
-        self.header_failed: list[int | None] = [None] * 4
 
     def lane_reset(self, lane: int) -> None:
-        self._marker_loss(lane, None)
+        self.record_loss(lane)
 
     def lost_burst(self, grant_words: list[int], dropped: bool = False) -> list[Sdu]:
         """A burst that the block does not receive: refused at a rate switch, or dropped
@@ -694,7 +676,7 @@ class Deframer:
         counters.bursts_lost += 1
         if dropped:
             counters.grants_dropped += len(grant_words)
-        self._marker_loss(grant.lane, grant.onu_id)
+        self.record_loss(grant.lane, grant.onu_id)
         return self.take_scanned()
 
     # One burst window
@@ -721,10 +703,9 @@ class Deframer:
         start = find_delimiter(bits, pattern, self.threshold, 32 * self.search_words, len(history))
         if start is None:
             counters.bursts_lost += 1
-            self._marker_loss(lane, onu_id)
+            self.record_loss(lane, onu_id)
             return self.take_scanned()
         counters.bursts += 1
-        self._loss_before_item(lane)
 
         # Descramble and decode
         start += len(pattern)
@@ -773,14 +754,12 @@ class Deframer:
         # FS header
         need(4)
         header = int.from_bytes(bytes(data[0:4]), "big")
-        if not fs_header_ok(header) or header >> 22 != onu_id:
-            counters.hec_errors += not fs_header_ok(header)
-            # A burst of eight bytes is the header's entry alone
-            if len(data) == 8:
-                counters.loss_count = (counters.loss_count + 1) & 0xFFFF
-                self.header_failed[lane] = onu_id
-            else:
-                self.record_loss(lane, onu_id)
+        if not fs_header_ok(header):
+            counters.hec_errors += 1
+            self.record_loss(lane, onu_id)
+            return
+        if header >> 22 != onu_id:
+            self.record_loss(lane, onu_id)
             return
 
         # Allocations

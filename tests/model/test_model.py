@@ -606,7 +606,7 @@ def test_eight_values_of_other_losses_end_an_open_sdu_at_once():
 
 
 @pytest.mark.parametrize("marker", [True, False])
-def test_lost_marker_beside_a_failed_fs_header_reaches_the_whole_lane(marker):
+def test_lost_marker_behind_a_failed_fs_header_reaches_its_own_onu(marker):
     rng = random.Random(2200)
     head, tail = sdus_of(rng, [200, 80])
     deframer = model.Deframer()
@@ -618,8 +618,7 @@ def test_lost_marker_beside_a_failed_fs_header_reaches_the_whole_lane(marker):
     if marker:
         assert deframer.lost_burst(lost_window(0x32)) == []
     sdus = deframer.receive(closing.grant_words(), model.build_burst(closing), 1)
-    assert [(sdu.port_id, sdu.error) for sdu in sdus] == [(14, marker)]
+    assert [(sdu.port_id, sdu.error, sdu.data) for sdu in sdus] == [(14, False, head + tail)]
     assert deframer.counters[0].hec_errors == 1
     assert deframer.counters[0].loss_count == 1 + marker
-    assert deframer.epochs[0].advances == 1
-    assert deframer.epochs[0].records[1] == (model.WHOLE_LANE if marker else 0x31)
+    assert deframer.epochs[0].records == ([0, 0x31, 0x32] if marker else [0, 0x31])
