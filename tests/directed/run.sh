@@ -16,6 +16,7 @@ runs=(
   "+test=pli0_port +seed=17"
   "+test=switch_lead +seed=18"
   "+test=late_lo_burst +seed=19"
+  "+test=loss_epoch +seed=19"
 )
 
 cd "$root"
