@@ -31,8 +31,7 @@ module header_parser
   output logic          parse_busy,
   output logic          parse_half,
   output logic          start_taken,
-  output logic          start_taken_half,
-  output logic          parse_cut
+  output logic          start_taken_half
 );
 
   // Grant rows
@@ -844,14 +843,12 @@ module header_parser
       parse_half <= 1'b0;
       start_taken <= 1'b0;
       start_taken_half <= 1'b0;
-      parse_cut <= 1'b0;
     end else begin
       if (prefetch_start) begin
         parse_half <= present.data[MARK_ROW_LSB + 7];
       end
       start_taken <= consume && (present.kind == KIND_START);
       start_taken_half <= present.data[MARK_ROW_LSB + 7];
-      parse_cut <= consume && present.cut;
     end
   end
 

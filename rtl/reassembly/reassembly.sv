@@ -36,7 +36,6 @@ module reassembly
   output logic [3:0]       parse_half,
   output logic [3:0]       start_taken,
   output logic [3:0]       start_taken_half,
-  output logic [3:0]       parse_cut,
   output logic [3:0]       marker_gone,
   output logic [3:0]       marker_gone_half,
   output logic [3:0]       reset_gone
@@ -153,8 +152,7 @@ module reassembly
       .parse_busy        (parse_busy[lane]),
       .parse_half        (parse_half[lane]),
       .start_taken       (start_taken[lane]),
-      .start_taken_half  (start_taken_half[lane]),
-      .parse_cut         (parse_cut[lane])
+      .start_taken_half  (start_taken_half[lane])
     );
 
     reassembly_lane #(.LANE(2'(lane)), .POOL_DEPTH(POOL_DEPTH)) u_lane (

@@ -494,7 +494,6 @@ module upstream_deframer (
     .parse_half         (parse_half),
     .start_taken        (start_taken),
     .start_taken_half   (start_taken_half),
-    .parse_cut          (),
     .marker_gone        (marker_gone),
     .marker_gone_half   (marker_gone_half),
     .reset_gone         (reset_gone)
