@@ -61,7 +61,7 @@ First review
    * - R9
      - A HEC failure drops an SDU's last fragment, and the next SDU of that Port-ID is appended to it without an error.
      - medium
-     - A loss count per lane, stored by each context with its fragment. A fragment that finds a loss of its ONU, or of the whole lane, recorded since then ends the SDU with ``egr_error``.
+     - A loss epoch per lane, stored by each context with its fragment. A fragment that finds a loss of its ONU, or of the whole lane, recorded since then, or eight advances of the epoch, ends the SDU with ``egr_error``.
      - bench run ``test=loss``
    * - R10
      - In shift mode ring_clk had no test mux, and the lane mux's enable flops were unclocked.
@@ -114,7 +114,7 @@ Second review
    * - R17
      - A silent ONU advances its lane's loss count, so fragmented SDUs of every other ONU on the lane end with ``egr_error``.
      - medium
-     - Each parser records which ONU each loss reached, as named by the grant of the burst that it cut, or the whole lane for a lane reset. A fragment ends its open SDU only for a loss of its own ONU or of the whole lane since the count in its context row, which keeps its format.
+     - Each parser records which ONU each loss reached, as named by the grant of the burst that it cut, or the whole lane for a lane reset, and merges a run of losses with no fragment start between them into one epoch value. A fragment ends its open SDU for a loss of its own ONU or of the whole lane since the epoch in its context row, or when the lane's epoch has advanced eight times since, which losses of silent ONUs that alternate with other ONUs' fragments can cause.
      - reassembly unit bench, case ``onu_loss``, and the directed bench run ``test=silent_onu`` (``make bench-directed``)
    * - R18
      - Port-IDs that differ only in bits 15:10 share a context and are joined silently.

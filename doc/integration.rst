@@ -453,8 +453,9 @@ registers (339.9 ps after the pin at SS), with every input driven by a BUFx4 and
 output loaded with 5 fF. The DBA engine sits on the far side of the MAC, hence its
 larger budget; the packet buffer is adjacent. ``dba_ready`` is low during core reset
 and the context sweep, for the first 1,024 core cycles after each ``dba_sof``, while a
-grant word waits to rewrite a grant-table half that a burst still to be parsed reads,
-and while a descriptor waits for room in its lane's grant queue. Egress cannot be
+grant word waits to rewrite a grant-table half that a burst of an earlier frame still
+reads (until that burst is parsed or its loss recorded, wherever it is), and while a
+descriptor waits for room in its lane's grant queue. Egress cannot be
 stalled, because the PHY cannot, so the packet buffer must accept one beat a cycle;
 the four lanes deliver at most 5 bytes of payload a cycle against 16 a beat. The
 formats are in the interface document.

@@ -353,10 +353,11 @@ figures and 32 it can be refused, delivered or lost. No gap applies to the first
 burst of a lane after a reset.
 
 ``dba_ready`` is low during core reset and the sweep that follows it, for the
-first 1,024 core cycles after each ``dba_sof`` (so that the windows of the frame
-that the pulse ends find their delimiters before their grant-table half can be
-rewritten), while a grant word waits to write a grant-table half that a burst still
-to be parsed on its lane reads, and while a descriptor waits for room in its lane.
+first 1,024 core cycles after each ``dba_sof``, while a grant word waits to write a
+grant-table half that a burst of an earlier frame on its lane still reads, and while
+a descriptor waits for room in its lane. Such a burst holds its half from the
+acceptance of its last grant word until it has been parsed or its loss recorded,
+wherever it is, so a window may search past the end of its frame.
 It falls in the cycle after a descriptor starts to wait, or after a word is accepted
 behind one that waits, so up to two accepted words wait in the grant manager's input
 buffer. A word that waits holds the words of every lane behind it. Every grant word
@@ -518,7 +519,10 @@ ends with an ``egr_eop`` beat with ``egr_error`` high, and only such a beat may 
 * a codeword that carried any byte of the SDU or of its XGEM headers was
   uncorrectable;
 * a loss that reached the SDU's ONU, or the whole lane, was recorded between two
-  fragments of the SDU (see below);
+  fragments of the SDU (see below), however many other losses lie between them;
+* the lane's loss epoch advanced eight times or more between two fragments of the
+  SDU, or while the SDU waited for its next fragment (the specification's Parsing
+  and reassembly section), even where no loss reached its ONU;
 * the rest of the SDU was cut off by a HEC failure, a dropped codeword, a lost
   burst or a lane reset.
 
@@ -814,10 +818,11 @@ Conflicts
      - the corrector reads, and the drain waits a cycle
    * - parser read and DBA write at one grant table
      - the parser reads, and the write waits in the grant manager
-   * - DBA write to a grant-table half that a burst still to be parsed on its lane
-       reads
+   * - DBA write to a grant-table half that a burst of an earlier frame on its lane
+       still reads
      - the word waits at the head of the grant manager's buffer, with every word
-       behind it, until that burst has been parsed
+       behind it, until that burst has been parsed or its loss recorded. Grants of
+       one frame never wait for that frame's bursts.
    * - ring write and a counter increment on one register
      - the increment is added to the written value
    * - ring write to ``RATE`` and a grant word in one cycle

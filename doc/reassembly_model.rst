@@ -145,12 +145,18 @@ document state as limits:
   shorter SDU without ``egr_error``, and the packet buffer's length checks must
   catch it (check ``fragments_head_lost``, which asserts that every good SDU starts
   at its first fragment).
-* The loss count is kept modulo 8. Of k losses on a lane between two fragments of
-  one open SDU only the last k modulo 8 are checked, so eight losses join the
-  fragments silently (check ``fragments_loss_wrap``).
+* The models keep the loss count modulo 8, in which eight losses between two
+  fragments of one open SDU join them silently (check ``fragments_loss_wrap``). The
+  design has since replaced that count with a loss epoch that merges runs of losses
+  with no fragment start between them, and ends an SDU whose lane's epoch advanced
+  eight times between its fragments, even where no loss reached its ONU; a scan ends
+  such an open context early. The models do not follow the epoch, so the wrap check
+  describes the earlier count. The reassembly unit bench and the top bench's
+  scoreboard check the epoch rule.
 * An SDU whose remaining fragments are all lost stays open at egress until its
-  Port-ID sends again, and then ends with an error beat. The packet buffer needs its
-  own timeout for a Port-ID that stops (check ``fragments_strict_end``).
+  Port-ID sends again or its lane's epoch has advanced eight times, and then ends
+  with an error beat. The packet buffer needs its own timeout for a Port-ID that
+  stops (check ``fragments_strict_end``).
 * After a core reset, SDUs open at egress get no EOP. The packet buffer must drop
   them when the block resets.
 * M9 and M10 add stalls that the latency budget does not list. A beat that reads
@@ -358,7 +364,7 @@ egress assumes the adopted rules.
      - Q's first beats may leave before A ends. A leaves whole, with the beats of its two fragments in order.
    * - wrap
      - P's first fragment of A arrives, eight windows of lane 0 close without a delimiter, the last of which holds A's second fragment, and A's last fragment arrives.
-     - A leaves good without its second fragment. This is the documented limit, and the test records it.
+     - A ends with an error beat, since the lost window's loss reached A's ONU (reassembly unit bench, case ``many_losses``).
    * - end
      - P's first fragment of A arrives (SOP leaves), and A's remaining fragments are in a lost burst. P then sends nothing.
      - No EOP for A. When P sends again, A ends with an error beat.

@@ -306,8 +306,13 @@ has fewer leading bytes. ``syndrome_crossing`` raises ``synd_valid`` 2 to 3 core
 codeword's last entry is in the FIFO, and holds the syndromes until ``synd_ack``.
 The next codeword's syndromes can be ready 5 lane cycles later (a shortened
 codeword of 8 data bytes at HI), so the core side must acknowledge within 16 core
-cycles. The lane FIFO cannot stall the lane, so an entry that finds it full is
-dropped. The core side drains it faster than any lane fills it.
+cycles. The lane FIFO cannot stall the lane, so a data entry that finds it full is
+dropped. A marker is never dropped. It waits in the packer until the FIFO takes it,
+and the window logic decides no further descriptor meanwhile, so a window whose
+start word passes in that time opens late and can end as a lost burst. Once a
+marker has found the FIFO full it takes the first free entry ahead of any data, and
+the data entry of that cycle is dropped, so no data entry passes a marker made
+before it. The core side drains the FIFO faster than any lane fills it.
 
 Top level
 ---------
@@ -353,18 +358,23 @@ word, and bit 52 set when any word of the burst was dropped. A lane whose
 Each header parser reads its lane's grant table through a port of its own, with
 the data two cycles after the request. A read wins over a pending write.
 
-A burst can run far into the next frame, and its parser reads its rows while it
-parses it, so the grant manager guards each table half of each lane. It counts the
-start markers of that half that have left the lane FIFO and have not yet been taken
-by the parser, and adds the burst that the parser is in, which the parser reports
-with its half. A grant word that would write a guarded half waits at the head of the
-input buffer. The parser's cut mark (start markers dropped at a full stream queue
-are never taken) and a lane reset clear the count, and a marker taken after such a
-clear leaves it at zero, so the count cannot hold the DBA port for good. The
-parser's reports and the FIFO pops reach the grant manager through one register
-each. The 1,024-cycle hold after ``dba_sof`` covers bursts whose start marker has not
-yet left the lane FIFO, provided that a window opened at the end of its frame finds
-its delimiter within those cycles.
+A burst can run far into the next frame, and a LO window can search for up to 255
+words (3.3 us), so the grant manager guards each table half of each lane. It counts
+every burst from the cycle its descriptor is issued until the parser has finished
+with it: its start marker taken and the burst parsed (the parser reports the burst
+it is in with its half), its lost marker taken, or its marker dropped at a full
+stream queue, which the reassembly reports with the marker's half. No marker is
+lost at the lane FIFO (Syndromes), so every counted burst is released. The grants of
+frame g are written into half parity(g) during frame g-1, so a burst holds the
+writes of a half only once the word stream has passed to a later frame. A frame's
+own bursts therefore never hold its own grants. A grant word that would write a held
+half waits at the head of the input buffer.
+
+A lane reset marks the lane's counted bursts as stale, because markers already in
+the codeword buffer survive it and reach the parser ahead of the reset's loss item.
+When that loss item is taken or dropped, the stale bursts still counted leave the
+count. The parser's and the stream queue's reports reach the grant manager through
+one register each.
 
 Codeword buffers and decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -495,37 +505,65 @@ Each context row holds the state of one Port-ID (rows are Port-ID bits 9:2):
      - residue count
      - 0 to 15 bytes
    * - 2:0
-     - loss
-     - the lane's loss count modulo 8 at the start of the context's last fragment,
-       kept only while the row is open
+     - epoch
+     - the lane's loss epoch at the start of the context's last fragment, kept only
+       while the row is open
 
 A closed row is all zero, a discarding row has bit 8 alone, and an open row has
-bit 7 set or a nonzero count. The loss count advances once for each loss item,
-dropped codeword, failed FS or XGEM header, and item dropped at a full stream
-queue, and it is 0 after a core reset.
+bit 7 set or a nonzero count. Beside the SRAM each row keeps in flops the lane of
+its last fragment and the lap parity of its epoch value at that fragment's start
+(768 flops a bank).
 
-Each loss reaches the SDUs of one ONU or the whole lane. A lost marker reaches the
-ONU-ID in its data bits 17:8, which the grant of the lost burst named, or the whole
-lane where it meets the loss of a failed FS header in one parser step. A failed FS
-or XGEM header and a dropped codeword reach the ONU of the burst in progress. A lane
-reset's loss item and items dropped at a full stream queue reach the whole lane. The
-parser keeps, for each value of the count modulo 8, the ONU-ID that the loss which
-set it reached, or a mark for the whole lane. When a burst starts it compares every
-record with the burst's ONU-ID, so that a fragment carries its count and one bit for
-each count that its row can hold: whether a loss recorded since then reached this
-ONU or the whole lane. The bank selects that bit with the row's count after the SRAM
-read.
+A loss is recorded for each loss item, dropped codeword, failed FS or XGEM header,
+and item dropped at a full stream queue, and ``LOSS_COUNT`` counts every one. Each
+loss reaches the SDUs of one ONU or the whole lane. A lost marker reaches the ONU-ID
+in its data bits 17:8, which the grant of the lost burst named. Where a lost marker
+directly follows a failed FS header, the parser takes the header's loss in one step
+and the marker in the next, so each reaches only its own ONU. A failed FS or XGEM
+header and a dropped codeword reach the ONU of the burst in progress. A lane reset's
+loss item (data bit 63 set) and items dropped at a full stream queue reach the whole
+lane.
 
-A fragment that finds its context closed starts an SDU, whatever the loss count.
-One that finds it open continues it, prepending the residue, unless a loss recorded
-on the lane since the row's count reached the fragment's ONU or the whole lane. The
-bank then ends the open SDU with an error beat that carries its residue (0 to 15
-bytes, with ``egr_sop`` if no beat has left), discards the fragment and keeps
-discarding until LF. A fragment that is uncorrectable or cut ends its SDU with its
+Each lane keeps a loss epoch of eight values, which is 0 after a core reset. A loss
+advances the epoch and opens a record of the ONU-ID that it reached, or of the whole
+lane. It is merged into the current record instead when no fragment has started on
+the lane since the last advance and both reach the same ONU, or either reaches the
+whole lane (the record then reaches the whole lane). So a run of losses of one
+silent ONU takes one value, and eight silent windows of another ONU between two
+fragments of an SDU cost one advance. After a core reset the first loss always
+advances. Each value also keeps a lap parity, which every entry into the value
+toggles. When a burst starts the parser compares every record with the burst's
+ONU-ID, so that a fragment's tag carries its epoch, the eight parities, and for each
+value whether a record entered since then reached this ONU or the whole lane. The
+bank checks the row against that tag after the SRAM read, so the outcome does not
+depend on when the beat reaches the bank.
+
+A fragment that finds its context closed starts an SDU, whatever the epoch. One
+that finds it open continues it, prepending the residue, unless a loss recorded
+since the row's epoch reached the fragment's ONU or the whole lane, or the row's
+value has since been entered again (its parity in the tag differs from the row's,
+so the epoch advanced eight times or more). The bank then ends the open SDU with an
+error beat that carries its residue (0 to 15 bytes, with ``egr_sop`` if no beat has
+left), discards the fragment and keeps discarding until LF. The second case can end
+an SDU that no loss reached, on a lane whose epoch advances often, for example with
+losses of two silent ONUs that alternate with fragments of others.
+
+A parity aliases after two laps, and a row whose SDU sends nothing more keeps its
+value, so each bank also scans its rows, one in every cycle that leaves its SRAM
+port and its egress queue free. The scan ends every open row whose lane has entered
+the row's value again since it was written, in the same way, so it only ends early
+an SDU that its next fragment would end. Each bank marks a lane's value when the
+lane enters it, or when a tag of a lapped value is written, and clears the mark
+after a whole scan pass has followed it. The parser does not enter a value while a
+bank still marks it, nor a half of the values (0 to 3 or 4 to 7) while a fragment
+tagged in that half's previous visit has not reached its bank. It waits instead.
+That wait lasts up to two scan passes (about 512 cycles at idle ports), and it
+comes only when about nine advances fall within that time, in a storm of losses, in
+which the stalled parser can make the shared stream queue drop items. A fragment that is uncorrectable or cut ends its SDU with its
 merged bytes (up to 16) in an error beat, and the context closes at LF or discards
 until LF otherwise. A fresh SDU that is cut before any byte has left sends nothing.
 At LF the SDU's last beat leaves with ``egr_eop`` and the context closes. Otherwise
-the residue, the first-sent bit and the fragment's loss count are written back.
+the residue, the first-sent bit and the fragment's epoch are written back.
 
 The bank reads a row when the crossbar grants a beat, merges in the next cycle and
 writes the cycle after, and it takes a beat of a new row only in a cycle without a
@@ -540,23 +578,23 @@ A beat is granted only when the bank's five-entry egress queue has room for ever
 beat in its pipeline, counting two for a clean LF last beat, because such a beat can
 make two egress beats. The fifth entry lets such beats come in every cycle while one
 egress beat waits. All fragments of an SDU must come from one ONU, the owner of its
-Port-ID, and arrive on one lane, because the loss check follows that lane's count
+Port-ID, and arrive on one lane, because the loss check follows that lane's epoch
 and that ONU's losses. After a core reset the bank writes all 256 rows closed before
 ``lane_ready`` rises, because neither the SRAM's power-up contents nor a context from
 before the reset may be continued.
 
 The ordering of these rules was model-checked before the RTL. The models, what
 they leave out and their counterexamples are described in the reassembly ordering
-models document. Its rules M2 and M3 (a closed context that checks the loss count,
+models document. Its rules M2 and M3 (a closed context that checks the loss epoch,
 and a core reset counted as a loss) are not adopted. They would discard the first
 SDU of every Port-ID of an ONU after each of its losses, and of every Port-ID on the
 lane after each reset, on an error-free line. The tail of an SDU whose first
 fragment was lost therefore leaves as a shorter SDU without ``egr_error``, which is
-a limit of XGEM framing, as the interface document states. When k losses are
-recorded on the lane between two fragments of an SDU, only the last k modulo 8 are
-checked, so eight or more can join the fragments silently (for example nine, the
-first of them a loss of the SDU's own ONU). An SDU whose remaining fragments are all
-lost stays open at egress until its Port-ID sends again.
+a limit of XGEM framing, as the interface document states. However many losses lie
+between two fragments of an SDU, a loss of its ONU or of the whole lane ends it. An
+SDU whose remaining fragments are all lost stays open at egress until its Port-ID
+sends again or its lane's epoch has advanced eight times, and then ends with an
+error beat.
 
 Clocks, resets and modes
 ------------------------
