@@ -18,6 +18,7 @@ module context_bank
   input  logic            in_valid,
   input  logic [1:0]      in_lane,
   input  fragment_beat_t  in_beat,
+  input  logic            requested,
   output logic            accept_one,
   output logic            accept_two,
   output logic            follow_one,
@@ -100,12 +101,14 @@ module context_bank
   assign follow_two = swept && merge_valid && (budget <= 3'(FIFO_DEPTH - 2));
   assign follow_row = merge_beat.port_id[9:2];
 
-  // Lap scan, in cycles without a write or a granted beat and with room for an error beat
+  // Lap scan, in cycles without a write or a waiting beat and with room for an error beat.
+  // A waiting beat that is not granted leaves the port idle, but keeping the grant off the
+  // scan's choice keeps it off the SRAM address and the bypass compare.
   logic [7:0] scan_row;
   logic       scan_issue;
   logic       scan_wrap;
 
-  assign scan_issue = swept && !in_valid && !write_active && (budget <= 3'(FIFO_DEPTH - 1));
+  assign scan_issue = swept && !requested && !write_active && (budget <= 3'(FIFO_DEPTH - 1));
   assign scan_wrap = scan_issue && (scan_row == 8'd255);
 
   always_ff @(posedge clock) begin
@@ -124,7 +127,7 @@ module context_bank
   logic [127:0] sram_write_data;
   logic [127:0] sram_read_data;
 
-  assign read_row = in_valid ? in_beat.port_id[9:2] : scan_row;
+  assign read_row = scan_issue ? scan_row : in_beat.port_id[9:2];
   assign sram_enable = !swept || write_active || in_valid || scan_issue;
   assign sram_write = !swept || write_active;
   assign sram_address = !swept ? sweep_row : (write_active ? write_row : read_row);

@@ -200,6 +200,8 @@ module reassembly
     .pooled_port      (pooled_port)
   );
 
+  logic [3:0] bank_requested;
+
   context_crossbar u_crossbar (
     .clock         (clock),
     .rst_n         (rst_n),
@@ -217,7 +219,8 @@ module reassembly
     .follow_row    (follow_row),
     .bank_valid    (bank_valid),
     .bank_lane     (bank_lane),
-    .bank_beat     (bank_beat)
+    .bank_beat     (bank_beat),
+    .bank_requested(bank_requested)
   );
 
   // Banks
@@ -228,6 +231,7 @@ module reassembly
       .in_valid     (bank_valid[bank]),
       .in_lane      (bank_lane[bank]),
       .in_beat      (bank_beat[bank]),
+      .requested    (bank_requested[bank]),
       .accept_one   (accept_one[bank]),
       .accept_two   (accept_two[bank]),
       .follow_one   (follow_one[bank]),

@@ -231,11 +231,26 @@ module grant_manager (
   logic [3:0][1:0]      held_by_any;
   logic                 guarded;
 
-  assign frame_change = pop && head_new_frame;
+  // The counts take each issue and frame change a cycle late, which keeps the head word's pop
+  // off their adders. No write can need them sooner: a word is held only by bursts of its half,
+  // which were issued in the frame two back, and the first word of a frame checks every count.
+  logic [3:0] issue_half;
 
-  always_comb begin
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      frame_change <= 1'b0;
+      issue <= '0;
+    end else begin
+      frame_change <= pop && head_new_frame;
+      for (int n = 0; n < 4; n++) begin
+        issue[n] <= pop && (head_lane == 2'(n)) && head_ends_burst && lane_ready[n];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
     for (int n = 0; n < 4; n++) begin
-      issue[n] = pop && (head_lane == 2'(n)) && head_ends_burst && lane_ready[n];
+      issue_half[n] <= first_frame;
     end
   end
 
@@ -284,7 +299,7 @@ module grant_manager (
           stale_next[n][h] = 7'd0;
         end
 
-        if (issue[n] && (first_frame == 1'(h))) begin
+        if (issue[n] && (issue_half[n] == 1'(h))) begin
           current_next[n][h] = current_next[n][h] + 7'd1;
         end
 
