@@ -232,8 +232,7 @@ module grant_manager (
   logic                 guarded;
 
   // The counts take each issue and frame change a cycle late, which keeps the head word's pop
-  // off their adders. No write can need them sooner: a word is held only by bursts of its half,
-  // which were issued in the frame two back, and the first word of a frame checks every count.
+  // off their adders. The guard below covers that cycle.
   logic [3:0] issue_half;
 
   always_ff @(posedge clock) begin
@@ -342,8 +341,13 @@ module grant_manager (
   end
 
   // The first word of a new frame in the word stream is held by every burst counted in its half,
-  // since all of them belong to earlier frames once it is taken.
-  assign guarded = head_new_frame ? held_by_any[head_lane][head_frame] : held_by_earlier[head_lane][head_frame];
+  // since all of them belong to earlier frames once it is taken, and so is any word in the cycle
+  // in which the counts take a frame change. The first word also counts a burst that its lane
+  // issued in the cycle before, which the counts have not taken yet.
+  assign guarded = (head_new_frame || frame_change) ?
+                   (held_by_any[head_lane][head_frame] ||
+                    (head_new_frame && issue[head_lane] && (issue_half[head_lane] == head_frame))) :
+                   held_by_earlier[head_lane][head_frame];
 
   // The hold looks at every last word, stored or not, at any pending write and at any
   // descriptor not yet taken, so that it comes from registers alone and not from the parsers'
