@@ -30,8 +30,11 @@ with 87 gcell edges over the adjusted capacity and none short of tracks, and the
 router left no DRC violation. For those of 'Mends after release 1.0', worst hold at FF
 is +10.2 ps (partition) and +14.2 ps (top), the top's global route ended with 282 gcell
 edges over the adjusted capacity and none short of tracks, and the router left no DRC
-violation at either level. The record of each run is the file named in the first
-column.
+violation at either level. For those of 'Grant-table guard from the descriptor and the
+loss epoch' (clean run), worst hold at FF is +11.4 ps (partition) and +15.0 ps (top), the
+top's global route ended with 188 gcell edges over the adjusted capacity and none short
+of tracks, and the router left no DRC violation at either level. The record of each run
+is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +282,28 @@ column.
      - 0.0
      - 161,426
      - 22,182
+   * - ``r17_guard_and_loss_epoch``
+     - upstream_deframer
+     - trial layout after the timing changes, global route and ECO
+     - c089b20
+     - +6.4
+     - 0.0
+     -
+     -
+   * - ``r17_guard_and_loss_epoch``
+     - lane_rx
+     - clean ``make signoff`` with ``--record`` (SIGNOFF PASS), guard and loss epoch
+     - 7a82683
+     - +113.9
+     - 0.0
+     - 22,822
+     - 3,446
+   * - ``r17_guard_and_loss_epoch``
+     - upstream_deframer
+     - clean ``make signoff`` with ``--record`` (SIGNOFF FAIL: slack, mutants; size
+       pending), guard and loss epoch
+     - 7a82683
+     - -21.3
+     - -4.94
+     - 192,516
+     - 25,852

@@ -14,47 +14,61 @@ all in `doc/`.
 
 The top after detailed routing (supply nets hidden): the four partitions in a row
 on the south edge, the codeword buffers, grant tables and context banks above them,
-the decoder filling the east end and the parsers with their stream queue the west
-end. `doc/images/upstream_deframer_placed.png` shows the placed top with each unit
-in its own colour, and `doc/images/lane_rx_final.png` the routed partition.
+the decoder filling the east end, the parsers the west end, and the stream queue in
+the north-east corner beside the decoder, far from the parsers that it feeds (Status).
+`doc/images/upstream_deframer_placed.png` shows the placed top with each unit in its
+own colour, and `doc/images/lane_rx_final.png` the routed partition. The pictures are of
+the layouts of commit 7a82683.
 
 ## Status
 
-**Not signed off: the top misses its size limit, and the top's scan shift simulation
-timed out in the clean run.** The top's own cells (111,956 at
-sign-off) are over the locked limit of 40,000 (60,000 by the sign-off command's rule),
-and the block places about 252,000 cells against the requirements' 116,000, so
-`signoff/pending` lists the top's `size` check and the design is not signed off while
-that row stands. One `make signoff` from a clean checkout of commit 138a3f1, with an
-empty build folder, 4 layout threads and `--record`, ended:
+**Not signed off: the top misses setup by about 21 ps after the mends of the loss
+check and the grant-table guard, and its size limit.** The partition passes. One
+`make signoff` from a clean checkout of commit 7a82683, with an empty build folder, 4
+layout threads and `--record`, ended:
 
     SIGNOFF PASS lane_rx: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN upstream_deframer (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
-    make signoff: failed in top-sign-off (the make errors above name the parts)
+    SIGNOFF FAIL upstream_deframer (not signed off): 26 passed; failed: mutants, slack; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+    make signoff: failed in partition-sign-off top-sign-off checks (the make errors above name the parts)
 
-It took 5,579 s: the layouts 888 s, the partition's sign-off run to 1,298 s, the top's
-beside the scan shift and the simulations of the flow's netlists to 5,275 s, and the
-checks with the top's rate-switch runs to 5,579 s. The `top-sign-off` step failed on
-the top's scan shift simulation alone, which had not finished at its 3,600 s time-out
-on one simulator thread (release 1.0's took 521 s). The same netlist passed by hand on
-four simulator threads in 2,029 s, every chain shifting, while a second one-thread run
-timed out again; `signoff/pending` lists the item, and the cause of the slow one-thread
-run is not found. Every other project check and simulation passed on the same routed
-databases. The check lines of both levels are in
-`runs/excerpts/`.
+It took 10,551 s: the layouts 1,037 s, the partition's sign-off run beside the scan
+shift to 4,648 s, the top's sign-off run (8 jobs) beside the simulations of the flow's
+netlists to 10,047 s, and the checks with the top's rate-switch runs to 10,551 s. The
+partition step failed on the top's scan shift time-out, the top step on the top's
+`slack` and `mutants` checks, and the checks step on flat timing (setup -22.5 ps at SS);
+every other check and simulation passed.
 
-The design is release 1.0 (commit dbb9c38) with eight mends to its RTL, each but the
-reset crossings' with a test that fails on the release RTL (the run record 'Mends after release 1.0'): a window at
-the other rate is switched to at the documented lead of 32 HI words, a burst whose
+The top's routed layout missed setup at SS by 21.3 ps after the ECO stage in the flow
+(total -4,943.5 ps, most of it in the stream queue's registers), and the sign-off
+command's `slack` check failed on 2 of its 54 items. Five mutants of the whole-design
+draw survive (25 of 30 caught, 85% needed), all in the new logic; the tests that would
+catch them are not yet written. The mends added 19,265 cells to
+the top's synthesis, and in two of the three layouts of the mended RTL the placer put
+the stream queue at the east end, 330 um from the parsers that it feeds; where it put
+it beside them (commit c089b20) the ECO stage met setup with 6.4 ps to spare. The run
+record 'Grant-table guard from the descriptor and the loss epoch' gives the layouts
+and what was tried. The top's own cells (1.3164e+05 at sign-off) are over the locked
+limit of 40,000 (60,000 by the sign-off command's rule), and `signoff/pending` lists
+the top's `size` check. The top's scan shift simulation ran beside the partition's
+sign-off run and did not finish at its 3,600 s time-out on one simulator thread; on
+the previous layouts it took 858 s alone, and `signoff/pending` lists it. The check
+lines of both levels are in `runs/excerpts/`.
+
+The design is release 1.0 (commit dbb9c38) with ten mends to its RTL, each but the
+reset crossings' with a test that fails before it (the run records 'Mends after
+release 1.0' and 'Grant-table guard from the descriptor and the loss epoch'): a window
+at the other rate is switched to at the documented lead of 32 HI words, a burst whose
 grants are dropped records a loss, grant-table rows are not rewritten under a burst
-that runs past its frame, a loss ends only the SDUs of its own ONU (review row R17),
-short SDUs on one bank stay within 120 cycles, PLI 0 frames are not counted in
-`PORTID_DROPPED`, resets reach domains that keep running only at their own clock
-edges, and `phyN_cdr_rst` changes only at lane clock edges. Both levels went through
-the whole flow again inside their frozen outlines. Release 1.0 itself was judged
-against a top cell limit raised to 212,000, under which it passed at both levels.
+still to be parsed wherever it is, a loss ends only the SDUs of its own ONU (review row
+R17) however many other losses follow it, short SDUs on one bank stay within 120
+cycles, PLI 0 frames are not counted in `PORTID_DROPPED`, resets reach domains that
+keep running only at their own clock edges, `phyN_cdr_rst` changes only at lane clock
+edges, a marker is never dropped at a full lane FIFO, and a lost marker and a failed FS
+header's loss are never merged by timing. Both levels went through the whole flow
+again inside their frozen outlines. Release 1.0 itself was judged against a top cell
+limit raised to 212,000, under which it passed at both levels.
 
-Figures below come from that run at commit 138a3f1 unless a row names another source.
+Figures below come from that run at commit 7a82683 unless a row names another source.
 Figures of the top that pass through an SRAM rest on the kit's typical-only SRAM
 views, and the top's sign-off sees the partitions through their abstracts, so they are
 estimates (marked *est.*).
@@ -64,12 +78,12 @@ Closed work:
 - specification, interface, integration notes and the design review table
 - the Python reference model with known-answer cases, and the Murphi ordering models
 - the full RTL of both levels, with scan chains stitched by location (40 chains), and
-  the eight mends after release 1.0
-- the self-checking testbench (twelve runs, a reset sweep and six directed runs), its
+  the ten mends after release 1.0
+- the self-checking testbench (twelve runs, a reset sweep and eight directed runs), its
   coverage and its mutants, in CI; the mutants that it does not catch cannot be seen at
   the ports, for the reasons in the run records 'Bench checks for the lane units'
   surviving mutants', 'Mutants of the decoder and the reassembly' and 'Mends after
-  release 1.0', except one (open, below)
+  release 1.0', except those named under Open
 - the reset sweep of every crossing between clocks, in a unit bench and in one run of
   the top-level testbench (no fault found)
 - constraints of both levels in `hi`, `lo` and `shift`
@@ -78,24 +92,33 @@ Closed work:
 - the project's own checks and simulations, each seen to fail on a bad input, the
   rate switch on the routed top among them, at the 32-word lead in both directions (the
   top's scan shift aside, below)
-- the hand-off views (`make handoff`) and the integration notes
+- the hand-off views (`make handoff`, built last on the layouts of commit 138a3f1) and
+  the integration notes
 
 Open:
 
-- the top's size (pending): 111,956 own cells against 60,000, about 252,000
-  placed in the block against 116,000; the decoder and the reassembly follow from the
-  function (run record 'First synthesis: cells by unit')
+- the top's setup after the mends: -21.3 ps at SS after the ECO stage, and 2 of the
+  sign-off command's 54 slack items fail; a second round of repair in the ECO stage,
+  tried on the same layout, ended at -17.5 ps, and keeping the stream queue beside the
+  parsers by a region overflowed the global route (run record 'Grant-table guard from
+  the descriptor and the loss epoch'); the hand-off views are not rebuilt on these
+  layouts
+- the top's size (pending): 1.3164e+05 own cells against 60,000; the decoder and the
+  reassembly follow from the function (run record 'First synthesis: cells by unit'),
+  and the mends of the loss check and the guard added 19,265 cells at synthesis
 - the top's scan shift simulation (pending): on one simulator thread it did not finish
-  at its 3,600 s time-out in the clean run or in a rerun, where release 1.0's took
-  521 s; on four threads it passed in 2,029 s by hand, so the make target's thread count
-  or time-out falls short, and the cause of the slow one-thread run is not found
+  at its 3,600 s time-out in the clean runs of commits 138a3f1 and 7a82683; alone on
+  the layouts of commit 138a3f1 it took 858 s, so make signoff now runs it beside the
+  partition's sign-off run, where it still timed out on the new layouts; the cause of the
+  slow run is not found
 - one surviving mutant has no test: the hold pool's sixth entry with its flag wait stuck
   at 1 (`hold_pool.sv` line 92) delays a beat that was placed without a flag wait until
   its codeword's flag; in every run that flag was already known, and the case that would
   show it (latency or a stream-queue drop) is not built
-- placement guidance: the placed top shows the decoder in the east end and the parsers
-  with the stream queue in the west end, up to about 300 um from the SRAMs and pins
-  that they use; timing passes through the relay registers, and keeping them nearer
+- placement guidance: the placed top shows the decoder in the east end, the parsers in
+  the west end and the stream queue beside the decoder, up to about 330 um from the
+  units that it feeds, which is where the top's setup misses; a region that kept the
+  queue beside the parsers overflowed the global route, and keeping the units nearer
   needs a floorplan change
 - the mux output's shortest phase on the routed top is 1.6004 ns at SS, as the HI
   half period is only 7.5 ps above the 1.6 ns floor by design
@@ -109,44 +132,49 @@ Open:
 - the sign-off command adds the 40 mW that the specification's limits give the SRAMs
   for the static drop to the 33.9 mW that their typical views give for the workload,
   so the top's power (an estimate) may count the SRAMs twice
-- weaknesses of the mends, found by reasoning or probes and listed in the run record
-  'Mends after release 1.0': eight or more losses on a lane between two fragments of an
-  SDU wrap the loss count, and only the last few are then checked; the grant-table guard
-  clears at a cut mark and leaves bursts whose start marker has not left the lane FIFO to
-  the 1,024-cycle hold; a refused window followed at once by a switched window at the
-  shortest lead can lose the second; after a lane reset alone the core half can see the
-  lane side's reset a core cycle before its own, which no constraint orders
+- weaknesses of the mends, found by reasoning or probes and listed in the run records
+  'Mends after release 1.0' and 'Grant-table guard from the descriptor and the loss
+  epoch': an SDU whose lane's loss epoch advances eight times between two of its
+  fragments ends with `egr_error` although no loss reached its ONU, which losses of two
+  silent ONUs that alternate with other ONUs' bursts can cause; in a storm of about nine
+  epoch advances within 500 cycles the parser waits for the banks' scan and the shared
+  stream queue can drop items; a second reset of a lane before the first one's loss
+  item reaches the parser can let the guard release early; the top bench never fills a
+  lane FIFO, so only the lane bench exercises a marker that waits there; a refused
+  window followed at once by a switched window at the shortest lead can lose the second;
+  after a lane reset alone the core half can see the lane side's reset a core cycle
+  before its own, which no constraint orders
 
 | target | specification | measured | source |
 |---|---|---|---|
 | testbench, twelve runs | all pass | all pass, sustained 39.813 Gb/s | sign-off `bench` of both levels |
-| directed runs (dropped grants, a burst past its frame, a silent ONU, PLI 0, the switch lead) | all pass | all six pass | `make bench-directed` (CI) |
-| reset sweep at every crossing | no word lost, duplicated or corrupted uncounted | 13 unit sweeps and the top run pass | `make unit-tests` (CI), `make bench-reset-sweep` |
-| line and branch coverage | 90% | top 98.7% and 98.1%, partition 100% and 100% | sign-off `coverage` |
-| mutants | 85% of 30 drawn, 70% of 20 in control | top 28 of 30 and 19 of 20, partition 28 of 30 and 17 of 20 | sign-off `mutants` |
-| setup, hold in the flow (partition, extracted) | 0 ps | +155.8 ps at SS, +11.4 ps at FF, all scenes | `final.timing.rpt` |
-| setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | +27.1 ps at SS, +14.8 ps at FF, all scenes, no slew or capacitance violation | `final.timing.rpt` |
-| setup, hold at sign-off (partition) | 0 ps | +158.9 ps, +10.2 ps, every mode and corner (45 of 45 items) | sign-off `slack` |
-| setup, hold at sign-off (top), *est.* | 0 ps | +29.7 ps, +14.2 ps, every mode and corner (54 of 54 items) | sign-off `slack` |
-| flat timing across the hierarchy, *est.* | 0 ps | passes every mode and corner: setup +29.4 ps at SS (hi, lo), hold +13.3 ps at FF (every mode) | `make check-flat-timing` |
-| core_clk insertion and skew across the hierarchy (SS, derate), *est.* | 560 ps, 100 ps | 373.2 ps, 32.3 ps | `make check-insertion` |
-| lane clock insertion and skew with the mux | 400 ps, 80 ps | 291.8 to 325.0 ps, 10.4 ps | `make check-insertion` |
-| mux output duty error (R13) | phases of 1.6 ns at least | +5.3 ps at SS, +0.7 ps at FF | `final.clocks.rpt` of the partition |
-| static drop, partition and top added (R12), *est.* | 2% per rail | VDD 1.04%, VSS 1.06%, both pass; top 0.76% and 0.77% (share 1.6%), partition 0.27% and 0.29% (share 0.4%) | `make check-ir-sum` |
-| power, sustained workload, hi, TT, *est.* | no limit | top 143.2 mW (SRAMs 73.9 mW, partitions 4 x 3.48 mW), partition 3.48 mW | sign-off `power` |
-| block size | about 116,000 placed cells and 12 SRAMs (24,000 a partition, 20,000 of the top's own) | **missed**: 252,034 placed (161,426 at the top, 22,652 in each partition) | `make check-slvt` |
-| partition cells | 48,000 at most | 20,176 at synthesis | sign-off `size` |
-| top's own cells | 40,000 at most (60,000 by the sign-off rule) | **missed**: 1.1196e+05 with 16 macros, buffers and ties aside (pending) | sign-off `size` |
+| directed runs (dropped grants, a burst past its frame, a silent ONU, PLI 0, the switch lead, a LO window searching past the hold, a loss among another ONU's eight) | all pass | all eight pass | `make bench-directed` (CI), run by hand on commit 7a82683 |
+| reset sweep at every crossing | no word lost, duplicated or corrupted uncounted | the top run passes, and the bad partition is caught | `make bench-reset-sweep` (the 13 unit sweeps were last run in CI of commit d7762ca) |
+| line and branch coverage | 90% | passes at both levels (3 of 3 items each) | sign-off `coverage` |
+| mutants | 85% of 30 drawn, 70% of 20 in control | **missed** at the top: 25 of 30 (83.3%) and 17 of 20; partition 28 of 30 and 15 of 20 | sign-off `mutants` |
+| setup, hold in the flow (partition, extracted) | 0 ps | +113.9 ps at SS, +11.4 ps at FF, all scenes | `final.timing.rpt` |
+| setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | **missed**: -21.3 ps at SS (total -4,943.5 ps), +15.0 ps at FF | `final.timing.rpt` |
+| setup, hold at sign-off (partition) | 0 ps | +114.6 ps, +8.7 ps, every mode and corner | sign-off `slack` |
+| setup, hold at sign-off (top), *est.* | 0 ps | **missed**: -22.4 ps in `hi` and `lo` at SS (892 endpoints), hold +14.1 ps; 52 of 54 items pass | sign-off `slack` |
+| flat timing across the hierarchy, *est.* | 0 ps | **fails** setup at SS in `hi` and `lo` (-22.5 ps, the stream queue); hold +12.4 ps at FF | `make check-flat-timing` |
+| core_clk insertion and skew across the hierarchy (SS, derate), *est.* | 560 ps, 100 ps | 382.1 ps, 31.7 ps | `make check-insertion` |
+| lane clock insertion and skew with the mux | 400 ps, 80 ps | 297.9 to 328.8 ps, 5.9 ps | `make check-insertion` |
+| mux output duty error (R13) | phases of 1.6 ns at least | +5.0 ps at SS, +0.6 ps at FF | `final.clocks.rpt` of the partition |
+| static drop, partition and top added (R12), *est.* | 2% per rail | VDD 1.067%, VSS 1.010%, both pass | `make check-ir-sum` |
+| power, sustained workload, hi, TT, *est.* | no limit | top 151.0 mW, partition 3.53 mW | sign-off `power` |
+| block size | about 116,000 placed cells and 12 SRAMs (24,000 a partition, 20,000 of the top's own) | **missed**: 283,804 logic cells placed (192,516 at the top, 22,822 in each partition) | `make check-slvt` |
+| partition cells | 48,000 at most | 20,271 at synthesis | sign-off `size` |
+| top's own cells | 40,000 at most (60,000 by the sign-off rule) | **missed**: 1.3164e+05 with 16 macros, buffers and ties aside (pending) | sign-off `size` |
 | die area | 6,369 um2 (partition), 92,982 um2 (top) | 6,368.4 um2, 92,981 um2 | sign-off `goals` |
-| partition utilization | 55% to 58% | 57.1% routed | `make check-utilization` |
+| partition utilization | 55% to 58% | 57.2% routed | `make check-utilization` |
 | channels between partitions | 10 um at most | 4.27 to 4.41 um, no rows | `make check-channels` |
-| SLVT share | 28% at most | 0.2% partition, 15.0% top, 9.6% block | `make check-slvt` |
+| SLVT share | 28% at most | 0.1% partition, 12.4% top, 8.4% block | `make check-slvt` |
 | latency, last FIFO entry to egress | 120 cycles at most | 120 at t = 16 with short SDUs on one bank, 119 spread over the banks, 116 short, 114 mixed; 95 at t = 8 | `make sim-latency` |
 | four-state reset | no unknown control output | passes on RTL and both final netlists | `make sim-reset` |
-| rate switch on the routed partition, window at the 32-word lead | no phase under 1.6 ns, no error | 1.6013 ns at SS, 1.6064 ns at FF, 32 of 32 first bursts exact at each corner | `make sim-rate-switch` |
-| rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6004 ns at SS, 1.6037 ns at FF; 32 of 32 first bursts exact at each corner, a loss counted only for the start-up grant to the disabled lane 0 | `make sim-rate-switch-top-ss`, `-ff` |
-| scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles); the top's 40 pass (2,978 cycles) on four simulator threads by hand in 2,029 s, and **timed out** at 3,600 s on one thread in the clean run (pending) | `make scan-shift` |
-| CI | about 20 minutes | 17.7 minutes on 12 threads (`CI_CORES=12`), every part passing, in a fresh clone of commit d7762ca with an empty HOME, beside a scan shift simulation | `.ci/run` |
+| rate switch on the routed partition, window at the 32-word lead | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6064 ns at FF, 32 of 32 first bursts exact at each corner | `make sim-rate-switch` |
+| rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6008 ns at SS, 1.6036 ns at FF; 32 of 32 first bursts exact at each corner, the loss counts unmoved | `make sim-rate-switch-top-ss`, `-ff` |
+| scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles); the top's 40 (3,464 cycles) **timed out** at 3,600 s on one thread (pending) | `make scan-shift` |
+| CI | about 20 minutes | not run on commit 7a82683 before landing; 17.7 minutes on 12 threads for commit d7762ca | `.ci/run` |
 
 ## Release 1.0
 
@@ -213,7 +241,9 @@ and the grid under the SRAMs' describes. The eight mends after release 1.0 (comm
 020b1f3 to cdae052) changed both levels, each for a failing test or report named in
 its commit, as the run record 'Mends after release 1.0' describes; the partition's
 floorplan now holds its frozen core in the script instead of sizing it from the cell
-area. The tool steps and versions are in `tools/README.rst`.
+area. The mends of the grant-table guard and the loss check (commits 83e4873 to
+7a82683) changed both levels, as the run record 'Grant-table guard from the descriptor
+and the loss epoch' describes. The tool steps and versions are in `tools/README.rst`.
 
 ## Building and testing
 
@@ -224,7 +254,7 @@ placed one and merges the GDS, and Python 3 with pytest runs the reference model
 tests.
 
     make test                      # the landing checks (what CI runs)
-    make bench-directed            # the six directed runs of the top bench beyond the sign-off command's twelve
+    make bench-directed            # the eight directed runs of the top bench beyond the sign-off command's twelve
     make lane_rx-gds               # the partition to GDS, and lane_rx-abstract its views
     make upstream_deframer-gds     # the top to GDS, after the partition's views
     make signoff                   # both levels to GDS, the sign-off command, own checks and simulations
@@ -236,7 +266,7 @@ tests.
 
 `make test` (CI, through `.ci/run`, which runs its parts side by side on up to 15
 threads) runs the model's self-tests, the unit benches, the sign-off command's
-lock, design, bench, coverage and mutants checks on both levels, the six directed runs
+lock, design, bench, coverage and mutants checks on both levels, the eight directed runs
 of the top bench, the partition's
 flow through chain stitching with the floorplan check and the equivalence proof,
 the top's synthesis on the routed partition's views, the early sign-off of both
