@@ -205,12 +205,11 @@ Tried on the same layout, not kept
 ----------------------------------
 
 - A second round of setup and hold repair in the ECO stage on the first round's
-  extraction: the setup repair was taken back as worse (``RSZ-9930``), hold repair moved 72
-  nets, and setup ended at -17.5 ps (total -645.9 ps).
+  extraction: the setup repair was taken back as worse, hold repair moved 72 nets, and setup ended at -17.5 ps (total -645.9 ps).
 - The stream queue's registers kept in the free corner west of partition 0, where the
   layout of commit c089b20 had them: placement met +28.8 ps, the clock tree missed by
-  156.5 ps on one scan input, and the global route stopped on congestion (``GRT-0232``, 13%
-  of the die over what detailed routing can fill, up to 157% near (305.5, 83.2) um), as the
+  156.5 ps on one scan input, and the global route stopped on congestion (13% of the die over what
+  detailed routing can fill, up to 157% near (305.5, 83.2) um), as the
   queue's inputs from the decoder then crossed the die.
 
 Left open

@@ -111,6 +111,10 @@ Open:
   the layouts of commit 138a3f1 it took 858 s, so make signoff now runs it beside the
   partition's sign-off run, where it still timed out on the new layouts; the cause of the
   slow run is not found
+- the mutants of the whole-design draw at the top: 25 of 30 caught against 85%; the
+  survivors are the guard's `head_store` in its hold, an epoch record's `step_hit`, the
+  bank scan's `scan_end`, the packer's `pending_refused` on a waiting marker and one bit
+  of the crossbar's round-robin `last_lane`, which need tests that reach them
 - one surviving mutant has no test: the hold pool's sixth entry with its flag wait stuck
   at 1 (`hold_pool.sv` line 92) delays a beat that was placed without a flag wait until
   its codeword's flag; in every run that flag was already known, and the case that would
