@@ -178,7 +178,7 @@ Open:
 | rate switch on the routed partition, window at the 32-word lead | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6064 ns at FF, 32 of 32 first bursts exact at each corner | `make sim-rate-switch` |
 | rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6008 ns at SS, 1.6036 ns at FF; 32 of 32 first bursts exact at each corner, the loss counts unmoved | `make sim-rate-switch-top-ss`, `-ff` |
 | scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles); the top's 40 (3,464 cycles) **timed out** at 3,600 s on one thread (pending) | `make scan-shift` |
-| CI | about 20 minutes | not run on commit 7a82683 before landing; 17.7 minutes on 12 threads for commit d7762ca | `.ci/run` |
+| CI | about 20 minutes | **fails** on the top's mutants (the same draw as sign-off): 26.6 minutes on 14 threads (`CI_CORES=14`) in a fresh clone of commit ae8e1b1 with an empty HOME, every other part passing | `.ci/run` |
 
 ## Release 1.0
 
