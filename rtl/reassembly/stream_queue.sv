@@ -27,8 +27,6 @@ module stream_queue
   output logic        dropped
 );
 
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
-
   typedef struct packed {
     logic [1:0]  lane;
     lane_entry_t entry;
@@ -97,11 +95,11 @@ module stream_queue
   // Queue, head in entry 0. The empty flag is a register of its own because it selects the head
   // for every parser.
   stream_item_t [DEPTH-1:0] entries;
-  logic [COUNT_BITS-1:0]    count;
+  logic [DEPTH:0]           at_count;
   logic                     queue_empty;
   logic                     direct;
   logic                     pop;
-  logic [COUNT_BITS-1:0]    place;
+  logic [DEPTH-1:0]         place;
   logic                     overflow;
   logic                     store;
   stream_item_t             head;
@@ -111,20 +109,28 @@ module stream_queue
   assign present_lane = head.lane;
   assign present = head.entry;
 
+  // The arrival's place is the count, or one less after a pop. Both are decoded from the
+  // one-hot count ahead of the parsers' consume, which arrives late in the cycle and then
+  // only selects between them.
   assign direct = queue_empty && consume;
   assign pop = !queue_empty && consume;
-  assign place = count - COUNT_BITS'(pop);
-  assign overflow = dec_valid && !direct && (place == COUNT_BITS'(DEPTH));
+  assign place = pop ? at_count[DEPTH:1] : at_count[DEPTH-1:0];
+  assign overflow = dec_valid && !direct && !pop && at_count[DEPTH];
   assign store = dec_valid && !direct && !overflow;
 
   always_ff @(posedge clock) begin
     if (!rst_n) begin
-      count <= '0;
+      at_count <= {{DEPTH{1'b0}}, 1'b1};
       queue_empty <= 1'b1;
       pending_cut <= 4'b0000;
     end else begin
-      count <= place + COUNT_BITS'(store);
-      queue_empty <= (place + COUNT_BITS'(store) == '0);
+      if (pop && !store) begin
+        at_count <= at_count >> 1;
+        queue_empty <= at_count[1];
+      end else if (store && !pop) begin
+        at_count <= at_count << 1;
+        queue_empty <= 1'b0;
+      end
       if (overflow) begin
         pending_cut[dec_lane] <= 1'b1;
       end else if (dec_valid) begin
@@ -135,7 +141,7 @@ module stream_queue
 
   always_ff @(posedge clock) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (store && (place == COUNT_BITS'(index))) begin
+      if (store && place[index]) begin
         entries[index] <= arrival;
       end else if (pop && (index < DEPTH - 1)) begin
         entries[index] <= entries[index + 1];

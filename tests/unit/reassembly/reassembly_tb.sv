@@ -812,9 +812,17 @@ module reassembly_tb;
 
   int queue_high;
 
+  // Items held in the stream queue, from its one-hot count
+  function automatic int queue_count();
+    for (int index = 0; index <= $bits(dut.u_queue.at_count) - 1; index++) begin
+      if (dut.u_queue.at_count[index]) return index;
+    end
+    return -1;
+  endfunction
+
   always @(posedge clock) begin
-    if (rst_n && (int'(dut.u_queue.count) > queue_high)) begin
-      queue_high = int'(dut.u_queue.count);
+    if (rst_n && (queue_count() > queue_high)) begin
+      queue_high = queue_count();
     end
   end
 
@@ -1086,7 +1094,7 @@ module reassembly_tb;
     quiet = 0;
     while (quiet < 1200) begin
       @(posedge clock);
-      quiet = (egr_valid || (dut.u_queue.count != 0)) ? 0 : quiet + 1;
+      quiet = (egr_valid || (queue_count() != 0)) ? 0 : quiet + 1;
     end
     traffic_active = 1'b0;
   endtask
