@@ -1251,6 +1251,9 @@ package bench_run_pkg;
           directed_lane = 0;
           watchdog_ns = 200000.0;
           make_sources(2, 2, 3, -1);
+          for (int k = 0; k < 4; k++) begin
+            directed_onus[k] = directed_onu(3, take_port((k == 2) ? 2 : -1));
+          end
         end
         "switch_lead": begin
           directed = 1'b1;
@@ -1768,6 +1771,7 @@ package bench_run_pkg;
               if (directed_late_burst.start != LATE_START_WORD) begin
                 bench_fail($sformatf("bench: the late burst starts at word %0d", directed_late_burst.start));
               end
+              lane_epoch_bursts(plan);
             end
             2: begin
               $display("note: the late burst's delimiter ends about %0d core cycles into frame 2",
@@ -1907,6 +1911,48 @@ package bench_run_pkg;
         end
       endcase
       return plan;
+    endfunction
+
+    // Lane 3 beside the late burst. ONU B opens an SDU, and so does ONU C on a Port-ID of bank 2.
+    // Each of B's next four fragments follows a burst of ONU A that holds an FS header and
+    // trailer alone, whose HEC fails. When B's start marker reaches the parser right behind
+    // A's header entry, the parser takes A's loss and B's start in one step, and that loss
+    // must not reach B, so B's SDU ends clean. Whether the marker is in time depends on the
+    // decoder's timing, so there are four such pairs, each behind a codeword with t errors.
+    // Four windows with no delimiter, of D and A in turn, then bring the lane's epoch back to
+    // the value of C's row, which only the bank's scan can end.
+    function void lane_epoch_bursts(frame_plan_c plan);
+      burst_c b;
+      int sizes[$];
+      int spacing;
+      directed_sdus[1] = directed_sdu(3, world.onus[3][directed_onus[1]].ports[0], 1192);
+      directed_sdus[2] = directed_sdu(3, world.onus[3][directed_onus[2]].ports[0], 1000);
+      plan.bursts[3].push_back(fragment_burst(3, directed_onus[1], 100, directed_sdus[1], 392, 1'b0));
+      b = fragment_burst(3, directed_onus[2], 100, directed_sdus[2], 392, 1'b0);
+      b.cw_force = '{CW_CLEAN, CW_FULL_T};
+      plan.bursts[3].push_back(b);
+      for (int k = 0; k < 4; k++) begin
+        sizes = '{0};
+        b = directed_burst(3, 1, directed_onus[0], sizes);
+        b.kind = BURST_BAD_FS_HEC;
+        plan.bursts[3].push_back(b);
+        b = fragment_burst(3, directed_onus[1], 52, directed_sdus[1], 200, k == 3);
+        b.cw_force = '{CW_FULL_T};
+        plan.bursts[3].push_back(b);
+      end
+      for (int k = 0; k < 4; k++) begin
+        sizes = '{60};
+        b = directed_burst(3, 1, directed_onus[(k % 2 == 0) ? 3 : 0], sizes);
+        b.allocs[0].preset.push_back(world.idle_frame(240));
+        b.kind = BURST_MISSING;
+        plan.bursts[3].push_back(b);
+      end
+
+      // Lane 3 at the shortest gap between HI bursts
+      spacing = guard_words;
+      guard_words = 12;
+      lay_out(plan, 3, first_word);
+      guard_words = spacing;
     endfunction
 
     burst_c directed_long_burst = null;
