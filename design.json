@@ -160,7 +160,7 @@
       "+test=reset_lane +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_ring +seed=10",
-      "+test=reset_all +seed=11",
+      "+test=late_lo_burst +seed=19",
       "+test=cases +seed=12"
     ]
   },

@@ -1449,8 +1449,8 @@ package bench_run_pkg;
           end
         end
         "reset_core": begin
-          if (number == 2) begin
-            core_reset_in_traffic(1'b0);
+          if (number == 2 || number == 4) begin
+            core_reset_in_traffic(number == 4);
           end
         end
         "reset_sweep": begin

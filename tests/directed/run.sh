@@ -15,7 +15,7 @@ runs=(
   "+test=silent_onu +seed=16"
   "+test=pli0_port +seed=17"
   "+test=switch_lead +seed=18"
-  "+test=late_lo_burst +seed=19"
+  "+test=reset_all +seed=11"
   "+test=loss_epoch +seed=19"
 )
 
