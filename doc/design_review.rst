@@ -52,7 +52,8 @@ First review
      - core_rst_n alone resets only the core halves of the crossings, so FIFO words and syndromes are replayed.
      - high
      - Both halves of every crossing reset together, valid and ready stay low until both are out of reset, and every reset lasts at least 200 ns.
-     - bench runs ``test=reset_lane``, ``test=reset_core``, ``test=reset_ring`` and ``test=reset_all``
+     - bench runs ``test=reset_lane``, ``test=reset_core`` (a core reset, then a reset of everything) and
+       ``test=reset_ring``, and the directed run ``test=reset_all``
    * - R8
      - The latency figure was not defined for bytes that wait for a later codeword, and the FIFO read port is invisible to the bench.
      - high
@@ -130,7 +131,8 @@ Second review
      - Fragment contexts survive a core reset, and random power-up contents make a new SDU a continuation.
      - high
      - Every row of every bank is written closed after each core reset, before the core reports ready.
-     - bench runs ``test=reset_core`` and ``test=reset_all``, from a random start in gate simulation
+     - bench run ``test=reset_core`` (a core reset, then a reset of everything), from a random start in gate
+       simulation
    * - R21
      - A codeword of 13 short SDUs holds 13 EOP beats until the flag at cycle 109, and the last leaves at about 124.
      - medium

@@ -295,7 +295,8 @@ from its own tag, so these two fields can leave the marker. A burst-start entry
 precedes the burst's first codeword. A lost entry stands for a window that closed
 without a delimiter (a search of 0 words included), a descriptor whose frame ended
 first, a descriptor refused at a rate switch, or a descriptor marked dropped.
-Bit 20 of its data is 1 for a refused descriptor.
+Bit 20 of its data is 1 for a refused descriptor. The core carries that bit into the
+stream and reads it nowhere, since the lane counts its refused windows itself.
 
 Syndromes
 ~~~~~~~~~
