@@ -69,12 +69,25 @@ def write_models(kit, folder):
         text = sources[0].read_text()
         text = re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
 
-        def tie_delayed(match):
-            names = [name.strip() for name in match.group(1).split(",")]
-            assigns = "".join(f"\n\tassign {name} = {name[len('delayed_'):]};" for name in names)
-            return match.group(0) + assigns
+        # Only a delayed copy of an input port is tied. The scan flops' own gates drive their
+        # inverted copies (delayed_D__bar), and a second driver there slows the simulation by
+        # orders of magnitude.
+        def tie_module(module):
+            inputs = {name.strip() for declaration in re.findall(r"\binput\s+([^;]+);", module.group(0))
+                      for name in declaration.split(",")}
 
-        text = re.sub(r"wire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;", tie_delayed, text)
+            def tie_delayed(match):
+                names = [name.strip() for name in match.group(1).split(",")]
+                copies = [name for name in names if name[len("delayed_"):] in inputs]
+                for name in copies:
+                    if re.search(rf"\(\s*{name}\s*,", module.group(0)):
+                        raise SystemExit(f"scan shift: {name} of a {group} model is driven by a gate too")
+                assigns = "".join(f"\n\tassign {name} = {name[len('delayed_'):]};" for name in copies)
+                return match.group(0) + assigns
+
+            return re.sub(r"wire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;", tie_delayed, module.group(0))
+
+        text = re.sub(r"\bmodule\b.*?\bendmodule\b", tie_module, text, flags=re.S)
         if group == "SEQ":
             text = re.sub(r"\bbuf\s*\((Q|QN),", r"buf #0.01 (\1,", text)
         for flavour in THRESHOLD_FLAVOURS:
