@@ -99,10 +99,9 @@ own-checks-ci: lane_rx-stitch upstream_deframer-synth
 # run in four steps, each one make with SIGNOFF_SIDE jobs side by side: the layouts; the
 # partition's sign-off run beside the scan shift; the top's, beside the simulations of the
 # flow's own netlists; then the checks and the top's rate-switch runs, which read the sign-off
-# runs' extraction. The top's scan shift needs about 9 GB and took 858 s on its own, but beside
-# the top's sign-off run it twice passed its 3,600 s time-out, so it runs beside the lighter
-# partition run. The top's run copies the project when it starts, and its levels check needs the
-# partition's finished run in that copy, so the partition's run has a step of its own. Each
+# runs' extraction. The scan shift of both levels runs beside the partition's run. The top's run
+# copies the project when it starts, and its levels check needs the partition's finished run in
+# that copy, so the partition's run has a step of its own. Each
 # step is one make so that no two makes write the same stage's inputs file. SIGNOFF_FLAGS
 # passes --record or --release to both sign-off runs.
 SIGNOFF_OUT ?= $(FLOW_BUILD)/signoff

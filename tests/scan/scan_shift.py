@@ -235,7 +235,7 @@ def main():
                         help="simulator command that compiles and runs the source list {files} with the bench {top}")
     parser.add_argument("--build", required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--fault", choices=["tied-si", "length"],
                         help="plant one bad input on a chain of the level and pass only if that chain alone fails")
     parser.add_argument("--fault-chain", type=int, default=3)
