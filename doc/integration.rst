@@ -10,11 +10,12 @@ packet buffer, also on the north edge. The configuration controller reaches it o
 the register ring on the west edge.
 
 The layouts below come from one ``make signoff`` in a clean checkout of commit
-138a3f1, release 1.0 with the mends that the run record 'Mends after release 1.0'
-describes. In that run the partition passed the sign-off command (SIGNOFF PASS) and
-the top passed every item but its size, which misses the locked limit and stands on
-the pending list (SIGNOFF OPEN), so the block is not signed off. Every one of the project's own checks and simulations passed but the top's scan shift simulation, which timed out on one simulator thread and passed on four (see Test). The
-hand-off views are taken from these layouts.
+f003b77, as the run record 'Stream queue timing, the top's surviving mutants and the
+scan shift's models' describes them. In that run the partition passed the sign-off
+command (SIGNOFF PASS) and the top passed every item but its size, which misses the
+locked limit and stands on the pending list (SIGNOFF OPEN), so the block is not signed
+off. Every one of the project's own checks and simulations passed. The hand-off views
+are taken from these layouts.
 
 Hand-off views
 --------------
@@ -121,40 +122,40 @@ current layouts the check gave:
      - flow's report
    * - ``upstream_deframer``
      - ``hi``
-     - +37.1
-     - +41.9
-     - +42.0
-     - +42.0
+     - +25.0
+     - +24.7
+     - +39.9
+     - +39.9
    * - ``upstream_deframer``
      - ``lo``
-     - +37.1
+     - +25.0
      -
-     - +42.0
+     - +39.9
      -
    * - ``upstream_deframer``
      - ``shift``
-     - +64.4
-     - +64.2
-     - +42.0
-     - +42.0
+     - +55.2
+     - +55.1
+     - +39.9
+     - +38.8
    * - ``lane_rx``
      - ``hi``
-     - +125.7
-     - +125.5
-     - +38.6
-     - +38.6
+     - +112.8
+     - +113.9
+     - +41.7
+     - +40.1
    * - ``lane_rx``
      - ``lo``
-     - +125.7
+     - +112.8
      -
-     - +38.6
+     - +41.7
      -
    * - ``lane_rx``
      - ``shift``
-     - +742.3
-     - +742.3
-     - +38.6
-     - +38.6
+     - +750.5
+     - +750.5
+     - +47.6
+     - +47.8
 
 ``make handoff-check-bad`` runs the checks on eight bad inputs, each of which must
 fail: the router's own abstract of the top (M8 and M9 obstructed), the top's views
@@ -163,23 +164,20 @@ with no empty cell allowed, the partition's view at SS against the flow's at FF,
 three sets of the partition's ``hi`` constraints. These are the project's own files,
 which call the sign-off command's procedure, the written file with one reference
 register renamed, as if it came from another layout, and the written file without its
-reference registers, so that every budget counts from the clock edge at the port (the
-worst hold at SS then fell from +38.6 to -148.8 ps).
+reference registers, so that every budget counts from the clock edge at the port (on
+release 1.0's partition the worst hold at SS then fell from +38.6 to -148.8 ps).
 
 On the current layouts (the MANIFEST gives the checksum of each routed DEF),
-``make handoff`` built and checked every view in 412 s in the clean checkout of commit
-138a3f1 (``THREADS=3``), beside two scan shift simulations, and wrote 35 files. Its
-MANIFEST names that commit "with changes", since the sign-off run's ``--record`` had
-rewritten the sign-off record in the checkout. In release 1.0's clean checkout it took
-612 s. On the earlier
-top of commit 5aee9aa, with ``THREADS=3``, it took 1,061 s, of which the 18 timing
-view sessions took 9 minutes (about 35 s each at the top and 20 s in the partition),
-the six constraint sessions 47 s, and the constraint check 6.5 minutes at the top,
-where one timing update covers all three modes, and 48 s in the partition. ``make
-handoff-check-bad``, which repeats every check first, then took 477 s, 47 s of it on
-the three sets of constraints. The GDS files are the flow's own, and no DRC or
-LVS was run on them here. The SPEF files are the flow's extraction, not the sign-off
-command's, which adds its own via resistances.
+``make handoff`` built and checked every view in 653 s (10 minutes 53 s) in the clean
+checkout of commit f003b77 (``THREADS=3``), beside the top's sign-off run, and wrote 35
+files. Its MANIFEST names that commit. The 18 timing view sessions took about 6 minutes
+(about 27 s each at the top and 12 s in the partition), the six constraint sessions
+28 s, and the constraint check 3.8 minutes at the top, where one timing update covers
+all three modes, and 30 s in the partition. ``make handoff-check-bad``, which repeats
+every check first, was not run on these layouts. On the top of commit 5aee9aa it took
+477 s, 47 s of it on the three sets of constraints. The GDS files are the flow's own,
+and no DRC or LVS was run on them here. The SPEF files are the flow's extraction, not
+the sign-off command's, which adds its own via resistances.
 
 Placement
 ---------
@@ -204,19 +202,19 @@ the MAC and the packet buffer:
      - M3
      - the PHY of the port, each lane under its partition
    * - north
-     - ``dba_*`` at x = 185.1 to 193.6 um
-     - M7
+     - ``dba_*`` at x = 210.9 to 217.3 um
+     - M5
      - the MAC (DBA engine), on the far side of the MAC's own logic
    * - north
-     - ``core_clk``, ``core_rst_n``, ``scan_clk`` at x = 227.6 to 227.8 um
-     - M5
+     - ``core_clk``, ``core_rst_n``, ``scan_clk`` at x = 241.4 to 241.7 um
+     - M7
      - the PLL and the test clock
    * - north
      - ``egr_*`` at x = 255.2 to 269.8 um
      - M5
      - the packet buffer, adjacent
    * - west
-     - ``ring_*``, ``ring_clk``, ``ring_rst_n`` at y = 88.1 to 91.5 um
+     - ``ring_*``, ``ring_clk``, ``ring_rst_n`` at y = 95.1 to 98.4 um
      - M4
      - the configuration controller (port 0), or the channel to port 0 (port 1)
    * - west
@@ -262,42 +260,43 @@ each clock port, to every register and SRAM, partitions included:
      - chip tree may add at SS (ps)
    * - ``core_clk``
      - hi, lo
-     - 373.2
-     - 219.5 (top's registers and SRAMs)
+     - 391.0
+     - 238.3 (top's registers and SRAMs)
      - 560
-     - 186.8
+     - 169.0
    * - ``lane_hi0`` to ``lane_hi3``
      - hi
-     - 291.8, 313.6, 325.0, 296.6
-     - 173.6, 187.1, 193.8, 176.3
+     - 296.1, 320.7, 329.6, 303.0
+     - 175.0, 191.1, 194.6, 178.7
      - 400
-     - 108.2, 86.4, 75.0, 103.4
+     - 103.9, 79.3, 70.4, 97.0
    * - ``lane_lo0`` to ``lane_lo3``
      - lo
-     - 292.9, 316.9, 323.9, 297.4
+     - 296.3, 324.7, 325.5, 305.0
      - not read
      - 400
-     - 107.1, 83.1, 76.1, 102.6
+     - 103.7, 75.3, 74.5, 95.0
    * - ``ring_clk``
      - hi, lo
-     - 152.8 (top's flow report)
-     - 94.9
+     - 165.6 (top's flow report)
+     - 103.2
      - none
      -
    * - ``scan_clk``
      - shift
-     - not read on these layouts
-     - not read
+     - 386.9 (mean)
+     - 227.6 (mean)
      - none
      -
 
 The SS figures of ``core_clk`` and the lane clocks are from the project's flat check
-of insertion and skew (``make check-insertion``) in the clean ``make signoff`` of
-commit 138a3f1 (run record 'Mends after release 1.0'). The FF figures, and ``ring_clk``,
-are from the routed levels' own clock reports (``final.clocks.rpt`` of the top and the
-partition, main mode ``hi``); a lane's figure at FF adds the top's wire to the
-partition (26.5 to 46.7 ps) to the partition's tree with its mux (147.1 ps), so it is
-not a flat figure. The ``scan_clk`` arrival was not read on these layouts.
+of insertion and skew (``make check-insertion``) in the ``make signoff`` named above.
+The FF figures, and ``ring_clk``, are from the routed levels' own clock reports
+(``final.clocks.rpt`` of the top and the partition, main mode ``hi``); a lane's figure
+at FF adds the top's wire to the partition (26.0 to 45.6 ps) to the partition's tree
+with its mux (149.0 ps), so it is not a flat figure. The ``scan_clk`` figures are the
+clock arrival at the register nearest the mean over all registers, from the top's
+sign-off run (284.2 ps at TT).
 ``clock_tree_delays.txt`` in the hand-off gives the views' own clock tree arcs for
 every mode and corner, without a driving cell.
 
@@ -308,14 +307,14 @@ balance point (the PLL's distribution, or the PHY's clock output) to the block's
 at SS with the same derate and a drive at the pin no weaker than a BUFx4. A weaker
 drive at the pin adds its own delay inside that allowance.
 
-Skew inside the block is 34.5 ps on ``core_clk`` across the hierarchy (at most 100 ps)
-and 9.5 ps on each lane clock after its mux (at most 80 ps), from the same flat check.
+Skew inside the block is 39.0 ps on ``core_clk`` across the hierarchy (at most 100 ps)
+and 5.9 ps on each lane clock after its mux (at most 80 ps), from the same flat check.
 The port budgets count from the mean clock arrival at the block's registers, which is
-339.9 ps after the ``core_clk`` pin at SS (254.3 ps at TT, 206.9 ps at FF) and 137.0 ps
-after the ``ring_clk`` pin at SS, from the same sign-off run. The chip should
+335.5 ps after the ``core_clk`` pin at SS (251.2 ps at TT, 205.2 ps at FF) and 157.5 ps
+after the ``ring_clk`` pin at SS, from the top's sign-off run. The chip should
 clock the DBA engine's and the packet buffer's registers at that mean arrival, or the
 budgets below shift by the difference. The views carry the trees as clock tree arcs:
-``core_clk`` reads 309.0 to 355.7 ps at SS and zero input slew there, below the flat
+``core_clk`` reads 308.1 to 354.9 ps at SS and zero input slew there, below the flat
 figure because no BUFx4 drives the pin.
 
 Each lane's ``lane_clock_mux`` stands at the partition's south edge beside its clock
@@ -323,16 +322,16 @@ pins. It gates each source with a clock gate whose enable two flops move on that
 source's falling edge, and enables a source only after the other's enable has been
 seen low, so the output never shows a phase under 1.6 ns. A switch stops the lane
 clock for at most 50 ns (up to 33.5 ns in the rate-switch simulations of the
-partition and of the routed top). The
-HI half period is 1,607.5 ps, only 7.5 ps above that floor. The mux adds +5.3 ps of
-duty error at SS (+0.7 ps at FF), from the partition's clock report, and the
-rate-switch simulation of the routed top read a shortest phase of 1.6004 ns at SS with
-ideal clocks at the block's pins (run record 'Mends after release 1.0').
-The chip therefore has about 0.4 ps left for the duty
-distortion of each ``lane_hiN`` at the pin, the PHY's and its own wire's together: the
-low phase at the pin must not be shorter than the high phase by more than that. The
-route from the PHY to ``lane_hiN`` should use buffers with matched rise and fall and be
-checked for duty distortion at SS and FF.
+partition and of the routed top). The HI half period is 1,607.5 ps, only 7.5 ps above
+that floor. The mux adds +5.0 ps of duty error at SS (+0.6 ps at FF), from the
+partition's clock report, and the rate-switch simulation of the routed top read a
+shortest phase of 1.6008 ns at SS with ideal clocks at the block's pins (run record
+'Stream queue timing, the top's surviving mutants and the scan shift's models'). The
+chip therefore has about 0.8 ps left for the duty distortion of each ``lane_hiN`` at
+the pin, the PHY's and its own wire's together: the low phase at the pin must not be
+shorter than the high phase by more than that. The route from the PHY to ``lane_hiN``
+should use buffers with matched rise and fall and be checked for duty distortion at SS
+and FF.
 
 Resets
 ------
@@ -393,8 +392,8 @@ port 1 at hop 1, with port 0's ``ring_out`` wired to port 1's ``ring_in``). The
 controller keeps one request outstanding at each node, and a write has taken effect
 in ``core_clk`` before its response leaves the node. The two budgets of a direct
 connection add up to 9 ns of the 10 ns period, but the real arcs leave far more: at SS
-``ring_out_data`` has a clock-to-output of at most 633 ps and ``ring_in_data`` a setup
-of at most 300 ps (``hi_lo`` view, zero input slew and no load). Timed through the
+``ring_out_data`` has a clock-to-output of at most 765.3 ps and ``ring_in_data`` a setup
+of at most 650.1 ps (``hi_lo`` view, zero input slew and no load). Timed through the
 views, the wire between the copies may take several nanoseconds.
 
 A lane's rate is changed in service by a write to its bit of ``RATE`` (1 for HI).
@@ -423,9 +422,9 @@ These rules hold:
 The rate-switch simulation of the routed top, with the four partitions inside,
 switches each lane eight times under burst traffic, each window at the new rate 32 HI
 words after the previous window ends, in runs of 37,681 (SS) and 39,991 (FF) core
-cycles and passes at both corners: no mux phase under 1.6 ns (1.6004 ns at SS,
-1.6037 ns at FF) and all 32 first bursts after a switch exact (run record 'Mends after
-release 1.0').
+cycles and passes at both corners: no mux phase under 1.6 ns (1.6008 ns at SS,
+1.6035 ns at FF) and all 32 first bursts after a switch exact (run record 'Stream queue
+timing, the top's surviving mutants and the scan shift's models').
 
 DBA and egress
 --------------
@@ -449,7 +448,7 @@ DBA and egress
      - no ready: the packet buffer takes a beat in every cycle with ``egr_valid``
 
 Budgets are in ``core_clk`` and count from the mean clock arrival at the block's
-registers (339.9 ps after the pin at SS), with every input driven by a BUFx4 and every
+registers (335.5 ps after the pin at SS), with every input driven by a BUFx4 and every
 output loaded with 5 fF. The DBA engine sits on the far side of the MAC, hence its
 larger budget; the packet buffer is adjacent. ``dba_ready`` is low during core reset
 and the context sweep, for the first 1,024 core cycles after each ``dba_sof``, while a
@@ -482,7 +481,7 @@ chain.
      - flops each
      - note
    * - 0 to 7 (top)
-     - 2,817 or 2,818
+     - 3,305
      - chain 7 ends in the ring domain behind one lockup latch
    * - 8 to 39 (partitions)
      - 481 or 482
@@ -492,19 +491,21 @@ Every chain inverts once per flop, because ASAP7's scan flop has only an inverte
 output, so the pattern that leaves a chain depends on its length's parity, which
 ``scan/LEVEL_chains.txt`` gives. The scan shift simulation on the final netlists shifts
 a pattern through the partition's eight chains in 642 cycles and through all 40 chains
-of the top in 2,978 cycles. The top's passed on four simulator threads, run by hand,
-after the one-thread run of the clean ``make signoff`` of commit 138a3f1 had timed out
-(run record 'Mends after release 1.0').
+of the top in 3,465 cycles, and both passed on one simulator thread in the clean
+``make signoff`` (the top's in 5 s). The slow shifts of earlier runs came from the
+testbench's copies of the cell models, in which the scan flops' inverted input copies
+were driven twice (run record 'Stream queue timing, the top's surviving mutants and the
+scan shift's models').
 
 At chip level the two copies' chains can be joined across the channel, each of port 0's
-``scan_out[k]`` to port 1's ``scan_in[k]``. That gives 40 chip chains with 5,636 shift
-cycles, limited by the top's chains. Kept apart, the 80 chains shift in 2,818 cycles.
+``scan_out[k]`` to port 1's ``scan_in[k]``. That gives 40 chip chains with 6,610 shift
+cycles, limited by the top's chains. Kept apart, the 80 chains shift in 3,305 cycles.
 Where the chip has fewer scan pins, the partition chains are the ones to join with
-each other (five of them make 2,410 flops), which keeps the shift at 2,818 cycles, but
-that needs wires from the east edge back to the west edge. Each joint between the copies
-should have a lockup latch clocked by the chip's ``scan_clk`` on the port 0 side,
-because each copy takes ``scan_clk`` at its own insertion (443 to 613 ps inside the
-block at SS on release 1.0's ``shift`` view, not read again on these layouts).
+each other (six of them make up to 2,892 flops), which keeps the shift at 3,305
+cycles, but that needs wires from the east edge back to the west edge. Each joint
+between the copies should have a lockup latch clocked by the chip's ``scan_clk`` on the
+port 0 side, because each copy takes ``scan_clk`` at its own insertion (364.5 to
+670.0 ps inside the block at SS on the ``shift`` view).
 
 Power
 -----
@@ -537,7 +538,7 @@ occupy y = 107.5 to 191.5 um over x = 78.7 to 175.8 um and x = 239.5 to 336.6 um
      - VSS
      - source
    * - partition drop (share 0.4%)
-     - 0.21%
+     - 0.30%
      - 0.24%
      - sign-off ``ir`` of the partition
    * - top drop (share 1.6%)
@@ -545,8 +546,8 @@ occupy y = 107.5 to 191.5 um over x = 78.7 to 175.8 um and x = 239.5 to 336.6 um
      - 0.77%
      - sign-off ``ir`` of the top
    * - sum (limit 2%)
-     - 0.97%
-     - 1.00%
+     - 1.07%
+     - 1.01%
      - ``make check-ir-sum``
 
 The figures are estimates from the sign-off runs on the layouts named above, at 0.7 V with
@@ -554,11 +555,11 @@ the power of the sustained workload, and with every M9 strap held at the supply 
 whole length, as the sign-off command feeds a grid by default. Bump points 25 um apart
 add the M9 straps' own drop between the bumps, which has not been analysed, so the top's
 share holds only for that ideal feed. The block's power in the sustained workload (four
-lanes at HI, mode ``hi``, TT) is 141.4 mW, from the top's sign-off run in the run
-record 'Clean sign-off run and release 1.0'. Of it, 87.9 mW is counted as macros: the
-four partitions at 3.51 mW each from their own run, and the twelve SRAMs at 73.9 mW,
-which is the 33.9 mW that their typical views give for the workload plus the 40 mW
-that the specification's limits set for them for the static drop.
+lanes at HI, mode ``hi``, TT) is 152.6 mW, from the top's sign-off run. Of it,
+88.0 mW is counted as macros: the four partitions at 3.53 mW each from their own run,
+and the twelve SRAMs at 73.9 mW, which is the 33.9 mW that their typical views give
+for the workload plus the 40 mW that the specification's limits set for them for the
+static drop.
 
 Constraints the chip must keep
 ------------------------------
@@ -633,7 +634,7 @@ These figures rest on models that are not the final ones:
 - The top's sign-off, its flow reports and its timing views see the partitions
   through their abstracts and timing views. Only the project's flat checks read both
   netlists together: flat timing passes in every mode and corner (in ``hi`` and ``lo``
-  setup +39.1 ps at SS and hold +13.4 ps at FF, in ``shift`` hold +38.7 ps at SS and
-  +11.9 ps at FF), and the insertion figures above at SS are flat.
+  setup +23.0 ps at SS and hold +12.4 ps at FF, in ``shift`` hold +39.5 ps at SS and
+  +12.4 ps at FF), and the insertion figures above at SS are flat.
 - A lane clock's insertion at FF adds the two levels' reports.
 - The drop figures hold the M9 straps at the supply along their whole length.
