@@ -33,7 +33,11 @@ edges over the adjusted capacity and none short of tracks, and the router left n
 violation at either level. For those of 'Grant-table guard from the descriptor and the
 loss epoch' (clean run), worst hold at FF is +11.4 ps (partition) and +15.0 ps (top), the
 top's global route ended with 188 gcell edges over the adjusted capacity and none short
-of tracks, and the router left no DRC violation at either level. The record of each run
+of tracks, and the router left no DRC violation at either level. For those of 'Stream
+queue timing, the top's surviving mutants and the scan shift's models' (clean run),
+worst hold at FF is +11.4 ps (partition) and +15.2 ps (top), the top's global route ended
+with 13 gcell edges over the adjusted capacity and one short of tracks, and the router
+left no DRC violation at either level. The record of each run
 is the file named in the first column.
 
 .. list-table::
@@ -307,3 +311,21 @@ is the file named in the first column.
      - -4.94
      - 192,516
      - 25,852
+   * - ``r18_stream_queue_mutants_scan_models``
+     - lane_rx
+     - clean ``make signoff`` with ``--record`` (SIGNOFF PASS), stream queue's one-hot
+       count
+     - f003b77
+     - +113.9
+     - 0.0
+     - 22,822
+     - 3,446
+   * - ``r18_stream_queue_mutants_scan_models``
+     - upstream_deframer
+     - clean ``make signoff`` with ``--record`` (SIGNOFF OPEN, size pending), stream
+       queue's one-hot count
+     - f003b77
+     - +24.7
+     - 0.0
+     - 192,184
+     - 26,097

@@ -14,16 +14,16 @@ lane_rx,synth_cells,20271
 lane_rx,timed_endpoints,28047
 lane_rx,wire_length_um,113090
 upstream_deframer,bench_sustained_gbps,39.813
-upstream_deframer,cell_area_um2,25852.4
+upstream_deframer,cell_area_um2,26097.2
 upstream_deframer,core_area_um2,91032.2
 upstream_deframer,die_area_um2,92980.9
 upstream_deframer,excepted_endpoints,33206
 upstream_deframer,exceptions,17
-upstream_deframer,hold_slack_ns,0.014129
+upstream_deframer,hold_slack_ns,0.014518
 upstream_deframer,max_delays_ns,30.075
 upstream_deframer,period_ns,1
-upstream_deframer,power_mw,150.991
-upstream_deframer,setup_slack_ns,-0.022424
-upstream_deframer,synth_cells,132105
-upstream_deframer,timed_endpoints,190711
-upstream_deframer,wire_length_um,1.79056e+06
+upstream_deframer,power_mw,152.551
+upstream_deframer,setup_slack_ns,0.019572
+upstream_deframer,synth_cells,132195
+upstream_deframer,timed_endpoints,190809
+upstream_deframer,wire_length_um,1.85524e+06

@@ -14,45 +14,42 @@ all in `doc/`.
 
 The top after detailed routing (supply nets hidden): the four partitions in a row
 on the south edge, the codeword buffers, grant tables and context banks above them,
-the decoder filling the east end, the parsers the west end, and the stream queue in
-the north-east corner beside the decoder, far from the parsers that it feeds (Status).
-`doc/images/upstream_deframer_placed.png` shows the placed top with each unit in its
-own colour, and `doc/images/lane_rx_final.png` the routed partition. The pictures are of
-the layouts of commit 7a82683.
+the decoder filling the east end, and the parsers with the stream queue that feeds them
+at the west end. `doc/images/upstream_deframer_placed.png` shows the placed top with
+each unit in its own colour, and `doc/images/lane_rx_final.png` the routed partition.
+The pictures are of the layouts of commit f003b77.
 
 ## Status
 
-**Not signed off: the top misses setup by about 21 ps after the mends of the loss
-check and the grant-table guard, and its size limit.** The partition passes. One
-`make signoff` from a clean checkout of commit 7a82683, with an empty build folder, 4
-layout threads and `--record`, ended:
+**Not signed off, on the top's size alone.** The partition passes, and the top passes
+every other check. One `make signoff` from a clean checkout of commit f003b77, with an
+empty build folder, 4 layout threads and `--record`, ended:
 
     SIGNOFF PASS lane_rx: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL upstream_deframer (not signed off): 26 passed; failed: mutants, slack; open: size; not applicable: frozen, antenna, rebuilt, faults, record
-    make signoff: failed in partition-sign-off top-sign-off checks (the make errors above name the parts)
+    SIGNOFF OPEN upstream_deframer (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+    make signoff: every part passed
 
-It took 10,551 s: the layouts 1,037 s, the partition's sign-off run beside the scan
-shift to 4,648 s, the top's sign-off run (8 jobs) beside the simulations of the flow's
-netlists to 10,047 s, and the checks with the top's rate-switch runs to 10,551 s. The
-partition step failed on the top's scan shift time-out, the top step on the top's
-`slack` and `mutants` checks, and the checks step on flat timing (setup -22.5 ps at SS);
-every other check and simulation passed.
+It took 8,268 s: the layouts 1,519 s, the partition's sign-off run beside the scan
+shift of both levels to 2,104 s, the top's sign-off run (8 jobs) beside the
+simulations of the flow's netlists to 7,690 s, and the checks with the top's
+rate-switch runs to 8,268 s. Every one of the project's own checks and simulations
+passed. The top's own cells (1.3175e+05 at sign-off) are over the locked limit of
+40,000 (60,000 by the sign-off command's rule), and `signoff/pending` lists the top's
+`size` check. The check lines of both levels are in `runs/excerpts/`, and the run
+record 'Stream queue timing, the top's surviving mutants and the scan shift's models'
+gives the run.
 
-The top's routed layout missed setup at SS by 21.3 ps after the ECO stage in the flow
-(total -4,943.5 ps, most of it in the stream queue's registers), and the sign-off
-command's `slack` check failed on 2 of its 54 items. Five mutants of the whole-design
-draw survive (25 of 30 caught, 85% needed), all in the new logic; the tests that would
-catch them are not yet written. The mends added 19,265 cells to
-the top's synthesis, and in two of the three layouts of the mended RTL the placer put
-the stream queue at the east end, 330 um from the parsers that it feeds; where it put
-it beside them (commit c089b20) the ECO stage met setup with 6.4 ps to spare. The run
-record 'Grant-table guard from the descriptor and the loss epoch' gives the layouts
-and what was tried. The top's own cells (1.3164e+05 at sign-off) are over the locked
-limit of 40,000 (60,000 by the sign-off command's rule), and `signoff/pending` lists
-the top's `size` check. The top's scan shift simulation ran beside the partition's
-sign-off run and did not finish at its 3,600 s time-out on one simulator thread; on
-the previous layouts it took 858 s alone, and `signoff/pending` lists it. The check
-lines of both levels are in `runs/excerpts/`.
+Three items of the clean run of commit 7a82683 were closed. The top's setup, which
+had missed by 22.4 ps in the stream queue's entries, now passes with 19.6 ps to spare
+at sign-off: the queue keeps its count one-hot, so the parsers' `consume` only selects
+between two places decoded from registers (commit aef9d57, proved equal to the former
+queue at its outputs). The top's whole-design mutant draw now catches 27 of 30: the
+late LO burst run is one of the sign-off command's twelve and also drives lane 3
+through a failed FS header beside another ONU's start and through a lapped row, and
+the reset-all run moved to the directed runs, its reset taken by the core reset run.
+The top's scan shift simulation, which had not finished within an hour, now takes 5 s:
+the shift script's copies of the kit's scan-flop models drove three nets of every flop
+twice, and it now ties only the delayed copies of input ports (commit a4f5acb).
 
 The design is release 1.0 (commit dbb9c38) with ten mends to its RTL, each but the
 reset crossings' with a test that fails before it (the run records 'Mends after
@@ -68,7 +65,7 @@ header's loss are never merged by timing. Both levels went through the whole flo
 again inside their frozen outlines. Release 1.0 itself was judged against a top cell
 limit raised to 212,000, under which it passed at both levels.
 
-Figures below come from that run at commit 7a82683 unless a row names another source.
+Figures below come from that run at commit f003b77 unless a row names another source.
 Figures of the top that pass through an SRAM rest on the kit's typical-only SRAM
 views, and the top's sign-off sees the partitions through their abstracts, so they are
 estimates (marked *est.*).
@@ -77,54 +74,40 @@ Closed work:
 
 - specification, interface, integration notes and the design review table
 - the Python reference model with known-answer cases, and the Murphi ordering models
-- the full RTL of both levels, with scan chains stitched by location (40 chains), and
-  the ten mends after release 1.0
+- the full RTL of both levels, with scan chains stitched by location (40 chains), the
+  ten mends after release 1.0 and the stream queue's one-hot count
 - the self-checking testbench (twelve runs, a reset sweep and eight directed runs), its
   coverage and its mutants, in CI; the mutants that it does not catch cannot be seen at
   the ports, for the reasons in the run records 'Bench checks for the lane units'
-  surviving mutants', 'Mutants of the decoder and the reassembly' and 'Mends after
-  release 1.0', except those named under Open
+  surviving mutants', 'Mutants of the decoder and the reassembly', 'Mends after
+  release 1.0' and 'Stream queue timing, the top's surviving mutants and the scan
+  shift's models', except the one named under Open
 - the reset sweep of every crossing between clocks, in a unit bench and in one run of
   the top-level testbench (no fault found)
 - constraints of both levels in `hi`, `lo` and `shift`
 - the flow of both levels to GDS, with the partition's views (both lane sources) from
   its routed layout, and an ECO stage on the top's routed database
 - the project's own checks and simulations, each seen to fail on a bad input, the
-  rate switch on the routed top among them, at the 32-word lead in both directions (the
-  top's scan shift aside, below)
-- the hand-off views (`make handoff`, built last on the layouts of commit 138a3f1) and
-  the integration notes
+  rate switch on the routed top and the scan shift of all 40 chains among them, at the
+  32-word lead in both directions
+- the hand-off views (`make handoff`, built on the layouts of commit f003b77 in 653 s)
+  and the integration notes
 
 Open:
 
-- the top's setup after the mends: -21.3 ps at SS after the ECO stage, and 2 of the
-  sign-off command's 54 slack items fail; a second round of repair in the ECO stage,
-  tried on the same layout, ended at -17.5 ps, and keeping the stream queue beside the
-  parsers by a region overflowed the global route (run record 'Grant-table guard from
-  the descriptor and the loss epoch'); the hand-off views are not rebuilt on these
-  layouts
-- the top's size (pending): 1.3164e+05 own cells against 60,000; the decoder and the
+- the top's size (pending): 1.3175e+05 own cells against 60,000; the decoder and the
   reassembly follow from the function (run record 'First synthesis: cells by unit'),
   and the mends of the loss check and the guard added 19,265 cells at synthesis
-- the top's scan shift simulation (pending): on one simulator thread it did not finish
-  at its 3,600 s time-out in the clean runs of commits 138a3f1 and 7a82683; alone on
-  the layouts of commit 138a3f1 it took 858 s, so make signoff now runs it beside the
-  partition's sign-off run, where it still timed out on the new layouts; the cause of the
-  slow run is not found
-- the mutants of the whole-design draw at the top: 25 of 30 caught against 85%; the
-  survivors are the guard's `head_store` in its hold, an epoch record's `step_hit`, the
-  bank scan's `scan_end`, the packer's `pending_refused` on a waiting marker and one bit
-  of the crossbar's round-robin `last_lane`, which need tests that reach them
 - one surviving mutant has no test: the hold pool's sixth entry with its flag wait stuck
   at 1 (`hold_pool.sv` line 92) delays a beat that was placed without a flag wait until
   its codeword's flag; in every run that flag was already known, and the case that would
   show it (latency or a stream-queue drop) is not built
-- placement guidance: the placed top shows the decoder in the east end, the parsers in
-  the west end and the stream queue beside the decoder, up to about 330 um from the
-  units that it feeds, which is where the top's setup misses; a region that kept the
-  queue beside the parsers overflowed the global route, and keeping the units nearer
-  needs a floorplan change
-- the mux output's shortest phase on the routed top is 1.6004 ns at SS, as the HI
+- placement guidance: the placer alone decides where the stream queue goes; in two of
+  the three layouts of commit 7a82683's RTL it sat beside the decoder, 330 um from the
+  parsers, and in this one beside them, and a region that held it there overflowed the
+  global route; with the one-hot count the queue's loop met here with 19.6 ps to spare,
+  but a layout with the queue beside the decoder was not tried on this RTL
+- the mux output's shortest phase on the routed top is 1.6008 ns at SS, as the HI
   half period is only 7.5 ps above the 1.6 ns floor by design
 - the frame timer assumes that the lane clock has no frequency offset from 311.04 MHz,
   which is not checked
@@ -144,7 +127,10 @@ Open:
   epoch advances within 500 cycles the parser waits for the banks' scan and the shared
   stream queue can drop items; a second reset of a lane before the first one's loss
   item reaches the parser can let the guard release early; the top bench never fills a
-  lane FIFO, so only the lane bench exercises a marker that waits there; a refused
+  lane FIFO, so only the lane bench exercises a marker that waits there; the late LO
+  burst run catches a wrong epoch record at a failed FS header only where the header's
+  loss and the next start marker meet in one parser step, which depends on the
+  decoder's timing (5 of 6 seeds tried); a refused
   window followed at once by a switched window at the shortest lead can lose the second;
   after a lane reset alone the core half can see the lane side's reset a core cycle
   before its own, which no constraint orders
@@ -152,33 +138,33 @@ Open:
 | target | specification | measured | source |
 |---|---|---|---|
 | testbench, twelve runs | all pass | all pass, sustained 39.813 Gb/s | sign-off `bench` of both levels |
-| directed runs (dropped grants, a burst past its frame, a silent ONU, PLI 0, the switch lead, a LO window searching past the hold, a loss among another ONU's eight) | all pass | all eight pass | `make bench-directed` (CI), run by hand on commit 7a82683 |
-| reset sweep at every crossing | no word lost, duplicated or corrupted uncounted | the top run passes, and the bad partition is caught | `make bench-reset-sweep` (the 13 unit sweeps were last run in CI of commit d7762ca) |
+| directed runs (dropped grants, a burst past its frame, a silent ONU, PLI 0, the switch lead, a reset of everything in traffic, a loss among another ONU's eight) | all pass | all eight pass | `make bench-directed`, in CI of commit f003b77 |
+| reset sweep at every crossing | no word lost, duplicated or corrupted uncounted | the top run passes, and the bad partition is caught | `make bench-reset-sweep`, and the 13 unit sweeps in CI of commit f003b77 |
 | line and branch coverage | 90% | passes at both levels (3 of 3 items each) | sign-off `coverage` |
-| mutants | 85% of 30 drawn, 70% of 20 in control | **missed** at the top: 25 of 30 (83.3%) and 17 of 20; partition 28 of 30 and 15 of 20 | sign-off `mutants` |
-| setup, hold in the flow (partition, extracted) | 0 ps | +113.9 ps at SS, +11.4 ps at FF, all scenes | `final.timing.rpt` |
-| setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | **missed**: -21.3 ps at SS (total -4,943.5 ps), +15.0 ps at FF | `final.timing.rpt` |
+| mutants | 85% of 30 drawn, 70% of 20 in control | top 27 of 30 (90%) and 17 of 20; partition 28 of 30 and 15 of 20 | sign-off `mutants` |
+| setup, hold in the flow (partition, extracted) | 0 ps | +113.9 ps at SS, +11.4 ps at FF, all scenes | `final.log` |
+| setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | +24.7 ps at SS, +15.2 ps at FF, all scenes | `final.log` |
 | setup, hold at sign-off (partition) | 0 ps | +114.6 ps, +8.7 ps, every mode and corner | sign-off `slack` |
-| setup, hold at sign-off (top), *est.* | 0 ps | **missed**: -22.4 ps in `hi` and `lo` at SS (892 endpoints), hold +14.1 ps; 52 of 54 items pass | sign-off `slack` |
-| flat timing across the hierarchy, *est.* | 0 ps | **fails** setup at SS in `hi` and `lo` (-22.5 ps, the stream queue); hold +12.4 ps at FF | `make check-flat-timing` |
-| core_clk insertion and skew across the hierarchy (SS, derate), *est.* | 560 ps, 100 ps | 382.1 ps, 31.7 ps | `make check-insertion` |
-| lane clock insertion and skew with the mux | 400 ps, 80 ps | 297.9 to 328.8 ps, 5.9 ps | `make check-insertion` |
+| setup, hold at sign-off (top), *est.* | 0 ps | +19.6 ps in `hi` and `lo` at SS, +64.1 ps in `shift`; hold +14.5 ps at FF; 54 of 54 items pass | sign-off `slack` |
+| flat timing across the hierarchy, *est.* | 0 ps | setup +23.0 ps at SS in `hi` and `lo`, hold +12.4 ps at FF, every mode | `make check-flat-timing` |
+| core_clk insertion and skew across the hierarchy (SS, derate), *est.* | 560 ps, 100 ps | 391.0 ps, 39.0 ps | `make check-insertion` |
+| lane clock insertion and skew with the mux | 400 ps, 80 ps | 296.1 to 329.6 ps, 5.9 ps | `make check-insertion` |
 | mux output duty error (R13) | phases of 1.6 ns at least | +5.0 ps at SS, +0.6 ps at FF | `final.clocks.rpt` of the partition |
-| static drop, partition and top added (R12), *est.* | 2% per rail | VDD 1.067%, VSS 1.010%, both pass | `make check-ir-sum` |
-| power, sustained workload, hi, TT, *est.* | no limit | top 151.0 mW, partition 3.53 mW | sign-off `power` |
-| block size | about 116,000 placed cells and 12 SRAMs (24,000 a partition, 20,000 of the top's own) | **missed**: 283,804 logic cells placed (192,516 at the top, 22,822 in each partition) | `make check-slvt` |
+| static drop, partition and top added (R12), *est.* | 2% per rail | VDD 1.069%, VSS 1.012%, both pass | `make check-ir-sum` |
+| power, sustained workload, hi, TT, *est.* | no limit | top 152.6 mW, partition 3.53 mW | sign-off `power` |
+| block size | about 116,000 placed cells and 12 SRAMs (24,000 a partition, 20,000 of the top's own) | **missed**: 283,472 logic cells placed (192,184 at the top, 22,822 in each partition) | `make check-slvt` |
 | partition cells | 48,000 at most | 20,271 at synthesis | sign-off `size` |
-| top's own cells | 40,000 at most (60,000 by the sign-off rule) | **missed**: 1.3164e+05 with 16 macros, buffers and ties aside (pending) | sign-off `size` |
+| top's own cells | 40,000 at most (60,000 by the sign-off rule) | **missed**: 1.3175e+05 with 16 macros, buffers and ties aside (pending) | sign-off `size` |
 | die area | 6,369 um2 (partition), 92,982 um2 (top) | 6,368.4 um2, 92,981 um2 | sign-off `goals` |
 | partition utilization | 55% to 58% | 57.2% routed | `make check-utilization` |
 | channels between partitions | 10 um at most | 4.27 to 4.41 um, no rows | `make check-channels` |
-| SLVT share | 28% at most | 0.1% partition, 12.4% top, 8.4% block | `make check-slvt` |
+| SLVT share | 28% at most | 0.1% partition, 14.3% top, 9.8% block | `make check-slvt` |
 | latency, last FIFO entry to egress | 120 cycles at most | 120 at t = 16 with short SDUs on one bank, 119 spread over the banks, 116 short, 114 mixed; 95 at t = 8 | `make sim-latency` |
 | four-state reset | no unknown control output | passes on RTL and both final netlists | `make sim-reset` |
 | rate switch on the routed partition, window at the 32-word lead | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6064 ns at FF, 32 of 32 first bursts exact at each corner | `make sim-rate-switch` |
-| rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6008 ns at SS, 1.6036 ns at FF; 32 of 32 first bursts exact at each corner, the loss counts unmoved | `make sim-rate-switch-top-ss`, `-ff` |
-| scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles); the top's 40 (3,464 cycles) **timed out** at 3,600 s on one thread (pending) | `make scan-shift` |
-| CI | about 20 minutes | **fails** on the top's mutants (the same draw as sign-off): 26.6 minutes on 14 threads (`CI_CORES=14`) in a fresh clone of commit ae8e1b1 with an empty HOME, every other part passing | `.ci/run` |
+| rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6008 ns at SS, 1.6035 ns at FF; 32 of 32 first bursts exact at each corner, the loss counts unmoved | `make sim-rate-switch-top-ss`, `-ff` |
+| scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles), and the top's 40 (3,465 cycles, 5 s on one thread) | `make scan-shift` |
+| CI | about 20 minutes | passes: 43.7 minutes on 6 threads (`CI_CORES=6`) in a fresh clone of commit f003b77 with an empty HOME, beside the sign-off run's layouts and partition step | `.ci/run` |
 
 ## Release 1.0
 
@@ -247,7 +233,10 @@ its commit, as the run record 'Mends after release 1.0' describes; the partition
 floorplan now holds its frozen core in the script instead of sizing it from the cell
 area. The mends of the grant-table guard and the loss check (commits 83e4873 to
 7a82683) changed both levels, as the run record 'Grant-table guard from the descriptor
-and the loss epoch' describes. The tool steps and versions are in `tools/README.rst`.
+and the loss epoch' describes. The stream queue's count became one-hot (commit
+aef9d57), because the top's setup missed by 22.4 ps at sign-off in the queue's
+entries, as the run record 'Stream queue timing, the top's surviving mutants and the
+scan shift's models' describes. The tool steps and versions are in `tools/README.rst`.
 
 ## Building and testing
 
@@ -279,9 +268,10 @@ simulation and the partition's scan shift simulation. Each flow stage keeps its
 database under `build/LEVEL/` and runs again only when the content of one of its
 inputs changes.
 
-`make signoff` runs in four steps: both layouts, the partition's sign-off run, the
-top's beside the scan shift and the simulations of the flow's netlists, then the
-checks and the top's rate-switch runs, which read the sign-off runs' extraction.
+`make signoff` runs in four steps: both layouts, the partition's sign-off run beside
+the scan shift of both levels, the top's beside the simulations of the flow's
+netlists, then the checks and the top's rate-switch runs, which read the sign-off
+runs' extraction.
 `THREADS` sets the layout threads (4 for every recorded layout), `SIGNOFF_SIDE` how
 many parts of a step run side by side, `SIGNOFF_LANE_JOBS` and `SIGNOFF_TOP_JOBS` the
 cores of each sign-off run, and `SIGNOFF_FLAGS` passes `--record` or `--release`.
