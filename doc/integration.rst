@@ -164,8 +164,8 @@ with no empty cell allowed, the partition's view at SS against the flow's at FF,
 three sets of the partition's ``hi`` constraints. These are the project's own files,
 which call the sign-off command's procedure, the written file with one reference
 register renamed, as if it came from another layout, and the written file without its
-reference registers, so that every budget counts from the clock edge at the port (on
-release 1.0's partition the worst hold at SS then fell from +38.6 to -148.8 ps).
+reference registers, so that every budget counts from the clock edge at the port (the
+partition's worst hold at SS then falls from +40.1 to -142.9 ps).
 
 On the current layouts (the MANIFEST gives the checksum of each routed DEF),
 ``make handoff`` built and checked every view in 653 s (10 minutes 53 s) in the clean
@@ -174,8 +174,8 @@ files. Its MANIFEST names that commit. The 18 timing view sessions took about 6 
 (about 27 s each at the top and 12 s in the partition), the six constraint sessions
 28 s, and the constraint check 3.8 minutes at the top, where one timing update covers
 all three modes, and 30 s in the partition. ``make handoff-check-bad``, which repeats
-every check first, was not run on these layouts. On the top of commit 5aee9aa it took
-477 s, 47 s of it on the three sets of constraints. The GDS files are the flow's own,
+every check first, then saw all eight bad inputs fail in 364 s (``THREADS=2``, beside a
+CI run). The GDS files are the flow's own,
 and no DRC or LVS was run on them here. The SPEF files are the flow's extraction, not
 the sign-off command's, which adds its own via resistances.
 
