@@ -172,7 +172,8 @@ cells against 60,000; the one-hot count added about 540 cells at synthesis (131,
 
 The latency runs read 120 cycles at HI and 95 at LO as before, and the top's rate-switch
 runs 1.6008 ns at SS and 1.6035 ns at FF, 32 of 32 first bursts exact. ``make handoff``
-on these layouts built and checked its 35 files in 653 s, beside the top's sign-off run.
+on these layouts built and checked its 35 files in 653 s, beside the top's sign-off run,
+and ``make handoff-check-bad`` then saw its eight bad inputs fail in 364 s.
 ``.ci/run`` in a fresh clone of commit f003b77 with an empty HOME passed in 43.7 minutes
 on 6 threads, beside the layouts and the partition's sign-off run.
 
@@ -185,5 +186,4 @@ Left open
   of 6 seeds gave.
 - The placer alone still decides where the stream queue goes; no layout of this RTL with
   the queue beside the decoder was tried, so the margin there is not known.
-- The lockstep run and the proof of the queue are not in the tree, and ``make
-  handoff-check-bad`` was not run on these layouts.
+- The lockstep run and the proof of the queue are not in the tree.
