@@ -5,9 +5,9 @@
 // reads its context from the write stage, so it needs no read: such a beat (follow_one,
 // follow_two) is taken in any cycle, and the write that its merge will redo is dropped,
 // which frees the port for a read. Any other beat is taken only in a cycle with no write.
-// After reset every row is written closed before any beat is taken. In cycles that leave the
-// port free a scan reads the rows in turn and ends every open row whose lane's loss epoch has come
-// round to the row's value again, so that no row outlives two laps of its lane's epoch.
+// After reset every row is written closed before any beat is taken. Beside the SRAM each row
+// keeps its owner (lane and ONU-ID) and a hit bit in flops. A loss mark sets the hit bit of every
+// row of its lane and reach at once, and a fragment that finds its row open and hit ends the SDU.
 module context_bank
   import reassembly_pkg::*;
 #(
@@ -18,7 +18,6 @@ module context_bank
   input  logic            in_valid,
   input  logic [1:0]      in_lane,
   input  fragment_beat_t  in_beat,
-  input  logic            requested,
   output logic            accept_one,
   output logic            accept_two,
   output logic            follow_one,
@@ -28,18 +27,14 @@ module context_bank
   output egress_beat_t    out_beat,
   input  logic            out_pop,
   output logic            sweep_done,
-  input  logic [3:0][7:0] lane_parity,
-  input  logic [3:0][7:0] lane_entered,
-  output logic [3:0][7:0] clean,
-  output logic            landed,
-  output logic [1:0]      landed_lane,
-  output logic            landed_half
+  input  loss_mark_t      mark,
+  input  logic [5:0]      pooled_valid,
+  input  logic [5:0][1:0] pooled_lane,
+  input  logic [5:0][9:0] pooled_port
 );
 
-  // Row: residue 127:8, sent 7, residue count 6:3, loss epoch 2:0. A row with sent and count
-  // zero is closed, or discarding until LF when bit 8 is set, and its other bits are zero. Only
-  // an open row keeps the epoch. Beside the SRAM each row keeps the lane of its last fragment and
-  // the lap parity of its epoch value at that fragment's start.
+  // Row: residue 127:8, sent 7, residue count 6:3, bits 2:0 zero. A row with sent and count
+  // zero is closed, or discarding until LF when bit 8 is set, and its other bits are zero.
   localparam int DISCARD_BIT = 8;
 
   // Sweep
@@ -60,7 +55,6 @@ module context_bank
 
   // Pipeline registers
   logic           merge_valid;
-  logic           merge_scan;
   logic [1:0]     merge_lane;
   fragment_beat_t merge_beat;
   logic           merge_bypass;
@@ -68,7 +62,8 @@ module context_bank
   logic [7:0]     write_row;
   logic [127:0]   write_context;
   logic [1:0]     write_lane;
-  logic           write_parity;
+  logic [9:0]     write_owner;
+  logic           write_hit;
 
   // Output queue. A last beat may leave two egress beats, and the crossbar grants a beat only
   // if the queue has room for the worst case of every beat in the pipeline. That worst case is
@@ -101,25 +96,7 @@ module context_bank
   assign follow_two = swept && merge_valid && (budget <= 3'(FIFO_DEPTH - 2));
   assign follow_row = merge_beat.port_id[9:2];
 
-  // Lap scan, in cycles without a write or a waiting beat and with room for an error beat.
-  // A waiting beat that is not granted leaves the port idle, but keeping the grant off the
-  // scan's choice keeps it off the SRAM address and the bypass compare.
-  logic [7:0] scan_row;
-  logic       scan_issue;
-  logic       scan_wrap;
-
-  assign scan_issue = swept && !requested && !write_active && (budget <= 3'(FIFO_DEPTH - 1));
-  assign scan_wrap = scan_issue && (scan_row == 8'd255);
-
-  always_ff @(posedge clock) begin
-    if (!rst_n) begin
-      scan_row <= 8'd0;
-    end else if (scan_issue) begin
-      scan_row <= scan_row + 8'd1;
-    end
-  end
-
-  // SRAM port: sweep, write-back, the granted beat's read or the scan's
+  // SRAM port: sweep, write-back or the granted beat's read
   logic         sram_enable;
   logic         sram_write;
   logic [7:0]   sram_address;
@@ -127,20 +104,57 @@ module context_bank
   logic [127:0] sram_write_data;
   logic [127:0] sram_read_data;
 
-  assign read_row = scan_issue ? scan_row : in_beat.port_id[9:2];
-  assign sram_enable = !swept || write_active || in_valid || scan_issue;
+  assign read_row = in_beat.port_id[9:2];
+  assign sram_enable = !swept || write_active || in_valid;
   assign sram_write = !swept || write_active;
   assign sram_address = !swept ? sweep_row : (write_active ? write_row : read_row);
   assign sram_write_data = write_context;
 
-  // Row lanes and lap parities, written with the SRAM row
+  // Row owners and hit bits, written with the SRAM row. A loss mark sets the hit bit of every
+  // row of its lane that it reaches, except rows with a beat of that lane in the hold pool: that
+  // beat came before the mark, so the youngest of them carries the mark and its merge sets the
+  // bit. The rows in the merge and write stages take the mark with their new owner.
   logic [255:0][1:0] side_lane;
-  logic [255:0]      side_parity;
+  logic [255:0][9:0] side_owner;
+  logic [255:0]      side_hit;
+  logic [255:0]      pooled_row;
+  logic [255:0]      marked;
+  logic              write_mark;
+  logic              merge_mark;
+
+  function automatic logic pooled_at(input logic [7:0] row, input logic [1:0] mark_lane,
+                                     input logic [5:0] valid, input logic [5:0][1:0] lane,
+                                     input logic [5:0][9:0] port);
+    logic found;
+    found = 1'b0;
+    for (int entry = 0; entry < 6; entry++) begin
+      found = found || (valid[entry] && (lane[entry] == mark_lane) && (port[entry] == {row, BANK}));
+    end
+    return found;
+  endfunction
+
+  always_comb begin
+    for (int row = 0; row < 256; row++) begin
+      pooled_row[row] = pooled_at(8'(row), mark.lane, pooled_valid, pooled_lane, pooled_port);
+      marked[row] = mark.valid && !pooled_row[row] && (side_lane[row] == mark.lane) &&
+                    (mark.all || (side_owner[row] == mark.onu));
+    end
+  end
+
+  assign write_mark = swept && mark.valid && !pooled_at(write_row, mark.lane, pooled_valid, pooled_lane, pooled_port) &&
+                      (write_lane == mark.lane) && (mark.all || (write_owner == mark.onu));
+  assign merge_mark = mark.valid && !pooled_at(merge_beat.port_id[9:2], mark.lane, pooled_valid, pooled_lane, pooled_port) &&
+                      (merge_lane == mark.lane) && (mark.all || (merge_beat.onu == mark.onu));
 
   always_ff @(posedge clock) begin
-    if (sram_write) begin
-      side_lane[sram_address] <= write_lane;
-      side_parity[sram_address] <= write_parity;
+    for (int row = 0; row < 256; row++) begin
+      if (sram_write && (sram_address == 8'(row))) begin
+        side_lane[row] <= write_lane;
+        side_owner[row] <= write_owner;
+        side_hit[row] <= write_hit || write_mark;
+      end else if (marked[row]) begin
+        side_hit[row] <= 1'b1;
+      end
     end
   end
 
@@ -158,11 +172,9 @@ module context_bank
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
-      merge_scan <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      merge_valid <= in_valid || scan_issue;
-      merge_scan <= scan_issue;
+      merge_valid <= in_valid;
       write_valid <= merge_valid && (write_needed || write_dropped);
     end
   end
@@ -170,13 +182,6 @@ module context_bank
   always_ff @(posedge clock) begin
     merge_lane <= in_lane;
     merge_beat <= in_beat;
-    if (scan_issue) begin
-      merge_beat.port_id <= {scan_row, BANK};
-      merge_beat.first <= 1'b0;
-      merge_beat.last <= 1'b0;
-      merge_beat.lf <= 1'b0;
-      merge_beat.error <= 1'b0;
-    end
     merge_bypass <= merge_valid && (read_row == merge_beat.port_id[9:2]);
     write_row <= merge_beat.port_id[9:2];
   end
@@ -185,7 +190,6 @@ module context_bank
   logic [127:0] context_row;
   logic         row_sent;
   logic [3:0]   row_count;
-  logic [2:0]   row_loss;
   logic [127:0] residue;
   logic         row_empty;
   logic         row_discarding;
@@ -202,36 +206,21 @@ module context_bank
   logic         sent;
   logic         close_or_discard;
 
-  logic [1:0]   row_lane;
-  logic         row_parity;
-  logic         scan_end;
-  logic         tag_parity;
-  logic         tag_stale;
+  logic         row_hit;
 
   assign context_row = merge_bypass ? write_context : sram_read_data;
-  assign row_lane = merge_bypass ? write_lane : side_lane[merge_beat.port_id[9:2]];
-  assign row_parity = merge_bypass ? write_parity : side_parity[merge_beat.port_id[9:2]];
+  assign row_hit = merge_bypass ? write_hit : side_hit[merge_beat.port_id[9:2]];
   assign row_sent = context_row[7];
   assign row_count = context_row[6:3];
-  assign row_loss = context_row[2:0];
   assign residue = {context_row[127:8], 8'h00};
   assign row_empty = !row_sent && (row_count == 4'd0);
   assign row_discarding = row_empty && context_row[DISCARD_BIT];
   assign row_open = !row_empty;
 
-  // Only an open row checks for losses. The fragment's tag holds a hit bit and the lap parity of
-  // each epoch value that the row can hold, so the check is a select after the SRAM read, and a
-  // row whose parity differs from the tag's has been lapped. A fragment at a closed row starts
-  // an SDU.
-  assign mismatch = !merge_scan && merge_beat.first && row_open &&
-                    (merge_beat.loss.hits[row_loss] || (merge_beat.loss.parity[row_loss] != row_parity));
-  assign stray = !merge_scan && row_empty && !row_discarding && !merge_beat.first;
-  assign scan_end = merge_scan && row_open && (lane_parity[row_lane][row_loss] != row_parity);
-
-  // A beat that writes a parity its lane has since toggled lands after the scan may have passed
-  // its row, so that value needs another scan
-  assign tag_parity = merge_beat.loss.parity[merge_beat.loss.count];
-  assign tag_stale = (lane_parity[merge_lane][merge_beat.loss.count] != tag_parity);
+  // Only an open row checks for losses, at a fragment's first beat. A fragment at a closed row
+  // starts an SDU.
+  assign mismatch = merge_beat.first && row_open && row_hit;
+  assign stray = row_empty && !row_discarding && !merge_beat.first;
 
   // The beat rotated behind the residue: its bytes past the residue complete this beat, the
   // bytes that wrap round are the next residue
@@ -258,12 +247,12 @@ module context_bank
   logic         beat_a_valid;
   logic         beat_b_valid;
   logic [127:0] next_context;
-  logic         tag_written;
+  logic         stays_open;
 
   always_comb begin
     beat_a = '0;
     beat_a.port_id = merge_beat.port_id;
-    beat_a.lane = merge_scan ? row_lane : merge_lane;
+    beat_a.lane = merge_lane;
     beat_a.data = combined;
     beat_a.sop = !sent;
     beat_b = beat_a;
@@ -274,21 +263,9 @@ module context_bank
     beat_a_valid = 1'b0;
     beat_b_valid = 1'b0;
     next_context = context_row;
-    tag_written = 1'b0;
+    stays_open = 1'b0;
 
-    if (merge_scan) begin
-      // A lapped row ends as at a mismatch and discards until LF
-      if (scan_end) begin
-        beat_a_valid = 1'b1;
-        beat_a.data = residue;
-        beat_a.bytes = 5'(row_count);
-        beat_a.sop = !row_sent;
-        beat_a.eop = 1'b1;
-        beat_a.error = 1'b1;
-        next_context = 128'h0;
-        next_context[DISCARD_BIT] = 1'b1;
-      end
-    end else if (row_discarding) begin
+    if (row_discarding) begin
       if (close_or_discard) begin
         next_context = 128'h0;
       end
@@ -315,8 +292,8 @@ module context_bank
     end else if (!merge_beat.last) begin
       beat_a_valid = 1'b1;
       beat_a.bytes = 5'd16;
-      next_context = {spill[127:8], 1'b1, shift, merge_beat.loss.count};
-      tag_written = 1'b1;
+      next_context = {spill[127:8], 1'b1, shift, 3'b000};
+      stays_open = 1'b1;
     end else if (merge_beat.lf) begin
       beat_a_valid = 1'b1;
       beat_b_valid = (total > 6'd16);
@@ -326,68 +303,39 @@ module context_bank
     end else if (total >= 6'd16) begin
       beat_a_valid = 1'b1;
       beat_a.bytes = 5'd16;
-      next_context = {spill[127:8], 1'b1, 4'(total - 6'd16), merge_beat.loss.count};
-      tag_written = 1'b1;
+      next_context = {spill[127:8], 1'b1, 4'(total - 6'd16), 3'b000};
+      stays_open = 1'b1;
     end else begin
-      next_context = {combined[127:8], sent, 4'(total), merge_beat.loss.count};
-      tag_written = 1'b1;
+      next_context = {combined[127:8], sent, 4'(total), 3'b000};
+      stays_open = 1'b1;
     end
   end
 
-  // A whole SDU at a closed row, a stray beat, a discarded beat that is not the LF and a scan
-  // that ends nothing leave the row as it was
-  assign write_needed = merge_scan ? scan_end
-                                   : !(stray || (row_discarding && !close_or_discard) ||
-                                       (row_empty && !row_discarding && merge_beat.first && close_or_discard));
+  // A whole SDU at a closed row, a stray beat and a discarded beat that is not the LF leave
+  // the row as it was
+  assign write_needed = !(stray || (row_discarding && !close_or_discard) ||
+                          (row_empty && !row_discarding && merge_beat.first && close_or_discard));
+
+  // An open row stays hit after a later beat of its fragment, and a first beat clears the bit,
+  // since its own check has read it. A pooled beat that a mark passed sets it again.
+  logic next_hit;
+
+  assign next_hit = stays_open && ((!merge_beat.first && row_hit) || merge_beat.passed || merge_mark);
 
   // The write stage holds zero during the sweep, so the SRAM's write data needs no select
   always_ff @(posedge clock) begin
     if (!swept) begin
       write_context <= 128'h0;
       write_lane <= 2'd0;
-      write_parity <= 1'b0;
+      write_owner <= 10'd0;
+      write_hit <= 1'b0;
     end else begin
       write_context <= next_context;
-      write_lane <= tag_written ? merge_lane : row_lane;
-      write_parity <= tag_written ? tag_parity : row_parity;
+      write_lane <= merge_lane;
+      write_owner <= merge_beat.onu;
+      write_hit <= next_hit;
     end
   end
-
-  // Scan bookkeeping per lane and epoch value. A value is marked when its lane enters it, since
-  // the rows that hold it from the lap before are now stale, and when a stale tag lands. The mark
-  // clears once a whole scan pass has followed it, which the second wrap after it ensures.
-  logic [3:0][7:0] need_new;
-  logic [3:0][7:0] need_old;
-  logic [3:0][7:0] marks;
-
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int value = 0; value < 8; value++) begin
-        marks[lane][value] = lane_entered[lane][value] ||
-                             (merge_valid && tag_written && tag_stale && (merge_lane == 2'(lane)) &&
-                              (merge_beat.loss.count == 3'(value)));
-      end
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (!rst_n) begin
-      need_new <= '0;
-      need_old <= '0;
-    end else if (scan_wrap) begin
-      need_new <= marks;
-      need_old <= need_new;
-    end else begin
-      need_new <= need_new | marks;
-    end
-  end
-
-  assign clean = ~(need_new | need_old);
-
-  // Fragments whose last beat has passed the merge, for the parsers' count of tags in flight
-  assign landed = merge_valid && !merge_scan && merge_beat.last;
-  assign landed_lane = merge_lane;
-  assign landed_half = merge_beat.loss.count[2];
 
   // Output queue fill, head in entry 0. Both beats are written at their places every cycle,
   // so the late merge decisions steer only the count; a place that is not taken is rewritten.

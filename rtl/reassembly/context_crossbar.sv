@@ -22,8 +22,7 @@ module context_crossbar
   input  logic [3:0][7:0]           follow_row,
   output logic [3:0]                bank_valid,
   output logic [3:0][1:0]           bank_lane,
-  output fragment_beat_t [3:0]      bank_beat,
-  output logic [3:0]                bank_requested
+  output fragment_beat_t [3:0]      bank_beat
 );
 
   logic [3:0][1:0] last_lane;
@@ -50,19 +49,6 @@ module context_crossbar
         want[bank][lane] = request_valid[lane] && (request_beat[lane].port_id[1:0] == 2'(bank)) &&
                            ((double[lane] ? accept_two[bank] : accept_one[bank]) ||
                             follows[bank][lane]);
-      end
-    end
-  end
-
-  // Beats waiting for each bank, granted or not. This comes from the lanes' and the pool's
-  // registers alone, so a bank can give its idle cycles to its scan without waiting for the
-  // grants.
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_requested[bank] = pool_valid && (pool_beat.port_id[1:0] == 2'(bank));
-      for (int lane = 0; lane < 4; lane++) begin
-        bank_requested[bank] = bank_requested[bank] ||
-                               (request_valid[lane] && (request_beat[lane].port_id[1:0] == 2'(bank)));
       end
     end
   end

@@ -23,11 +23,6 @@ module header_parser
   output logic          ev_bip_error,
   output logic          ev_portid_dropped,
   output logic [15:0]   loss_count,
-  output logic [7:0]    loss_parity,
-  output logic [7:0]    loss_entered,
-  input  logic [7:0]    loss_clean,
-  input  logic [3:0]    landed,
-  input  logic [3:0]    landed_half,
   output logic          parse_busy,
   output logic          parse_half,
   output logic          start_taken,
@@ -91,15 +86,6 @@ module header_parser
   logic        marker_waits;
 
   assign marker_waits = fs_fail && present_valid && (present.kind == KIND_LOST);
-
-  // The parser also stops while the loss epoch may not enter its next value, or the one after
-  // it in a step that holds a late XGEM failure and losses of its own
-  logic        wait_one;
-  logic        wait_two;
-  logic        epoch_wait;
-  logic        stall;
-
-  assign stall = hold || epoch_wait;
 
   // Allocation candidates, computed ahead of the slot choice. A frame whose header starts with
   // n words left in its allocation fits when PLI <= 4 (n - 2), and its room is n - 2 words.
@@ -274,7 +260,7 @@ module header_parser
     step_next.codeword = codeword;
     step_next.marker_onu = present.data[MARK_ONU_LSB +: 10];
 
-    if (!stall) begin
+    if (!hold) begin
       // A failed FS header or a lane reset ends the burst ahead of the next item
       if (fs_fail) begin
         losses = losses + 2'd1;
@@ -428,7 +414,7 @@ module header_parser
       ev_bip_error <= 1'b0;
     end else begin
       ev_bip_error <= bip_event;
-      if (!stall) begin
+      if (!hold) begin
         burst <= burst_next;
         expect_header <= expect_next;
         split <= split_next;
@@ -443,15 +429,15 @@ module header_parser
   end
 
   always_ff @(posedge clock) begin
-    if (!stall) begin
+    if (!hold) begin
       bip <= bip_next;
     end
   end
 
   // Frame stage state. The lane's loss count also advances at every XGEM header that fails,
   // because the frames dropped behind such a header may hold fragments of any open SDU of the
-  // burst's ONU. That failure is added a cycle late to keep it off the counter's carry path, so a
-  // fragment start in the next step counts it as before the fragment.
+  // burst's ONU. That failure is added to the count a cycle late, to keep it off the counter's
+  // carry path.
   frame_mode_t mode;
   logic [11:0] pay_left;
   logic [9:0]  head_port;
@@ -471,167 +457,16 @@ module header_parser
 
   assign loss_low_sum = {1'b0, loss_low} + 5'(step.losses) + 5'(loss_late);
 
-  // Loss epoch and records. A loss advances the epoch, and the new record keeps the ONU-ID that
-  // it reached or a mark for the whole lane, unless no fragment has started since the last
-  // advance and the loss and the current record reach the same ONU, or either reaches the whole
-  // lane. It is then merged into the current record, so a run of losses of one silent ONU takes
-  // one value. A context holds the epoch of its last fragment's start, so a fragment is checked
-  // against exactly the records entered since. Every value keeps a lap parity that each entry
-  // toggles, which tells a context whose value the epoch has come round to again.
-  logic [2:0]      epoch;
-  logic [7:0]      parity;
-  logic            started;
-  logic [9:0]      burst_onu;
-  logic [7:0][9:0] record_onu;
-  logic [7:0]      record_all;
-  logic [7:0]      record_hit;
-  logic [2:0]      epoch_next;
-  logic [7:0]      parity_next;
-  logic            started_next;
-  logic [9:0]      burst_onu_next;
-  logic [7:0][9:0] record_onu_next;
-  logic [7:0]      record_all_next;
-  logic [7:0]      record_hit_next;
-  logic            fragment_start;
-  loss_tag_t       loss_tag;
-
-  // The late XGEM failure comes first and reaches the burst's ONU, then the step's losses, which
-  // share one reach. A new burst compares every record with its ONU-ID here, so that a fragment
-  // start needs no comparator.
+  // ONU of the burst in progress. A step's losses reach the ONU of its lost marker, or else
+  // this burst's ONU, or the whole lane; a failed XGEM header reaches this burst's ONU.
+  logic [9:0] burst_onu;
+  logic [9:0] burst_onu_next;
   logic [9:0] step_onu;
   logic       step_loss;
-  logic       step_hit;
-  logic       late_hit;
-  logic       late_merge;
-  logic       late_advance;
-  logic [2:0] late_epoch;
-  logic [9:0] late_onu;
-  logic       late_all;
-  logic       late_started;
-  logic       step_merge;
-  logic       step_advance;
-  logic [2:0] step_epoch;
 
   assign burst_onu_next = step.marker_start ? step.marker_onu : burst_onu;
   assign step_onu = step.loss_marker ? step.marker_onu : burst_onu;
   assign step_loss = (step.losses != 2'd0);
-  assign step_hit = step.loss_all || (step_onu == burst_onu_next);
-  assign late_hit = (burst_onu == burst_onu_next);
-
-  assign late_merge = !started && (record_all[epoch] || (record_onu[epoch] == burst_onu));
-  assign late_advance = loss_late && !late_merge;
-  assign late_epoch = epoch + 3'(late_advance);
-  assign late_onu = late_advance ? burst_onu : record_onu[epoch];
-  assign late_all = !late_advance && record_all[epoch];
-  assign late_started = started && !loss_late;
-
-  assign step_merge = !late_started && (step.loss_all || late_all || (late_onu == step_onu));
-  assign step_advance = step_loss && !step_merge;
-  assign step_epoch = late_epoch + 3'(step_advance);
-
-  logic [7:0] base_hit;
-  logic [7:0] late_written;
-  logic [7:0] step_written;
-  logic [7:0] step_merged;
-
-  always_comb begin
-    for (int value = 0; value < 8; value++) begin
-      base_hit[value] = step.marker_start ? (record_all[value] || (record_onu[value] == burst_onu_next))
-                                          : record_hit[value];
-      late_written[value] = late_advance && (late_epoch == 3'(value));
-      step_written[value] = step_advance && (step_epoch == 3'(value));
-      step_merged[value] = step_loss && !step_advance && (late_epoch == 3'(value));
-      if (step_written[value]) begin
-        record_onu_next[value] = step_onu;
-        record_all_next[value] = step.loss_all;
-        record_hit_next[value] = step_hit;
-      end else if (late_written[value]) begin
-        record_onu_next[value] = burst_onu;
-        record_all_next[value] = step_merged[value] && step.loss_all;
-        record_hit_next[value] = late_hit || (step_merged[value] && step_hit);
-      end else begin
-        record_onu_next[value] = record_onu[value];
-        record_all_next[value] = record_all[value] || (step_merged[value] && step.loss_all);
-        record_hit_next[value] = base_hit[value] || (step_merged[value] && step_hit);
-      end
-    end
-  end
-
-  assign epoch_next = step_epoch;
-  assign parity_next = parity ^ late_written ^ step_written;
-  assign started_next = (started && !loss_late && !step_loss) || fragment_start;
-
-  // Tag of a fragment that starts in this step, whose burst also had the late failure if any.
-  // Every term has its own signal, because synthesis read an earlier form with variables
-  // declared in the block and a bit written at a computed index differently from simulation.
-  logic [7:0]      reached;
-  logic [7:0][2:0] held_distance;
-  logic [7:0][6:0] hit_terms;
-  logic [7:0]      tag_hits;
-  logic [7:0]      tag_parity;
-
-  always_comb begin
-    for (int value = 0; value < 8; value++) begin
-      reached[value] = record_hit[value] || late_written[value];
-      held_distance[value] = late_epoch - 3'(value);
-      tag_parity[value] = parity[value] ^ late_written[value];
-    end
-  end
-
-  always_comb begin
-    for (int held = 0; held < 8; held++) begin
-      for (int later = 1; later < 8; later++) begin
-        hit_terms[held][later - 1] = (3'(later) <= held_distance[held]) && reached[(held + later) % 8];
-      end
-      tag_hits[held] = |hit_terms[held];
-    end
-  end
-
-  assign loss_tag = {tag_parity, tag_hits, late_epoch};
-
-  // Entry guard. Before the epoch enters a value again, every bank's sweep must have ended the
-  // open rows that still hold that value from the lap before (loss_clean), and before it enters
-  // a half of the values (0 or 4), no fragment tagged in that half's last visit may still be on
-  // its way to a bank, where it would write a stale value after the sweep had passed its row.
-  // The guard looks two values ahead, the most that one step enters, and the parser waits on
-  // the registered results, which only stalls it early.
-  logic [1:0][4:0] flight;
-  logic [1:0][4:0] flight_next;
-  logic [2:0]      entry_one;
-  logic [2:0]      entry_two;
-  logic            blocked_one;
-  logic            blocked_two;
-
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      flight_next[half] = flight[half] + 5'(!stall && fragment_start && (late_epoch[2] == 1'(half)));
-      for (int bank = 0; bank < 4; bank++) begin
-        flight_next[half] = flight_next[half] - 5'(landed[bank] && (landed_half[bank] == 1'(half)));
-      end
-    end
-  end
-
-  assign epoch_wait = wait_one || (wait_two && loss_late && step_loss);
-  assign entry_one = (stall ? epoch : epoch_next) + 3'd1;
-  assign entry_two = (stall ? epoch : epoch_next) + 3'd2;
-  assign blocked_one = !loss_clean[entry_one] || ((entry_one[1:0] == 2'd0) && (flight[entry_one[2]] != 5'd0));
-  assign blocked_two = !loss_clean[entry_two] || ((entry_two[1:0] == 2'd0) && (flight[entry_two[2]] != 5'd0));
-
-  always_ff @(posedge clock) begin
-    if (!rst_n) begin
-      flight <= '0;
-      wait_one <= 1'b0;
-      wait_two <= 1'b0;
-      loss_entered <= 8'h00;
-    end else begin
-      flight <= flight_next;
-      wait_one <= blocked_one;
-      wait_two <= blocked_two;
-      loss_entered <= stall ? 8'h00 : (late_written | step_written);
-    end
-  end
-
-  assign loss_parity = parity;
 
   // The register file reads the count a cycle late, as the high part takes the low part's
   // carry from a register. The low part stays exact.
@@ -674,9 +509,7 @@ module header_parser
     payload_next = '0;
     payload_next.codeword = step.codeword;
 
-    // The lane reads the loss tag only with a fragment start, so every step carries it, which
-    // keeps the header checks from steering its nineteen bits
-    payload_next.loss = loss_tag;
+    payload_next.onu = burst_onu;
 
     if (step.start) begin
       payload_next.cut = (mode_next == MODE_PAYLOAD);
@@ -758,9 +591,13 @@ module header_parser
       payload_next.cut = payload_next.cut || (mode_next == MODE_PAYLOAD);
       mode_next = MODE_SKIP;
     end
-  end
 
-  assign fragment_start = payload_next.start;
+    // A step with losses of its own parses no words, and a failed XGEM header ends its step's
+    // words, so the step's loss comes after everything that the step hands on
+    payload_next.loss = step_loss || xgem_fail;
+    payload_next.loss_all = step_loss && step.loss_all;
+    payload_next.loss_onu = step_loss ? step_onu : burst_onu;
+  end
 
   always_ff @(posedge clock) begin
     if (!rst_n) begin
@@ -768,30 +605,17 @@ module header_parser
       loss_high <= 12'd0;
       loss_low_previous <= 4'd0;
     end else begin
-      loss_carry <= !stall && loss_low_sum[4];
+      loss_carry <= !hold && loss_low_sum[4];
       loss_high <= loss_high + 12'(loss_carry);
       loss_low_previous <= loss_low;
     end
   end
 
-  // A lane starts as if a fragment had begun, so that its first loss takes a value of its own
   always_ff @(posedge clock) begin
     if (!rst_n) begin
-      epoch <= 3'd0;
-      parity <= 8'h00;
-      started <= 1'b1;
       burst_onu <= 10'd0;
-      record_onu <= '0;
-      record_all <= 8'h00;
-      record_hit <= 8'h00;
-    end else if (!stall) begin
-      epoch <= epoch_next;
-      parity <= parity_next;
-      started <= started_next;
+    end else if (!hold) begin
       burst_onu <= burst_onu_next;
-      record_onu <= record_onu_next;
-      record_all <= record_all_next;
-      record_hit <= record_hit_next;
     end
   end
 
@@ -804,7 +628,7 @@ module header_parser
       payload <= '0;
       ev_hec_error <= 1'b0;
       ev_portid_dropped <= 1'b0;
-    end else if (!stall) begin
+    end else if (!hold) begin
       mode <= mode_next;
       pay_left <= pay_next;
       loss_late <= xgem_fail;
@@ -813,17 +637,13 @@ module header_parser
       ev_hec_error <= fs_hec_event || xgem_fail;
       ev_portid_dropped <= foreign_drop;
     end else begin
-      // While the epoch guard waits, the lane has taken the last step and gets empty ones
-      if (!hold) begin
-        payload <= '0;
-      end
       ev_hec_error <= 1'b0;
       ev_portid_dropped <= 1'b0;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (!stall) begin
+    if (!hold) begin
       head_port <= head_port_next;
       head_foreign <= head_foreign_next;
       head_idle <= head_idle_next;

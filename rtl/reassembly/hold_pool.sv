@@ -4,7 +4,9 @@
 // with more entries than a queue of its own. Beats leave in the order they came, each once its
 // lane's flag count has passed its codeword, or at once if it waits only behind an earlier
 // beat of its Port-ID. The oldest beat asks the crossbar for its bank beside the lanes' own
-// beats, once its lane's ready queue holds no beat of its Port-ID.
+// beats, once its lane's ready queue holds no beat of its Port-ID. A loss mark of a lane comes
+// after every pooled beat of that lane, so the banks leave the rows of those beats alone and
+// the youngest pooled beat of each row carries the mark to its bank instead.
 module hold_pool
   import reassembly_pkg::*;
 #(
@@ -24,6 +26,7 @@ module hold_pool
   output logic [1:0]            release_lane,
   output fragment_beat_t        release_beat,
   input  logic                  release_grant,
+  input  loss_mark_t            mark,
   output logic [DEPTH-1:0]      pooled_valid,
   output logic [DEPTH-1:0][1:0] pooled_lane,
   output logic [DEPTH-1:0][9:0] pooled_port
@@ -54,9 +57,28 @@ module hold_pool
   assign release_lane = head.lane;
   assign place = count - COUNT_BITS'(release_head);
 
+  // Youngest pooled beat of each lane and Port-ID, and the marks that pass it
+  logic [DEPTH-1:0] youngest;
+  logic [DEPTH-1:0] passing;
+
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      youngest[index] = 1'b1;
+      for (int later = index + 1; later < DEPTH; later++) begin
+        youngest[index] = youngest[index] &&
+                          !((COUNT_BITS'(later) < count) && (entries[later].lane == entries[index].lane) &&
+                            (entries[later].beat.port_id == entries[index].beat.port_id));
+      end
+      passing[index] = mark.valid && (COUNT_BITS'(index) < count) && youngest[index] &&
+                       (entries[index].lane == mark.lane) &&
+                       (mark.all || (entries[index].beat.onu == mark.onu));
+    end
+  end
+
   always_comb begin
     release_beat = head.beat;
     release_beat.error = head.beat.error || (head.wait_flag && flag_seen[head.lane][head.codeword]);
+    release_beat.passed = head.beat.passed || passing[0];
   end
 
   // One deposit a cycle, round robin from the lane after the last one served
@@ -95,6 +117,9 @@ module hold_pool
         entries[index] <= arriving;
       end else if (release_head && (index < DEPTH - 1)) begin
         entries[index] <= entries[index + 1];
+        entries[index].beat.passed <= entries[index + 1].beat.passed || passing[index + 1];
+      end else begin
+        entries[index].beat.passed <= entries[index].beat.passed || passing[index];
       end
     end
   end

@@ -90,23 +90,33 @@ module reassembly
 
   logic queue_dropped;
 
-  // Loss epochs between the parsers and the banks' lap scans
-  logic [3:0][7:0]      loss_parity;
-  logic [3:0][7:0]      loss_entered;
-  logic [3:0][7:0]      loss_clean;
-  logic [3:0][3:0][7:0] bank_clean;
-  logic [3:0]           bank_landed;
-  logic [3:0][1:0]      bank_landed_lane;
-  logic [3:0]           bank_landed_half;
-  logic [3:0][3:0]      lane_landed;
+  // Loss marks: one a cycle leaves the head of a lane's ready queue, round robin, and every bank
+  // and the hold pool apply it in the next cycle, after the beats granted before it have merged
+  logic [3:0]  mark_request;
+  logic [3:0]  mark_grant;
+  logic [1:0]  mark_last;
+  loss_mark_t  mark;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      loss_clean[lane] = bank_clean[0][lane] & bank_clean[1][lane] & bank_clean[2][lane] & bank_clean[3][lane];
-      for (int bank = 0; bank < 4; bank++) begin
-        lane_landed[lane][bank] = bank_landed[bank] && (bank_landed_lane[bank] == 2'(lane));
+    mark_grant = round_robin(mark_request, mark_last);
+  end
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      mark_last <= 2'd0;
+      mark.valid <= 1'b0;
+    end else begin
+      if (mark_request != 4'b0000) begin
+        mark_last <= lane_of(mark_grant);
       end
+      mark.valid <= (mark_request != 4'b0000);
     end
+  end
+
+  always_ff @(posedge clock) begin
+    mark.lane <= lane_of(mark_grant);
+    mark.all <= request_beat[lane_of(mark_grant)].loss_all;
+    mark.onu <= request_beat[lane_of(mark_grant)].onu;
   end
 
   stream_queue #(.DEPTH(QUEUE_DEPTH)) u_queue (
@@ -144,11 +154,6 @@ module reassembly
       .ev_bip_error      (ev_bip_error[lane]),
       .ev_portid_dropped (ev_portid_dropped[lane]),
       .loss_count        (loss_count[lane]),
-      .loss_parity       (loss_parity[lane]),
-      .loss_entered      (loss_entered[lane]),
-      .loss_clean        (loss_clean[lane]),
-      .landed            (lane_landed[lane]),
-      .landed_half       (bank_landed_half),
       .parse_busy        (parse_busy[lane]),
       .parse_half        (parse_half[lane]),
       .start_taken       (start_taken[lane]),
@@ -176,7 +181,9 @@ module reassembly
       .pooled_port        (pooled_port),
       .request_valid      (request_valid[lane]),
       .request_beat       (request_beat[lane]),
-      .request_grant      (request_grant[lane])
+      .request_grant      (request_grant[lane]),
+      .mark_request       (mark_request[lane]),
+      .mark_grant         (mark_grant[lane])
     );
   end
 
@@ -195,12 +202,11 @@ module reassembly
     .release_lane     (release_lane),
     .release_beat     (release_beat),
     .release_grant    (release_grant),
+    .mark             (mark),
     .pooled_valid     (pooled_valid),
     .pooled_lane      (pooled_lane),
     .pooled_port      (pooled_port)
   );
-
-  logic [3:0] bank_requested;
 
   context_crossbar u_crossbar (
     .clock         (clock),
@@ -219,8 +225,7 @@ module reassembly
     .follow_row    (follow_row),
     .bank_valid    (bank_valid),
     .bank_lane     (bank_lane),
-    .bank_beat     (bank_beat),
-    .bank_requested(bank_requested)
+    .bank_beat     (bank_beat)
   );
 
   // Banks
@@ -231,7 +236,6 @@ module reassembly
       .in_valid     (bank_valid[bank]),
       .in_lane      (bank_lane[bank]),
       .in_beat      (bank_beat[bank]),
-      .requested    (bank_requested[bank]),
       .accept_one   (accept_one[bank]),
       .accept_two   (accept_two[bank]),
       .follow_one   (follow_one[bank]),
@@ -241,12 +245,10 @@ module reassembly
       .out_beat     (out_beat[bank]),
       .out_pop      (out_pop[bank]),
       .sweep_done   (bank_swept[bank]),
-      .lane_parity  (loss_parity),
-      .lane_entered (loss_entered),
-      .clean        (bank_clean[bank]),
-      .landed       (bank_landed[bank]),
-      .landed_lane  (bank_landed_lane[bank]),
-      .landed_half  (bank_landed_half[bank])
+      .mark         (mark),
+      .pooled_valid (pooled_valid),
+      .pooled_lane  (pooled_lane),
+      .pooled_port  (pooled_port)
     );
   end
 

@@ -3,6 +3,8 @@
 // carries the OR of the flags of every codeword that held its header or payload. A last beat
 // whose codeword flag is still unknown goes to the shared hold pool, while later beats of other
 // Port-IDs go on past it, so a flag that comes late in a codeword does not stop the parser.
+// A loss goes into the ready queue as a mark behind the beats of its step, so the banks mark
+// their rows in the lane's order.
 module reassembly_lane
   import reassembly_pkg::*;
 #(
@@ -29,7 +31,9 @@ module reassembly_lane
   input  logic [POOL_DEPTH-1:0][9:0] pooled_port,
   output logic                       request_valid,
   output fragment_beat_t             request_beat,
-  input  logic                       request_grant
+  input  logic                       request_grant,
+  output logic                       mark_request,
+  input  logic                       mark_grant
 );
 
   // Codeword flags by codeword number, modulo 16. A codeword's flag is known once the count
@@ -52,7 +56,7 @@ module reassembly_lane
   // Fragment in progress
   logic [9:0]       fragment_port;
   logic             fragment_lf;
-  loss_tag_t        fragment_loss;
+  logic [9:0]       fragment_onu;
   logic             fragment_error;
   logic [3:0]       fragment_codeword;
   logic             fragment_sent;
@@ -82,7 +86,7 @@ module reassembly_lane
   logic        ending;
   logic [9:0]  current_port;
   logic        current_lf;
-  loss_tag_t   current_loss;
+  logic [9:0]  current_onu;
   logic        current_sent;
   logic [3:0]  base_codeword;
   logic        base_error;
@@ -90,11 +94,11 @@ module reassembly_lane
   logic        current_error;
   logic [3:0]  current_codeword;
 
-  assign in_any = (step.count != 2'd0) || step.start || step.finish || step.cut;
+  assign in_any = (step.count != 2'd0) || step.start || step.finish || step.cut || step.loss;
   assign ending = step.finish || step.cut;
   assign current_port = step.start ? step.port_id : fragment_port;
   assign current_lf = step.start ? step.lf : fragment_lf;
-  assign current_loss = step.start ? step.loss : fragment_loss;
+  assign current_onu = step.start ? step.onu : fragment_onu;
   assign current_sent = step.start ? 1'b0 : fragment_sent;
   assign base_codeword = step.start ? step.start_codeword : fragment_codeword;
   assign base_error = step.start ? 1'b0 : fragment_error;
@@ -163,7 +167,10 @@ module reassembly_lane
     packed_beat.lf = current_lf;
     packed_beat.error = packed_last &&
                         (step.cut || current_error || (packed_known && flag_seen[current_codeword]));
-    packed_beat.loss = current_loss;
+    packed_beat.onu = current_onu;
+    packed_beat.passed = 1'b0;
+    packed_beat.loss = 1'b0;
+    packed_beat.loss_all = 1'b0;
   end
 
   // Deferred last beat, when a step both fills a beat and ends the fragment one word later
@@ -180,7 +187,29 @@ module reassembly_lane
     pend_beat.last = 1'b1;
     pend_beat.lf = fragment_lf;
     pend_beat.error = pend_cut || pend_error || (pend_known && flag_seen[pend_codeword]);
-    pend_beat.loss = fragment_loss;
+    pend_beat.onu = fragment_onu;
+    pend_beat.passed = 1'b0;
+    pend_beat.loss = 1'b0;
+    pend_beat.loss_all = 1'b0;
+  end
+
+  // Loss marks. A step's loss follows its beats: it leaves with the step when the step makes no
+  // beat, and otherwise waits here for the step's beats, the deferred one included.
+  logic           mark_wait;
+  logic           mark_wait_all;
+  logic [9:0]     mark_wait_onu;
+  logic           mark_now;
+  logic           mark_exists;
+  fragment_beat_t mark_beat;
+
+  assign mark_now = step.loss && !packed_exists;
+  assign mark_exists = mark_wait || mark_now;
+
+  always_comb begin
+    mark_beat = '0;
+    mark_beat.loss = 1'b1;
+    mark_beat.loss_all = mark_wait ? mark_wait_all : step.loss_all;
+    mark_beat.onu = mark_wait ? mark_wait_onu : step.loss_onu;
   end
 
   // Placement: hold pool, ready queue or wait
@@ -192,10 +221,14 @@ module reassembly_lane
   logic           placed;
   logic           consume_in;
 
-  assign message_exists = pend || packed_exists;
-  assign message = pend ? pend_beat : packed_beat;
-  assign flag_wait = pend ? (!pend_cut && !pend_known) : (packed_last && !step.cut && !packed_known);
-  assign message_to_hold = flag_wait || conflict;
+  logic           message_mark;
+  logic           marks_queued;
+
+  assign message_mark = !pend && (mark_wait || !packed_exists);
+  assign message_exists = pend || packed_exists || mark_exists;
+  assign message = pend ? pend_beat : (message_mark ? mark_beat : packed_beat);
+  assign flag_wait = pend ? (!pend_cut && !pend_known) : (!message_mark && packed_last && !step.cut && !packed_known);
+  assign message_to_hold = !message_mark && (flag_wait || conflict);
 
   // A pooled beat carries the error of its earlier codewords; the pool adds its own flag
   always_comb begin
@@ -208,11 +241,13 @@ module reassembly_lane
     end
   end
 
-  assign deposit_request = message_exists && message_to_hold;
+  // A beat enters the pool only while no mark waits in the ready queue, so every pooled beat of
+  // the lane is older than the marks that the banks apply
+  assign deposit_request = message_exists && message_to_hold && !marks_queued;
   assign deposit_codeword = pend ? pend_codeword : current_codeword;
   assign deposit_wait = flag_wait;
   assign placed = message_exists && (message_to_hold ? deposit_grant : (ready_count != 2'd2));
-  assign consume_in = in_any && !pend && (!packed_exists || placed);
+  assign consume_in = in_any && !pend && !mark_wait && (!(packed_exists || mark_now) || placed);
 
   // The parser's stop is a copy of skid_valid, so that its fan-out into the parser stays apart
   // from the step select
@@ -223,6 +258,23 @@ module reassembly_lane
     end else begin
       skid_valid <= in_any && !consume_in;
       hold <= in_any && !consume_in;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      mark_wait <= 1'b0;
+    end else if (consume_in) begin
+      mark_wait <= step.loss && packed_exists;
+    end else if (mark_wait && !pend && placed) begin
+      mark_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (consume_in) begin
+      mark_wait_all <= step.loss_all;
+      mark_wait_onu <= step.loss_onu;
     end
   end
 
@@ -258,7 +310,7 @@ module reassembly_lane
     if (consume_in) begin
       fragment_port <= current_port;
       fragment_lf <= current_lf;
-      fragment_loss <= current_loss;
+      fragment_onu <= current_onu;
       fragment_error <= current_error;
       fragment_codeword <= current_codeword;
       pend_bytes <= step.cut ? 5'd4 : 5'(last_size);
@@ -276,10 +328,12 @@ module reassembly_lane
   // Ready queue updates. A free slot takes the candidate beat every cycle, so the late push
   // decision steers only the count.
   logic           ready_push;
+  logic           ready_pop;
   fragment_beat_t ready_data;
   logic           ready_write;
 
   assign ready_push = placed && !message_to_hold;
+  assign ready_pop = request_grant || mark_grant;
   assign ready_data = message;
   assign ready_write = ready_read ^ ready_count[0];
 
@@ -288,8 +342,8 @@ module reassembly_lane
       ready_count <= 2'd0;
       ready_read <= 1'b0;
     end else begin
-      ready_count <= ready_count + 2'(ready_push) - 2'(request_grant);
-      ready_read <= ready_read ^ request_grant;
+      ready_count <= ready_count + 2'(ready_push) - 2'(ready_pop);
+      ready_read <= ready_read ^ ready_pop;
     end
   end
 
@@ -305,12 +359,17 @@ module reassembly_lane
     release_blocked = 1'b0;
     for (int index = 0; index < 2; index++) begin
       release_blocked = release_blocked ||
-                        ((2'(index) < ready_count) && (ready_slot[ready_read ^ 1'(index)].port_id == pooled_port[0]));
+                        ((2'(index) < ready_count) && !ready_slot[ready_read ^ 1'(index)].loss &&
+                         (ready_slot[ready_read ^ 1'(index)].port_id == pooled_port[0]));
     end
     release_blocked = release_blocked && pooled_valid[0] && (pooled_lane[0] == LANE);
   end
 
-  assign request_valid = (ready_count != 2'd0);
+  // A mark at the head leaves without a bank
+  assign request_valid = (ready_count != 2'd0) && !ready_slot[ready_read].loss;
+  assign mark_request = (ready_count != 2'd0) && ready_slot[ready_read].loss;
   assign request_beat = ready_slot[ready_read];
+  assign marks_queued = ((ready_count != 2'd0) && ready_slot[ready_read].loss) ||
+                        ((ready_count == 2'd2) && ready_slot[!ready_read].loss);
 
 endmodule

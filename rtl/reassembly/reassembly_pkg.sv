@@ -21,8 +21,8 @@ package reassembly_pkg;
 
   // Burst-level step to the frame splitter. Index 0 is the earlier word (data 63:32). The
   // step's losses reach the ONU of its lost marker, or else the burst's own ONU, or every SDU of
-  // the lane. The marker's start and ONU-ID are copied for the loss records, so that their load
-  // stays off the splitter's paths.
+  // the lane. The marker's start and ONU-ID are copied for the frame stage, so that their
+  // load stays off the splitter's paths.
   typedef struct packed {
     logic        start;
     logic        stop;
@@ -42,23 +42,18 @@ package reassembly_pkg;
     logic [3:0]  codeword;
   } parse_step_t;
 
-  // Loss tag of a fragment: the lane's loss epoch at its start, the lap parity of every epoch
-  // value then, and for each value that its context can hold, whether a loss recorded since the
-  // lane last entered that value reached the fragment's ONU or the whole lane
-  typedef struct packed {
-    logic [7:0] parity;
-    logic [7:0] hits;
-    logic [2:0] count;
-  } loss_tag_t;
-
-  // Payload words of one fragment, from the parser to its reassembly lane
+  // Payload words of one fragment, from the parser to its reassembly lane. A loss recorded in
+  // the step comes after the step's words, and reaches one ONU or the whole lane.
   typedef struct packed {
     logic [1:0]  count;
     logic [63:0] words;
     logic        start;
     logic [9:0]  port_id;
     logic        lf;
-    loss_tag_t   loss;
+    logic [9:0]  onu;
+    logic        loss;
+    logic        loss_all;
+    logic [9:0]  loss_onu;
     logic [3:0]  start_codeword;
     logic        finish;
     logic [1:0]  last_bytes;
@@ -66,7 +61,10 @@ package reassembly_pkg;
     logic [3:0]  codeword;
   } payload_step_t;
 
-  // Fragment beat from a reassembly lane to a context bank
+  // Fragment beat from a reassembly lane to a context bank. The ONU is the owner that the
+  // beat writes into its row. A loss that came after the beat while it waited in the hold pool
+  // sets passed, and the bank then marks the row after the beat. In a lane's ready queue the
+  // same format also carries a loss mark (loss set, its reach in onu and loss_all).
   typedef struct packed {
     logic [127:0] data;
     logic [4:0]   bytes;
@@ -75,8 +73,19 @@ package reassembly_pkg;
     logic         last;
     logic         lf;
     logic         error;
-    loss_tag_t    loss;
+    logic [9:0]   onu;
+    logic         passed;
+    logic         loss;
+    logic         loss_all;
   } fragment_beat_t;
+
+  // Loss mark applied to the rows of every bank: the lane and the reach
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] lane;
+    logic       all;
+    logic [9:0] onu;
+  } loss_mark_t;
 
   // Egress beat from a context bank
   typedef struct packed {
