@@ -133,9 +133,23 @@ module context_bank
     return found;
   endfunction
 
+  // Rows with a pooled beat of the mark's lane, decoded from each entry's row in two halves
+  logic [5:0]       pooled_here;
+  logic [5:0][15:0] pooled_high;
+  logic [5:0][15:0] pooled_low;
+
   always_comb begin
+    for (int entry = 0; entry < 6; entry++) begin
+      pooled_here[entry] = pooled_valid[entry] && (pooled_lane[entry] == mark.lane) &&
+                           (pooled_port[entry][1:0] == BANK);
+      pooled_high[entry] = pooled_here[entry] ? (16'd1 << pooled_port[entry][9:6]) : 16'd0;
+      pooled_low[entry] = 16'd1 << pooled_port[entry][5:2];
+    end
     for (int row = 0; row < 256; row++) begin
-      pooled_row[row] = pooled_at(8'(row), mark.lane, pooled_valid, pooled_lane, pooled_port);
+      pooled_row[row] = 1'b0;
+      for (int entry = 0; entry < 6; entry++) begin
+        pooled_row[row] = pooled_row[row] || (pooled_high[entry][row / 16] && pooled_low[entry][row % 16]);
+      end
       marked[row] = mark.valid && !pooled_row[row] && (side_lane[row] == mark.lane) &&
                     (mark.all || (side_owner[row] == mark.onu));
     end
