@@ -576,36 +576,13 @@ DISCARDING = "discarding"
 
 @dataclass
 class Context:
+    """One Port-ID's context, with the owner (lane and ONU-ID) of its last fragment and
+    whether a loss has reached that owner since that fragment started."""
     state: str = CLOSED
     data: bytearray = field(default_factory=bytearray)
     lane: int = 0
-    epoch: int = 0
-
-
-WHOLE_LANE = -1
-EPOCH_VALUES = 8
-
-
-@dataclass
-class LossEpoch:
-    """The losses of one lane as the loss check sees them.
-
-    A loss advances the epoch unless no fragment has started on the lane since the last
-    advance and the loss reaches the same ONU as the current record, or either reaches the
-    whole lane; it is then merged into the current record. records[n] is the ONU-ID that the
-    losses of epoch n reached, or WHOLE_LANE.
-    """
-    advances: int = 0
-    started: bool = True
-    records: list[int] = field(default_factory=lambda: [0])
-
-    def reached(self, since: int, onu_id: int) -> bool:
-        """Whether a fragment of the ONU, starting now, ends an SDU whose context holds epoch
-        since: a loss recorded after it reached the ONU or the whole lane, or the epoch has
-        come round to the same value again."""
-        if self.advances - since >= EPOCH_VALUES:
-            return True
-        return any(reach in (WHOLE_LANE, onu_id) for reach in self.records[since + 1:self.advances + 1])
+    onu_id: int = 0
+    hit: bool = False
 
 
 class BurstCut(Exception):
@@ -616,9 +593,10 @@ class Deframer:
     """Bursts in, SDUs out, for the four lanes and the shared Port-ID contexts.
 
     A loss of one burst reaches only the SDUs of the ONU that the burst was granted to, and
-    a lane reset reaches every SDU of the lane. LOSS_COUNT counts both. An open context whose
-    lane's epoch comes round to its value again is ended at once, as the banks' lap scan does;
-    the SDUs that this ends are returned by the next call that returns SDUs, or by settle().
+    a lane reset reaches every SDU of the lane. LOSS_COUNT counts both. A continuing fragment
+    ends its open SDU in error exactly when a loss reached the SDU since its previous fragment
+    started. An SDU whose remaining fragments are all lost stays open until its Port-ID sends
+    again.
     """
 
     def __init__(self, delimiter: int = DEFAULT_DELIMITER, threshold: int = DEFAULT_THRESHOLD,
@@ -629,41 +607,19 @@ class Deframer:
         self.core_reset()
 
     def record_loss(self, lane: int, onu_id: int | None = None) -> None:
+        """A loss on the lane that reaches one ONU, or every SDU of the lane for None."""
         self.counters[lane].loss_count = (self.counters[lane].loss_count + 1) & 0xFFFF
-        epoch = self.epochs[lane]
-        reach = WHOLE_LANE if onu_id is None else onu_id
-        current = epoch.records[epoch.advances]
-        if not epoch.started and WHOLE_LANE in (reach, current):
-            epoch.records[epoch.advances] = WHOLE_LANE
-        elif not epoch.started and reach == current:
-            pass
-        else:
-            epoch.advances += 1
-            epoch.records.append(reach)
-            self._end_lapped(lane)
-        epoch.started = False
-
-    def _end_lapped(self, lane: int) -> None:
-        advances = self.epochs[lane].advances
-        for port_id, context in self.contexts.items():
-            if context.state == OPEN and context.lane == lane and advances - context.epoch >= EPOCH_VALUES:
-                self.scanned.append(Sdu(lane, port_id, bytes(context.data), True))
-                self.counters[lane].sdu_errors += 1
-                context.state = DISCARDING
-
-    def take_scanned(self) -> list[Sdu]:
-        scanned, self.scanned = self.scanned, []
-        return scanned
+        for context in self.contexts.values():
+            if context.state == OPEN and context.lane == lane and onu_id in (None, context.onu_id):
+                context.hit = True
 
     def settle(self) -> list[Sdu]:
-        """SDUs that the lap scan ended after the last call that returned SDUs, at the end of input."""
-        return self.take_scanned()
+        """SDUs that leave at the end of input: none, since only a fragment ends an SDU."""
+        return []
 
     def core_reset(self) -> None:
         self.counters = [LaneCounters() for _ in range(4)]
-        self.epochs = [LossEpoch() for _ in range(4)]
         self.contexts: dict[int, Context] = {}
-        self.scanned: list[Sdu] = []
 
     def lane_reset(self, lane: int) -> None:
         self.record_loss(lane)
@@ -677,7 +633,7 @@ class Deframer:
         if dropped:
             counters.grants_dropped += len(grant_words)
         self.record_loss(grant.lane, grant.onu_id)
-        return self.take_scanned()
+        return []
 
     # One burst window
 
@@ -704,7 +660,7 @@ class Deframer:
         if start is None:
             counters.bursts_lost += 1
             self.record_loss(lane, onu_id)
-            return self.take_scanned()
+            return []
         counters.bursts += 1
 
         # Descramble and decode
@@ -731,7 +687,7 @@ class Deframer:
             data += result.data
             owner += [index] * size
 
-        sdus = self.take_scanned()
+        sdus = []
         try:
             self._parse(lane, onu_id, grants, data, owner, flags, sdus)
         except BurstCut:
@@ -742,7 +698,7 @@ class Deframer:
                 self.record_loss(lane, onu_id)
             else:
                 self.record_loss(lane)
-        return sdus + self.take_scanned()
+        return sdus
 
     def _parse(self, lane, onu_id, grants, data, owner, flags, sdus) -> None:
         counters = self.counters[lane]
@@ -789,7 +745,6 @@ class Deframer:
                     carried = owner[position:payload_end]
                     flagged = cut or any(flags[index] for index in set(carried))
                     payload = bytes(data[position + 8:payload_end])
-                    sdus += self.take_scanned()
                     sdus += self._fragment(lane, onu_id, port_id, payload, last_fragment, flagged)
                     if cut:
                         raise BurstCut
@@ -805,13 +760,12 @@ class Deframer:
     def _fragment(self, lane: int, onu_id: int, port_id: int, payload: bytes, last: bool,
                   flagged: bool) -> list[Sdu]:
         counters = self.counters[lane]
-        epoch = self.epochs[lane]
         context = self.contexts.setdefault(port_id, Context())
         finished = []
 
         if context.state == DISCARDING:
             context.state = CLOSED if last else DISCARDING
-        elif context.state == OPEN and self.epochs[context.lane].reached(context.epoch, onu_id):
+        elif context.state == OPEN and context.hit:
             finished.append(Sdu(lane, port_id, bytes(context.data), True))
             context.state = CLOSED if last else DISCARDING
         else:
@@ -827,8 +781,8 @@ class Deframer:
             else:
                 context.state = OPEN
         context.lane = lane
-        context.epoch = epoch.advances
-        epoch.started = True
+        context.onu_id = onu_id
+        context.hit = False
 
         counters.sdu_errors += sum(sdu.error for sdu in finished)
         return finished

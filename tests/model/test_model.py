@@ -590,19 +590,63 @@ def test_losses_between_fragments_never_wrap(own, others, error):
     assert deframer.counters[0].loss_count == own + others
 
 
-def test_eight_values_of_other_losses_end_an_open_sdu_at_once():
-    rng = random.Random(2100)
-    head, tail = sdus_of(rng, [300, 60])
+def bystander_burst(onu_id, port_id, data):
+    plan = model.BurstPlan(onu_id, 0, 1, [model.Allocation(1, 20, [model.Frame(port_id, data)])])
+    return plan.grant_words(), model.build_burst(plan)
+
+
+@pytest.mark.parametrize("onus", [(0x32,), (0x32, 0x33)])
+@pytest.mark.parametrize("count", [8, 12])
+def test_losses_of_other_onus_leave_an_sdu_whole(count, onus):
+    rng = random.Random(2100 + count + len(onus))
+    head, tail = sdus_of(rng, [392, 800])
+    shorts = sdus_of(rng, [40] * count)
     deframer = model.Deframer()
     opening = model.BurstPlan(0x31, 0, 1, [model.Allocation(1, 100, [model.Frame(12, head, last_fragment=False)])])
-    closing = model.BurstPlan(0x31, 0, 1, [model.Allocation(1, 30, [model.Frame(12, tail)])])
-    deframer.receive(opening.grant_words(), model.build_burst(opening), 1)
-    for index in range(7):
+    closing = model.BurstPlan(0x31, 0, 1, [model.Allocation(1, 300, [model.Frame(12, tail)])])
+    assert deframer.receive(opening.grant_words(), model.build_burst(opening), 1) == []
+
+    # Each loss is followed by a fragment start of another ONU
+    for index, data in enumerate(shorts):
+        assert deframer.lost_burst(lost_window(onus[index % len(onus)])) == []
+        sdus = deframer.receive(*bystander_burst(0x34, 20, data), 1)
+        assert [(sdu.port_id, sdu.data, sdu.error) for sdu in sdus] == [(20, data, False)]
+
+    sdus = deframer.receive(closing.grant_words(), model.build_burst(closing), 1)
+    assert [(sdu.port_id, sdu.data, sdu.error) for sdu in sdus] == [(12, head + tail, False)]
+    assert deframer.counters[0].loss_count == count
+    assert deframer.counters[0].sdu_errors == 0
+
+
+def test_own_loss_among_forty_others_ends_the_sdu():
+    rng = random.Random(2150)
+    head, tail = sdus_of(rng, [392, 800])
+    deframer = model.Deframer()
+    opening = model.BurstPlan(0x31, 0, 1, [model.Allocation(1, 100, [model.Frame(12, head, last_fragment=False)])])
+    closing = model.BurstPlan(0x31, 0, 1, [model.Allocation(1, 300, [model.Frame(12, tail)])])
+    assert deframer.receive(opening.grant_words(), model.build_burst(opening), 1) == []
+    for index in range(41):
+        assert deframer.lost_burst(lost_window(0x31 if index == 20 else 0x32 + index % 2)) == []
+        assert deframer.receive(*bystander_burst(0x34, 20, b"short"), 1) != []
+    sdus = deframer.receive(closing.grant_words(), model.build_burst(closing), 1)
+    assert [(sdu.port_id, sdu.data, sdu.error) for sdu in sdus] == [(12, head, True)]
+    assert deframer.counters[0].loss_count == 41
+
+
+def test_sdu_whose_rest_is_lost_stays_open_until_its_port_sends():
+    rng = random.Random(2170)
+    head, fresh = sdus_of(rng, [392, 60])
+    deframer = model.Deframer()
+    opening = model.BurstPlan(0x31, 0, 1, [model.Allocation(1, 100, [model.Frame(12, head, last_fragment=False)])])
+    again = model.BurstPlan(0x31, 0, 1, [model.Allocation(1, 30, [model.Frame(12, fresh)])])
+    assert deframer.receive(opening.grant_words(), model.build_burst(opening), 1) == []
+    assert deframer.lost_burst(lost_window(0x31)) == []
+    for index in range(16):
         assert deframer.lost_burst(lost_window(0x32 + index % 2)) == []
-    ended = deframer.lost_burst(lost_window(0x32 + 7 % 2))
-    assert [(sdu.port_id, sdu.error, sdu.data) for sdu in ended] == [(12, True, head)]
-    assert deframer.receive(closing.grant_words(), model.build_burst(closing), 1) == []
-    assert deframer.counters[0].sdu_errors == 1
+        assert deframer.receive(*bystander_burst(0x34, 20, b"short"), 1) != []
+    assert deframer.settle() == []
+    sdus = deframer.receive(again.grant_words(), model.build_burst(again), 1)
+    assert [(sdu.port_id, sdu.data, sdu.error) for sdu in sdus] == [(12, head, True)]
 
 
 @pytest.mark.parametrize("marker", [True, False])
@@ -614,6 +658,12 @@ def test_lost_marker_behind_a_failed_fs_header_reaches_its_own_onu(marker):
     closing = model.BurstPlan(0x33, 0, 1, [model.Allocation(1, 30, [model.Frame(14, tail)])])
     failed = model.BurstPlan(0x31, 0, 1, [model.Allocation(2, 0)], bad_fs_hec=True)
     assert deframer.receive(opening.grant_words(), model.build_burst(opening), 1) == []
+
+    # Open SDUs of the failed burst's ONU and of the marker's
+    for onu_id, port_id in ((0x31, 15), (0x32, 16)):
+        plan = model.BurstPlan(onu_id, 0, 1, [model.Allocation(1, 30, [model.Frame(port_id, head[:40], last_fragment=False)])])
+        assert deframer.receive(plan.grant_words(), model.build_burst(plan), 1) == []
+
     assert deframer.receive(failed.grant_words(), model.build_burst(failed), 1) == []
     if marker:
         assert deframer.lost_burst(lost_window(0x32)) == []
@@ -621,4 +671,8 @@ def test_lost_marker_behind_a_failed_fs_header_reaches_its_own_onu(marker):
     assert [(sdu.port_id, sdu.error, sdu.data) for sdu in sdus] == [(14, False, head + tail)]
     assert deframer.counters[0].hec_errors == 1
     assert deframer.counters[0].loss_count == 1 + marker
-    assert deframer.epochs[0].records == ([0, 0x31, 0x32] if marker else [0, 0x31])
+
+    sdus = []
+    for onu_id, port_id in ((0x31, 15), (0x32, 16)):
+        sdus += deframer.receive(*bystander_burst(onu_id, port_id, b"end"), 1)
+    assert [(sdu.port_id, sdu.error) for sdu in sdus] == [(15, True), (16, marker)]
