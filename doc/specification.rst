@@ -478,11 +478,11 @@ number modulo 16), keeps the OR of their flags, and holds each fragment's last
 beat until the flag of the codeword that completed it is known. Last beats that
 wait for a flag share one pool of six entries across the four lanes, and a later
 beat of the same lane and Port-ID joins them there, so that it cannot pass them;
-the parser stops only while the pool is full, and the stream queue holds the items
-behind it. The pool's oldest beat goes to its bank over the crossbar beside the
-lanes' own beats, ahead of them at that bank, once its flag is known and its lane's
-ready queue holds no beat of its Port-ID. When
-``lane_ready`` falls the lane's burst ends at once.
+the parser stops only while its lane can place neither in the pool nor in its
+two-slot ready queue, and the stream queue holds the items behind it. The pool's
+oldest beat goes to its bank over the crossbar beside the lanes' own beats, ahead
+of them at that bank, once its flag is known and its lane's ready queue holds no
+beat of its Port-ID. When ``lane_ready`` falls the lane's burst ends at once.
 
 Each context row holds the state of one Port-ID (rows are Port-ID bits 9:2):
 
@@ -506,14 +506,14 @@ Each context row holds the state of one Port-ID (rows are Port-ID bits 9:2):
      - residue count
      - 0 to 15 bytes
    * - 2:0
-     - epoch
-     - the lane's loss epoch at the start of the context's last fragment, kept only
-       while the row is open
+     -
+     - zero
 
 A closed row is all zero, a discarding row has bit 8 alone, and an open row has
-bit 7 set or a nonzero count. Beside the SRAM each row keeps in flops the lane of
-its last fragment and the lap parity of its epoch value at that fragment's start
-(768 flops a bank).
+bit 7 set or a nonzero count. Beside the SRAM each row keeps in flops the owner of
+its last fragment, which is the fragment's lane (2 bits) and ONU-ID (10 bits), and
+a hit bit. That is 13 flops a row and 3,328 a bank, with one 12-bit compare a row
+for the loss marks below.
 
 A loss is recorded for each loss item, dropped codeword, failed FS or XGEM header,
 and item dropped at a full stream queue, and ``LOSS_COUNT`` counts every one. Each
@@ -525,46 +525,55 @@ header and a dropped codeword reach the ONU of the burst in progress. A lane res
 loss item (data bit 63 set) and items dropped at a full stream queue reach the whole
 lane.
 
-Each lane keeps a loss epoch of eight values, which is 0 after a core reset. A loss
-advances the epoch and opens a record of the ONU-ID that it reached, or of the whole
-lane. It is merged into the current record instead when no fragment has started on
-the lane since the last advance and both reach the same ONU, or either reaches the
-whole lane (the record then reaches the whole lane). So a run of losses of one
-silent ONU takes one value, and eight silent windows of another ONU between two
-fragments of an SDU cost one advance. After a core reset the first loss always
-advances. Each value also keeps a lap parity, which every entry into the value
-toggles. When a burst starts the parser compares every record with the burst's
-ONU-ID, so that a fragment's tag carries its epoch, the eight parities, and for each
-value whether a record entered since then reached this ONU or the whole lane. The
-bank checks the row against that tag after the SRAM read, so the outcome does not
-depend on when the beat reaches the bank.
+A fragment that finds its context closed starts an SDU. One that finds it open
+continues it, prepending the residue, unless a loss that reached the SDU's ONU, or
+the whole lane, was recorded between the start of the SDU's previous fragment and
+the start of this one. The bank then ends the open SDU with an error beat that
+carries its residue (0 to 15 bytes, with ``egr_sop`` if no beat has left), discards
+the fragment and keeps discarding until LF. Losses of other ONUs never end an SDU,
+however many there are. For example, an SDU of ONU A stays whole while eight
+windows of a silent ONU B close between two of its fragments, with bursts of other
+ONUs between those windows.
 
-A fragment that finds its context closed starts an SDU, whatever the epoch. One
-that finds it open continues it, prepending the residue, unless a loss recorded
-since the row's epoch reached the fragment's ONU or the whole lane, or the row's
-value has since been entered again (its parity in the tag differs from the row's,
-so the epoch advanced eight times or more). The bank then ends the open SDU with an
-error beat that carries its residue (0 to 15 bytes, with ``egr_sop`` if no beat has
-left), discards the fragment and keeps discarding until LF. The second case can end
-an SDU that no loss reached, on a lane whose epoch advances often, for example with
-losses of two silent ONUs that alternate with fragments of others.
+The check is made with loss marks on the context rows. A step of the parser that
+records a loss hands it to its reassembly lane with the step's words and the reach
+(one ONU-ID, or the whole lane). A step with losses of its own parses no words, and
+a failed XGEM header ends its step's words, so a loss always comes after everything
+that its step hands on. The lane puts the loss into its ready queue as a mark,
+behind the beats of the step and behind the deferred last beat if the step made
+one. A mark takes a slot of the ready queue as a beat does, but it leaves without a
+bank. One mark a cycle leaves the heads of the four ready queues, round robin over
+the lanes, and is registered (``mark``) and applied in the next cycle by every bank
+and by the hold pool.
 
-A parity aliases after two laps, and a row whose SDU sends nothing more keeps its
-value, so each bank also scans its rows, one in every cycle that leaves its SRAM
-port and its egress queue free. The scan ends every open row whose lane has entered
-the row's value again since it was written, in the same way, so it only ends early
-an SDU that its next fragment would end. Each bank marks a lane's value when the
-lane enters it, or when a tag of a lapped value is written, and clears the mark
-after a whole scan pass has followed it. The parser does not enter a value while a
-bank still marks it, nor a half of the values (0 to 3 or 4 to 7) while a fragment
-tagged in that half's previous visit has not reached its bank. It waits instead.
-That wait lasts up to two scan passes (about 512 cycles at idle ports), and it
-comes only when about nine advances fall within that time, in a storm of losses, in
-which the stalled parser can make the shared stream queue drop items. A fragment that is uncorrectable or cut ends its SDU with its
-merged bytes (up to 16) in an error beat, and the context closes at LF or discards
-until LF otherwise. A fresh SDU that is cut before any byte has left sends nothing.
-At LF the SDU's last beat leaves with ``egr_eop`` and the context closes. Otherwise
-the residue, the first-sent bit and the fragment's epoch are written back.
+A mark sets the hit bit of every row whose owner has the mark's lane and, unless the
+mark reaches the whole lane, its ONU-ID. The rows in the merge and write stages take
+the mark with the owner that they are about to write. A fragment's first beat that
+finds its row open with the hit bit set is a mismatch and ends the SDU as above. The
+first beat then clears the bit, because it has made its check, and the later beats
+of the fragment keep it. Only an open row's hit bit is read.
+
+A last beat can wait in the hold pool after its lane has gone on, so a mark can come
+after a beat that has not yet reached its bank. The banks leave out every row that
+has a beat of the mark's lane in the pool. Instead the pool sets ``passed`` on the
+youngest pooled beat of each Port-ID of that lane whose ONU the mark reaches (on a
+beat released in that cycle too), and when that beat merges the bank sets the row's
+hit bit, if the row stays open. While a mark waits in a lane's ready queue the lane
+puts no beat into the pool, so every pooled beat of the lane is older than every
+mark that the banks apply.
+
+This ordering makes the check exact. A loss ends or follows the fragment in
+progress, so every fragment that started before a loss has all its beats ahead of
+the loss's mark. Beats granted from the ready queue before the mark merge before it
+is applied, pooled beats are covered by the exclusion and by ``passed``, and beats
+behind the mark merge after it. The parser never waits for the loss check.
+
+A fragment that is uncorrectable or cut ends its SDU with its merged bytes (up to
+16) in an error beat, and the context closes at LF or discards until LF otherwise.
+A fresh SDU that is cut before any byte has left sends nothing. At LF the SDU's
+last beat leaves with ``egr_eop`` and the context closes. Otherwise the residue and
+the first-sent bit are written back, with the fragment's owner and the hit bit
+beside them.
 
 The bank reads a row when the crossbar grants a beat, merges in the next cycle and
 writes the cycle after, and it takes a beat of a new row only in a cycle without a
@@ -579,23 +588,22 @@ A beat is granted only when the bank's five-entry egress queue has room for ever
 beat in its pipeline, counting two for a clean LF last beat, because such a beat can
 make two egress beats. The fifth entry lets such beats come in every cycle while one
 egress beat waits. All fragments of an SDU must come from one ONU, the owner of its
-Port-ID, and arrive on one lane, because the loss check follows that lane's epoch
-and that ONU's losses. After a core reset the bank writes all 256 rows closed before
+Port-ID, and arrive on one lane, because a loss marks the rows of its lane by their
+owner's ONU-ID. After a core reset the bank writes all 256 rows closed before
 ``lane_ready`` rises, because neither the SRAM's power-up contents nor a context from
 before the reset may be continued.
 
 The ordering of these rules was model-checked before the RTL. The models, what
 they leave out and their counterexamples are described in the reassembly ordering
-models document. Its rules M2 and M3 (a closed context that checks the loss epoch,
-and a core reset counted as a loss) are not adopted. They would discard the first
+models document. Its rules M2 and M3 (a closed context that checks for losses, and
+a core reset counted as a loss) are not adopted. They would discard the first
 SDU of every Port-ID of an ONU after each of its losses, and of every Port-ID on the
 lane after each reset, on an error-free line. The tail of an SDU whose first
 fragment was lost therefore leaves as a shorter SDU without ``egr_error``, which is
-a limit of XGEM framing, as the interface document states. However many losses lie
-between two fragments of an SDU, a loss of its ONU or of the whole lane ends it. An
-SDU whose remaining fragments are all lost stays open at egress until its Port-ID
-sends again or its lane's epoch has advanced eight times, and then ends with an
-error beat.
+a limit of XGEM framing, as the interface document states. An open SDU has no time
+limit. One whose remaining fragments are all lost stays open at egress until its
+Port-ID sends again, and then ends with an error beat, since the loss of its
+fragments reached its ONU.
 
 Clocks, resets and modes
 ------------------------
@@ -748,15 +756,18 @@ resets in all, at 0 to 36.3 ns after the end of a burst in steps of 3.3 ns, whic
 walks through every lane cycle of the lane pipeline and the FIFO and syndrome
 crossings at changing core phases. The sign-off command takes at most twelve
 bench runs, so this run stands outside it as ``make bench-reset-sweep``, which
-builds and runs the bench as that command does. So do six directed runs (``make
+builds and runs the bench as that command does. So do ten directed runs (``make
 bench-directed``): grants dropped at allocation 129 and on a disabled lane, a burst
 that runs about 3,000 HI words into the next frame, a silent ONU beside another ONU's
-fragmented SDU, PLI 0 frames with Port-IDs over 1023, and rate switches in both
-directions at the 32-word lead. Each bench has bad inputs that it
-must fail on: a descriptor crossing that shows an entry before both halves are
-ready, resets of 10 ns, a ring node whose crossing reset takes the ring reset
-alone, and, for the top-level run, a lane partition whose core half takes
-``core_rst_n`` alone.
+fragmented SDU, PLI 0 frames with Port-IDs over 1023, rate switches in both
+directions at the 32-word lead, a reset of everything in traffic, a lost burst of an
+SDU's own ONU ahead of eight lost windows of another ONU, eight and twelve lost
+windows of other ONUs between two fragments of an SDU with fragments of a third ONU
+between them, and twelve failed XGEM headers in one burst beside full traffic on the
+other lanes. Each bench has bad inputs that it must fail on: a descriptor crossing
+that shows an entry before both halves are ready, resets of 10 ns, a ring node whose
+crossing reset takes the ring reset alone, and, for the top-level run, a lane
+partition whose core half takes ``core_rst_n`` alone.
 
 Scan has eight chains in each partition instance and eight at the top, 40 in all.
 Top ports ``scan_in[7:0]`` and ``scan_out[7:0]`` serve the top's chains, and
