@@ -518,13 +518,16 @@ ends with an ``egr_eop`` beat with ``egr_error`` high, and only such a beat may 
 
 * a codeword that carried any byte of the SDU or of its XGEM headers was
   uncorrectable;
-* a loss that reached the SDU's ONU, or the whole lane, was recorded between two
-  fragments of the SDU (see below), however many other losses lie between them;
-* the lane's loss epoch advanced eight times or more between two fragments of the
-  SDU, or while the SDU waited for its next fragment (the specification's Parsing
-  and reassembly section), even where no loss reached its ONU;
+* a loss that reached the SDU's ONU, or the whole lane, was recorded between the
+  start of one fragment of the SDU and the start of the next (see below);
 * the rest of the SDU was cut off by a HEC failure, a dropped codeword, a lost
   burst or a lane reset.
+
+The outcome is exact. Losses of other ONUs never end an SDU, however many lie
+between its fragments. Between fragments nothing ends an open SDU, so an SDU whose
+remaining fragments are all lost stays open at egress, without ``egr_eop``, until
+its Port-ID sends again, and then ends with ``egr_error``. The packet buffer needs
+its own timeout for a Port-ID that stops.
 
 A loss is recorded on a lane when a burst window closes without a delimiter, when
 a descriptor's frame ends before its window could open, when a burst is refused
