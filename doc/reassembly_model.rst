@@ -86,11 +86,11 @@ follow them.
    * - M1
      - An XGEM header whose HEC fails, or whose PLI runs past the allocation, records a loss on the lane.
    * - M4
-     - The count that the last beat writes back is the one that its fragment's first beat carried, not the lane's count when the write happens. A loss item can reach the lane while a last beat waits for its flag.
+     - The count that the last beat writes back is the one that its fragment's first beat carried, not the lane's count when the write happens. A loss item can reach the lane while a last beat waits for its flag. The design keeps no count. Its form of the rule is that the later beats of a fragment keep the row's hit bit, and that a loss which comes while a beat waits in the hold pool reaches the row through that beat (``passed``) when it merges.
    * - M5
      - When a codeword is dropped or the lane is reset in the middle of a fragment, the lane sends a cut in place of the last beat. The bank then ends the SDU with an error beat and discards until LF.
    * - M6
-     - The fragments of one Port-ID arrive on one lane. The stored count belongs to that lane, and per fragment (M7) the bank holds a working copy for each lane.
+     - The fragments of one Port-ID arrive on one lane. The stored count belongs to that lane, and per fragment (M7) the bank holds a working copy for each lane. In the design the row's owner holds that lane.
    * - M7
      - The specification states which beats read and write the row. Both forms pass with M8 and M9, and the design takes the per-beat form. The beats of one Port-ID reach the crossbar in the order of their lane. A last beat that waits for its flag is placed in the hold pool, and the later beats of its lane and Port-ID join it there, so only the lane's other Port-IDs pass it. The message model fails when a later beat of the Port-ID may pass the waiting one (check ``fragments_pool_no_join``). Only the per-beat form lets Port-IDs pass, because per fragment the lane's working copy holds one open fragment.
    * - M8
@@ -145,18 +145,9 @@ document state as limits:
   shorter SDU without ``egr_error``, and the packet buffer's length checks must
   catch it (check ``fragments_head_lost``, which asserts that every good SDU starts
   at its first fragment).
-* The models keep the loss count modulo 8, in which eight losses between two
-  fragments of one open SDU join them silently (check ``fragments_loss_wrap``). The
-  design has since replaced that count with a loss epoch that merges runs of losses
-  with no fragment start between them, and ends an SDU whose lane's epoch advanced
-  eight times between its fragments, even where no loss reached its ONU; a scan ends
-  such an open context early. The models do not follow the epoch, so the wrap check
-  describes the earlier count. The reassembly unit bench and the top bench's
-  scoreboard check the epoch rule.
 * An SDU whose remaining fragments are all lost stays open at egress until its
-  Port-ID sends again or its lane's epoch has advanced eight times, and then ends
-  with an error beat. The packet buffer needs its own timeout for a Port-ID that
-  stops (check ``fragments_strict_end``).
+  Port-ID sends again, and then ends with an error beat. The packet buffer needs its
+  own timeout for a Port-ID that stops (check ``fragments_strict_end``).
 * After a core reset, SDUs open at egress get no EOP. The packet buffer must drop
   them when the block resets.
 * M9 and M10 add stalls that the latency budget does not list. A beat that reads
@@ -170,10 +161,10 @@ Results
 with ``-O2 -mcx16``. The passing checks use the adopted rules, and
 ``bank_per_beat_no_follow`` the form of M9 before the design let a beat of the same
 Port-ID follow without a read. Each failing check reverts one adopted rule or the
-assumption that it rests on, shows one of the limits, or adds the two rules that
-were not adopted, and it must reach the named counterexample. The checks without
-M8 run with M9 as the design has it, so their beats that follow without a read get
-no bypass either. A check fails the target if it gives any other result or runs
+assumption that it rests on, shows one of the limits (of the models, for the wrap
+check), or adds the two rules that were not adopted, and it must reach the named
+counterexample. The checks without M8 run with M9 as the design has it, so their
+beats that follow without a read get no bypass either. A check fails the target if it gives any other result or runs
 past 300 s. The target took 37 minutes, about 24 of them in building the 26
 verifiers, on a machine shared with other jobs. A failing check stops at its first
 counterexample, so its state count and time change from run to run with the thread
@@ -223,7 +214,7 @@ schedule (the wrap check took 15 to 114 s in four runs).
      - 33,365
      - 0
      - SDU left good without its first fragment
-   * - ``fragments_loss_wrap`` (limit)
+   * - ``fragments_loss_wrap`` (limit of the models)
      - 15,588,847
      - 114
      - SDU left good with a fragment lost
@@ -314,6 +305,21 @@ belong to one ONU, so every loss reaches both of them. That a loss reaches only 
 SDUs of the ONU whose burst it cut, and every SDU of the lane for a lane reset, is
 not modelled. The reassembly unit bench covers it (case ``onu_loss``).
 
+Both models reduce the loss check to whether any loss of the lane came between two
+fragments of a Port-ID. The message model keeps a lane count modulo 8, which a
+fragment takes at the parser and the row keeps. With one ONU and at most three
+losses a run, the count gives the design's rule exactly. The wrap check
+(``fragments_loss_wrap``) shows where the count stops doing so, at eight losses
+between two fragments, which join silently. That is a limit of the models alone,
+because the design keeps no count and a loss sets the hit bit of the rows that it
+reaches until their next fragment has read it. The models also leave out how the
+design places a loss against the fragments. In both, the order of the parser decides
+it. The design sends each loss as a mark behind its step's beats in the lane's ready
+queue, applies one mark a cycle to every bank, leaves out the rows with a pooled
+beat of the mark's lane, and lets the youngest such beat carry the mark
+(``passed``). That ordering is checked by the reassembly unit bench's loss tests and
+by the top bench's directed runs ``loss_others`` and ``hec_storm``.
+
 The pipeline model has two fragments a lane and SDUs of up to 8 bytes (4 with two
 banks, which ran past five minutes at 8). Its loss count is one bit, which only
 tests that the count travels with the data. It has no lost fragment, lane reset,
@@ -364,7 +370,7 @@ egress assumes the adopted rules.
      - Q's first beats may leave before A ends. A leaves whole, with the beats of its two fragments in order.
    * - wrap
      - P's first fragment of A arrives, eight windows of lane 0 close without a delimiter, the last of which holds A's second fragment, and A's last fragment arrives.
-     - A ends with an error beat, since the lost window's loss reached A's ONU (reassembly unit bench, case ``many_losses``).
+     - A ends with an error beat, since the last window's loss reached A's ONU. The top bench's directed run ``loss_epoch`` covers it with A's lost window ahead of eight lost windows of another ONU.
    * - end
      - P's first fragment of A arrives (SOP leaves), and A's remaining fragments are in a lost burst. P then sends nothing.
      - No EOP for A. When P sends again, A ends with an error beat.
