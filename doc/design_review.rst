@@ -62,7 +62,7 @@ First review
    * - R9
      - A HEC failure drops an SDU's last fragment, and the next SDU of that Port-ID is appended to it without an error.
      - medium
-     - A loss epoch per lane, stored by each context with its fragment. A fragment that finds a loss of its ONU, or of the whole lane, recorded since then, or eight advances of the epoch, ends the SDU with ``egr_error``.
+     - A loss epoch per lane, stored by each context with its fragment. A fragment that finds a loss of its ONU, or of the whole lane, recorded since then, or eight advances of the epoch, ends the SDU with ``egr_error``. R23 replaces the epoch with loss marks by owner.
      - bench run ``test=loss``
    * - R10
      - In shift mode ring_clk had no test mux, and the lane mux's enable flops were unclocked.
@@ -115,7 +115,7 @@ Second review
    * - R17
      - A silent ONU advances its lane's loss count, so fragmented SDUs of every other ONU on the lane end with ``egr_error``.
      - medium
-     - Each parser records which ONU each loss reached, as named by the grant of the burst that it cut, or the whole lane for a lane reset, and merges a run of losses with no fragment start between them into one epoch value. A fragment ends its open SDU for a loss of its own ONU or of the whole lane since the epoch in its context row, or when the lane's epoch has advanced eight times since, which losses of silent ONUs that alternate with other ONUs' fragments can cause.
+     - Each parser records which ONU each loss reached, as named by the grant of the burst that it cut, or the whole lane for a lane reset, and merges a run of losses with no fragment start between them into one epoch value. A fragment ends its open SDU for a loss of its own ONU or of the whole lane since the epoch in its context row, or when the lane's epoch has advanced eight times since, which losses of silent ONUs that alternate with other ONUs' fragments can cause. R23 and R24 replace the epoch with loss marks by owner.
      - reassembly unit bench, case ``onu_loss``, and the directed bench run ``test=silent_onu`` (``make bench-directed``)
    * - R18
      - Port-IDs that differ only in bits 15:10 share a context and are joined silently.
@@ -147,3 +147,30 @@ Second review
 The reviewers found the partition size, the top's height, the partition's pin
 room, the SRAM read timing, the port budgets with registers at the pins and the
 decoder's rates sound.
+
+Loss check
+----------
+
+The loss epoch of R9 and R17 failed the two cases below, both of which the line can
+produce, and was replaced by loss marks on the context rows, as the specification's
+Parsing and reassembly section describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - ONU A's SDU has a fragment in one burst and the rest in a later one. Between them, eight windows of a silent ONU B close without a delimiter, each followed by a burst of ONU X that starts a fragment. Each of B's losses takes a new epoch value, so after the eighth the banks' lap scan ends A's open SDU with ``egr_error``, although no loss reached A, and A's next fragment is discarded up to its LF. An SDU of X that is open while the windows pass ends in the same way.
+     - high
+     - Loss marks by owner. Each row keeps in flops the lane and ONU-ID of its last fragment and a hit bit. A loss travels as a mark behind its step's beats in its lane's ready queue, one mark a cycle reaches every bank, and it sets the hit bit of the rows of its lane whose owner it reaches. Rows with a pooled beat of that lane are left out, and the youngest such beat carries the mark (``passed``). A first beat at an open row whose hit bit is set ends the SDU. Losses of other ONUs never end an SDU, and there is no lap.
+     - directed bench run ``test=loss_others`` (``make bench-directed``), the reassembly unit bench's loss tests, and the reference model's tests of eight and twelve losses of other ONUs
+   * - R24
+     - One burst of ONU A on lane 0 holds twelve short allocations, each ending in an XGEM header whose HEC fails, while lanes 1 to 3 carry full traffic. Every failure advances lane 0's epoch, so its parser soon waits for the banks' scans to pass the values that it must enter again. The stream queue is shared by the four lanes, so that wait makes it drop items of lanes 1 to 3, and their SDUs end with ``egr_error`` although their bursts were clean.
+     - high
+     - The loss marks of R23. The parser has no epoch to enter and never waits for the loss check. A loss takes a slot of its lane's ready queue and one cycle of the mark path, which is shared by the four lanes.
+     - directed bench run ``test=hec_storm`` (``make bench-directed``) and the reassembly unit bench's loss tests
