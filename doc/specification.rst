@@ -478,11 +478,12 @@ number modulo 16), keeps the OR of their flags, and holds each fragment's last
 beat until the flag of the codeword that completed it is known. Last beats that
 wait for a flag share one pool of six entries across the four lanes, and a later
 beat of the same lane and Port-ID joins them there, so that it cannot pass them;
-the parser stops only while its lane can place neither in the pool nor in its
-two-slot ready queue, and the stream queue holds the items behind it. The pool's
-oldest beat goes to its bank over the crossbar beside the lanes' own beats, ahead
-of them at that bank, once its flag is known and its lane's ready queue holds no
-beat of its Port-ID. When ``lane_ready`` falls the lane's burst ends at once.
+the parser stops only while its lane is busy placing beats and loss marks in the
+pool or in its two-slot ready queue, and the stream queue holds the items behind
+it. The pool's oldest beat goes to its bank over the crossbar beside the lanes' own
+beats, ahead of them at that bank, once its flag is known and its lane's ready
+queue holds no beat of its Port-ID. When ``lane_ready`` falls the lane's burst ends
+at once.
 
 Each context row holds the state of one Port-ID (rows are Port-ID bits 9:2):
 
