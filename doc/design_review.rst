@@ -168,9 +168,9 @@ Parsing and reassembly section describes.
      - ONU A's SDU has a fragment in one burst and the rest in a later one. Between them, eight windows of a silent ONU B close without a delimiter, each followed by a burst of ONU X that starts a fragment. Each of B's losses takes a new epoch value, so after the eighth the banks' lap scan ends A's open SDU with ``egr_error``, although no loss reached A, and A's next fragment is discarded up to its LF. An SDU of X that is open while the windows pass ends in the same way.
      - high
      - Loss marks by owner. Each row keeps in flops the lane and ONU-ID of its last fragment and a hit bit. A loss travels as a mark behind its step's beats in its lane's ready queue, one mark a cycle reaches every bank, and it sets the hit bit of the rows of its lane whose owner it reaches. Rows with a pooled beat of that lane are left out, and the youngest such beat carries the mark (``passed``). A first beat at an open row whose hit bit is set ends the SDU. Losses of other ONUs never end an SDU, and there is no lap.
-     - directed bench run ``test=loss_others`` (``make bench-directed``), the reassembly unit bench's loss tests, and the reference model's tests of eight and twelve losses of other ONUs
+     - directed bench run ``test=loss_others`` (``make bench-directed``), reassembly unit bench cases ``other_losses`` and ``pool_order``, and the reference model's tests of eight and twelve losses of other ONUs
    * - R24
      - One burst of ONU A on lane 0 holds twelve short allocations, each ending in an XGEM header whose HEC fails, while lanes 1 to 3 carry full traffic. Every failure advances lane 0's epoch, so its parser soon waits for the banks' scans to pass the values that it must enter again. The stream queue is shared by the four lanes, so that wait makes it drop items of lanes 1 to 3, and their SDUs end with ``egr_error`` although their bursts were clean.
      - high
      - The loss marks of R23. The parser has no epoch to enter and never waits for the loss check. A loss takes a slot of its lane's ready queue and one cycle of the mark path, which is shared by the four lanes.
-     - directed bench run ``test=hec_storm`` (``make bench-directed``) and the reassembly unit bench's loss tests
+     - directed bench run ``test=hec_storm`` (``make bench-directed``) and reassembly unit bench case ``storm``

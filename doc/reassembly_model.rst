@@ -317,8 +317,9 @@ design places a loss against the fragments. In both, the order of the parser dec
 it. The design sends each loss as a mark behind its step's beats in the lane's ready
 queue, applies one mark a cycle to every bank, leaves out the rows with a pooled
 beat of the mark's lane, and lets the youngest such beat carry the mark
-(``passed``). That ordering is checked by the reassembly unit bench's loss tests and
-by the top bench's directed runs ``loss_others`` and ``hec_storm``.
+(``passed``). That ordering is checked by the reassembly unit bench (cases
+``other_losses``, ``storm`` and ``pool_order``) and by the top bench's directed runs
+``loss_others`` and ``hec_storm``.
 
 The pipeline model has two fragments a lane and SDUs of up to 8 bytes (4 with two
 banks, which ran past five minutes at 8). Its loss count is one bit, which only
