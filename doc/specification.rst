@@ -567,7 +567,11 @@ This ordering makes the check exact. A loss ends or follows the fragment in
 progress, so every fragment that started before a loss has all its beats ahead of
 the loss's mark. Beats granted from the ready queue before the mark merge before it
 is applied, pooled beats are covered by the exclusion and by ``passed``, and beats
-behind the mark merge after it. The parser never waits for the loss check.
+behind the mark merge after it. No state of the banks holds the parser back. A mark
+only takes its place in the lane's output as a beat does: the next step waits one
+cycle when a step makes both a beat and a mark, and a beat bound for the pool waits
+while a mark is queued ahead of it, which lasts until the beat ahead of that mark is
+granted its bank.
 
 A fragment that is uncorrectable or cut ends its SDU with its merged bytes (up to
 16) in an error beat, and the context closes at LF or discards until LF otherwise.
