@@ -204,6 +204,7 @@ module reassembly_tb;
   class Sdu;
     byte unsigned data[$];
     bit  error;
+    bit  sized;
   endclass
 
   Fragment port_fragments [1024][$];
@@ -719,10 +720,12 @@ module reassembly_tb;
   int covered_pool_pass;
   int covered_pool_follow;
   int covered_late_loss;
-  int covered_epoch_wait;
-  int covered_flight_wait;
-  int covered_scan_end;
-  int covered_stale_mark;
+  int covered_mark;
+  int covered_mark_wait;
+  int covered_deposit_held;
+  int covered_exclusion;
+  int covered_passed;
+  int covered_mark_stage;
 
   always @(posedge clock) begin
     if (rst_n) begin
@@ -753,19 +756,54 @@ module reassembly_tb;
                      + int'(dut.g_lane[2].u_parser.split) + int'(dut.g_lane[3].u_parser.split);
       covered_late_loss += int'(!dut.g_lane[0].u_parser.hold && dut.g_lane[0].u_parser.loss_late &&
                                 dut.g_lane[0].u_parser.payload_next.start);
-      covered_epoch_wait += int'(dut.g_lane[0].u_parser.epoch_wait) + int'(dut.g_lane[1].u_parser.epoch_wait)
-                          + int'(dut.g_lane[2].u_parser.epoch_wait) + int'(dut.g_lane[3].u_parser.epoch_wait);
-      covered_flight_wait += int'(dut.g_lane[0].u_parser.epoch_wait && (dut.g_lane[0].u_parser.flight != '0));
-      covered_scan_end += int'(dut.g_bank[0].u_bank.scan_end) + int'(dut.g_bank[1].u_bank.scan_end)
-                        + int'(dut.g_bank[2].u_bank.scan_end) + int'(dut.g_bank[3].u_bank.scan_end);
-      covered_stale_mark += int'(dut.g_bank[0].u_bank.merge_valid && dut.g_bank[0].u_bank.tag_written &&
-                                 dut.g_bank[0].u_bank.tag_stale);
-      covered_stale_mark += int'(dut.g_bank[1].u_bank.merge_valid && dut.g_bank[1].u_bank.tag_written &&
-                                 dut.g_bank[1].u_bank.tag_stale);
-      covered_stale_mark += int'(dut.g_bank[2].u_bank.merge_valid && dut.g_bank[2].u_bank.tag_written &&
-                                 dut.g_bank[2].u_bank.tag_stale);
-      covered_stale_mark += int'(dut.g_bank[3].u_bank.merge_valid && dut.g_bank[3].u_bank.tag_written &&
-                                 dut.g_bank[3].u_bank.tag_stale);
+      covered_mark += int'(dut.mark.valid);
+      covered_passed += int'(dut.u_pool.release_head && dut.u_pool.release_beat.passed);
+    end
+  end
+
+  // Loss marks: a mark that waits behind its step's beat, a deposit held back by a queued mark,
+  // a row of the mark's lane and reach left to a pooled beat, and such a row in a bank's merge
+  // or write stage
+  function automatic bit excluded_at(input logic [255:0] pooled, input logic [255:0][1:0] lanes,
+                                     input logic [255:0][9:0] owners);
+    for (int row = 0; row < 256; row++) begin
+      if (pooled[row] && (lanes[row] == dut.mark.lane) && (dut.mark.all || (owners[row] == dut.mark.onu))) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge clock) begin
+    if (rst_n) begin
+      covered_mark_wait += int'(dut.g_lane[0].u_lane.mark_wait) + int'(dut.g_lane[1].u_lane.mark_wait)
+                         + int'(dut.g_lane[2].u_lane.mark_wait) + int'(dut.g_lane[3].u_lane.mark_wait);
+      covered_deposit_held += int'(dut.g_lane[0].u_lane.message_exists && dut.g_lane[0].u_lane.message_to_hold &&
+                                   dut.g_lane[0].u_lane.marks_queued)
+                            + int'(dut.g_lane[1].u_lane.message_exists && dut.g_lane[1].u_lane.message_to_hold &&
+                                   dut.g_lane[1].u_lane.marks_queued)
+                            + int'(dut.g_lane[2].u_lane.message_exists && dut.g_lane[2].u_lane.message_to_hold &&
+                                   dut.g_lane[2].u_lane.marks_queued)
+                            + int'(dut.g_lane[3].u_lane.message_exists && dut.g_lane[3].u_lane.message_to_hold &&
+                                   dut.g_lane[3].u_lane.marks_queued);
+      if (dut.mark.valid) begin
+        covered_exclusion += int'(excluded_at(dut.g_bank[0].u_bank.pooled_row, dut.g_bank[0].u_bank.side_lane,
+                                              dut.g_bank[0].u_bank.side_owner))
+                           + int'(excluded_at(dut.g_bank[1].u_bank.pooled_row, dut.g_bank[1].u_bank.side_lane,
+                                              dut.g_bank[1].u_bank.side_owner))
+                           + int'(excluded_at(dut.g_bank[2].u_bank.pooled_row, dut.g_bank[2].u_bank.side_lane,
+                                              dut.g_bank[2].u_bank.side_owner))
+                           + int'(excluded_at(dut.g_bank[3].u_bank.pooled_row, dut.g_bank[3].u_bank.side_lane,
+                                              dut.g_bank[3].u_bank.side_owner));
+      end
+      covered_mark_stage += int'((dut.g_bank[0].u_bank.merge_valid && dut.g_bank[0].u_bank.merge_mark) ||
+                                 (dut.g_bank[0].u_bank.write_active && dut.g_bank[0].u_bank.write_mark))
+                          + int'((dut.g_bank[1].u_bank.merge_valid && dut.g_bank[1].u_bank.merge_mark) ||
+                                 (dut.g_bank[1].u_bank.write_active && dut.g_bank[1].u_bank.write_mark))
+                          + int'((dut.g_bank[2].u_bank.merge_valid && dut.g_bank[2].u_bank.merge_mark) ||
+                                 (dut.g_bank[2].u_bank.write_active && dut.g_bank[2].u_bank.write_mark))
+                          + int'((dut.g_bank[3].u_bank.merge_valid && dut.g_bank[3].u_bank.merge_mark) ||
+                                 (dut.g_bank[3].u_bank.write_active && dut.g_bank[3].u_bank.write_mark));
     end
   end
 
@@ -832,52 +870,9 @@ module reassembly_tb;
     end
   endtask
 
-  // Loss epochs: advances[lane][k] is the lane's epoch after its first k losses. A loss is
-  // merged into the one before it when no fragment started on the lane between them and both
-  // reach the same ONU, or either reaches the whole lane; every other loss advances the epoch.
-  int advances [4][$];
-
-  task automatic count_advances();
-    for (int lane = 0; lane < 4; lane++) begin
-      bit started_between [int];
-      bit started;
-      int current;
-      int epoch;
-      for (int port = 0; port < 1024; port++) begin
-        foreach (port_fragments[port][index]) begin
-          if (port_fragments[port][index].lane == lane) begin
-            started_between[port_fragments[port][index].gap] = 1'b1;
-          end
-        end
-      end
-      advances[lane].delete();
-      advances[lane].push_back(0);
-      started = 1'b1;
-      current = LOSS_ALL;
-      epoch = 0;
-      foreach (loss_owners[lane][index]) begin
-        int owner;
-        owner = loss_owners[lane][index];
-        started = started || started_between.exists(index);
-        if (!started && ((owner == LOSS_ALL) || (current == LOSS_ALL) || (owner == current))) begin
-          current = (owner == LOSS_ALL) ? LOSS_ALL : current;
-        end else begin
-          epoch++;
-          current = owner;
-        end
-        started = 1'b0;
-        advances[lane].push_back(epoch);
-      end
-    end
-  endtask
-
-  // Whether an open context of the ONU, whose last fragment started after `held` losses, ends at
-  // a fragment that starts after `now`: a loss between them reached the ONU or the whole lane, or
-  // the lane's epoch advanced eight times or more
+  // Whether any of the lane's losses from number `held` up to `now` reached the ONU or the
+  // whole lane
   function automatic bit loss_reached(input int lane, input int held, input int now, input int onu);
-    if (advances[lane][now] - advances[lane][held] >= 8) begin
-      return 1'b1;
-    end
     for (int index = held; index < now; index++) begin
       if ((loss_owners[lane][index] == LOSS_ALL) || (loss_owners[lane][index] == onu)) begin
         return 1'b1;
@@ -887,40 +882,41 @@ module reassembly_tb;
   endfunction
 
   // Context model over whole fragments: 0 closed, 1 discarding, 2 open. Only an open context
-  // checks for losses.
+  // checks for losses, against the lane and ONU of its last fragment. An SDU that a loss ends
+  // leaves every byte of its earlier fragments, the last of them in its error beat.
   task automatic check_results(input string name);
     int checked;
     checked = 0;
-    count_advances();
     for (int port = 0; port < 1024; port++) begin
       int           state;
       int           loss;
       int           lane;
+      int           onu;
       bit           started_open;
       byte unsigned bytes [$];
       Sdu           expected [$];
       state = 0;
       loss = 0;
       lane = 0;
+      onu = 0;
       foreach (port_fragments[port][index]) begin
         Fragment fragment;
         bit      damaged;
         fragment = port_fragments[port][index];
-        lane = fragment.lane;
         damaged = fragment.error || fragment.cut;
         if (state == 1) begin
           state = fragment.lf ? 0 : 1;
-          loss = fragment.gap;
           continue;
         end
-        if ((state == 2) && loss_reached(fragment.lane, loss, fragment.gap, fragment.onu)) begin
+        if ((state == 2) && loss_reached(lane, loss, fragment.gap, onu)) begin
           Sdu sdu;
           sdu = new();
           sdu.error = 1'b1;
+          sdu.data = bytes;
+          sdu.sized = 1'b1;
           expected.push_back(sdu);
           expected_sdu_error[fragment.lane]++;
           state = fragment.lf ? 0 : 1;
-          loss = fragment.gap;
           continue;
         end
         if (state == 0) begin
@@ -929,6 +925,8 @@ module reassembly_tb;
         foreach (fragment.data[byte_index]) begin
           bytes.push_back(fragment.data[byte_index]);
         end
+        lane = fragment.lane;
+        onu = fragment.onu;
         loss = fragment.gap;
         if (damaged) begin
           if (bytes.size() != 0) begin
@@ -950,16 +948,6 @@ module reassembly_tb;
           state = 2;
         end
       end
-
-      // The lap scan ends an open context once its lane's epoch has advanced eight times
-      if ((state == 2) && (advances[lane][advances[lane].size() - 1] - advances[lane][loss] >= 8)) begin
-        Sdu sdu;
-        sdu = new();
-        sdu.error = 1'b1;
-        expected.push_back(sdu);
-        expected_sdu_error[lane]++;
-        state = 1;
-      end
       started_open = (state == 2) && (bytes.size() >= 16);
       if (started_open != egress_open[port]) begin
         fail($sformatf("%s: port %0d open at egress %0d, expected %0d", name, port, egress_open[port], started_open));
@@ -972,6 +960,9 @@ module reassembly_tb;
           if (expected[index].error != observed[port][index].error) begin
             fail($sformatf("%s: port %0d SDU %0d error %0d, expected %0d", name, port, index,
                            observed[port][index].error, expected[index].error));
+          end else if (expected[index].sized && (expected[index].data.size() != observed[port][index].data.size())) begin
+            fail($sformatf("%s: port %0d SDU %0d ended by a loss after %0d bytes, expected %0d", name, port, index,
+                           observed[port][index].data.size(), expected[index].data.size()));
           end else if (!expected[index].error && (expected[index].data != observed[port][index].data)) begin
             fail($sformatf("%s: port %0d SDU %0d differs (%0d bytes, expected %0d)", name, port, index,
                            observed[port][index].data.size(), expected[index].data.size()));
@@ -1048,10 +1039,12 @@ module reassembly_tb;
     covered_pool_pass = 0;
     covered_pool_follow = 0;
     covered_late_loss = 0;
-    covered_epoch_wait = 0;
-    covered_flight_wait = 0;
-    covered_scan_end = 0;
-    covered_stale_mark = 0;
+    covered_mark = 0;
+    covered_mark_wait = 0;
+    covered_deposit_held = 0;
+    covered_exclusion = 0;
+    covered_passed = 0;
+    covered_mark_stage = 0;
     queue_high = 0;
     repeat (5) @(posedge clock);
     if (scramble) begin
@@ -1089,10 +1082,8 @@ module reassembly_tb;
         break;
       end
     end
-    // A parser that waits for the epoch guard holds the queue until a scan pass or two ends,
-    // and a lapped row leaves when the scan reaches it
     quiet = 0;
-    while (quiet < 1200) begin
+    while (quiet < 300) begin
       @(posedge clock);
       quiet = (egr_valid || (queue_count() != 0)) ? 0 : quiet + 1;
     end
@@ -1382,6 +1373,7 @@ module reassembly_tb;
     run_traffic("loss");
     check_results("loss");
     expect_covered("loss", "an open SDU ended by a loss", covered_mismatch);
+    expect_covered("loss", "a loss mark behind its step's beat", covered_mark_wait);
   endtask
 
   // The SDUs that a port delivered, checked against the case's own figures as well as the model
@@ -1516,6 +1508,7 @@ module reassembly_tb;
     expect_sdu("ONU loss", 626, 1'b1);
     expect_sdu("ONU loss", 627, 1'b0, 150);
     expect_covered("ONU loss", "a fragment start beside a late XGEM failure", covered_late_loss);
+    expect_covered("ONU loss", "a loss mark behind its step's beat", covered_mark_wait);
     if (loss_count[LANE] != 16'd21) begin
       fail($sformatf("ONU loss: loss count %0d, expected 21", loss_count[LANE]));
     end
@@ -1528,7 +1521,7 @@ module reassembly_tb;
 
   always @(posedge clock) begin
     if (rst_n) begin
-      covered_marker_beside_header += int'(!dut.g_lane[0].u_parser.stall && dut.g_lane[0].u_parser.fs_fail &&
+      covered_marker_beside_header += int'(!dut.g_lane[0].u_parser.hold && dut.g_lane[0].u_parser.fs_fail &&
                                            dut.g_lane[0].u_parser.present_valid &&
                                            (dut.g_lane[0].u_parser.present.kind == 2'(KIND_LOST)));
     end
@@ -1574,139 +1567,9 @@ module reassembly_tb;
     marker_case("marker after a gap behind a failed FS HEC", 20, 1);
   endtask
 
-  // Many losses between two fragments of A's SDU. A's own loss ends the SDU however many
-  // losses of B follow it, a run of A's own losses takes one epoch value, and B's losses alone
-  // leave it whole. Each lane runs one case, so that their epochs stay apart.
-  localparam int EPOCH_A = 21;
-  localparam int EPOCH_B = 22;
-  localparam int EPOCH_C = 23;
-
-  task automatic epoch_case(input int lane, input int a_before, input int b_losses, input int a_after);
-    open_sdu(lane, EPOCH_A, 640 + lane, 400);
-    repeat (a_before) add_loss(lane, EPOCH_A);
-    repeat (b_losses) add_loss(lane, EPOCH_B);
-    repeat (a_after) add_loss(lane, EPOCH_A);
-    close_sdu(lane, EPOCH_A, 640 + lane, 300);
-  endtask
-
-  task automatic test_many_losses();
-    reset_all();
-    epoch_case(0, 1, 7, 0);
-    epoch_case(1, 1, 8, 0);
-    epoch_case(2, 1, 9, 0);
-    epoch_case(3, 1, 15, 0);
-    run_traffic("many losses");
-    check_results("many losses");
-    for (int lane = 0; lane < 4; lane++) begin
-      expect_sdu("many losses", 640 + lane, 1'b1);
-    end
-
-    reset_all();
-    epoch_case(0, 8, 0, 0);
-    epoch_case(1, 16, 0, 0);
-    epoch_case(2, 0, 12, 0);
-    epoch_case(3, 0, 9, 1);
-    run_traffic("own losses");
-    check_results("own losses");
-    expect_sdu("own losses", 640, 1'b1);
-    expect_sdu("own losses", 641, 1'b1);
-    expect_sdu("own losses", 642, 1'b0, 700);
-    expect_sdu("own losses", 643, 1'b1);
-    for (int lane = 0; lane < 4; lane++) begin
-      if (loss_count[lane] != 16'(expected_loss[lane])) begin
-        fail($sformatf("own losses: lane %0d loss count %0d, expected %0d", lane, loss_count[lane],
-                       expected_loss[lane]));
-      end
-    end
-  endtask
-
-  // Laps of the epoch. Losses of B and C in turn each take a value, back to back, so the epoch
-  // comes round twice within a few cycles and the parser must wait for the banks' scans.
-  task automatic alternate_losses(input int lane, input int count);
-    for (int index = 0; index < count; index++) begin
-      add_loss(lane, (index % 2 == 0) ? EPOCH_B : EPOCH_C);
-    end
-  endtask
-
   // The lane's next item waits this many cycles after its previous one
   task automatic add_gap(input int lane, input int cycles);
     gap_before[lane][lane_items[lane].size()] = cycles;
-  endtask
-
-  task automatic test_epoch_laps();
-    int waited;
-    int ended;
-
-    // A's loss, then two laps of B and C: the SDU ends, and the Port-ID's next SDU is whole
-    reset_all();
-    open_sdu(0, EPOCH_A, 650, 200);
-    add_loss(0, EPOCH_A);
-    alternate_losses(0, 17);
-    add_gap(0, 3000);
-    close_sdu(0, EPOCH_A, 650, 60);
-    close_sdu(0, EPOCH_A, 650, 70);
-    run_traffic("two laps after a loss");
-    check_results("two laps after a loss");
-    if (observed[650].size() != 2) begin
-      fail($sformatf("two laps after a loss: port 650 delivered %0d SDUs, expected 2", observed[650].size()));
-    end else if (!observed[650][0].error || observed[650][1].error || (observed[650][1].data.size() != 70)) begin
-      fail("two laps after a loss: port 650 did not end its SDU and then deliver the next one whole");
-    end
-    waited = covered_epoch_wait;
-    ended = covered_scan_end;
-
-    // No loss of A, but the epoch laps twice while the SDU stays open: the scan ends it before
-    // its value can come round a second time, and the next fragment is discarded up to its LF
-    reset_all();
-    open_sdu(1, EPOCH_A, 651, 300);
-    alternate_losses(1, 16);
-    add_gap(1, 3000);
-    close_sdu(1, EPOCH_A, 651, 60);
-    close_sdu(1, EPOCH_A, 651, 80);
-    run_traffic("two laps");
-    check_results("two laps");
-    if (observed[651].size() != 2) begin
-      fail($sformatf("two laps: port 651 delivered %0d SDUs, expected 2", observed[651].size()));
-    end else if (!observed[651][0].error || observed[651][1].error || (observed[651][1].data.size() != 80)) begin
-      fail("two laps: port 651 did not end its SDU and then deliver the next one whole");
-    end
-    waited += covered_epoch_wait;
-    ended += covered_scan_end;
-
-    // An SDU that never sends again ends once its lane's epoch has come round
-    reset_all();
-    open_sdu(2, EPOCH_A, 652, 500);
-    alternate_losses(2, 8);
-    run_traffic("stale row");
-    check_results("stale row");
-    expect_sdu("stale row", 652, 1'b1);
-    if (egress_open[652]) begin
-      fail("stale row: port 652 still open at egress");
-    end
-    expect_covered("stale row", "a lapped row ended by the scan", covered_scan_end);
-    ended += covered_scan_end;
-
-    // Seven values of B and C leave SDUs of A whole, one of them with a last beat that waits
-    // for a late flag beside the losses
-    reset_all();
-    open_sdu(3, EPOCH_A, 653, 100);
-    burst_begin(3, EPOCH_A);
-    alloc_begin(1'b0);
-    add_frame(654, 1'b0, 40);
-    alloc_end(0);
-    burst_end(0, 1'b0, 27, FLAG_LATE);
-    alternate_losses(3, 7);
-    close_sdu(3, EPOCH_A, 653, 100);
-    close_sdu(3, EPOCH_A, 654, 100);
-    run_traffic("seven values");
-    check_results("seven values");
-    expect_sdu("seven values", 653, 1'b0, 200);
-    expect_sdu("seven values", 654, 1'b0, 140);
-
-    if (waited == 0) begin
-      fail("epoch laps: never reached a parser waiting for the epoch guard");
-    end
-    $display("epoch laps: %0d cycles of epoch wait, %0d rows ended by the scan", waited, ended);
   endtask
 
   // A frame of PLI 0 is dropped uncounted whatever its Port-ID
@@ -2094,8 +1957,6 @@ module reassembly_tb;
     if (only == "" || only == "loss") test_loss();
     if (only == "" || only == "onu_loss") test_onu_loss();
     if (only == "" || only == "marker_header") test_marker_beside_header();
-    if (only == "" || only == "many_losses") test_many_losses();
-    if (only == "" || only == "epoch_laps") test_epoch_laps();
     if (only == "" || only == "pli_zero") test_pli_zero();
     if (only == "" || only == "uncorrectable") test_uncorrectable();
     if (only == "" || only == "short") test_short_sdus();
