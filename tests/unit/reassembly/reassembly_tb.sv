@@ -1572,6 +1572,81 @@ module reassembly_tb;
     gap_before[lane][lane_items[lane].size()] = cycles;
   endtask
 
+  // Losses of other ONUs between two fragments of A's SDU on one lane. With `between` set, a
+  // burst of D follows each loss with a whole SDU and the next fragment of an SDU of its own, so
+  // fragments start between the losses. A loss of A among them ends A's SDU.
+  localparam int LOSS_A = 21;
+  localparam int LOSS_B = 22;
+  localparam int LOSS_C = 23;
+  localparam int LOSS_D = 24;
+
+  task automatic other_losses(input int lane, input int count, input bit alternate, input bit between,
+                              input int own_at = -1);
+    open_sdu(lane, LOSS_A, 680 + lane, 400);
+    for (int index = 0; index < count; index++) begin
+      if (index == own_at) begin
+        add_loss(lane, LOSS_A);
+      end
+      add_loss(lane, (alternate && ((index % 2) == 1)) ? LOSS_C : LOSS_B);
+      if (between) begin
+        burst_begin(lane, LOSS_D);
+        alloc_begin(1'b0);
+        add_frame(688 + lane, 1'b1, 1 + (index % 8));
+        add_frame(692 + lane, index == count - 1, 20);
+        alloc_end(0);
+        burst_end();
+      end
+    end
+    close_sdu(lane, LOSS_A, 680 + lane, 300);
+  endtask
+
+  task automatic test_other_losses();
+    string name;
+
+    // One other ONU, 8, 12 and 40 times, and A's own loss among 40 of B and C
+    name = "losses of one other ONU";
+    reset_all();
+    other_losses(0, 8, 1'b0, 1'b1);
+    other_losses(1, 12, 1'b0, 1'b1);
+    other_losses(2, 40, 1'b0, 1'b1);
+    other_losses(3, 40, 1'b1, 1'b1, 20);
+    run_traffic(name);
+    check_results(name);
+    expect_sdu(name, 680, 1'b0, 700);
+    expect_sdu(name, 681, 1'b0, 700);
+    expect_sdu(name, 682, 1'b0, 700);
+    expect_sdu(name, 683, 1'b1, 400);
+    expect_sdu(name, 692, 1'b0, 160);
+    expect_sdu(name, 693, 1'b0, 240);
+    expect_sdu(name, 694, 1'b0, 800);
+    expect_sdu(name, 695, 1'b0, 800);
+    expect_covered(name, "a loss mark", covered_mark);
+
+    // Two other ONUs in turn, then 40 of them back to back with no fragment between. A second
+    // SDU of A on lane 3 never sends again and must stay open.
+    name = "losses of two other ONUs";
+    reset_all();
+    other_losses(0, 8, 1'b1, 1'b1);
+    other_losses(1, 12, 1'b1, 1'b1);
+    other_losses(2, 40, 1'b1, 1'b1);
+    open_sdu(3, LOSS_A, 687, 100);
+    other_losses(3, 40, 1'b1, 1'b0);
+    run_traffic(name);
+    check_results(name);
+    expect_sdu(name, 680, 1'b0, 700);
+    expect_sdu(name, 681, 1'b0, 700);
+    expect_sdu(name, 682, 1'b0, 700);
+    expect_sdu(name, 683, 1'b0, 700);
+    if (!egress_open[687] || (observed[687].size() != 0)) begin
+      fail($sformatf("%s: port 687 ended its SDU without a fragment", name));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (int'(loss_count[lane]) != ((lane == 0) ? 8 : (lane == 1) ? 12 : 40)) begin
+        fail($sformatf("%s: lane %0d loss count %0d", name, lane, loss_count[lane]));
+      end
+    end
+  endtask
+
   // A frame of PLI 0 is dropped uncounted whatever its Port-ID
   task automatic test_pli_zero();
     reset_all();
@@ -1957,6 +2032,7 @@ module reassembly_tb;
     if (only == "" || only == "loss") test_loss();
     if (only == "" || only == "onu_loss") test_onu_loss();
     if (only == "" || only == "marker_header") test_marker_beside_header();
+    if (only == "" || only == "other_losses") test_other_losses();
     if (only == "" || only == "pli_zero") test_pli_zero();
     if (only == "" || only == "uncorrectable") test_uncorrectable();
     if (only == "" || only == "short") test_short_sdus();
