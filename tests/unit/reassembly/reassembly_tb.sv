@@ -1647,6 +1647,78 @@ module reassembly_tb;
     end
   endtask
 
+  // A storm of failed XGEM headers: one burst of A with twelve allocations of five words, each a
+  // whole 4-byte SDU of A and then a header whose HEC fails. SDUs of other ONUs stay open across
+  // it on A's lane and on the others, which carry traffic meanwhile. Only A's own open SDU ends.
+  task automatic test_storm();
+    localparam int STORM_A = 25;
+    localparam int STORM_X = 26;
+    string name;
+    name = "XGEM header storm";
+    reset_all();
+
+    // SDUs left open on every lane
+    open_sdu(0, STORM_A, 740, 100);
+    burst_begin(0, STORM_X);
+    alloc_begin(1'b0);
+    add_frame(741, 1'b0, 100);
+    add_frame(742, 1'b0, 30);
+    alloc_end(0);
+    burst_end();
+    for (int lane = 1; lane < 4; lane++) begin
+      open_sdu(lane, STORM_X + lane, 744 + lane, 100);
+    end
+
+    // The storm on lane 0, and traffic with further fragments of the open SDUs on the others
+    burst_begin(0, STORM_A);
+    for (int index = 0; index < 12; index++) begin
+      alloc_begin(1'b0);
+      add_frame(743, 1'b1, 4);
+      add_frame(743, 1'b1, 0, FRAME_BAD_HEC);
+      alloc_end(0);
+    end
+    burst_end();
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 1; lane < 4; lane++) begin
+        burst_begin(lane, STORM_X + lane);
+        alloc_begin(1'b0);
+        for (int index = 0; index < 6; index++) begin
+          add_frame(748 + lane, 1'b1, $urandom_range(40, 1));
+        end
+        add_frame(744 + lane, round == 3, 24);
+        alloc_end(0);
+        burst_end();
+      end
+    end
+    close_sdu(0, STORM_X, 741, 50);
+    close_sdu(0, STORM_X, 742, 50);
+    close_sdu(0, STORM_A, 740, 50);
+
+    run_traffic(name);
+    check_results(name);
+    expect_sdu(name, 740, 1'b1, 100);
+    expect_sdu(name, 741, 1'b0, 150);
+    expect_sdu(name, 742, 1'b0, 80);
+    for (int lane = 1; lane < 4; lane++) begin
+      expect_sdu(name, 744 + lane, 1'b0, 196);
+    end
+    if (observed[743].size() != 12) begin
+      fail($sformatf("%s: port 743 delivered %0d SDUs, expected 12", name, observed[743].size()));
+    end
+    if ((seen_hec[0] != 12) || (loss_count[0] != 16'd12)) begin
+      fail($sformatf("%s: lane 0 HEC errors %0d and loss count %0d, expected 12 and 12", name, seen_hec[0],
+                     loss_count[0]));
+    end
+    for (int lane = 1; lane < 4; lane++) begin
+      if ((seen_hec[lane] != 0) || (loss_count[lane] != 16'd0)) begin
+        fail($sformatf("%s: lane %0d HEC errors %0d and loss count %0d, expected none", name, lane,
+                       seen_hec[lane], loss_count[lane]));
+      end
+    end
+    expect_covered(name, "a mark at a row in a bank's merge or write stage", covered_mark_stage);
+    expect_covered(name, "a deposit held back by a queued mark", covered_deposit_held);
+  endtask
+
   // A frame of PLI 0 is dropped uncounted whatever its Port-ID
   task automatic test_pli_zero();
     reset_all();
@@ -2033,6 +2105,7 @@ module reassembly_tb;
     if (only == "" || only == "onu_loss") test_onu_loss();
     if (only == "" || only == "marker_header") test_marker_beside_header();
     if (only == "" || only == "other_losses") test_other_losses();
+    if (only == "" || only == "storm") test_storm();
     if (only == "" || only == "pli_zero") test_pli_zero();
     if (only == "" || only == "uncorrectable") test_uncorrectable();
     if (only == "" || only == "short") test_short_sdus();
