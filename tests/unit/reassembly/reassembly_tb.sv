@@ -1719,6 +1719,79 @@ module reassembly_tb;
     expect_covered(name, "a deposit held back by a queued mark", covered_deposit_held);
   endtask
 
+  // Ordering at the hold pool. Each case opens an SDU of A with 40 bytes, then sends fragments
+  // of it of one beat each, which wait in the pool for a late flag, with A's loss (a failed XGEM
+  // header) among them. An idle frame fills the rest of the codeword in an allocation of its own,
+  // so the flag comes well after the loss.
+  localparam int ORDER_A = 27;
+  localparam int ORDER_X = 28;
+  localparam int ORDER_PORT = 760;
+
+  task automatic pooled_fragments(input int leading, input int trailing);
+    burst_begin(0, ORDER_A);
+    alloc_begin(1'b0);
+    repeat (leading) add_frame(ORDER_PORT, 1'b0, 8);
+    add_frame(761, 1'b1, 0, FRAME_BAD_HEC);
+    alloc_end(0);
+    alloc_begin(1'b0);
+    repeat (trailing) add_frame(ORDER_PORT, 1'b0, 8);
+    add_frame(0, 1'b1, 120, FRAME_IDLE);
+    alloc_end(0);
+    burst_end(0, 1'b0, 27, FLAG_LATE);
+  endtask
+
+  task automatic order_case(input string name, input int leading, input int trailing, input int bytes);
+    reset_all();
+    open_sdu(0, ORDER_A, ORDER_PORT, 40);
+    pooled_fragments(leading, trailing);
+    close_sdu(0, ORDER_A, ORDER_PORT, 20);
+    run_traffic(name);
+    check_results(name);
+    expect_sdu(name, ORDER_PORT, 1'b1, bytes);
+    expect_covered(name, "a mark at a row with a pooled beat", covered_exclusion);
+    expect_covered(name, "a pooled beat released with the mark", covered_passed);
+  endtask
+
+  task automatic test_pool_order();
+    string name;
+
+    // The pooled fragment continues the SDU and the next one ends it
+    order_case("loss behind a pooled fragment", 1, 0, 48);
+
+    // Only the younger of two pooled fragments carries the loss
+    order_case("loss behind two pooled fragments", 2, 0, 56);
+
+    // The loss between two fragments: the second ends the SDU
+    order_case("loss between pooled fragments", 1, 1, 48);
+
+    // A lane reset's loss behind a pooled fragment reaches every SDU of the lane, that
+    // fragment's SDU through its beat. The codeword's flag waits for the start item that follows
+    // the loss item 30 cycles later, so the mark finds the beat still pooled.
+    name = "lane reset behind a pooled fragment";
+    reset_all();
+    open_sdu(0, ORDER_A, ORDER_PORT, 40);
+    open_sdu(0, ORDER_X, 762, 40);
+    open_sdu(1, ORDER_X, 763, 40);
+    burst_begin(0, ORDER_A);
+    alloc_begin(1'b0);
+    add_frame(ORDER_PORT, 1'b0, 8);
+    add_frame(0, 1'b1, 120, FRAME_IDLE);
+    alloc_end(0);
+    burst_end(0, 1'b0, 8, FLAG_LATE, CUT_LANE_RESET, 1);
+    lane_flags[0][lane_flags[0].size() - 1].after = lane_items[0].size();
+    add_gap(0, 30);
+    close_sdu(0, ORDER_A, ORDER_PORT, 20);
+    close_sdu(0, ORDER_X, 762, 20);
+    close_sdu(1, ORDER_X, 763, 20);
+    run_traffic(name);
+    check_results(name);
+    expect_sdu(name, ORDER_PORT, 1'b1, 48);
+    expect_sdu(name, 762, 1'b1, 40);
+    expect_sdu(name, 763, 1'b0, 60);
+    expect_covered(name, "a mark at a row with a pooled beat", covered_exclusion);
+    expect_covered(name, "a pooled beat released with the mark", covered_passed);
+  endtask
+
   // A frame of PLI 0 is dropped uncounted whatever its Port-ID
   task automatic test_pli_zero();
     reset_all();
@@ -2106,6 +2179,7 @@ module reassembly_tb;
     if (only == "" || only == "marker_header") test_marker_beside_header();
     if (only == "" || only == "other_losses") test_other_losses();
     if (only == "" || only == "storm") test_storm();
+    if (only == "" || only == "pool_order") test_pool_order();
     if (only == "" || only == "pli_zero") test_pli_zero();
     if (only == "" || only == "uncorrectable") test_uncorrectable();
     if (only == "" || only == "short") test_short_sdus();
