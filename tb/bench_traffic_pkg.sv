@@ -29,8 +29,7 @@ package bench_traffic_pkg;
   localparam int CTX_DISCARD = 1;
   localparam int CTX_OPEN = 2;
 
-  // Loss epoch of a lane
-  localparam int EPOCH_VALUES = 8;
+  // Reach of a loss beyond one ONU
   localparam int WHOLE_LANE = -1;
 
   // Codeword error classes
@@ -381,16 +380,12 @@ package bench_traffic_pkg;
     onu_c onus[4][$];
     port_record_c ports[int];
     int ctx_state[1024];
-    int ctx_advances[1024];
     sdu_c ctx_sdu[1024];
     bit port_fresh[1024];
 
-    // Loss epoch of each lane: advances since the core reset, what the losses of each value
-    // entered reached (an ONU-ID or WHOLE_LANE), and whether a fragment has started since the
-    // last advance
-    int loss_advances[4];
-    int loss_reach[4][$];
-    bit loss_started[4];
+    // Owner ONU of each context, and whether a loss reached it since its last fragment started
+    int ctx_onu[1024];
+    bit ctx_lost[1024];
 
     int expected_min[4][COUNTERS];
     int expected_max[4][COUNTERS];
@@ -427,12 +422,12 @@ package bench_traffic_pkg;
       delimiter_error_percent = 20;
       for (int p = 0; p < 1024; p++) begin
         ctx_state[p] = CTX_CLOSED;
-        ctx_advances[p] = 0;
         ctx_sdu[p] = null;
         port_fresh[p] = 1'b0;
+        ctx_onu[p] = -1;
+        ctx_lost[p] = 1'b0;
       end
       for (int lane = 0; lane < 4; lane++) begin
-        restart_epoch(lane);
         codewords_built[lane] = 0;
         for (int c = 0; c < COUNTERS; c++) begin
           expected_min[lane][c] = 0;
@@ -479,60 +474,19 @@ package bench_traffic_pkg;
       b.contribution[counter] += amount;
     endfunction
 
-    // Loss epoch. A lane starts as if a fragment had just begun, so its first loss advances.
-    function void restart_epoch(int lane);
-      loss_advances[lane] = 0;
-      loss_reach[lane].delete();
-      loss_reach[lane].push_back(0);
-      loss_started[lane] = 1'b1;
-    endfunction
-
-    // A loss joins the current value when no fragment has started since the last advance and
-    // it reaches the same ONU, or either reaches the whole lane, which the value then does
+    // A loss marks every open context of its lane that it reaches
     function void record_loss(int lane, int reach);
-      int current;
-      current = loss_reach[lane][loss_advances[lane]];
-      if (!loss_started[lane] && (reach == WHOLE_LANE || current == WHOLE_LANE)) begin
-        loss_reach[lane][loss_advances[lane]] = WHOLE_LANE;
-      end else if (loss_started[lane] || reach != current) begin
-        loss_advances[lane]++;
-        loss_reach[lane].push_back(reach);
-        end_lapped(lane);
+      for (int p = 0; p < 1024; p++) begin
+        if (ctx_state[p] == CTX_OPEN && ctx_sdu[p].lane == lane && (reach == WHOLE_LANE || ctx_onu[p] == reach)) begin
+          ctx_lost[p] = 1'b1;
+        end
       end
-      loss_started[lane] = 1'b0;
     endfunction
 
     // A loss of one burst reaches the SDUs of that burst's ONU alone
     function void loss_event(burst_c b);
       count_burst(b, C_LOSS_COUNT, 1);
       record_loss(b.lane, b.onu_id);
-    endfunction
-
-    // Whether a fragment of the ONU, starting now, ends the open SDU of a context that holds
-    // the given advance count
-    function bit loss_reached(int lane, int since, int onu_id);
-      if (loss_advances[lane] - since >= EPOCH_VALUES) begin
-        return 1'b1;
-      end
-      for (int n = since + 1; n <= loss_advances[lane]; n++) begin
-        if (loss_reach[lane][n] == WHOLE_LANE || loss_reach[lane][n] == onu_id) begin
-          return 1'b1;
-        end
-      end
-      return 1'b0;
-    endfunction
-
-    // Lap scan of the banks: an open SDU whose lane's epoch has come round to its value ends
-    // in error, and its context discards until LF
-    function void end_lapped(int lane);
-      for (int p = 0; p < 1024; p++) begin
-        if (ctx_state[p] == CTX_OPEN && ctx_sdu[p].lane == lane &&
-            loss_advances[lane] - ctx_advances[p] >= EPOCH_VALUES) begin
-          resolve(ctx_sdu[p], OUT_ERROR);
-          ctx_sdu[p].note = "ended by the lap scan";
-          ctx_state[p] = CTX_DISCARD;
-        end
-      end
     endfunction
 
     function int pick_size(int mode);
@@ -1294,14 +1248,12 @@ package bench_traffic_pkg;
     function void feed_fragment(xgem_c frame, int onu_id, bit uncorrectable, real end_time);
       sdu_c sdu;
       int port;
-      int lane;
       sdu = frame.sdu;
       port = frame.port;
-      lane = sdu.lane;
       if (port == trace_port) begin
-        $display("trace: %0.1f ns fragment of SDU %0d (%0d bytes): %0d bytes from %0d, first %0d last %0d uncorrectable %0d, context %0d advances %0d/%0d",
+        $display("trace: %0.1f ns fragment of SDU %0d (%0d bytes): %0d bytes from %0d, first %0d last %0d uncorrectable %0d, context %0d owner %0d lost %0d",
                  end_time, sdu.id, sdu.data.size(), frame.payload_len, frame.payload_pos, frame.first, frame.lf,
-                 uncorrectable, ctx_state[port], ctx_advances[port], loss_advances[lane]);
+                 uncorrectable, ctx_state[port], ctx_onu[port], ctx_lost[port]);
       end
       sdu.fed_any = 1'b1;
       sdu.last_time = end_time;
@@ -1324,10 +1276,10 @@ package bench_traffic_pkg;
         CTX_OPEN: begin
           // Every fragment that the traffic leaves out is lost with a loss of its ONU, so a new
           // SDU that finds the last one open without such a loss would be joined to it
-          if (ctx_sdu[port] != sdu && !loss_reached(lane, ctx_advances[port], onu_id)) begin
+          if (ctx_sdu[port] != sdu && !ctx_lost[port]) begin
             bench_fail($sformatf("bench: SDU %0d would join SDU %0d on Port-ID %0d", sdu.id, ctx_sdu[port].id, port));
           end
-          if (ctx_sdu[port] != sdu || loss_reached(lane, ctx_advances[port], onu_id)) begin
+          if (ctx_sdu[port] != sdu || ctx_lost[port]) begin
             resolve(ctx_sdu[port], OUT_ERROR);
             if (ctx_sdu[port] != sdu) begin
               resolve(sdu, OUT_ABSENT);
@@ -1352,8 +1304,8 @@ package bench_traffic_pkg;
           end
         end
       endcase
-      ctx_advances[port] = loss_advances[lane];
-      loss_started[lane] = 1'b1;
+      ctx_onu[port] = onu_id;
+      ctx_lost[port] = 1'b0;
     endfunction
 
     function void feed_burst(burst_c b, byte unsigned received_fs[], real word_ns);
@@ -1523,6 +1475,7 @@ package bench_traffic_pkg;
         ctx_state[p] = CTX_CLOSED;
         ctx_sdu[p] = null;
         port_fresh[p] = 1'b0;
+        ctx_lost[p] = 1'b0;
       end
       for (int lane = 0; lane < 4; lane++) begin
         for (int i = 0; i < onus[lane].size(); i++) begin
@@ -1531,7 +1484,6 @@ package bench_traffic_pkg;
             onus[lane][i].current = null;
           end
         end
-        restart_epoch(lane);
         built_bursts[lane].delete();
         for (int c = 0; c < COUNTERS; c++) begin
           expected_min[lane][c] = 0;
