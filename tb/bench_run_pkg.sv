@@ -1771,7 +1771,7 @@ package bench_run_pkg;
               if (directed_late_burst.start != LATE_START_WORD) begin
                 bench_fail($sformatf("bench: the late burst starts at word %0d", directed_late_burst.start));
               end
-              lane_epoch_bursts(plan);
+              lane_three_bursts(plan);
             end
             2: begin
               $display("note: the late burst's delimiter ends about %0d core cycles into frame 2",
@@ -1919,9 +1919,9 @@ package bench_run_pkg;
     // A's header entry, the parser takes A's loss and B's start in one step, and that loss
     // must not reach B, so B's SDU ends clean. Whether the marker is in time depends on the
     // decoder's timing, so there are four such pairs, each behind a codeword with t errors.
-    // Four windows with no delimiter, of D and A in turn, then bring the lane's epoch back to
-    // the value of C's row, which only the bank's scan can end.
-    function void lane_epoch_bursts(frame_plan_c plan);
+    // Four windows with no delimiter, of D and A in turn, follow, and then C's tail. No loss on
+    // the lane reaches C, so C's SDU must leave whole and good.
+    function void lane_three_bursts(frame_plan_c plan);
       burst_c b;
       int sizes[$];
       int spacing;
@@ -1947,6 +1947,7 @@ package bench_run_pkg;
         b.kind = BURST_MISSING;
         plan.bursts[3].push_back(b);
       end
+      plan.bursts[3].push_back(fragment_burst(3, directed_onus[2], 160, directed_sdus[2], 608, 1'b1));
 
       // Lane 3 at the shortest gap between HI bursts
       spacing = guard_words;
