@@ -1282,6 +1282,33 @@ package bench_run_pkg;
           end
         end
 
+        // Losses of other ONUs between the fragments of an SDU, on lane 2 alone. The directed
+        // ONUs are A, B, C and X, and A owns a Port-ID for each part of the run.
+        "loss_others": begin
+          directed = 1'b1;
+          world.cw_weight = '{50, 50, 0, 0};
+          directed_lane = 2;
+          if (!$value$plusargs("pairs=%d", loss_pairs[0])) begin
+            loss_pairs[0] = 8;
+          end
+          if (!$value$plusargs("long_pairs=%d", loss_pairs[1])) begin
+            loss_pairs[1] = 12;
+          end
+          if (!$value$plusargs("windows=%d", loss_windows)) begin
+            loss_windows = 8;
+          end
+          make_sources(1, 1, 1, -1);
+          for (int k = 0; k < 4; k++) begin
+            directed_onus[k] = directed_onu(directed_lane, take_port(-1));
+          end
+          for (int k = 0; k < 2; k++) begin
+            world.onus[directed_lane][directed_onus[0]].ports.push_back(take_port(-1));
+          end
+          other_losses_line();
+          frames_to_run = (line_bursts.size() + LINE_BURSTS - 1) / LINE_BURSTS;
+          watchdog_ns = 50000.0 + frames_to_run * LINE_FRAME_WORDS * HI_NS;
+        end
+
         default: begin
           $display("BENCH FAIL unknown test %s", test_name);
           $finish;
@@ -1907,6 +1934,11 @@ package bench_run_pkg;
           lay_out(plan, lane, first_word);
         end
 
+        "loss_others": begin
+          plan.words = LINE_FRAME_WORDS;
+          lay_out_line(plan, lane);
+        end
+
         default: begin
         end
       endcase
@@ -1957,6 +1989,122 @@ package bench_run_pkg;
     endfunction
 
     burst_c directed_long_burst = null;
+
+    // Lines of bursts laid out sixteen to a frame, because a frame's grants go out before it
+    // starts and a lane queues sixteen descriptors. Each burst starts LINE_GAP HI words after
+    // the one before has ended. After a window with no delimiter the gap counts from the end of
+    // its search and is a search length longer.
+    localparam int LINE_BURSTS = 16;
+    localparam int LINE_FRAME_WORDS = 12441;
+    localparam int LINE_FIRST_WORD = 300;
+    localparam int LINE_GAP = 60;
+    burst_c line_bursts[$];
+
+    function void lay_out_line(frame_plan_c plan, int lane);
+      int cursor;
+      int previous_end;
+      int previous_cw_end;
+      int previous_rate;
+      int finish;
+      previous_end = -1000;
+      previous_cw_end = -1000;
+      previous_rate = 1;
+      finish = LINE_FIRST_WORD - LINE_GAP;
+      while (plan.bursts[lane].size() < LINE_BURSTS && line_bursts.size() > 0) begin
+        burst_c b;
+        b = line_bursts.pop_front();
+        cursor = finish + LINE_GAP;
+        place_burst(b, cursor, previous_end, previous_cw_end, previous_rate);
+        plan.bursts[lane].push_back(b);
+        if (b.kind == BURST_MISSING) begin
+          finish = b.start + 2 * world.search_words[lane];
+        end else begin
+          finish = b.start + b.line_words() - b.lead_before;
+        end
+      end
+      if (finish + 200 > plan.words) begin
+        bench_fail($sformatf("bench: the line of lane %0d runs to word %0d of a frame of %0d", lane, finish, plan.words));
+      end
+    endfunction
+
+    // A window of the ONU that finds no delimiter
+    function burst_c lost_window(int lane, int onu_index);
+      burst_c b;
+      int sizes[$];
+      sizes.push_back(8);
+      b = directed_burst(lane, 1, onu_index, sizes);
+      b.allocs[0].preset.push_back(world.idle_frame(32));
+      b.kind = BURST_MISSING;
+      return b;
+    endfunction
+
+    function void clean_codewords(burst_c b);
+      b.cw_force.delete();
+      for (int c = 0; c < b.codewords(); c++) begin
+        b.cw_force.push_back(CW_CLEAN);
+      end
+    endfunction
+
+    // The loss_others line. ONU A sends SDUs of 1,200 bytes, ONU X SDUs of 40 bytes on Port-ID
+    // Q in bursts of one 20-word allocation, and no loss reaches either. In each of the first
+    // two parts A's SDU spans a number of pairs, each a window of ONU B that finds no
+    // delimiter and a burst of X, so that a fragment starts between every two losses. In the
+    // third, windows of B and C alternate with nothing between them, while an SDU of Q is open
+    // too.
+    int loss_pairs [2];
+    int loss_windows;
+
+    function void other_losses_line();
+      int lane;
+      int onu_a;
+      int onu_x;
+      int port_q;
+      burst_c b;
+      sdu_c sdu;
+      sdu_c whole_sdu;
+      sdu_c open_sdu;
+      lane = directed_lane;
+      onu_a = directed_onus[0];
+      onu_x = directed_onus[3];
+      port_q = world.onus[lane][onu_x].ports[0];
+
+      // Pairs
+      for (int part = 0; part < 2; part++) begin
+        if (loss_pairs[part] == 0) begin
+          continue;
+        end
+        sdu = directed_sdu(lane, world.onus[lane][onu_a].ports[part], 1200);
+        sdu.note = $sformatf("%0d losses of ONU B and none of its own between its fragments", loss_pairs[part]);
+        line_bursts.push_back(fragment_burst(lane, onu_a, 100, sdu, 392, 1'b0));
+        for (int k = 0; k < loss_pairs[part]; k++) begin
+          line_bursts.push_back(lost_window(lane, directed_onus[1]));
+          whole_sdu = directed_sdu(lane, port_q, 40);
+          b = fragment_burst(lane, onu_x, 20, whole_sdu, 40, 1'b1);
+          clean_codewords(b);
+          line_bursts.push_back(b);
+        end
+        line_bursts.push_back(fragment_burst(lane, onu_a, 300, sdu, 808, 1'b1));
+      end
+
+      // Windows with nothing between them
+      if (loss_windows > 0) begin
+        sdu = directed_sdu(lane, world.onus[lane][onu_a].ports[2], 1200);
+        sdu.note = $sformatf("%0d losses of ONUs B and C and none of its own between its fragments", loss_windows);
+        open_sdu = directed_sdu(lane, port_q, 40);
+        open_sdu.note = $sformatf("open while %0d windows of ONUs B and C were lost", loss_windows);
+        line_bursts.push_back(fragment_burst(lane, onu_a, 100, sdu, 392, 1'b0));
+        b = fragment_burst(lane, onu_x, 20, open_sdu, 24, 1'b0);
+        clean_codewords(b);
+        line_bursts.push_back(b);
+        for (int k = 0; k < loss_windows; k++) begin
+          line_bursts.push_back(lost_window(lane, directed_onus[(k % 2 == 0) ? 1 : 2]));
+        end
+        b = fragment_burst(lane, onu_x, 20, open_sdu, 16, 1'b1);
+        clean_codewords(b);
+        line_bursts.push_back(b);
+        line_bursts.push_back(fragment_burst(lane, onu_a, 300, sdu, 808, 1'b1));
+      end
+    endfunction
 
     // Late LO burst: frames of 30,000 core cycles, start word 20 HI words before the frame end
     localparam int LATE_FRAME_WORDS = 9331;
@@ -3501,6 +3649,19 @@ package bench_run_pkg;
       end
     endtask
 
+    // What the counters of the loss runs tell of a failure. No SDU of these runs may end in
+    // error, since every codeword is correctable and no loss reaches an open SDU's ONU.
+    task loss_reasons();
+      logic [15:0] value;
+      for (int lane = 0; lane < 4; lane++) begin
+        ring_read(lane_register(lane, 8 + C_SDU_ERRORS), value);
+        if (value != 0) begin
+          bench_fail($sformatf("%s: lane %0d counts %0d SDUs ended with egr_error, but no loss on the line reached the ONU of an SDU between two of its fragments",
+                               test_name, lane, value));
+        end
+      end
+    endtask
+
     function bit counter_in(logic [15:0] value, int low, int high);
       for (int v = low; v <= high; v++) begin
         if (value == 16'(v)) begin
@@ -3560,6 +3721,9 @@ package bench_run_pkg;
         settle_stress();
       end
       check_counters(4'hF);
+      if (test_name == "loss_others") begin
+        loss_reasons();
+      end
       failures = world.check_egress();
       if (export_bursts) begin
         export_expectations();

@@ -17,6 +17,7 @@ runs=(
   "+test=switch_lead +seed=18"
   "+test=reset_all +seed=11"
   "+test=loss_epoch +seed=19"
+  "+test=loss_others +seed=20"
 )
 
 cd "$root"
