@@ -1309,6 +1309,18 @@ package bench_run_pkg;
           watchdog_ns = 50000.0 + frames_to_run * LINE_FRAME_WORDS * HI_NS;
         end
 
+        // Failed XGEM headers in quick succession on lane 0, beside full traffic on the others
+        "hec_storm": begin
+          directed = 1'b1;
+          world.cw_weight = '{40, 50, 10, 0};
+          frames_to_run = 2;
+          directed_lane = 0;
+          storm_alone = $test$plusargs("storm_alone");
+          watchdog_ns = 50000.0 + frames_to_run * STORM_FRAME_WORDS * HI_NS;
+          make_sources(2, 2, 3, -1);
+          directed_onus[0] = directed_onu(0, take_port(-1));
+        end
+
         default: begin
           $display("BENCH FAIL unknown test %s", test_name);
           $finish;
@@ -1939,6 +1951,15 @@ package bench_run_pkg;
           lay_out_line(plan, lane);
         end
 
+        "hec_storm": begin
+          plan.words = STORM_FRAME_WORDS;
+          for (int each = 0; each < 4; each++) begin
+            if (each == lane || !storm_alone) begin
+              storm_lane(plan, each);
+            end
+          end
+        end
+
         default: begin
         end
       endcase
@@ -2104,6 +2125,78 @@ package bench_run_pkg;
         line_bursts.push_back(b);
         line_bursts.push_back(fragment_burst(lane, onu_a, 300, sdu, 808, 1'b1));
       end
+    endfunction
+
+    // The hec_storm frames: up to sixteen bursts a lane, LINE_GAP HI words apart, between words
+    // 200 and 9,000, and on lane 0, after word 2,500, ONU A's burst of failed headers
+    localparam int STORM_FRAME_WORDS = 9331;
+    localparam int STORM_FIRST_WORD = 200;
+    localparam int STORM_START_WORD = 2500;
+    localparam int STORM_LAST_WORD = 9000;
+    localparam int STORM_ALLOCATIONS = 12;
+    bit storm_alone = 1'b0;
+
+    function void storm_lane(frame_plan_c plan, int lane);
+      int cursor;
+      int previous_end;
+      int previous_cw_end;
+      int previous_rate;
+      bit stormed;
+      cursor = STORM_FIRST_WORD;
+      previous_end = -1000;
+      previous_cw_end = -1000;
+      previous_rate = 1;
+      stormed = (lane != directed_lane);
+      while (plan.bursts[lane].size() < LINE_BURSTS) begin
+        burst_c b;
+        if (!stormed && cursor > STORM_START_WORD) begin
+          b = storm_burst(lane);
+          stormed = 1'b1;
+        end else begin
+          int sizes[$];
+          int count;
+          count = rand_range(1, (lane == directed_lane) ? 3 : 4);
+          for (int i = 0; i < count; i++) begin
+            sizes.push_back(rand_range(8, 300));
+          end
+          b = directed_burst(lane, 1, pick_onu(lane), sizes);
+        end
+        place_burst(b, cursor, previous_end, previous_cw_end, previous_rate);
+        if (b.start + b.line_words() - b.lead_before > STORM_LAST_WORD) begin
+          break;
+        end
+        plan.bursts[lane].push_back(b);
+        cursor = previous_end + LINE_GAP;
+      end
+      if (!stormed) begin
+        bench_fail($sformatf("bench: no place for the failed headers on lane %0d", lane));
+      end
+    endfunction
+
+    // Allocations of 5 words, each a whole SDU of 4 bytes and then a header whose HEC fails.
+    // The codewords are clean, so that the parser sees exactly these headers.
+    function burst_c storm_burst(int lane);
+      burst_c b;
+      int sizes[$];
+      int port;
+      port = world.onus[lane][directed_onus[0]].ports[0];
+      for (int i = 0; i < STORM_ALLOCATIONS; i++) begin
+        sizes.push_back(5);
+      end
+      b = directed_burst(lane, 1, directed_onus[0], sizes);
+      foreach (b.allocs[i]) begin
+        xgem_c header;
+        sdu_c sdu;
+        sdu = directed_sdu(lane, port, 4);
+        b.allocs[i].preset.push_back(preset_frame(sdu, 4, 1'b1));
+        header = new(FRAME_DATA);
+        header.port = port;
+        header.pli = 4;
+        header.hec_bad = 1'b1;
+        b.allocs[i].preset.push_back(header);
+      end
+      clean_codewords(b);
+      return b;
     endfunction
 
     // Late LO burst: frames of 30,000 core cycles, start word 20 HI words before the frame end
@@ -3653,11 +3746,28 @@ package bench_run_pkg;
     // error, since every codeword is correctable and no loss reaches an open SDU's ONU.
     task loss_reasons();
       logic [15:0] value;
+      logic [15:0] dropped;
       for (int lane = 0; lane < 4; lane++) begin
         ring_read(lane_register(lane, 8 + C_SDU_ERRORS), value);
         if (value != 0) begin
           bench_fail($sformatf("%s: lane %0d counts %0d SDUs ended with egr_error, but no loss on the line reached the ONU of an SDU between two of its fragments",
                                test_name, lane, value));
+        end
+        if (test_name != "hec_storm") begin
+          continue;
+        end
+        if (lane == directed_lane) begin
+          ring_read(lane_register(lane, 8 + C_HEC_ERRORS), value);
+          if (value != 16'(world.expected_min[lane][C_HEC_ERRORS])) begin
+            bench_fail($sformatf("hec_storm: lane %0d counts %0d HEC errors for the %0d XGEM headers that fail on its line",
+                                 lane, value, world.expected_min[lane][C_HEC_ERRORS]));
+          end
+        end
+        ring_read(lane_register(lane, 8 + C_LOSS_COUNT), value);
+        ring_read(lane_register(lane, 8 + C_CW_DROPPED), dropped);
+        if (int'(value) > world.expected_max[lane][C_LOSS_COUNT] && dropped == 0) begin
+          bench_fail($sformatf("hec_storm: lane %0d counts %0d losses, %0d more than its line and the start-up give, and no dropped codeword, so the shared stream queue dropped its items",
+                               lane, value, int'(value) - world.expected_max[lane][C_LOSS_COUNT]));
         end
       end
     endtask
@@ -3721,7 +3831,7 @@ package bench_run_pkg;
         settle_stress();
       end
       check_counters(4'hF);
-      if (test_name == "loss_others") begin
+      if (test_name == "loss_others" || test_name == "hec_storm") begin
         loss_reasons();
       end
       failures = world.check_egress();

@@ -18,6 +18,7 @@ runs=(
   "+test=reset_all +seed=11"
   "+test=loss_epoch +seed=19"
   "+test=loss_others +seed=20"
+  "+test=hec_storm +seed=21"
 )
 
 cd "$root"
