@@ -3830,10 +3830,10 @@ package bench_run_pkg;
       if (test_name == "stress") begin
         settle_stress();
       end
-      check_counters(4'hF);
       if (test_name == "loss_others" || test_name == "hec_storm") begin
         loss_reasons();
       end
+      check_counters(4'hF);
       failures = world.check_egress();
       if (export_bursts) begin
         export_expectations();
