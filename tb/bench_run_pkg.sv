@@ -1282,6 +1282,45 @@ package bench_run_pkg;
           end
         end
 
+        // Losses of other ONUs between the fragments of an SDU, on lane 2 alone. The directed
+        // ONUs are A, B, C and X, and A owns a Port-ID for each part of the run.
+        "loss_others": begin
+          directed = 1'b1;
+          world.cw_weight = '{50, 50, 0, 0};
+          directed_lane = 2;
+          if (!$value$plusargs("pairs=%d", loss_pairs[0])) begin
+            loss_pairs[0] = 8;
+          end
+          if (!$value$plusargs("long_pairs=%d", loss_pairs[1])) begin
+            loss_pairs[1] = 12;
+          end
+          if (!$value$plusargs("windows=%d", loss_windows)) begin
+            loss_windows = 8;
+          end
+          make_sources(1, 1, 1, -1);
+          for (int k = 0; k < 4; k++) begin
+            directed_onus[k] = directed_onu(directed_lane, take_port(-1));
+          end
+          for (int k = 0; k < 2; k++) begin
+            world.onus[directed_lane][directed_onus[0]].ports.push_back(take_port(-1));
+          end
+          other_losses_line();
+          frames_to_run = (line_bursts.size() + LINE_BURSTS - 1) / LINE_BURSTS;
+          watchdog_ns = 50000.0 + frames_to_run * LINE_FRAME_WORDS * HI_NS;
+        end
+
+        // Failed XGEM headers in quick succession on lane 0, beside full traffic on the others
+        "hec_storm": begin
+          directed = 1'b1;
+          world.cw_weight = '{40, 50, 10, 0};
+          frames_to_run = 2;
+          directed_lane = 0;
+          storm_alone = $test$plusargs("storm_alone");
+          watchdog_ns = 50000.0 + frames_to_run * STORM_FRAME_WORDS * HI_NS;
+          make_sources(2, 2, 3, -1);
+          directed_onus[0] = directed_onu(0, take_port(-1));
+        end
+
         default: begin
           $display("BENCH FAIL unknown test %s", test_name);
           $finish;
@@ -1771,7 +1810,7 @@ package bench_run_pkg;
               if (directed_late_burst.start != LATE_START_WORD) begin
                 bench_fail($sformatf("bench: the late burst starts at word %0d", directed_late_burst.start));
               end
-              lane_epoch_bursts(plan);
+              lane_three_bursts(plan);
             end
             2: begin
               $display("note: the late burst's delimiter ends about %0d core cycles into frame 2",
@@ -1907,6 +1946,20 @@ package bench_run_pkg;
           lay_out(plan, lane, first_word);
         end
 
+        "loss_others": begin
+          plan.words = LINE_FRAME_WORDS;
+          lay_out_line(plan, lane);
+        end
+
+        "hec_storm": begin
+          plan.words = STORM_FRAME_WORDS;
+          for (int each = 0; each < 4; each++) begin
+            if (each == lane || !storm_alone) begin
+              storm_lane(plan, each);
+            end
+          end
+        end
+
         default: begin
         end
       endcase
@@ -1919,9 +1972,9 @@ package bench_run_pkg;
     // A's header entry, the parser takes A's loss and B's start in one step, and that loss
     // must not reach B, so B's SDU ends clean. Whether the marker is in time depends on the
     // decoder's timing, so there are four such pairs, each behind a codeword with t errors.
-    // Four windows with no delimiter, of D and A in turn, then bring the lane's epoch back to
-    // the value of C's row, which only the bank's scan can end.
-    function void lane_epoch_bursts(frame_plan_c plan);
+    // Four windows with no delimiter, of D and A in turn, follow, and then C's tail. No loss on
+    // the lane reaches C, so C's SDU must leave whole and good.
+    function void lane_three_bursts(frame_plan_c plan);
       burst_c b;
       int sizes[$];
       int spacing;
@@ -1947,6 +2000,7 @@ package bench_run_pkg;
         b.kind = BURST_MISSING;
         plan.bursts[3].push_back(b);
       end
+      plan.bursts[3].push_back(fragment_burst(3, directed_onus[2], 160, directed_sdus[2], 608, 1'b1));
 
       // Lane 3 at the shortest gap between HI bursts
       spacing = guard_words;
@@ -1956,6 +2010,194 @@ package bench_run_pkg;
     endfunction
 
     burst_c directed_long_burst = null;
+
+    // Lines of bursts laid out sixteen to a frame, because a frame's grants go out before it
+    // starts and a lane queues sixteen descriptors. Each burst starts LINE_GAP HI words after
+    // the one before has ended. After a window with no delimiter the gap counts from the end of
+    // its search and is a search length longer.
+    localparam int LINE_BURSTS = 16;
+    localparam int LINE_FRAME_WORDS = 12441;
+    localparam int LINE_FIRST_WORD = 300;
+    localparam int LINE_GAP = 60;
+    burst_c line_bursts[$];
+
+    function void lay_out_line(frame_plan_c plan, int lane);
+      int cursor;
+      int previous_end;
+      int previous_cw_end;
+      int previous_rate;
+      int finish;
+      previous_end = -1000;
+      previous_cw_end = -1000;
+      previous_rate = 1;
+      finish = LINE_FIRST_WORD - LINE_GAP;
+      while (plan.bursts[lane].size() < LINE_BURSTS && line_bursts.size() > 0) begin
+        burst_c b;
+        b = line_bursts.pop_front();
+        cursor = finish + LINE_GAP;
+        place_burst(b, cursor, previous_end, previous_cw_end, previous_rate);
+        plan.bursts[lane].push_back(b);
+        if (b.kind == BURST_MISSING) begin
+          finish = b.start + 2 * world.search_words[lane];
+        end else begin
+          finish = b.start + b.line_words() - b.lead_before;
+        end
+      end
+      if (finish + 200 > plan.words) begin
+        bench_fail($sformatf("bench: the line of lane %0d runs to word %0d of a frame of %0d", lane, finish, plan.words));
+      end
+    endfunction
+
+    // A window of the ONU that finds no delimiter
+    function burst_c lost_window(int lane, int onu_index);
+      burst_c b;
+      int sizes[$];
+      sizes.push_back(8);
+      b = directed_burst(lane, 1, onu_index, sizes);
+      b.allocs[0].preset.push_back(world.idle_frame(32));
+      b.kind = BURST_MISSING;
+      return b;
+    endfunction
+
+    function void clean_codewords(burst_c b);
+      b.cw_force.delete();
+      for (int c = 0; c < b.codewords(); c++) begin
+        b.cw_force.push_back(CW_CLEAN);
+      end
+    endfunction
+
+    // The loss_others line. ONU A sends SDUs of 1,200 bytes, ONU X SDUs of 40 bytes on Port-ID
+    // Q in bursts of one 20-word allocation, and no loss reaches either. In each of the first
+    // two parts A's SDU spans a number of pairs, each a window of ONU B that finds no
+    // delimiter and a burst of X, so that a fragment starts between every two losses. In the
+    // third, windows of B and C alternate with nothing between them, while an SDU of Q is open
+    // too.
+    int loss_pairs [2];
+    int loss_windows;
+
+    function void other_losses_line();
+      int lane;
+      int onu_a;
+      int onu_x;
+      int port_q;
+      burst_c b;
+      sdu_c sdu;
+      sdu_c whole_sdu;
+      sdu_c open_sdu;
+      lane = directed_lane;
+      onu_a = directed_onus[0];
+      onu_x = directed_onus[3];
+      port_q = world.onus[lane][onu_x].ports[0];
+
+      // Pairs
+      for (int part = 0; part < 2; part++) begin
+        if (loss_pairs[part] == 0) begin
+          continue;
+        end
+        sdu = directed_sdu(lane, world.onus[lane][onu_a].ports[part], 1200);
+        sdu.note = $sformatf("%0d losses of ONU B and none of its own between its fragments", loss_pairs[part]);
+        line_bursts.push_back(fragment_burst(lane, onu_a, 100, sdu, 392, 1'b0));
+        for (int k = 0; k < loss_pairs[part]; k++) begin
+          line_bursts.push_back(lost_window(lane, directed_onus[1]));
+          whole_sdu = directed_sdu(lane, port_q, 40);
+          b = fragment_burst(lane, onu_x, 20, whole_sdu, 40, 1'b1);
+          clean_codewords(b);
+          line_bursts.push_back(b);
+        end
+        line_bursts.push_back(fragment_burst(lane, onu_a, 300, sdu, 808, 1'b1));
+      end
+
+      // Windows with nothing between them
+      if (loss_windows > 0) begin
+        sdu = directed_sdu(lane, world.onus[lane][onu_a].ports[2], 1200);
+        sdu.note = $sformatf("%0d losses of ONUs B and C and none of its own between its fragments", loss_windows);
+        open_sdu = directed_sdu(lane, port_q, 40);
+        open_sdu.note = $sformatf("open while %0d windows of ONUs B and C were lost", loss_windows);
+        line_bursts.push_back(fragment_burst(lane, onu_a, 100, sdu, 392, 1'b0));
+        b = fragment_burst(lane, onu_x, 20, open_sdu, 24, 1'b0);
+        clean_codewords(b);
+        line_bursts.push_back(b);
+        for (int k = 0; k < loss_windows; k++) begin
+          line_bursts.push_back(lost_window(lane, directed_onus[(k % 2 == 0) ? 1 : 2]));
+        end
+        b = fragment_burst(lane, onu_x, 20, open_sdu, 16, 1'b1);
+        clean_codewords(b);
+        line_bursts.push_back(b);
+        line_bursts.push_back(fragment_burst(lane, onu_a, 300, sdu, 808, 1'b1));
+      end
+    endfunction
+
+    // The hec_storm frames: up to sixteen bursts a lane, LINE_GAP HI words apart, between words
+    // 200 and 9,000, and on lane 0, after word 2,500, ONU A's burst of failed headers
+    localparam int STORM_FRAME_WORDS = 9331;
+    localparam int STORM_FIRST_WORD = 200;
+    localparam int STORM_START_WORD = 2500;
+    localparam int STORM_LAST_WORD = 9000;
+    localparam int STORM_ALLOCATIONS = 12;
+    bit storm_alone = 1'b0;
+
+    function void storm_lane(frame_plan_c plan, int lane);
+      int cursor;
+      int previous_end;
+      int previous_cw_end;
+      int previous_rate;
+      bit stormed;
+      cursor = STORM_FIRST_WORD;
+      previous_end = -1000;
+      previous_cw_end = -1000;
+      previous_rate = 1;
+      stormed = (lane != directed_lane);
+      while (plan.bursts[lane].size() < LINE_BURSTS) begin
+        burst_c b;
+        if (!stormed && cursor > STORM_START_WORD) begin
+          b = storm_burst(lane);
+          stormed = 1'b1;
+        end else begin
+          int sizes[$];
+          int count;
+          count = rand_range(1, (lane == directed_lane) ? 3 : 4);
+          for (int i = 0; i < count; i++) begin
+            sizes.push_back(rand_range(8, 300));
+          end
+          b = directed_burst(lane, 1, pick_onu(lane), sizes);
+        end
+        place_burst(b, cursor, previous_end, previous_cw_end, previous_rate);
+        if (b.start + b.line_words() - b.lead_before > STORM_LAST_WORD) begin
+          break;
+        end
+        plan.bursts[lane].push_back(b);
+        cursor = previous_end + LINE_GAP;
+      end
+      if (!stormed) begin
+        bench_fail($sformatf("bench: no place for the failed headers on lane %0d", lane));
+      end
+    endfunction
+
+    // Allocations of 5 words, each a whole SDU of 4 bytes and then a header whose HEC fails.
+    // The codewords are clean, so that the parser sees exactly these headers.
+    function burst_c storm_burst(int lane);
+      burst_c b;
+      int sizes[$];
+      int port;
+      port = world.onus[lane][directed_onus[0]].ports[0];
+      for (int i = 0; i < STORM_ALLOCATIONS; i++) begin
+        sizes.push_back(5);
+      end
+      b = directed_burst(lane, 1, directed_onus[0], sizes);
+      foreach (b.allocs[i]) begin
+        xgem_c header;
+        sdu_c sdu;
+        sdu = directed_sdu(lane, port, 4);
+        b.allocs[i].preset.push_back(preset_frame(sdu, 4, 1'b1));
+        header = new(FRAME_DATA);
+        header.port = port;
+        header.pli = 4;
+        header.hec_bad = 1'b1;
+        b.allocs[i].preset.push_back(header);
+      end
+      clean_codewords(b);
+      return b;
+    endfunction
 
     // Late LO burst: frames of 30,000 core cycles, start word 20 HI words before the frame end
     localparam int LATE_FRAME_WORDS = 9331;
@@ -3500,6 +3742,36 @@ package bench_run_pkg;
       end
     endtask
 
+    // What the counters of the loss runs tell of a failure. No SDU of these runs may end in
+    // error, since every codeword is correctable and no loss reaches an open SDU's ONU.
+    task loss_reasons();
+      logic [15:0] value;
+      logic [15:0] dropped;
+      for (int lane = 0; lane < 4; lane++) begin
+        ring_read(lane_register(lane, 8 + C_SDU_ERRORS), value);
+        if (value != 0) begin
+          bench_fail($sformatf("%s: lane %0d counts %0d SDUs ended with egr_error, but no loss on the line reached the ONU of an SDU between two of its fragments",
+                               test_name, lane, value));
+        end
+        if (test_name != "hec_storm") begin
+          continue;
+        end
+        if (lane == directed_lane) begin
+          ring_read(lane_register(lane, 8 + C_HEC_ERRORS), value);
+          if (value != 16'(world.expected_min[lane][C_HEC_ERRORS])) begin
+            bench_fail($sformatf("hec_storm: lane %0d counts %0d HEC errors for the %0d XGEM headers that fail on its line",
+                                 lane, value, world.expected_min[lane][C_HEC_ERRORS]));
+          end
+        end
+        ring_read(lane_register(lane, 8 + C_LOSS_COUNT), value);
+        ring_read(lane_register(lane, 8 + C_CW_DROPPED), dropped);
+        if (int'(value) > world.expected_max[lane][C_LOSS_COUNT] && dropped == 0) begin
+          bench_fail($sformatf("hec_storm: lane %0d counts %0d losses, %0d more than its line and the start-up give, and no dropped codeword, so the shared stream queue dropped its items",
+                               lane, value, int'(value) - world.expected_max[lane][C_LOSS_COUNT]));
+        end
+      end
+    endtask
+
     function bit counter_in(logic [15:0] value, int low, int high);
       for (int v = low; v <= high; v++) begin
         if (value == 16'(v)) begin
@@ -3557,6 +3829,9 @@ package bench_run_pkg;
       drain();
       if (test_name == "stress") begin
         settle_stress();
+      end
+      if (test_name == "loss_others" || test_name == "hec_storm") begin
+        loss_reasons();
       end
       check_counters(4'hF);
       failures = world.check_egress();
