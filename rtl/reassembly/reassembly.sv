@@ -91,32 +91,51 @@ module reassembly
   logic queue_dropped;
 
   // Loss marks: one a cycle leaves the head of a lane's ready queue, round robin, and every bank
-  // and the hold pool apply it in the next cycle, after the beats granted before it have merged
-  logic [3:0]  mark_request;
-  logic [3:0]  mark_grant;
-  logic [1:0]  mark_last;
-  loss_mark_t  mark;
+  // and the hold pool apply it in the next cycle, after the beats granted before it have merged.
+  // Each bank and the pool register a copy of their own, so that every bank's rows hang on a
+  // register beside them and not on one register for the whole die.
+  logic [3:0]       mark_request;
+  logic [3:0]       mark_grant;
+  logic [1:0]       mark_last;
+  loss_mark_t       mark_next;
+  loss_mark_t       pool_mark;
+  loss_mark_t [3:0] bank_mark;
 
   always_comb begin
     mark_grant = round_robin(mark_request, mark_last);
+    mark_next.valid = (mark_request != 4'b0000);
+    mark_next.lane = lane_of(mark_grant);
+    mark_next.all = request_beat[lane_of(mark_grant)].loss_all;
+    mark_next.onu = request_beat[lane_of(mark_grant)].onu;
   end
 
   always_ff @(posedge clock) begin
     if (!rst_n) begin
       mark_last <= 2'd0;
-      mark.valid <= 1'b0;
-    end else begin
-      if (mark_request != 4'b0000) begin
-        mark_last <= lane_of(mark_grant);
+      pool_mark.valid <= 1'b0;
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_mark[bank].valid <= 1'b0;
       end
-      mark.valid <= (mark_request != 4'b0000);
+    end else begin
+      if (mark_next.valid) begin
+        mark_last <= mark_next.lane;
+      end
+      pool_mark.valid <= mark_next.valid;
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_mark[bank].valid <= mark_next.valid;
+      end
     end
   end
 
   always_ff @(posedge clock) begin
-    mark.lane <= lane_of(mark_grant);
-    mark.all <= request_beat[lane_of(mark_grant)].loss_all;
-    mark.onu <= request_beat[lane_of(mark_grant)].onu;
+    pool_mark.lane <= mark_next.lane;
+    pool_mark.all <= mark_next.all;
+    pool_mark.onu <= mark_next.onu;
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_mark[bank].lane <= mark_next.lane;
+      bank_mark[bank].all <= mark_next.all;
+      bank_mark[bank].onu <= mark_next.onu;
+    end
   end
 
   stream_queue #(.DEPTH(QUEUE_DEPTH)) u_queue (
@@ -202,7 +221,7 @@ module reassembly
     .release_lane     (release_lane),
     .release_beat     (release_beat),
     .release_grant    (release_grant),
-    .mark             (mark),
+    .mark             (pool_mark),
     .pooled_valid     (pooled_valid),
     .pooled_lane      (pooled_lane),
     .pooled_port      (pooled_port)
@@ -245,7 +264,7 @@ module reassembly
       .out_beat     (out_beat[bank]),
       .out_pop      (out_pop[bank]),
       .sweep_done   (bank_swept[bank]),
-      .mark         (mark),
+      .mark         (bank_mark[bank]),
       .pooled_valid (pooled_valid),
       .pooled_lane  (pooled_lane),
       .pooled_port  (pooled_port)

@@ -19,6 +19,7 @@ runs=(
   "+test=loss_epoch +seed=19"
   "+test=loss_others +seed=20"
   "+test=hec_storm +seed=21"
+  "+test=hec_storm +seed=22 +storm_alone"
 )
 
 cd "$root"
@@ -51,7 +52,7 @@ echo "directed runs: bench built in $((SECONDS - start)) s"
 
 failed=0
 for plusargs in "${runs[@]}"; do
-  name=$(echo "$plusargs" | sed -E 's/\+test=([a-z0-9_]+).*/\1/')
+  name=$(echo "$plusargs" | sed -E 's/\+test=//; s/ \+seed=[0-9]+//; s/ \+/_/g; s/=/_/g')
   log="$build/$name.log"
   status=0
   begin=$SECONDS

@@ -756,7 +756,7 @@ module reassembly_tb;
                      + int'(dut.g_lane[2].u_parser.split) + int'(dut.g_lane[3].u_parser.split);
       covered_late_loss += int'(!dut.g_lane[0].u_parser.hold && dut.g_lane[0].u_parser.loss_late &&
                                 dut.g_lane[0].u_parser.payload_next.start);
-      covered_mark += int'(dut.mark.valid);
+      covered_mark += int'(dut.pool_mark.valid);
       covered_passed += int'(dut.u_pool.release_head && dut.u_pool.release_beat.passed);
     end
   end
@@ -767,7 +767,7 @@ module reassembly_tb;
   function automatic bit excluded_at(input logic [255:0] pooled, input logic [255:0][1:0] lanes,
                                      input logic [255:0][9:0] owners);
     for (int row = 0; row < 256; row++) begin
-      if (pooled[row] && (lanes[row] == dut.mark.lane) && (dut.mark.all || (owners[row] == dut.mark.onu))) begin
+      if (pooled[row] && (lanes[row] == dut.pool_mark.lane) && (dut.pool_mark.all || (owners[row] == dut.pool_mark.onu))) begin
         return 1'b1;
       end
     end
@@ -786,7 +786,7 @@ module reassembly_tb;
                                    dut.g_lane[2].u_lane.marks_queued)
                             + int'(dut.g_lane[3].u_lane.message_exists && dut.g_lane[3].u_lane.message_to_hold &&
                                    dut.g_lane[3].u_lane.marks_queued);
-      if (dut.mark.valid) begin
+      if (dut.pool_mark.valid) begin
         covered_exclusion += int'(excluded_at(dut.g_bank[0].u_bank.pooled_row, dut.g_bank[0].u_bank.side_lane,
                                               dut.g_bank[0].u_bank.side_owner))
                            + int'(excluded_at(dut.g_bank[1].u_bank.pooled_row, dut.g_bank[1].u_bank.side_lane,
