@@ -173,4 +173,4 @@ Parsing and reassembly section describes.
      - One burst of ONU A on lane 0 holds twelve short allocations, each ending in an XGEM header whose HEC fails, while lanes 1 to 3 carry full traffic. Every failure advances lane 0's epoch, so its parser soon waits for the banks' scans to pass the values that it must enter again. The stream queue is shared by the four lanes, so that wait makes it drop items of lanes 1 to 3, and their SDUs end with ``egr_error`` although their bursts were clean.
      - high
      - The loss marks of R23. The parser has no epoch to enter and never waits for the banks. A loss takes a slot of its lane's ready queue, as a beat does, and one cycle of the mark path, which is shared by the four lanes.
-     - directed bench run ``test=hec_storm`` (``make bench-directed``) and reassembly unit bench case ``storm``
+     - directed bench runs ``test=hec_storm``, with and without traffic on lanes 1 to 3 (``make bench-directed``), and reassembly unit bench case ``storm``

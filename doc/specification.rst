@@ -761,15 +761,15 @@ resets in all, at 0 to 36.3 ns after the end of a burst in steps of 3.3 ns, whic
 walks through every lane cycle of the lane pipeline and the FIFO and syndrome
 crossings at changing core phases. The sign-off command takes at most twelve
 bench runs, so this run stands outside it as ``make bench-reset-sweep``, which
-builds and runs the bench as that command does. So do ten directed runs (``make
+builds and runs the bench as that command does. So do eleven directed runs (``make
 bench-directed``): grants dropped at allocation 129 and on a disabled lane, a burst
 that runs about 3,000 HI words into the next frame, a silent ONU beside another ONU's
 fragmented SDU, PLI 0 frames with Port-IDs over 1023, rate switches in both
 directions at the 32-word lead, a reset of everything in traffic, a lost burst of an
 SDU's own ONU ahead of eight lost windows of another ONU, eight and twelve lost
 windows of other ONUs between two fragments of an SDU with fragments of a third ONU
-between them, and twelve failed XGEM headers in one burst beside full traffic on the
-other lanes. Each bench has bad inputs that it must fail on: a descriptor crossing
+between them, and twelve failed XGEM headers in one burst, beside full traffic on the
+other lanes and with the other lanes idle. Each bench has bad inputs that it must fail on: a descriptor crossing
 that shows an entry before both halves are ready, resets of 10 ns, a ring node whose
 crossing reset takes the ring reset alone, and, for the top-level run, a lane
 partition whose core half takes ``core_rst_n`` alone.
