@@ -37,8 +37,9 @@ of tracks, and the router left no DRC violation at either level. For those of 'S
 queue timing, the top's surviving mutants and the scan shift's models' (clean run),
 worst hold at FF is +11.4 ps (partition) and +15.2 ps (top), the top's global route ended
 with 13 gcell edges over the adjusted capacity and one short of tracks, and the router
-left no DRC violation at either level. The record of each run
-is the file named in the first column.
+left no DRC violation at either level. The two layouts of 'Loss marks by owner in place
+of the loss epoch' reached global route only, on the partition of commit f003b77, and
+neither was routed. The record of each run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +330,27 @@ is the file named in the first column.
      - 0.0
      - 192,184
      - 26,097
+   * - ``r19_loss_marks``
+     - upstream_deframer
+     - synthesis, loss marks by owner
+     - 0d4e4bc
+     -
+     -
+     - 179,140
+     - 48,342
+   * - ``r19_loss_marks``
+     - upstream_deframer
+     - global route (stopped: 1,471 gcell edges over the adjusted capacity)
+     - 0d4e4bc
+     - -10.5
+     -
+     -
+     -
+   * - ``r19_loss_marks``
+     - upstream_deframer
+     - global route (failed, GRT-0232: congestion between the SRAMs of banks 2 and 3)
+     - 0ca912f
+     -
+     -
+     - 222,375
+     -

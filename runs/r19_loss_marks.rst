@@ -1,0 +1,122 @@
+Loss marks by owner in place of the loss epoch
+==============================================
+
+Two defects came with the loss epoch of the record 'Grant-table guard from the descriptor
+and the loss epoch'. An SDU that no loss reached ended with ``egr_error`` once its lane's
+epoch had advanced eight times, for example over eight windows of a silent ONU with bursts
+of other ONUs between them, and the banks' lap scan ended such open SDUs at once. A burst
+of failed XGEM headers made the parser wait for the banks' scans before it could enter an
+epoch value again, and since the stream queue is one queue for the four lanes, that wait
+made it drop items of every lane. Both came from the epoch's eight values: a value that
+comes round again cannot tell an old row from a new one without the row's owner, and only
+the scan could clear it.
+
+The mend
+--------
+
+The epoch, its records, the fragments' tags, the lap scan and the parser's entry guard are
+gone (commit d3db501). Each context row keeps its owner, the lane (2 bits) and ONU-ID
+(10 bits) of its last fragment, and a hit bit in flops beside the SRAM. A loss travels as
+a mark in its lane's ready queue behind the beats of its step, one mark a cycle leaves the
+heads of the four ready queues, and every bank sets the hit bit of the rows of the mark's
+lane whose owner it reaches. A first beat that finds its row open and hit ends the SDU.
+Rows with a beat of the mark's lane still in the hold pool are left out, and the youngest
+such beat carries the mark to its bank (``passed``). The specification's Parsing and
+reassembly section gives the rules; the design review's rows R23 and R24 hold the two
+failing cases. A read-only review of the mechanism, cycle by cycle and with a stress run
+of 14 x 3,000 bursts on a scratch copy of the unit bench, found no functional fault. It
+found the area below, a statement of the specification that was too strong (a mark holds
+the parser for a cycle as a beat does), a path that no test reached (a deposit held back
+by a queued mark, now reached by the unit bench's ``storm`` case), and a wide fan-out from
+one mark register to 1,024 row compares, after which each bank and the pool register a
+copy of their own (commit 0ca912f).
+
+Tests
+-----
+
+Each new test failed on commit 0f294ed and passes on the mend:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - test
+     - on commit 0f294ed
+   * - top bench, directed run ``loss_others`` (8 and 12 lost windows of ONU B with
+       bursts of ONU X between them, and eight windows of B and C in turn, between two
+       fragments of ONU A's 1,200-byte SDUs)
+     - ``Port-ID 690: expected SDU 0 (lane 2, 1200 bytes, allowed good , 8 losses of ONU
+       B and none of its own between its fragments) ..., got an errored SDU of 392
+       bytes``; the open SDU of Q: ``got an errored SDU of 24 bytes``. With 4 or 7 pairs
+       the run passed there.
+   * - top bench, directed runs ``hec_storm`` (lanes 1 to 3 in full traffic) and
+       ``hec_storm +storm_alone`` (lane 0 alone)
+     - ``lane 0 counts 22 HEC errors for the 24 XGEM headers that fail on its line``;
+       ``lane 1 counts 2 losses, 1 more than its line and the start-up give, and no
+       dropped codeword, so the shared stream queue dropped its items``, the same on
+       lanes 2 and 3; alone, lane 0 read 25 losses for 24 and three or four open SDUs of
+       other ONUs ended in error
+   * - reassembly unit bench, cases ``other_losses`` and ``storm``
+     - 385 errors, among them 319 items dropped at the full queue, ``port 680 SDU 0 error
+       1, expected 0`` and ``lane 0 HEC errors 10 and loss count 11, expected 12 and 12``
+   * - reassembly unit bench, case ``pool_order`` (a loss behind fragments that wait in
+       the hold pool)
+     - passes there too (the epoch kept this order); it fails on scratch copies of the
+       mend without ``passed`` (23 errors) or without the pool exclusion (13 errors)
+   * - reference model, six tests of 8, 12 and 40 losses of other ONUs
+     - ``6 failed, 83 passed``
+
+Two runs of the sign-off bench changed their expectation with the rule: in ``late_lo_burst``
+the bank-2 row that the epoch lapped now continues and must leave whole, and in ``loss`` an
+SDU whose remaining fragments were lost stays open at egress. The latency simulation reads
+120 cycles at HI and 95 at LO, as before. On the RTL, ``coverage`` passes (3 of 3) and
+``mutants`` passes with 27 of 30 and 17 of 20. Four of the survivors are new and are in the
+new logic or beside it: bank 2's ``stray`` condition in the cone of ``stays_open``, bank 1's
+row write condition for ``side_owner`` and for ``side_lane``, and lane 0's ``rows_done``
+stuck at 0. The twelve runs do not yet reach them.
+
+Size and layout
+---------------
+
+The owner costs 2,560 flops a bank, each with its write select, and a 12-bit compare a row.
+Synthesis of commit 0d4e4bc counted 179,140 cells (35,840 registers, 48,342 um2 with the
+macros) against 132,211 (26,440, 41,951 um2) for commit f003b77, and each bank about 21,500
+cells against about 8,900. With a mark register a bank (commit 0ca912f) synthesis counted
+179,461 cells, and the sign-off command's ``size`` reads 1.7873e+05 of the top's own cells
+on that netlist.
+
+Two layouts of the top ran to global route in the frozen floorplan, on the partition of
+commit f003b77 (4 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - top
+     - commit 0d4e4bc
+     - commit 0ca912f (a mark copy a bank)
+   * - placed area with the partitions and SRAMs (um2), utilization
+     - 67,224, 74%
+     - 67,182, 74%
+   * - global route, gcell edges over the adjusted capacity
+     - 1,471 (stopped there)
+     - GRT-0232, 20% of the die over the detailed router's capacity
+   * - worst setup at global route (ps)
+     - -10.5
+     - not reached
+
+Commit f003b77 placed 59,452 um2 at 65% and ended its global route with 13 edges over. The
+banks' logic grew from about 1,680 to 3,700 um2 each, and the placer put all four in the
+east end, so banks 0 and 1 sat 200 to 250 um from their SRAMs and their 128-bit buses
+crossed the north edge and the strip above the partitions. The router reported 2,795 nets
+across the 23 um gap between the SRAMs of banks 2 and 3, where the die holds 2,143 tracks.
+The per-bank mark copies did not move the banks. The mended top is therefore not laid out,
+and the layouts, sign-off figures and hand-off of the README stay those of commit f003b77.
+
+Not done
+--------
+
+- a routed top with the mend, and ``make signoff``: the floorplan was laid out for banks of
+  about 1,700 um2, and a layout with the banks' logic beside their SRAMs needs room that
+  the frozen outline only has at its ends
+- tests for the four new mutant survivors in the twelve sign-off runs

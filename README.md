@@ -21,9 +21,14 @@ The pictures are of the layouts of commit f003b77.
 
 ## Status
 
-**Not signed off, on the top's size alone.** The partition passes, and the top passes
-every other check. One `make signoff` from a clean checkout of commit f003b77, with an
-empty build folder, 4 layout threads and `--record`, ended:
+**Not signed off.** The RTL at this commit carries a mend of the reassembly's loss check
+(loss marks by owner, commit d3db501 and after, the run record 'Loss marks by owner in
+place of the loss epoch'), with its tests, and the mended top is not laid out: in the
+frozen floorplan its global route fails (GRT-0232) on the banks' larger logic. The
+layouts, pictures, sign-off figures and hand-off below are those of commit f003b77,
+before the mend. There the partition passed, and the top passed every check but its
+size. One `make signoff` from a clean checkout of commit f003b77, with an empty build
+folder, 4 layout threads and `--record`, ended:
 
     SIGNOFF PASS lane_rx: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN upstream_deframer (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
@@ -65,6 +70,12 @@ header's loss are never merged by timing. Both levels went through the whole flo
 again inside their frozen outlines. Release 1.0 itself was judged against a top cell
 limit raised to 212,000, under which it passed at both levels.
 
+The loss check by owner marks replaces the loss epoch of that mend: a loss ends exactly
+the SDUs of its own ONU, or of its lane, however many losses of other ONUs lie between
+their fragments, and the parser never waits for the banks. The testbench's twelve runs,
+the eleven directed runs, the unit benches, coverage, mutants and the latency simulation
+pass on it (see the table's rows that name this commit's RTL).
+
 Figures below come from that run at commit f003b77 unless a row names another source.
 Figures of the top that pass through an SRAM rest on the kit's typical-only SRAM
 views, and the top's sign-off sees the partitions through their abstracts, so they are
@@ -75,8 +86,9 @@ Closed work:
 - specification, interface, integration notes and the design review table
 - the Python reference model with known-answer cases, and the Murphi ordering models
 - the full RTL of both levels, with scan chains stitched by location (40 chains), the
-  ten mends after release 1.0 and the stream queue's one-hot count
-- the self-checking testbench (twelve runs, a reset sweep and eight directed runs), its
+  ten mends after release 1.0, the stream queue's one-hot count and the loss check by
+  owner marks
+- the self-checking testbench (twelve runs, a reset sweep and eleven directed runs), its
   coverage and its mutants, in CI; the mutants that it does not catch cannot be seen at
   the ports, for the reasons in the run records 'Bench checks for the lane units'
   surviving mutants', 'Mutants of the decoder and the reassembly', 'Mends after
@@ -95,9 +107,20 @@ Closed work:
 
 Open:
 
-- the top's size (pending): 1.3175e+05 own cells against 60,000; the decoder and the
-  reassembly follow from the function (run record 'First synthesis: cells by unit'),
-  and the mends of the loss check and the guard added 19,265 cells at synthesis
+- the layout of the mended top: the owner marks take each bank from about 8,900 to about
+  21,500 cells at synthesis (1,680 to 3,700 um2 placed), and in two layouts the placer put
+  all four banks' logic in the east end, 200 to 250 um from the SRAMs of banks 0 and 1,
+  and the global route failed on their buses (run record 'Loss marks by owner in place of
+  the loss epoch'); a floorplan with room for the banks' logic beside their SRAMs is not
+  built, so `make signoff` has not run on this RTL and the hand-off is that of commit
+  f003b77
+- the top's size (pending): 1.3175e+05 own cells against 60,000 at the sign-off of
+  commit f003b77, and 1.7873e+05 on the synthesized netlist of the mended RTL; the
+  decoder and the reassembly follow from the function (run record 'First synthesis:
+  cells by unit'), and the owner marks add about 47,000 cells
+- four surviving mutants of the mended RTL have no test in the twelve sign-off runs yet:
+  bank 2's `stray` condition in the cone of `stays_open`, bank 1's row write condition
+  for `side_owner` and for `side_lane`, and lane 0's `rows_done` stuck at 0
 - one surviving mutant has no test: the hold pool's sixth entry with its flag wait stuck
   at 1 (`hold_pool.sv` line 92) delays a beat that was placed without a flag wait until
   its codeword's flag; in every run that flag was already known, and the case that would
@@ -120,28 +143,25 @@ Open:
   for the static drop to the 33.9 mW that their typical views give for the workload,
   so the top's power (an estimate) may count the SRAMs twice
 - weaknesses of the mends, found by reasoning or probes and listed in the run records
-  'Mends after release 1.0' and 'Grant-table guard from the descriptor and the loss
-  epoch': an SDU whose lane's loss epoch advances eight times between two of its
-  fragments ends with `egr_error` although no loss reached its ONU, which losses of two
-  silent ONUs that alternate with other ONUs' bursts can cause; in a storm of about nine
-  epoch advances within 500 cycles the parser waits for the banks' scan and the shared
-  stream queue can drop items; a second reset of a lane before the first one's loss
-  item reaches the parser can let the guard release early; the top bench never fills a
-  lane FIFO, so only the lane bench exercises a marker that waits there; the late LO
-  burst run catches a wrong epoch record at a failed FS header only where the header's
-  loss and the next start marker meet in one parser step, which depends on the
-  decoder's timing (5 of 6 seeds tried); a refused
+  'Mends after release 1.0', 'Grant-table guard from the descriptor and the loss epoch'
+  and 'Loss marks by owner in place of the loss epoch': an SDU whose remaining fragments
+  are all lost stays open at egress until its Port-ID sends again, with no time limit; a
+  mark holds its lane's parser for a cycle when its step also makes a beat, and a beat
+  bound for the hold pool waits while a mark is queued ahead of it; a second reset of a
+  lane before the first one's loss item reaches the parser can let the guard release
+  early; the top bench never fills a lane FIFO, so only the lane bench exercises a
+  marker that waits there; a refused
   window followed at once by a switched window at the shortest lead can lose the second;
   after a lane reset alone the core half can see the lane side's reset a core cycle
   before its own, which no constraint orders
 
 | target | specification | measured | source |
 |---|---|---|---|
-| testbench, twelve runs | all pass | all pass, sustained 39.813 Gb/s | sign-off `bench` of both levels |
-| directed runs (dropped grants, a burst past its frame, a silent ONU, PLI 0, the switch lead, a reset of everything in traffic, a loss among another ONU's eight) | all pass | all eight pass | `make bench-directed`, in CI of commit f003b77 |
+| testbench, twelve runs | all pass | all pass, sustained 39.813 Gb/s; the same on the mended RTL | sign-off `bench` of both levels; `signoff run --only lock,design,bench` in CI for the mended RTL |
+| directed runs (dropped grants, a burst past its frame, a silent ONU, PLI 0, the switch lead, a reset of everything in traffic, a loss among another ONU's eight, losses of other ONUs between two fragments, an XGEM header storm with and without traffic on the other lanes) | all pass | all eleven pass on the mended RTL | `make bench-directed`, commit 52c3b61 |
 | reset sweep at every crossing | no word lost, duplicated or corrupted uncounted | the top run passes, and the bad partition is caught | `make bench-reset-sweep`, and the 13 unit sweeps in CI of commit f003b77 |
-| line and branch coverage | 90% | passes at both levels (3 of 3 items each) | sign-off `coverage` |
-| mutants | 85% of 30 drawn, 70% of 20 in control | top 27 of 30 (90%) and 17 of 20; partition 28 of 30 and 15 of 20 | sign-off `mutants` |
+| line and branch coverage | 90% | passes at both levels (3 of 3 items each); the top passes on the mended RTL | sign-off `coverage`; `make coverage-top`, commit 0ca912f |
+| mutants | 85% of 30 drawn, 70% of 20 in control | top 27 of 30 (90%) and 17 of 20; partition 28 of 30 and 15 of 20; the top on the mended RTL 27 of 30 and 17 of 20, with four new survivors (Open) | sign-off `mutants`; `make mutants-top`, commit 0ca912f |
 | setup, hold in the flow (partition, extracted) | 0 ps | +113.9 ps at SS, +11.4 ps at FF, all scenes | `final.log` |
 | setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | +24.7 ps at SS, +15.2 ps at FF, all scenes | `final.log` |
 | setup, hold at sign-off (partition) | 0 ps | +114.6 ps, +8.7 ps, every mode and corner | sign-off `slack` |
@@ -159,7 +179,7 @@ Open:
 | partition utilization | 55% to 58% | 57.2% routed | `make check-utilization` |
 | channels between partitions | 10 um at most | 4.27 to 4.41 um, no rows | `make check-channels` |
 | SLVT share | 28% at most | 0.1% partition, 14.3% top, 9.8% block | `make check-slvt` |
-| latency, last FIFO entry to egress | 120 cycles at most | 120 at t = 16 with short SDUs on one bank, 119 spread over the banks, 116 short, 114 mixed; 95 at t = 8 | `make sim-latency` |
+| latency, last FIFO entry to egress | 120 cycles at most | 120 at t = 16 with short SDUs on one bank, 119 spread over the banks, 116 short, 114 mixed; 95 at t = 8; 120 and 95 on the mended RTL | `make sim-latency`, on the mended RTL at commit 0d4e4bc |
 | four-state reset | no unknown control output | passes on RTL and both final netlists | `make sim-reset` |
 | rate switch on the routed partition, window at the 32-word lead | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6064 ns at FF, 32 of 32 first bursts exact at each corner | `make sim-rate-switch` |
 | rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6008 ns at SS, 1.6035 ns at FF; 32 of 32 first bursts exact at each corner, the loss counts unmoved | `make sim-rate-switch-top-ss`, `-ff` |
