@@ -925,8 +925,12 @@ logic came to about 106,000 cells: the decoder about 42,000 (solver 15,000, corr
 estimate. The sign-off limits are 40,000 of the top's own cells and 48,000 for a
 partition, twice the estimates. The partition meets its limit. The top misses its
 limit, and the block misses the requirements' size of about 116,000 placed cells,
-with about 250,000 placed; the top's ``size`` check stays on the pending list. SLVT
-stays at or below 28% of cells.
+with about 250,000 placed; the top's ``size`` check stays on the pending list. The loss
+check by owner marks adds about 47,000 cells to the banks (3,328 flops and 256 owner
+compares a bank), so the top's own logic comes to about 179,000 cells at synthesis,
+and its placed cells need about 32,700 um2, 65% of the rows at the top, against 24,300
+um2 before. The frozen floorplan does not route that (run record 'Loss marks by owner in
+place of the loss epoch'). SLVT stays at or below 28% of cells.
 
 Verification
 ------------
