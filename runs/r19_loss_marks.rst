@@ -110,7 +110,14 @@ banks' logic grew from about 1,680 to 3,700 um2 each, and the placer put all fou
 east end, so banks 0 and 1 sat 200 to 250 um from their SRAMs and their 128-bit buses
 crossed the north edge and the strip above the partitions. The router reported 2,795 nets
 across the 23 um gap between the SRAMs of banks 2 and 3, where the die holds 2,143 tracks.
-The per-bank mark copies did not move the banks. The mended top is therefore not laid out,
+The per-bank mark copies did not move the banks. Two trials of the placement on commit
+c812352 were not kept. Regions that held banks 0 and 1 west of the column of lane 1 and
+banks 2 and 3 east of the column of lane 2 left the rest of the logic 335% of the rows
+between them, since the placer keeps other cells out of a region. A placement without
+the timing-driven mode kept the density at 0.68 instead of 0.82, but put the banks east
+again (bank 0 248 um from its SRAM); its global route started with 975 gcell edges over
+the adjusted capacity and 10% of the die over the detailed router's capacity, and setup
+read -57.0 ps at placement. The mended top is therefore not laid out,
 and the layouts, sign-off figures and hand-off of the README stay those of commit f003b77.
 
 Not done
