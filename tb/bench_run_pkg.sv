@@ -1398,7 +1398,10 @@ package bench_run_pkg;
         "loss": begin
           startup();
           run_frames(frames_to_run);
+          owner_thresholds = world.threshold;
+          owner_search = world.search_words;
           delimiter_sweep();
+          owner_marks();
         end
         "reset_core": begin
           startup();
@@ -1420,6 +1423,9 @@ package bench_run_pkg;
       if (sweep_active) begin
         return plan_sweep(number);
       end
+      if (owner_active) begin
+        return plan_owner(number);
+      end
       if (test_name == "stress") begin
         return (number > STRESS_ROUND_FRAMES) ? plan_slot_stress(number) : plan_stress(number);
       end
@@ -1431,7 +1437,7 @@ package bench_run_pkg;
 
     // Per-frame actions
     task frame_started(int number);
-      if (sweep_active) begin
+      if (sweep_active || owner_active) begin
         return;
       end
       case (test_name)
@@ -1464,7 +1470,7 @@ package bench_run_pkg;
 
     // Before the grants of a frame go out
     task before_grants(frame_plan_c plan);
-      if (sweep_active) begin
+      if (sweep_active || owner_active) begin
         return;
       end
       if (test_name == "errors" && plan.number == 2) begin
@@ -1478,7 +1484,7 @@ package bench_run_pkg;
     endtask
 
     task frame_hook(int number);
-      if (sweep_active) begin
+      if (sweep_active || owner_active) begin
         return;
       end
       case (test_name)
@@ -2582,6 +2588,124 @@ package bench_run_pkg;
       $display("note: delimiter sweep at thresholds %0d %0d %0d %0d, %0d %0d %0d %0d bursts to be found", sweep_thresholds[0],
                sweep_thresholds[1], sweep_thresholds[2], sweep_thresholds[3], sweep_found[0], sweep_found[1],
                sweep_found[2], sweep_found[3]);
+    endtask
+
+    // Owner marks, after the loss run's delimiter sweep. Every free Port-ID gets SDUs on the lane
+    // given by its row's bits 1:0, each from one of two ONUs of that lane, and each ONU in turn
+    // loses a window between the two fragments of its SDUs. Every row's owner and lane then meet
+    // a mark that reaches them and one that does not, while the other lanes keep the banks busy.
+    localparam int OWNER_STAGGER = 300;
+    bit owner_active = 1'b0;
+    int owner_thresholds [4];
+    int owner_search [4];
+    int owner_onus [4][2];
+    int owner_rows = 0;
+
+    function void owner_sources();
+      int free[$];
+      int lane_ports[4][$];
+
+      // The Port-IDs above the bench's own range serve here too
+      free = port_pool;
+      port_pool.delete();
+      for (int port = UNUSED_PORT_BASE; port < 1024; port++) begin
+        free.push_back(port);
+      end
+      foreach (free[i]) begin
+        lane_ports[(free[i] >> 2) % 4].push_back(free[i]);
+      end
+      owner_rows = free.size();
+      for (int lane = 0; lane < 4; lane++) begin
+        int ports[2][$];
+        lane_ports[lane].shuffle();
+        foreach (lane_ports[lane][i]) begin
+          ports[i % 2].push_back(lane_ports[lane][i]);
+        end
+        for (int k = 0; k < 2; k++) begin
+          world.add_onu(lane, onu_ids.pop_front(), ports[k]);
+          owner_onus[lane][k] = world.onus[lane].size() - 1;
+        end
+      end
+    endfunction
+
+    // Codewords with up to t errors, so that no fragment is damaged
+    function void correctable_codewords(burst_c b);
+      b.cw_force.delete();
+      for (int c = 0; c < b.codewords(); c++) begin
+        b.cw_force.push_back(rand_range(CW_CLEAN, CW_FULL_T));
+      end
+    endfunction
+
+    // The first or the last fragment of each SDU in one allocation, split after the given number
+    // of bytes
+    function burst_c fragments_burst(int lane, int onu_index, sdu_c sdus[$], int heads[$], bit last);
+      burst_c b;
+      alloc_c alloc;
+      int sizes[$];
+      alloc = new(0, 1'b0);
+      foreach (sdus[i]) begin
+        alloc.preset.push_back(preset_frame(sdus[i], last ? sdus[i].data.size() - heads[i] : heads[i], last));
+      end
+      sizes.push_back(preset_words(alloc));
+      b = directed_burst(lane, 1, onu_index, sizes);
+      b.allocs[0].preset = alloc.preset;
+      correctable_codewords(b);
+      return b;
+    endfunction
+
+    function frame_plan_c plan_owner(int number);
+      frame_plan_c plan;
+      plan = directed_plan(number, 700);
+      for (int lane = 0; lane < 4; lane++) begin
+        sdu_c sdus[2][$];
+        int heads[2][$];
+        onu_c onu;
+
+        // Each ONU of the lane loses one window between the fragments of its SDUs
+        for (int lost = 0; lost < 2; lost++) begin
+          for (int k = 0; k < 2; k++) begin
+            sdus[k].delete();
+            heads[k].delete();
+            onu = world.onus[lane][owner_onus[lane][k]];
+            foreach (onu.ports[i]) begin
+              sdu_c sdu;
+              sdu = directed_sdu(lane, onu.ports[i], rand_range(2, 16));
+              sdu.note = (k == lost) ? "its ONU lost a window between its fragments" :
+                                       "another ONU of its lane lost a window between its fragments";
+              sdus[k].push_back(sdu);
+              heads[k].push_back(rand_range(1, sdu.data.size() - 1));
+            end
+            plan.bursts[lane].push_back(fragments_burst(lane, owner_onus[lane][k], sdus[k], heads[k], 1'b0));
+          end
+          plan.bursts[lane].push_back(lost_window(lane, owner_onus[lane][lost]));
+          for (int k = 0; k < 2; k++) begin
+            plan.bursts[lane].push_back(fragments_burst(lane, owner_onus[lane][k], sdus[k], heads[k], 1'b1));
+          end
+        end
+
+        lay_out(plan, lane, first_word + OWNER_STAGGER * lane);
+      end
+      return plan;
+    endfunction
+
+    // The thresholds and searches of the main traffic come back first, with every lane disabled
+    task owner_marks();
+      wait_lanes_quiet();
+      ring_write(REG_CONTROL, 16'h0000);
+      for (int lane = 0; lane < 4; lane++) begin
+        world.threshold[lane] = owner_thresholds[lane];
+        ring_write(lane_register(lane, 4), 16'(owner_thresholds[lane]));
+        if (owner_search[lane] != world.search_words[lane]) begin
+          world.search_words[lane] = owner_search[lane];
+          ring_write(lane_register(lane, 5), 16'(owner_search[lane]));
+        end
+      end
+      ring_write(REG_CONTROL, {12'h000, control_register});
+      owner_sources();
+      owner_active = 1'b1;
+      run_frames(1);
+      owner_active = 1'b0;
+      $display("note: owner marks on %0d free Port-IDs", owner_rows);
     endtask
 
     // Test mode: with scan_mode high every register takes scan_clk alone, so while scan_clk
