@@ -2594,16 +2594,31 @@ package bench_run_pkg;
     // given by its row's bits 1:0, each from one of two ONUs of that lane, and each ONU in turn
     // loses a window between the two fragments of its SDUs. Every row's owner and lane then meet
     // a mark that reaches them and one that does not, while the other lanes keep the banks busy.
+    // Last, two more ONUs of each lane send first fragments on two banks each and then a header
+    // whose HEC fails, so that the loss comes while their last beats wait in the hold pool for
+    // their codeword's flag.
     localparam int OWNER_STAGGER = 300;
+    localparam int POOL_ROOM_WORDS = 60;
     bit owner_active = 1'b0;
     int owner_thresholds [4];
     int owner_search [4];
     int owner_onus [4][2];
+    int pool_onus [4][2];
     int owner_rows = 0;
 
     function void owner_sources();
       int free[$];
       int lane_ports[4][$];
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int k = 0; k < 2; k++) begin
+          int ports[$];
+          for (int bank = 2 * k; bank < 2 * k + 2; bank++) begin
+            ports.push_back(take_port((lane + bank) % 4));
+          end
+          world.add_onu(lane, onu_ids.pop_front(), ports);
+          pool_onus[lane][k] = world.onus[lane].size() - 1;
+        end
+      end
 
       // The Port-IDs above the bench's own range serve here too
       free = port_pool;
@@ -2636,21 +2651,27 @@ package bench_run_pkg;
       end
     endfunction
 
-    // The first or the last fragment of each SDU in one allocation, split after the given number
-    // of bytes
-    function burst_c fragments_burst(int lane, int onu_index, sdu_c sdus[$], int heads[$], bit last);
+    // One allocation with the given frames and some words to spare
+    function burst_c preset_burst(int lane, int onu_index, xgem_c frames[$], int spare);
       burst_c b;
       alloc_c alloc;
       int sizes[$];
       alloc = new(0, 1'b0);
-      foreach (sdus[i]) begin
-        alloc.preset.push_back(preset_frame(sdus[i], last ? sdus[i].data.size() - heads[i] : heads[i], last));
-      end
-      sizes.push_back(preset_words(alloc));
+      alloc.preset = frames;
+      sizes.push_back(preset_words(alloc) + spare);
       b = directed_burst(lane, 1, onu_index, sizes);
-      b.allocs[0].preset = alloc.preset;
+      b.allocs[0].preset = frames;
       correctable_codewords(b);
       return b;
+    endfunction
+
+    // The first or the last fragment of each SDU, split after the given number of bytes
+    function burst_c fragments_burst(int lane, int onu_index, sdu_c sdus[$], int heads[$], bit last);
+      xgem_c frames[$];
+      foreach (sdus[i]) begin
+        frames.push_back(preset_frame(sdus[i], last ? sdus[i].data.size() - heads[i] : heads[i], last));
+      end
+      return preset_burst(lane, onu_index, frames, 0);
     endfunction
 
     function frame_plan_c plan_owner(int number);
@@ -2660,6 +2681,9 @@ package bench_run_pkg;
         sdu_c sdus[2][$];
         int heads[2][$];
         onu_c onu;
+        xgem_c frames[$];
+        xgem_c header;
+        burst_c b;
 
         // Each ONU of the lane loses one window between the fragments of its SDUs
         for (int lost = 0; lost < 2; lost++) begin
@@ -2681,6 +2705,36 @@ package bench_run_pkg;
           for (int k = 0; k < 2; k++) begin
             plan.bursts[lane].push_back(fragments_burst(lane, owner_onus[lane][k], sdus[k], heads[k], 1'b1));
           end
+        end
+
+        // Two first fragments, the first of them two beats long, then the failed header. All of
+        // it lies in the first eight entries of a full codeword with t errors, whose flag is known
+        // only from about its sixteenth entry, so the last beats still wait in the pool when the
+        // mark comes.
+        for (int k = 0; k < 2; k++) begin
+          sdus[0].delete();
+          heads[0].delete();
+          frames.delete();
+          onu = world.onus[lane][pool_onus[lane][k]];
+          foreach (onu.ports[i]) begin
+            sdu_c sdu;
+            int head;
+            head = (i == 0) ? rand_range(17, 24) : rand_range(1, 10);
+            sdu = directed_sdu(lane, onu.ports[i], head + rand_range(1, 40));
+            sdu.note = "a header of its ONU failed while its first fragment waited in the hold pool";
+            sdus[0].push_back(sdu);
+            heads[0].push_back(head);
+            frames.push_back(preset_frame(sdu, head, 1'b0));
+          end
+          header = new(FRAME_DATA);
+          header.port = onu.ports[0];
+          header.pli = rand_range(1, 64);
+          header.hec_bad = 1'b1;
+          frames.push_back(header);
+          b = preset_burst(lane, pool_onus[lane][k], frames, POOL_ROOM_WORDS);
+          b.cw_force[0] = CW_FULL_T;
+          plan.bursts[lane].push_back(b);
+          plan.bursts[lane].push_back(fragments_burst(lane, pool_onus[lane][k], sdus[0], heads[0], 1'b1));
         end
 
         lay_out(plan, lane, first_word + OWNER_STAGGER * lane);
@@ -2705,7 +2759,7 @@ package bench_run_pkg;
       owner_active = 1'b1;
       run_frames(1);
       owner_active = 1'b0;
-      $display("note: owner marks on %0d free Port-IDs", owner_rows);
+      $display("note: owner marks on %0d free Port-IDs and 16 fragments in the hold pool", owner_rows);
     endtask
 
     // Test mode: with scan_mode high every register takes scan_clk alone, so while scan_clk
