@@ -2651,14 +2651,23 @@ package bench_run_pkg;
       end
     endfunction
 
-    // One allocation with the given frames and some words to spare
-    function burst_c preset_burst(int lane, int onu_index, xgem_c frames[$], int spare);
+    // One allocation with the given frames and some words to spare, and optionally a last
+    // allocation of no words, which the parser must never take
+    function burst_c preset_burst(int lane, int onu_index, xgem_c frames[$], int spare, bit empty_last);
       burst_c b;
       alloc_c alloc;
       int sizes[$];
+      int words;
       alloc = new(0, 1'b0);
       alloc.preset = frames;
-      sizes.push_back(preset_words(alloc) + spare);
+      words = preset_words(alloc) + spare;
+      if (empty_last) begin
+        words += words % 2;
+      end
+      sizes.push_back(words);
+      if (empty_last) begin
+        sizes.push_back(0);
+      end
       b = directed_burst(lane, 1, onu_index, sizes);
       b.allocs[0].preset = frames;
       correctable_codewords(b);
@@ -2666,12 +2675,12 @@ package bench_run_pkg;
     endfunction
 
     // The first or the last fragment of each SDU, split after the given number of bytes
-    function burst_c fragments_burst(int lane, int onu_index, sdu_c sdus[$], int heads[$], bit last);
+    function burst_c fragments_burst(int lane, int onu_index, sdu_c sdus[$], int heads[$], bit last, bit empty_last);
       xgem_c frames[$];
       foreach (sdus[i]) begin
         frames.push_back(preset_frame(sdus[i], last ? sdus[i].data.size() - heads[i] : heads[i], last));
       end
-      return preset_burst(lane, onu_index, frames, 0);
+      return preset_burst(lane, onu_index, frames, 0, empty_last);
     endfunction
 
     function frame_plan_c plan_owner(int number);
@@ -2685,7 +2694,8 @@ package bench_run_pkg;
         xgem_c header;
         burst_c b;
 
-        // Each ONU of the lane loses one window between the fragments of its SDUs
+        // Each ONU of the lane loses one window between the fragments of its SDUs. In the second
+        // round the bursts of first fragments end with an allocation of no words.
         for (int lost = 0; lost < 2; lost++) begin
           for (int k = 0; k < 2; k++) begin
             sdus[k].delete();
@@ -2699,11 +2709,11 @@ package bench_run_pkg;
               sdus[k].push_back(sdu);
               heads[k].push_back(rand_range(1, sdu.data.size() - 1));
             end
-            plan.bursts[lane].push_back(fragments_burst(lane, owner_onus[lane][k], sdus[k], heads[k], 1'b0));
+            plan.bursts[lane].push_back(fragments_burst(lane, owner_onus[lane][k], sdus[k], heads[k], 1'b0, lost == 1));
           end
           plan.bursts[lane].push_back(lost_window(lane, owner_onus[lane][lost]));
           for (int k = 0; k < 2; k++) begin
-            plan.bursts[lane].push_back(fragments_burst(lane, owner_onus[lane][k], sdus[k], heads[k], 1'b1));
+            plan.bursts[lane].push_back(fragments_burst(lane, owner_onus[lane][k], sdus[k], heads[k], 1'b1, 1'b0));
           end
         end
 
@@ -2731,10 +2741,10 @@ package bench_run_pkg;
           header.pli = rand_range(1, 64);
           header.hec_bad = 1'b1;
           frames.push_back(header);
-          b = preset_burst(lane, pool_onus[lane][k], frames, POOL_ROOM_WORDS);
+          b = preset_burst(lane, pool_onus[lane][k], frames, POOL_ROOM_WORDS, 1'b0);
           b.cw_force[0] = CW_FULL_T;
           plan.bursts[lane].push_back(b);
-          plan.bursts[lane].push_back(fragments_burst(lane, pool_onus[lane][k], sdus[0], heads[0], 1'b1));
+          plan.bursts[lane].push_back(fragments_burst(lane, pool_onus[lane][k], sdus[0], heads[0], 1'b1, 1'b0));
         end
 
         lay_out(plan, lane, first_word + OWNER_STAGGER * lane);
