@@ -70,10 +70,40 @@ Two runs of the sign-off bench changed their expectation with the rule: in ``lat
 the bank-2 row that the epoch lapped now continues and must leave whole, and in ``loss`` an
 SDU whose remaining fragments were lost stays open at egress. The latency simulation reads
 120 cycles at HI and 95 at LO, as before. On the RTL, ``coverage`` passes (3 of 3) and
-``mutants`` passes with 27 of 30 and 17 of 20. Four of the survivors are new and are in the
-new logic or beside it: bank 2's ``stray`` condition in the cone of ``stays_open``, bank 1's
-row write condition for ``side_owner`` and for ``side_lane``, and lane 0's ``rows_done``
-stuck at 0. The twelve runs do not yet reach them.
+``mutants`` first passed with 27 of 30 and 17 of 20, with four new survivors. The ``loss``
+run now also sends SDUs on every free Port-ID from two ONUs a lane, each of which loses a
+window between its fragments, so that every row's owner flops meet a mark that must reach
+them and one that must not, and it ends bursts of first fragments on all four banks with
+a failed XGEM header while their last beats wait in the hold pool (commits 451c008 to
+a0fadd8). With that bench ``mutants`` catches 28 of 30 and 19 of 20:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - verdict
+   * - ``context_bank.sv:288``, bank 2's ``stray`` inverted in the cone of ``stays_open``
+     - caught by ``loss``: ``Port-ID 398: expected SDU 646 (lane 0, 42 bytes, allowed error
+       , a header of its ONU failed while its first fragment waited in the hold pool) ...,
+       got a good SDU of 42 bytes``
+   * - ``context_bank.sv:165``, bank 1's row write condition for ``side_owner``, and for
+       ``side_lane``
+     - caught by ``loss``: ``Port-ID 233: expected SDU 1264 (lane 2, 16 bytes, allowed
+       error , its ONU lost a window between its fragments) ..., got a good SDU of 16
+       bytes``, and the same for Port-ID 485
+   * - ``header_parser.sv:403``, lane 0's ``rows_done`` stuck at 0
+     - not visible: the lane takes a burst's length from its grants (2 plus the words, an
+       even count), so the last allocation word and the trailer always share the final
+       entry and no slot is read after the rows run out. The twelve runs gave identical
+       logs and an identical digest of every output at every core clock edge with and
+       without it (the digest does change under the owner-flop mutant), and a probe saw
+       no cycle in which a parser reads ``rows_done`` at 1 in a deciding slot, over the
+       twelve runs and the eleven directed runs. An odd-length burst, which the interface
+       forbids, was not tried
+   * - ``codeword_packer.sv:94`` and ``context_crossbar.sv:74``
+     - not visible, as the record 'Stream queue timing, the top's surviving mutants and
+       the scan shift's models' gives
 
 Size and layout
 ---------------
@@ -126,4 +156,3 @@ Not done
 - a routed top with the mend, and ``make signoff``: the floorplan was laid out for banks of
   about 1,700 um2, and a layout with the banks' logic beside their SRAMs needs room that
   the frozen outline only has at its ends
-- tests for the four new mutant survivors in the twelve sign-off runs

@@ -93,7 +93,8 @@ Closed work:
   the ports, for the reasons in the run records 'Bench checks for the lane units'
   surviving mutants', 'Mutants of the decoder and the reassembly', 'Mends after
   release 1.0' and 'Stream queue timing, the top's surviving mutants and the scan
-  shift's models', except the one named under Open
+  shift's models' and 'Loss marks by owner in place of the loss epoch', except the one
+  named under Open
 - the reset sweep of every crossing between clocks, in a unit bench and in one run of
   the top-level testbench (no fault found)
 - constraints of both levels in `hi`, `lo` and `shift`
@@ -118,9 +119,6 @@ Open:
   commit f003b77, and 1.7873e+05 on the synthesized netlist of the mended RTL; the
   decoder and the reassembly follow from the function (run record 'First synthesis:
   cells by unit'), and the owner marks add about 47,000 cells
-- four surviving mutants of the mended RTL have no test in the twelve sign-off runs yet:
-  bank 2's `stray` condition in the cone of `stays_open`, bank 1's row write condition
-  for `side_owner` and for `side_lane`, and lane 0's `rows_done` stuck at 0
 - one surviving mutant has no test: the hold pool's sixth entry with its flag wait stuck
   at 1 (`hold_pool.sv` line 92) delays a beat that was placed without a flag wait until
   its codeword's flag; in every run that flag was already known, and the case that would
@@ -161,7 +159,7 @@ Open:
 | directed runs (dropped grants, a burst past its frame, a silent ONU, PLI 0, the switch lead, a reset of everything in traffic, a loss among another ONU's eight, losses of other ONUs between two fragments, an XGEM header storm with and without traffic on the other lanes) | all pass | all eleven pass on the mended RTL | `make bench-directed`, commit 52c3b61 |
 | reset sweep at every crossing | no word lost, duplicated or corrupted uncounted | the top run passes, and the bad partition is caught | `make bench-reset-sweep`, and the 13 unit sweeps in CI of commit f003b77 |
 | line and branch coverage | 90% | passes at both levels (3 of 3 items each); the top passes on the mended RTL | sign-off `coverage`; `make coverage-top`, commit 0ca912f |
-| mutants | 85% of 30 drawn, 70% of 20 in control | top 27 of 30 (90%) and 17 of 20; partition 28 of 30 and 15 of 20; the top on the mended RTL 27 of 30 and 17 of 20, with four new survivors (Open) | sign-off `mutants`; `make mutants-top`, commit 0ca912f |
+| mutants | 85% of 30 drawn, 70% of 20 in control | top 27 of 30 (90%) and 17 of 20; partition 28 of 30 and 15 of 20; the top on the mended RTL 28 of 30 and 19 of 20 | sign-off `mutants`; `make mutants-top` with the bench of commit a0fadd8 |
 | setup, hold in the flow (partition, extracted) | 0 ps | +113.9 ps at SS, +11.4 ps at FF, all scenes | `final.log` |
 | setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | +24.7 ps at SS, +15.2 ps at FF, all scenes | `final.log` |
 | setup, hold at sign-off (partition) | 0 ps | +114.6 ps, +8.7 ps, every mode and corner | sign-off `slack` |
