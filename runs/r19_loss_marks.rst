@@ -147,12 +147,25 @@ between them, since the placer keeps other cells out of a region. A placement wi
 the timing-driven mode kept the density at 0.68 instead of 0.82, but put the banks east
 again (bank 0 248 um from its SRAM); its global route started with 975 gcell edges over
 the adjusted capacity and 10% of the die over the detailed router's capacity, and setup
-read -57.0 ps at placement. The mended top is therefore not laid out,
+read -57.0 ps at placement. Two more trials moved the SRAMs of banks 0 and 1 into the
+west end and those of banks 2 and 3 into the east end, one pair above the other, so that
+each bank's logic had room beside its SRAM. Placed freely, banks 0 and 1 went beside their
+SRAMs, but the decoder took the east end and banks 2 and 3 sat 230 to 314 um from theirs:
+the global route ended with 230 gcell edges over the adjusted capacity and none short of
+tracks, and setup read -155.4 ps (TNS -115.6 ns) at the address of bank 3's SRAM. With each
+bank's registers and the logic connected to them (about 20,700 cells a bank) held at its
+end, the ends filled to 70% and setup read -1,257.2 ps at placement, on the crossbar's
+paths from the lanes' ready queues to bank 0's merge registers, which then cross the die;
+that trial was stopped at placement. Within the locked outline the banks must stay beside
+the crossbar, where the owner marks' area leaves no room. The mended top is therefore not
+laid out,
 and the layouts, sign-off figures and hand-off of the README stay those of commit f003b77.
 
 Not done
 --------
 
 - a routed top with the mend, and ``make signoff``: the floorplan was laid out for banks of
-  about 1,700 um2, and a layout with the banks' logic beside their SRAMs needs room that
-  the frozen outline only has at its ends
+  about 1,700 um2 beside the crossbar, and the ends of the frozen outline, the only room
+  left, are too far from the crossbar. A smaller form of the rows' owner flops (a clock
+  gate a row in place of 13 write selects would take about a third of their area) or a
+  larger outline are the next things to try; neither was tried
