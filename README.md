@@ -109,11 +109,12 @@ Closed work:
 Open:
 
 - the layout of the mended top: the owner marks take each bank from about 8,900 to about
-  21,500 cells at synthesis (1,680 to 3,700 um2 placed), and in two layouts the placer put
-  all four banks' logic in the east end, 200 to 250 um from the SRAMs of banks 0 and 1,
-  and the global route failed on their buses (run record 'Loss marks by owner in place of
-  the loss epoch'); a floorplan with room for the banks' logic beside their SRAMs is not
-  built, so `make signoff` has not run on this RTL and the hand-off is that of commit
+  21,500 cells at synthesis (1,680 to 3,700 um2 placed) and the top's placed cells to 65%
+  of its rows; in the frozen floorplan the placer put all four banks' logic in the east
+  end, 200 to 250 um from the SRAMs of banks 0 and 1, and the global route failed on their
+  buses, and trials with the bank SRAMs at the ends of the die failed setup on the
+  crossbar's paths across it (run record 'Loss marks by owner in place of the loss
+  epoch'); `make signoff` has not run on this RTL, and the hand-off is that of commit
   f003b77
 - the top's size (pending): 1.3175e+05 own cells against 60,000 at the sign-off of
   commit f003b77, and 1.7873e+05 on the synthesized netlist of the mended RTL; the
