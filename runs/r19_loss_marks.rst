@@ -171,5 +171,5 @@ Not done
   larger outline are the next things to try. A synthesis trial of the clock gates (a gate
   a row on the owner and lane flops, test input tied low, not kept) counted 156,569 cells
   and 47,163 um2 with the macros, 22,600 cells and 1,221 um2 fewer than commit 0ca912f,
-  which leaves the banks' logic at about 2,700 um2 each against about 1,350 before the
+  which leaves the banks' logic at about 2,700 um2 each against about 1,270 before the
   mend; it was not laid out
