@@ -183,7 +183,7 @@ Open:
 | rate switch on the routed partition, window at the 32-word lead | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6064 ns at FF, 32 of 32 first bursts exact at each corner | `make sim-rate-switch` |
 | rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6008 ns at SS, 1.6035 ns at FF; 32 of 32 first bursts exact at each corner, the loss counts unmoved | `make sim-rate-switch-top-ss`, `-ff` |
 | scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles), and the top's 40 (3,465 cycles, 5 s on one thread) | `make scan-shift` |
-| CI | about 20 minutes | passes: 22.9 minutes on 14 threads (`CI_CORES=14`) in a fresh clone of commit c577add with an empty HOME; 43.7 minutes on 6 threads for commit f003b77, beside the sign-off run | `.ci/run` |
+| CI | about 20 minutes | passes: 31.1 minutes on 8 threads (`CI_CORES=8`) in a fresh clone of commit a1f3485 with an empty HOME, and 50.0 minutes on 4 threads for commit c812352; 22.9 minutes on 14 threads for commit c577add | `.ci/run` |
 
 ## Release 1.0
 
