@@ -172,4 +172,7 @@ Not done
   a row on the owner and lane flops, test input tied low, not kept) counted 156,569 cells
   and 47,163 um2 with the macros, 22,600 cells and 1,221 um2 fewer than commit 0ca912f,
   which leaves the banks' logic at about 2,700 um2 each against about 1,270 before the
-  mend; it was not laid out
+  mend. Laid out in the frozen floorplan, it placed 30,865 um2 (61.8% of the rows) with
+  +37.6 ps of setup, but the tree builder left core_clk with 390 ps of skew and 695 ps of
+  insertion at SS behind the 1,024 gates, and the global route's first passes left 35,741
+  gcell edges over; it was stopped there
