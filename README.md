@@ -74,7 +74,7 @@ The loss check by owner marks replaces the loss epoch of that mend: a loss ends 
 the SDUs of its own ONU, or of its lane, however many losses of other ONUs lie between
 their fragments, and the parser never waits for the banks. The testbench's twelve runs,
 the eleven directed runs, the unit benches, coverage, mutants and the latency simulation
-pass on it (see the table's rows that name this commit's RTL).
+pass on it (the table's rows on the mended RTL).
 
 Figures below come from that run at commit f003b77 unless a row names another source.
 Figures of the top that pass through an SRAM rest on the kit's typical-only SRAM
