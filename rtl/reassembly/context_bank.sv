@@ -160,9 +160,15 @@ module context_bank
   assign merge_mark = mark.valid && !pooled_at(merge_beat.port_id[9:2], mark.lane, pooled_valid, pooled_lane, pooled_port) &&
                       (merge_lane == mark.lane) && (mark.all || (merge_beat.onu == mark.onu));
 
+  // The rows' write select comes from registers alone (a write is the sweep's or the write
+  // stage's), so that the flops can stand away from the crossbar
+  logic [7:0] side_row;
+
+  assign side_row = swept ? write_row : sweep_row;
+
   always_ff @(posedge clock) begin
     for (int row = 0; row < 256; row++) begin
-      if (sram_write && (sram_address == 8'(row))) begin
+      if (sram_write && (side_row == 8'(row))) begin
         side_lane[row] <= write_lane;
         side_owner[row] <= write_owner;
         side_hit[row] <= write_hit || write_mark;
