@@ -95,8 +95,9 @@ own-checks-ci: lane_rx-stitch upstream_deframer-synth
 	$(MAKE) --no-print-directory SCAN_STAGE=stitch lane_rx-scan-shift scan-shift-faults
 
 # Sign-off of both levels from their routed layouts, then the project's own checks and
-# simulations. Every part runs; the target fails at the end if one of them failed. The parts
-# run in four steps, each one make with SIGNOFF_SIDE jobs side by side: the layouts; the
+# simulations. Every part runs; the target fails at the end if one of them failed. Where the top's
+# layout fails, the partition is still signed off and the target then fails. The parts run in
+# steps, each one make with SIGNOFF_SIDE jobs side by side: the layouts of each level; the
 # partition's sign-off run beside the scan shift; the top's, beside the simulations of the
 # flow's own netlists; then the checks and the top's rate-switch runs, which read the sign-off
 # runs' extraction. The scan shift of both levels runs beside the partition's run. The top's run
@@ -125,8 +126,14 @@ signoff:
 	step() { name=$$1; shift; echo "make signoff: $$name: $$*"; \
 	    $(MAKE) --no-print-directory -k -j$(SIGNOFF_SIDE) "$$@" || failed="$$failed $$name"; \
 	    echo "make signoff: $$name ended after $$(( $$(date +%s) - start )) s"; }; \
-	step layouts lane_rx-gds lane_rx-abstract upstream_deframer-gds; \
+	step partition-layout lane_rx-gds lane_rx-abstract; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed in$$failed"; exit 1; fi; \
+	step top-layout upstream_deframer-gds; \
+	if [ -n "$$failed" ]; then \
+	    echo "make signoff: the top has no layout, so only the partition is signed off"; \
+	    step partition-sign-off signoff-lane lane_rx-scan-shift; \
+	    echo "make signoff: failed in$$failed (the make errors above name the parts)"; exit 1; \
+	fi; \
 	step partition-sign-off signoff-lane scan-shift; \
 	step top-sign-off signoff-top $(SIMS_FROM_FLOW); \
 	step checks checks $(SIMS_FROM_SIGNOFF); \
