@@ -114,7 +114,9 @@ foreach {lane feed} $scan_feeds {
     [$feed findITerm B1] connect $leaf
     set x [[$core_pin getBBox] xCenter]
     set y [expr {[[$partition getBBox] yMax] + round(2.16 * $dbu)}]
+    # Placement repair can take the select inverter out
     foreach inst [list $feed [$block findInst u_scan_feed$lane.u_select_inv]] {
+        if {$inst eq "NULL"} continue
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
     }

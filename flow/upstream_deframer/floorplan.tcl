@@ -35,16 +35,20 @@ lassign [size_of [[dict get $macros grants 0] getMaster]] - grants_height
 
 # Outline
 # The partitions stand on a strip of 2.16 um that carries their PHY pins to the south edge.
-# Above them 21.6 um of logic and routing meets their north pins, then the 84 um banks and a
-# 5.4 um margin for the north pins. The width follows from the 2.4:1 aspect. With a strip of
-# 10.8 um, the 500 north pins of each partition overflowed the global route between the
-# partitions and the SRAMs, where only that strip carries M2 to M4 across the SRAM groups.
+# Above them 48.6 um of logic and routing meets their north pins, then the 84 um banks and a
+# 5.4 um margin for the north pins. The width stays that of the outline frozen with a 21.6 um
+# strip (2.4 times its height). The banks' owner and hit flops took the cells to 64% of that
+# outline's rows, and no placement in it kept every bank's logic beside its SRAM and the
+# crossbar: the SRAM buses of the banks that the placer moved away overflowed the global
+# route round their SRAMs and along the strip, the only place where M2 and M4 cross the SRAM
+# groups. The wider strip adds 12,800 um2 of rows where those routes run. With a strip of
+# 10.8 um, the 500 north pins of each partition overflowed the global route there.
 set south_strip 2.16
-set lane_gap 21.6
+set lane_gap 48.6
 set north_margin 5.4
 set channel 4.32
 set die_height [snap [expr {$south_strip + $lane_height + $lane_gap + $bank_height + $north_margin}] $row_height]
-set die_width [snap [expr {2.4 * $die_height}] $site_width]
+set die_width 472.392
 set side 1.08
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

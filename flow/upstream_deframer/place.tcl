@@ -6,12 +6,11 @@ set_routing_layers -signal M2-M7
 # Every port gets its own buffer at the edge
 buffer_ports -inputs -outputs
 
-# The top's cells take about 45% of the room that the macros leave. A target of 0.85 kept
-# each unit together but overflowed the global route by 52,000 tracks round the decoder. A
-# target of 0.6 with the placer's routing estimate and a site of padding on each side of every
-# cell left no gcell edge short of tracks, and met timing at placement too.
-set density 0.60
-set_placement_padding -global -left 1 -right 1
+# The top's cells take about half of the room that the macros leave. A target of 0.85 kept
+# each unit together but overflowed the global route by 52,000 tracks round the decoder. The
+# target is 0.70 and cells get no padding: the site of padding on each side that served at
+# 45% (with a target of 0.60) takes about a fifth more room than the cells.
+set density 0.70
 global_placement -timing_driven -routability_driven -density $density
 
 # The register file is placed freely. Moved beside the ring pins after the first pass, its
