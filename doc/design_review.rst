@@ -174,3 +174,48 @@ Parsing and reassembly section describes.
      - high
      - The loss marks of R23. The parser has no epoch to enter and never waits for the banks. A loss takes a slot of its lane's ready queue, as a beat does, and one cycle of the mark path, which is shared by the four lanes.
      - directed bench runs ``test=hec_storm``, with and without traffic on lanes 1 to 3 (``make bench-directed``), and reassembly unit bench case ``storm``
+
+Top outline
+-----------
+
+The loss marks of R23 took the top's cells to 64% of the frozen outline's rows, and
+its global route failed there. Two floorplans were reviewed against the requirements
+and the plan by reviewers who had no part in them, working from the trial layouts of
+the run record 'Top outline for the banks' owner flops': the banks in the die's ends,
+and then the frozen floorplan with a wider strip over the partitions, which is the
+one kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R25
+     - The four bank SRAMs in the die's ends, each bank held beside its SRAM while the global placer runs. The regions also take the crossbar's selects, so each end receives the five beats that a bank chooses from (about 790 nets) in place of the one it takes (about 316), and 1,490 nets cross the 21.6 um strip above lane 3, which holds about 1,270 tracks. With the crossbar left free, the crossbar's, the egress arbiter's and the hold pool's paths run from the middle to both ends (traced up to 520 um), and setup misses by 379 ps after the first repair at global route.
+     - high
+     - None in that floorplan. The banks stay between the lane columns, and the strip over the partitions is widened instead.
+     - run record 'Top outline for the banks' owner flops', layouts F and H
+   * - R26
+     - The wider strip (48.6 um) makes the die 472.392 x 223.830 um, 105,735 um2 against the locked outline goal of 92,982 um2 (+13.7%).
+     - high
+     - None within the outline. The miss stands on the pending list with its figure.
+     - sign-off ``goals``
+   * - R27
+     - The aspect becomes 2.11 against the requirements' "about 2.4:1". Keeping 2.4 at this height needs 537 um of width and 120,240 um2.
+     - medium
+     - None. The miss stands on the pending list with its figure.
+     - ``make upstream_deframer-check-floorplan`` (top aspect 2.2 to 2.6)
+   * - R28
+     - No bank's logic stands whole beside its SRAM: the owner flops of banks 2 and 3 lie 170 to 210 um west of their SRAMs' pins, and bank 0's output queue about 90 um east of its SRAM. Bank 3's SRAM address and write-back paths are the top's closest setup paths (-71.9 ps at global route before repair).
+     - medium
+     - None in this change: the repairs close them (+20.6 ps at global route). Guiding each bank's owner flops into the strip over its SRAM is the next step, which the placement alone does not take.
+     - sign-off ``slack``
+   * - R29
+     - The global route's remaining overflow (335 tracks) lies in the strip over lane 2, on M4 and M2, where the buses of banks 2 and 3 cross; the partitions' north pins on M3 are not the limit.
+     - low
+     - None: the detailed route ends with no violation.
+     - sign-off ``drc``

@@ -789,8 +789,8 @@ inverts its data once per flop.
 Floorplan
 ---------
 
-The top is about 2.4:1, with the partitions in a row on the south edge and the
-SRAMs above them. Each lane's codeword buffer and grant table stand just above its
+The top is 2.11:1 (the requirements ask for about 2.4:1, which the frozen outline
+kept), with the partitions in a row on the south edge and the SRAMs above them. Each lane's codeword buffer and grant table stand just above its
 partition, near its FIFO and descriptor pins, and the context banks stand in pairs
 between the lane columns. Egress and DBA pins are on the north edge, the ring on
 the west, PHY pins under each partition.
@@ -820,34 +820,47 @@ Along each partition's north edge the descriptor pins come first from its west
 side (6 to 13 um), then the FIFO (23 to 29 um), the settings (42 to 48 um) and the
 syndromes (53 to 72 um).
 
-The top's own logic fills both ends of the die beyond the partition row. The
-height of the die is the partition, the 21.6 um strip over it, the 84 um banks and
-two narrow margins, and its width (472.4 um) follows from the aspect. The row with
-its three channels takes only 317 um of that width and leaves an end of about 76 x
-194 um on either side, so the two ends hold 29,200 um2 of the 50,200 um2 of rows
-at the top. The top's logic was planned at 20,000 cells and came to about 106,000
-at synthesis and 138,000 (19,400 um2) after placement with its repair buffers. At
-the placement density of 0.60 that needs about 32,000 um2, against 21,000 um2 of
-rows between and round the SRAMs. The middle between the columns of lanes 1 and 2
-has 6,500 um2 of rows, where the decoder alone needs about 10,900, so the placer
-moves the two largest groups into the ends.
+The height of the die is the partition, a 48.6 um strip over it, the 84 um banks
+and two narrow margins (223.8 um), and its width (472.4 um) is that of the outline
+frozen with a 21.6 um strip, which was 2.4 times its height. The row with its three
+channels takes 317 um of that width and leaves an end of about 76 x 221 um on
+either side. The top has 62,900 um2 of rows, and its placed cells (about 30,000
+um2 after the tree and the repairs at global route) fill about half of them.
+
+The strip was widened after the reassembly's loss marks gave every context row
+its owner and hit flops (3,328 flops and their compares in each bank, about 2,400
+um2 of placed cells a bank), which took the top's cells to 64% of the frozen
+outline's 50,200 um2 of rows. In that outline the placer moved the banks' logic
+into whichever end had room, 170 to 290 um from some of their SRAMs, and the global
+route then overflowed round those SRAMs and along the strip, which is the only
+place where M2 and M4 cross the SRAM groups, or the SRAM address paths missed
+setup by 159 ps. Holding each bank beside its SRAM was tried too, with the banks
+moved into the die's ends, and the crossbar's and egress paths from the middle to
+the ends then missed setup by 379 ps. The run record 'Top outline for the banks'
+owner flops' gives the layouts. The strip of 48.6 um is the first width tried, not
+a derived one. It adds 12,700 um2 of rows where those routes run, and the outline
+then misses the frozen outline's area (92,982 um2) by 13.7% (105,735 um2) and its
+aspect (2.4) with 2.11.
 
 In the placed top (figure below) the data make a loop. Each lane's words enter its
 partition from the PHY pins under it and leave its north edge at the FIFO pins,
 under the lane's codeword buffer, with the syndromes further east. The decoder
-fills the east end beside lane 3 and reads the four codeword buffers and the
-syndrome pins along the row. Its corrected stream, one 64-bit item a cycle, runs
-back west above the partitions through the top's two relay registers to the stream
-queue, the hold pool and the four parsers, which share that stream and fill the
-west end. The parsers' beats go over the crossbar to the banks, and the egress
-arbiter sits under the egress pins at the north centre. The grant manager stands
-under the DBA pins between the columns of lanes 1 and 2 and writes the four grant
-tables along the row. The ring enters on the west, its node sits at the north-west
-corner of lane 0, and the register file's settings lie above the partition pins
-that they drive, with its counters among them. The longest connections are the
-corrected stream from the east end to the west end, the decoder's reads of the
-codeword buffers of lanes 0 and 1 (about 320 and 240 um), and the parsers' reads
-of the grant tables of lanes 2 and 3 (about 220 and 300 um).
+fills the east end beside lane 3, with the codeword buffers' logic above lanes 2
+and 3, and reads the four codeword buffers and the syndrome pins along the row.
+Its corrected stream, one 64-bit item a cycle, runs through the top's two relay
+registers to the stream queue, the hold pool and the four parsers, which share that
+stream and fill the strip above lanes 1 and 2. The parsers' beats go over the
+crossbar to the banks, whose logic fills the west end and the room round the SRAMs
+of banks 0 to 2 (the figure below), and the egress arbiter sits under the egress pins at the north
+centre. The grant manager writes the four grant tables along the row from the strip
+above lanes 2 and 3. The ring enters on the west, and the register file's settings
+lie above the partition pins that they drive, with its counters among them. No bank's
+logic stands whole beside its SRAM: the owner flops of banks 0 and 1 lie about 90
+to 100 um west of their SRAMs' pins and those of banks 2 and 3 170 to 210 um west of
+theirs, and bank 0's output queue stands about 90 um east of its SRAM. So the
+longest connections are the buses of banks 2 and 3 and the paths to their SRAMs'
+addresses, which are the top's closest setup paths, then the decoder's reads of
+the codeword buffers of lanes 0 and 1 and the corrected stream.
 
 .. figure:: images/upstream_deframer_placed.png
    :width: 100%
@@ -970,7 +983,9 @@ ECO is a script on that routed database. Any RTL or test change comes as a patch
 ``eco/`` that make applies to a copy. The ECO has a sign-off configuration of its own
 with the same limits, a ``[frozen]`` table of what must not change, and its own
 targets. Any other change after release, such as mends to the RTL of both levels,
-goes through the whole flow again from the changed RTL inside the frozen outlines,
-and one ``make signoff`` in a clean checkout judges the new layouts as above. The
+goes through the whole flow again from the changed RTL, inside the frozen outlines
+where they hold it, and one ``make signoff`` in a clean checkout judges the new
+layouts as above. The loss marks by owner did not fit the top's frozen outline, which
+grew by its strip over the partitions (Floorplan). The
 released commit stays in the history, so make still rebuilds the released database
 from it.
