@@ -38,11 +38,12 @@ lassign [size_of [[dict get $macros grants 0] getMaster]] - grants_height
 # Above them 48.6 um of logic and routing meets their north pins, then the 84 um banks and a
 # 5.4 um margin for the north pins. The width stays that of the outline frozen with a 21.6 um
 # strip (2.4 times its height). The banks' owner and hit flops took the cells to 64% of that
-# outline's rows, and no placement in it kept every bank's logic beside its SRAM and the
-# crossbar: the SRAM buses of the banks that the placer moved away overflowed the global
-# route round their SRAMs and along the strip, the only place where M2 and M4 cross the SRAM
-# groups. The wider strip adds 12,800 um2 of rows where those routes run. With a strip of
-# 10.8 um, the 500 north pins of each partition overflowed the global route there.
+# outline's rows, and no placement tried in it kept every bank's logic beside its SRAM and the
+# crossbar: the SRAM buses of the banks that the placer moved away overflowed the global route
+# round their SRAMs and along the strip, the only place where M2 and M4 cross the SRAM groups,
+# or missed setup by 159 to 379 ps at those SRAMs and the crossbar. The wider strip, the first
+# width tried, adds 12,700 um2 of rows where those routes run. With a strip of 10.8 um, the
+# 500 north pins of each partition overflowed the global route there.
 set south_strip 2.16
 set lane_gap 48.6
 set north_margin 5.4
