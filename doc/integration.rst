@@ -3,7 +3,10 @@ Integration notes
 
 These notes are for the owner of the line-card chip, which carries two copies of
 ``upstream_deframer``, one for each NG-PON2 port. Each copy is a hard block of
-472.392 x 196.830 um with its own supply mesh on M8 and M9. It takes the four
+472.392 x 223.830 um with its own supply mesh on M8 and M9. That is 27 um taller
+than the outline frozen at 472.392 x 196.830 um, which the loss check by owner
+marks did not fit (the specification's Floorplan section), so each copy's slot on
+the chip must grow by 27 um in height. It takes the four
 upstream wavelengths of its port from the PHY on its south edge, grants from the DBA
 engine and the core clock from the PLL on its north edge, and delivers SDUs to the
 packet buffer, also on the north edge. The configuration controller reaches it over
@@ -206,23 +209,23 @@ the MAC and the packet buffer:
      - M5
      - the MAC (DBA engine), on the far side of the MAC's own logic
    * - north
-     - ``core_clk``, ``core_rst_n``, ``scan_clk`` at x = 241.4 to 241.7 um
-     - M7
+     - ``core_clk``, ``core_rst_n``, ``scan_clk`` at x = 235.4 to 235.6 um
+     - M5
      - the PLL and the test clock
    * - north
-     - ``egr_*`` at x = 255.2 to 269.8 um
+     - ``egr_*`` at x = 273.9 to 288.5 um
      - M5
      - the packet buffer, adjacent
    * - west
-     - ``ring_*``, ``ring_clk``, ``ring_rst_n`` at y = 95.1 to 98.4 um
+     - ``ring_*``, ``ring_clk``, ``ring_rst_n`` at y = 85.2 to 88.5 um
      - M4
      - the configuration controller (port 0), or the channel to port 0 (port 1)
    * - west
-     - ``scan_in[39:0]``, ``scan_en``, ``scan_mode`` at y = 108.3 to 112.2 um
+     - ``scan_in[39:0]``, ``scan_en``, ``scan_mode`` at y = 123.2 to 127.1 um
      - M4
      - the test controller, or port 0's ``scan_out``
    * - east
-     - ``scan_out[39:0]`` at y = 108.3 to 112.0 um
+     - ``scan_out[39:0]`` at y = 123.2 to 126.9 um
      - M4
      - port 1's ``scan_in``, or the chip's scan outputs
 
