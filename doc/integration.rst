@@ -12,13 +12,14 @@ engine and the core clock from the PLL on its north edge, and delivers SDUs to t
 packet buffer, also on the north edge. The configuration controller reaches it over
 the register ring on the west edge.
 
-The layouts below come from one ``make signoff`` in a clean checkout of commit
-f003b77, as the run record 'Stream queue timing, the top's surviving mutants and the
-scan shift's models' describes them. In that run the partition passed the sign-off
-command (SIGNOFF PASS) and the top passed every item but its size, which misses the
-locked limit and stands on the pending list (SIGNOFF OPEN), so the block is not signed
-off. Every one of the project's own checks and simulations passed. The hand-off views
-are taken from these layouts.
+The outline and pins above are those of the layouts of commit 3620c1c, from one
+``make signoff`` in a clean checkout (the run record 'Top outline for the banks' owner
+flops'), in which the partition passed the sign-off command and the top's run had not
+ended when these notes were written, so the block is not signed off. The hand-off
+views and the clock, power and timing figures below are still those of the layouts
+of commit f003b77, in the frozen outline (the run record 'Stream queue timing, the
+top's surviving mutants and the scan shift's models'), and ``make handoff`` has not
+run on the taller top.
 
 Hand-off views
 --------------

@@ -39,7 +39,9 @@ worst hold at FF is +11.4 ps (partition) and +15.2 ps (top), the top's global ro
 with 13 gcell edges over the adjusted capacity and one short of tracks, and the router
 left no DRC violation at either level. The two layouts of 'Loss marks by owner in place
 of the loss epoch' reached global route only, on the partition of commit f003b77, and
-neither was routed. The record of each run is the file named in the first column.
+neither was routed. The layouts of 'Top outline for the banks' owner flops' ran on the
+partition of their session; their overflow is the global route's first pass in
+tracks over the adjusted capacity, and only layout E was routed. The record of each run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -353,4 +355,68 @@ neither was routed. The record of each run is the file named in the first column
      -
      -
      - 222,375
+     -
+   * - ``r20_top_outline``
+     - upstream_deframer
+     - global route (GRT-0116, 24,353 tracks over): A, frozen outline, no padding
+     - d6fa13d
+     - +55.8 (placement)
+     -
+     -
+     -
+   * - ``r20_top_outline``
+     - upstream_deframer
+     - global route (432 tracks over): B, banks 2 and 3 in the west end
+     - d6fa13d
+     - -159.2
+     -
+     -
+     -
+   * - ``r20_top_outline``
+     - upstream_deframer
+     - global route (GRT-0116, 13,043 tracks over): C, owner flops held in the ends
+     - 7118cb0
+     - -102.3 (placement)
+     -
+     -
+     -
+   * - ``r20_top_outline``
+     - upstream_deframer
+     - global route (GRT-0116, 28,221 tracks over): D, one bank between each pair of columns
+     - 7118cb0
+     - +70.1 (placement)
+     -
+     -
+     -
+   * - ``r20_top_outline``
+     - upstream_deframer
+     - global route (GRT-0116, 7,516 tracks over): F, banks in the die's ends, held beside their SRAMs
+     - 7118cb0
+     - +50.4 (placement)
+     -
+     -
+     -
+   * - ``r20_top_outline``
+     - upstream_deframer
+     - global route (GRT-0116, 15,149 tracks over): G, as F with the lane columns at the north edge
+     - 7118cb0
+     - +67.9 (placement)
+     -
+     -
+     -
+   * - ``r20_top_outline``
+     - upstream_deframer
+     - global route (201 tracks over): H, as F with the crossbar free
+     - 7118cb0
+     - -379.2
+     -
+     -
+     -
+   * - ``r20_top_outline``
+     - upstream_deframer
+     - detailed route (no violation): E, a 48.6 um strip over the partitions
+     - 7118cb0
+     - +17.3
+     -
+     -
      -

@@ -13,48 +13,46 @@ all in `doc/`.
 ![Routed top level](doc/images/upstream_deframer_final.png)
 
 The top after detailed routing (supply nets hidden): the four partitions in a row
-on the south edge, the codeword buffers, grant tables and context banks above them,
-the decoder filling the east end, and the parsers with the stream queue that feeds them
-at the west end. `doc/images/upstream_deframer_placed.png` shows the placed top with
-each unit in its own colour, and `doc/images/lane_rx_final.png` the routed partition.
-The pictures are of the layouts of commit f003b77.
+on the south edge, the 48.6 um strip over them, and the codeword buffers, grant tables
+and context banks above it. The decoder fills the east end, the banks' logic the west
+end and the room round the SRAMs of banks 0 to 2, and the parsers the strip over lanes
+1 and 2. `doc/images/upstream_deframer_placed.png` shows the placed top with each unit
+in its own colour, and `doc/images/lane_rx_final.png` the routed partition. The
+pictures are of the layouts of commit 3620c1c.
 
 ## Status
 
-**Not signed off.** The RTL at this commit carries a mend of the reassembly's loss check
-(loss marks by owner, commit d3db501 and after, the run record 'Loss marks by owner in
-place of the loss epoch'), with its tests, and the mended top is not laid out: in the
-frozen floorplan its global route fails (GRT-0232) on the banks' larger logic. The
-layouts, pictures, sign-off figures and hand-off below are those of commit f003b77,
-before the mend. There the partition passed, and the top passed every check but its
-size. One `make signoff` from a clean checkout of commit f003b77, with an empty build
-folder, 4 layout threads and `--record`, ended:
+**Not signed off.** The RTL carries the loss check by owner marks (commit d3db501 and
+after): a loss ends exactly the SDUs of its own ONU, or of its lane, however many losses
+of other ONUs lie between their fragments, and the parser never waits for the banks.
+Its owner and hit flops did not fit the top's frozen outline, so the top's die is now
+472.392 x 223.830 um, with a 48.6 um strip over the partitions (the specification's
+Floorplan section, run record 'Top outline for the banks' owner flops'). One `make
+signoff` from a clean checkout of commit 3620c1c, with an empty build folder, 4 layout
+threads and `--record`, ended:
 
     SIGNOFF PASS lane_rx: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN upstream_deframer (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
-    make signoff: every part passed
 
-It took 8,268 s: the layouts 1,519 s, the partition's sign-off run beside the scan
-shift of both levels to 2,104 s, the top's sign-off run (8 jobs) beside the
-simulations of the flow's netlists to 7,690 s, and the checks with the top's
-rate-switch runs to 8,268 s. Every one of the project's own checks and simulations
-passed. The top's own cells (1.3175e+05 at sign-off) are over the locked limit of
-40,000 (60,000 by the sign-off command's rule), and `signoff/pending` lists the top's
-`size` check. The check lines of both levels are in `runs/excerpts/`, and the run
-record 'Stream queue timing, the top's surviving mutants and the scan shift's models'
-gives the run.
+The top's sign-off run had not ended when this commit landed. Of its items, lock,
+design, placement, structure, bench, grid, coverage, equiv, gatesim, lvs, rtl,
+crossings, power and macros had passed, and size was open on its pending row. Its
+routing, drc, ir, slack, clocks, electrical, corners, parasitics, constraint, mutants,
+levels and goals items, and the project's checks after it (flat timing, insertion,
+SLVT, utilization, channels, IR sum, clock slew and the top's rate-switch runs), had
+not reported, so the top is not judged by them here.
 
-Three items of the clean run of commit 7a82683 were closed. The top's setup, which
-had missed by 22.4 ps in the stream queue's entries, now passes with 19.6 ps to spare
-at sign-off: the queue keeps its count one-hot, so the parsers' `consume` only selects
-between two places decoded from registers (commit aef9d57, proved equal to the former
-queue at its outputs). The top's whole-design mutant draw now catches 27 of 30: the
-late LO burst run is one of the sign-off command's twelve and also drives lane 3
-through a failed FS header beside another ONU's start and through a lapped row, and
-the reset-all run moved to the directed runs, its reset taken by the core reset run.
-The top's scan shift simulation, which had not finished within an hour, now takes 5 s:
-the shift script's copies of the kit's scan-flop models drove three nets of every flop
-twice, and it now ties only the delayed copies of input ports (commit a4f5acb).
+The checkout was moved to commit cefcde2 after the partition's layout and before the
+top's sign-off run. That commit adds only documents and the pending rows of the die
+area and the aspect, so the layouts are those of commit 3620c1c, and the figures
+below come from this run unless a row names another source; rows that it had not
+reached still give the figures of commit f003b77 and say so. The layouts took 2,174 s,
+and the partition's sign-off run beside the scan shift of both levels ended at 3,156 s,
+when the top's run started, beside the four-state reset, latency and partition
+rate-switch simulations and the reset sweep, which all passed. The top misses
+three targets, each on `signoff/pending` with its figure: its own cells (1.7808e+05 at
+sign-off against 60,000 by the sign-off command's rule), its die area (105,735 um2
+against the locked 92,982) and the requirements' aspect (2.11:1 against about 2.4:1).
+The check lines of both levels are in `runs/excerpts/`.
 
 The design is release 1.0 (commit dbb9c38) with ten mends to its RTL, each but the
 reset crossings' with a test that fails before it (the run records 'Mends after
@@ -67,16 +65,9 @@ cycles, PLI 0 frames are not counted in `PORTID_DROPPED`, resets reach domains t
 keep running only at their own clock edges, `phyN_cdr_rst` changes only at lane clock
 edges, a marker is never dropped at a full lane FIFO, and a lost marker and a failed FS
 header's loss are never merged by timing. Both levels went through the whole flow
-again inside their frozen outlines. Release 1.0 itself was judged against a top cell
+again, the partition inside its frozen outline. Release 1.0 itself was judged against a top cell
 limit raised to 212,000, under which it passed at both levels.
 
-The loss check by owner marks replaces the loss epoch of that mend: a loss ends exactly
-the SDUs of its own ONU, or of its lane, however many losses of other ONUs lie between
-their fragments, and the parser never waits for the banks. The testbench's twelve runs,
-the eleven directed runs, the unit benches, coverage, mutants and the latency simulation
-pass on it (the table's rows on the mended RTL).
-
-Figures below come from that run at commit f003b77 unless a row names another source.
 Figures of the top that pass through an SRAM rest on the kit's typical-only SRAM
 views, and the top's sign-off sees the partitions through their abstracts, so they are
 estimates (marked *est.*).
@@ -103,23 +94,23 @@ Closed work:
 - the project's own checks and simulations, each seen to fail on a bad input, the
   rate switch on the routed top and the scan shift of all 40 chains among them, at the
   32-word lead in both directions
-- the hand-off views (`make handoff`, built on the layouts of commit f003b77 in 653 s)
-  and the integration notes
+- the integration notes
 
 Open:
 
-- the layout of the mended top: the owner marks take each bank from about 8,900 to about
-  21,500 cells at synthesis (1,680 to 3,700 um2 placed) and the top's placed cells to 65%
-  of its rows; in the frozen floorplan the placer put all four banks' logic in the east
-  end, 200 to 250 um from the SRAMs of banks 0 and 1, and the global route failed on their
-  buses, and trials with the bank SRAMs at the ends of the die failed setup on the
-  crossbar's paths across it (run record 'Loss marks by owner in place of the loss
-  epoch'); `make signoff` has not run on this RTL, and the hand-off is that of commit
-  f003b77
-- the top's size (pending): 1.3175e+05 own cells against 60,000 at the sign-off of
-  commit f003b77, and 1.7873e+05 on the synthesized netlist of the mended RTL; the
-  decoder and the reassembly follow from the function (run record 'First synthesis:
-  cells by unit'), and the owner marks add about 47,000 cells
+- the top's outline (pending): the owner marks take each bank from about 8,900 to about
+  21,500 cells at synthesis and the top's placed cells to 64% of the frozen outline's
+  rows, and no layout tried inside that outline routed with setup met (run record 'Top
+  outline for the banks' owner flops'); the strip over the partitions grew from 21.6 to
+  48.6 um, so the die (472.392 x 223.830 um, 105,735 um2) misses the locked outline goal
+  of 92,982 um2 by 13.7% and the requirements' aspect of about 2.4:1 with 2.11:1
+- the top's size (pending): 1.7808e+05 own cells against 60,000 at the sign-off of
+  commit 3620c1c; the decoder and the reassembly follow from the function (run record
+  'First synthesis: cells by unit'), and the owner marks add about 47,000 cells
+- the hand-off views are those of commit f003b77, in the frozen outline: `make handoff`
+  has not run on the layouts of commit 3620c1c
+- the top's sign-off items and the project's checks that had not reported when this
+  commit landed (Status)
 - one surviving mutant has no test: the hold pool's sixth entry with its flag wait stuck
   at 1 (`hold_pool.sv` line 92) delays a beat that was placed without a flag wait until
   its codeword's flag; in every run that flag was already known, and the case that would
@@ -156,34 +147,35 @@ Open:
 
 | target | specification | measured | source |
 |---|---|---|---|
-| testbench, twelve runs | all pass | all pass, sustained 39.813 Gb/s; the same on the mended RTL | sign-off `bench` of both levels; `signoff run --only lock,design,bench` in CI for the mended RTL |
+| testbench, twelve runs | all pass | all pass at both levels, sustained 39.813 Gb/s | sign-off `bench` of both levels |
 | directed runs (dropped grants, a burst past its frame, a silent ONU, PLI 0, the switch lead, a reset of everything in traffic, a loss among another ONU's eight, losses of other ONUs between two fragments, an XGEM header storm with and without traffic on the other lanes) | all pass | all eleven pass on the mended RTL | `make bench-directed`, commit 52c3b61 |
 | reset sweep at every crossing | no word lost, duplicated or corrupted uncounted | the top run passes, and the bad partition is caught | `make bench-reset-sweep`, and the 13 unit sweeps in CI of commit f003b77 |
-| line and branch coverage | 90% | passes at both levels (3 of 3 items each); the top passes on the mended RTL | sign-off `coverage`; `make coverage-top`, commit 0ca912f |
+| line and branch coverage | 90% | passes at both levels (3 of 3 items each) | sign-off `coverage` |
 | mutants | 85% of 30 drawn, 70% of 20 in control | top 27 of 30 (90%) and 17 of 20; partition 28 of 30 and 15 of 20; the top on the mended RTL 28 of 30 and 19 of 20 | sign-off `mutants`; `make mutants-top` with the bench of commit a0fadd8 |
 | setup, hold in the flow (partition, extracted) | 0 ps | +113.9 ps at SS, +11.4 ps at FF, all scenes | `final.log` |
-| setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | +24.7 ps at SS, +15.2 ps at FF, all scenes | `final.log` |
+| setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | +56.2 ps at SS, +14.8 ps at FF, all scenes | `final.log` |
 | setup, hold at sign-off (partition) | 0 ps | +114.6 ps, +8.7 ps, every mode and corner | sign-off `slack` |
-| setup, hold at sign-off (top), *est.* | 0 ps | +19.6 ps in `hi` and `lo` at SS, +64.1 ps in `shift`; hold +14.5 ps at FF; 54 of 54 items pass | sign-off `slack` |
-| flat timing across the hierarchy, *est.* | 0 ps | setup +23.0 ps at SS in `hi` and `lo`, hold +12.4 ps at FF, every mode | `make check-flat-timing` |
-| core_clk insertion and skew across the hierarchy (SS, derate), *est.* | 560 ps, 100 ps | 391.0 ps, 39.0 ps | `make check-insertion` |
-| lane clock insertion and skew with the mux | 400 ps, 80 ps | 296.1 to 329.6 ps, 5.9 ps | `make check-insertion` |
+| setup, hold at sign-off (top), *est.* | 0 ps | not reported when this commit landed (commit f003b77, frozen outline: +19.6 ps in `hi` and `lo` at SS, +64.1 ps in `shift`, hold +14.5 ps at FF) | sign-off `slack` |
+| flat timing across the hierarchy, *est.* | 0 ps | not run on this layout (commit f003b77: setup +23.0 ps at SS in `hi` and `lo`, hold +12.4 ps at FF, every mode) | `make check-flat-timing` |
+| core_clk insertion and skew across the hierarchy (SS, derate), *est.* | 560 ps, 100 ps | not run on this layout (commit f003b77: 391.0 ps, 39.0 ps) | `make check-insertion` |
+| lane clock insertion and skew with the mux | 400 ps, 80 ps | not run on this layout (commit f003b77: 296.1 to 329.6 ps, 5.9 ps) | `make check-insertion` |
 | mux output duty error (R13) | phases of 1.6 ns at least | +5.0 ps at SS, +0.6 ps at FF | `final.clocks.rpt` of the partition |
-| static drop, partition and top added (R12), *est.* | 2% per rail | VDD 1.069%, VSS 1.012%, both pass | `make check-ir-sum` |
-| power, sustained workload, hi, TT, *est.* | no limit | top 152.6 mW, partition 3.53 mW | sign-off `power` |
-| block size | about 116,000 placed cells and 12 SRAMs (24,000 a partition, 20,000 of the top's own) | **missed**: 283,472 logic cells placed (192,184 at the top, 22,822 in each partition) | `make check-slvt` |
+| static drop, partition and top added (R12), *est.* | 2% per rail | not run on this layout (commit f003b77: VDD 1.069%, VSS 1.012%) | `make check-ir-sum` |
+| power, sustained workload, hi, TT, *est.* | no limit | the top's `power` passed (13 of 13); its figure line had not been printed when this commit landed; partition 3.53 mW | sign-off `power` |
+| block size | about 116,000 placed cells and 12 SRAMs (24,000 a partition, 20,000 of the top's own) | **missed**: not counted on this layout (`make check-slvt` had not run when this commit landed); the top's own cells alone are 1.7808e+05 at sign-off, against 192,184 placed at commit f003b77 | `make check-slvt` |
 | partition cells | 48,000 at most | 20,271 at synthesis | sign-off `size` |
-| top's own cells | 40,000 at most (60,000 by the sign-off rule) | **missed**: 1.3175e+05 with 16 macros, buffers and ties aside (pending) | sign-off `size` |
-| die area | 6,369 um2 (partition), 92,982 um2 (top) | 6,368.4 um2, 92,981 um2 | sign-off `goals` |
-| partition utilization | 55% to 58% | 57.2% routed | `make check-utilization` |
-| channels between partitions | 10 um at most | 4.27 to 4.41 um, no rows | `make check-channels` |
-| SLVT share | 28% at most | 0.1% partition, 14.3% top, 9.8% block | `make check-slvt` |
-| latency, last FIFO entry to egress | 120 cycles at most | 120 at t = 16 with short SDUs on one bank, 119 spread over the banks, 116 short, 114 mixed; 95 at t = 8; 120 and 95 on the mended RTL | `make sim-latency`, on the mended RTL at commit 0d4e4bc |
+| top's own cells | 40,000 at most (60,000 by the sign-off rule) | **missed**: 1.7808e+05 with 16 macros, buffers and ties aside (pending) | sign-off `size` |
+| die area | 6,369 um2 (partition), 92,982 um2 (top) | 6,368.4 um2; **missed** at the top: 105,735 um2 (472.392 x 223.830 um, pending) | sign-off `goals`; the top's had not reported when this commit landed |
+| top aspect | about 2.4:1 | **missed**: 2.110:1 (pending); the check's other 31 items pass | `make upstream_deframer-check-floorplan` on the placed top |
+| partition utilization | 55% to 58% | 57.2% routed at commit f003b77; the partition's RTL and flow have not changed since, and its sign-off figures here are the same | `make check-utilization` |
+| channels between partitions | 10 um at most | 4.27 to 4.41 um, no rows | `make upstream_deframer-check-floorplan` on the placed top of commit 3620c1c |
+| SLVT share | 28% at most | not counted on this layout (commit f003b77: 0.1% partition, 14.3% top, 9.8% block) | `make check-slvt` |
+| latency, last FIFO entry to egress | 120 cycles at most | 120 at t = 16 with short SDUs on one bank, 116 short, 114 mixed; 95 at t = 8 | `make sim-latency` |
 | four-state reset | no unknown control output | passes on RTL and both final netlists | `make sim-reset` |
 | rate switch on the routed partition, window at the 32-word lead | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6064 ns at FF, 32 of 32 first bursts exact at each corner | `make sim-rate-switch` |
-| rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6008 ns at SS, 1.6035 ns at FF; 32 of 32 first bursts exact at each corner, the loss counts unmoved | `make sim-rate-switch-top-ss`, `-ff` |
-| scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles), and the top's 40 (3,465 cycles, 5 s on one thread) | `make scan-shift` |
-| CI | about 20 minutes | passes: 31.1 minutes on 8 threads (`CI_CORES=8`) in a fresh clone of commit a1f3485 with an empty HOME, and 50.0 minutes on 4 threads for commit c812352; 22.9 minutes on 14 threads for commit c577add | `.ci/run` |
+| rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | not run on this layout when this commit landed (commit f003b77: 8 switches a lane; 1.6008 ns at SS, 1.6035 ns at FF; 32 of 32 first bursts exact at each corner) | `make sim-rate-switch-top-ss`, `-ff` |
+| scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles), and the top's 40 (4,647 cycles, 14 s on one thread) | `make scan-shift` |
+| CI | about 20 minutes | passes: 31.1 minutes on 8 threads (`CI_CORES=8`) in a fresh clone of commit a1f3485 with an empty HOME, and 50.0 minutes on 4 threads for commit c812352; not run here for the commits after a1f3485 | `.ci/run` |
 
 ## Release 1.0
 
@@ -238,6 +230,11 @@ The frozen outlines are:
 |---|---|---|---|
 | `lane_rx` | 76.086 x 83.700 | 73.926 x 81.540 | 57.5% of the core in standard cells, routed |
 | `upstream_deframer` | 472.392 x 196.830 | 470.232 x 193.590 | 62% of the core with the partitions and SRAMs; the top's own cells take about 38% of what they leave |
+
+The top no longer holds its frozen outline. The loss check by owner marks took its cells
+to 64% of that outline's rows, and it is now 472.392 x 223.830 um (core 470.232 x
+220.590 um, 62,892 um2 of rows, about half of them in cells), as the specification's
+Floorplan section and the run record 'Top outline for the banks' owner flops' describe.
 
 The run record 'First full pass and RTL freeze' gives the figures behind them.
 Since the freeze two changes have reached the top's RTL. Each partition's `scan_clk`
