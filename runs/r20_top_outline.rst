@@ -135,9 +135,25 @@ at HI, 95 at LO) and partition rate-switch simulations and the reset sweep passe
 beside it. ``make upstream_deframer-check-floorplan`` on the placed top failed only
 its aspect item (2.110:1 against 2.2 to 2.6).
 
+Later the top's parasitics, slack (54 of 54, the worst setup and hold inside the
+limits in every mode and corner) and corners items passed, and its electrical item
+failed one of 19 items::
+
+    FAIL  electrical   18 of 19 items passed, 5374 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: dba_valid
+
+A repair in the placement stage removed the port buffer that ``buffer_ports`` had put
+on ``dba_valid`` (the placed DEF already joins the port to an AND2x4), and no later
+stage puts one back. That item was not on the pending list, so the top's run and the
+``make signoff`` fail on it; it now stands on the list with its cause, and the fix (a
+port buffer that no repair may remove, or one put back in the ECO stage) needs a new
+layout.
+
 Not done
 --------
 
+- A layout in which ``dba_valid`` keeps its port buffer, and a ``make signoff`` that
+  ends without a failure.
 - A floorplan inside the frozen outline: the three different attempts above (the
   SRAMs as frozen with and without regions, the SRAMs moved, the banks held in the die's
   ends) each missed, and their figures are those of the table.

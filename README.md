@@ -35,11 +35,15 @@ threads and `--record`, ended:
 
 The top's sign-off run had not ended when this commit landed. Of its items, lock,
 design, placement, structure, bench, grid, coverage, equiv, gatesim, lvs, rtl,
-crossings, power and macros had passed, and size was open on its pending row. Its
-routing, drc, ir, slack, clocks, electrical, corners, parasitics, constraint, mutants,
-levels and goals items, and the project's checks after it (flat timing, insertion,
-SLVT, utilization, channels, IR sum, clock slew and the top's rate-switch runs), had
-not reported, so the top is not judged by them here.
+crossings, power, macros, parasitics, slack (54 of 54) and corners had passed, size
+was open on its pending row, and electrical failed one item: a repair in the
+placement stage removed the port buffer of `dba_valid`, which then meets an AND2x4
+with no buffer between. That item was not on the pending list, so the top's run and
+`make signoff` fail on it; it now stands on the list with its cause, and its fix needs
+a new layout. The top's routing, drc, ir, clocks, constraint, mutants, levels and
+goals items, and the project's checks after it (flat timing, insertion, SLVT,
+utilization, IR sum, clock slew and the top's rate-switch runs), had not reported, so
+the top is not judged by them here.
 
 The checkout was moved to commit cefcde2 after the partition's layout and before the
 top's sign-off run. That commit adds only documents and the pending rows of the die
@@ -49,7 +53,8 @@ reached still give the figures of commit f003b77 and say so. The layouts took 2,
 and the partition's sign-off run beside the scan shift of both levels ended at 3,156 s,
 when the top's run started, beside the four-state reset, latency and partition
 rate-switch simulations and the reset sweep, which all passed. The top misses
-three targets, each on `signoff/pending` with its figure: its own cells (1.7808e+05 at
+three targets and one item, each on `signoff/pending` with its figure (the port
+buffer of `dba_valid` above, and): its own cells (1.7808e+05 at
 sign-off against 60,000 by the sign-off command's rule), its die area (105,735 um2
 against the locked 92,982) and the requirements' aspect (2.11:1 against about 2.4:1).
 The check lines of both levels are in `runs/excerpts/`.
@@ -109,6 +114,8 @@ Open:
   'First synthesis: cells by unit'), and the owner marks add about 47,000 cells
 - the hand-off views are those of commit f003b77, in the frozen outline: `make handoff`
   has not run on the layouts of commit 3620c1c
+- the port buffer of `dba_valid` (pending), which a repair in the placement stage
+  removed, and a `make signoff` that ends without a failure
 - the top's sign-off items and the project's checks that had not reported when this
   commit landed (Status)
 - one surviving mutant has no test: the hold pool's sixth entry with its flag wait stuck
@@ -155,7 +162,7 @@ Open:
 | setup, hold in the flow (partition, extracted) | 0 ps | +113.9 ps at SS, +11.4 ps at FF, all scenes | `final.log` |
 | setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | +56.2 ps at SS, +14.8 ps at FF, all scenes | `final.log` |
 | setup, hold at sign-off (partition) | 0 ps | +114.6 ps, +8.7 ps, every mode and corner | sign-off `slack` |
-| setup, hold at sign-off (top), *est.* | 0 ps | not reported when this commit landed (commit f003b77, frozen outline: +19.6 ps in `hi` and `lo` at SS, +64.1 ps in `shift`, hold +14.5 ps at FF) | sign-off `slack` |
+| setup, hold at sign-off (top), *est.* | 0 ps | passes, 54 of 54 items, in every mode and corner | sign-off `slack` |
 | flat timing across the hierarchy, *est.* | 0 ps | not run on this layout (commit f003b77: setup +23.0 ps at SS in `hi` and `lo`, hold +12.4 ps at FF, every mode) | `make check-flat-timing` |
 | core_clk insertion and skew across the hierarchy (SS, derate), *est.* | 560 ps, 100 ps | not run on this layout (commit f003b77: 391.0 ps, 39.0 ps) | `make check-insertion` |
 | lane clock insertion and skew with the mux | 400 ps, 80 ps | not run on this layout (commit f003b77: 296.1 to 329.6 ps, 5.9 ps) | `make check-insertion` |
