@@ -439,7 +439,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port_net [$port getNet]
     set head_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
     place_near $head_buffer {*}[inside_core $head_point($chain)]
+    # A port net that placement keeps for its port buffer is opened for the link alone
+    set port_net_kept [$port_net isDoNotTouch]
+    $port_net setDoNotTouch 0
     [$head_buffer findITerm A] connect $port_net
+    $port_net setDoNotTouch $port_net_kept
     set net [odb::dbNet_create $block "scan_head_$chain"]
     [$head_buffer findITerm Y] connect $net
     set previous $head_buffer
@@ -490,8 +494,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set out_input [lindex $out_input 0]
     set tie_net [$out_input getNet]
+    # Placement keeps the port buffer by dont_touch: it is opened for the new input alone
+    set out_buffer_kept [$out_buffer isDoNotTouch]
+    $out_buffer setDoNotTouch 0
     $out_input disconnect
     $out_input connect $net
+    $out_buffer setDoNotTouch $out_buffer_kept
     place_near $out_buffer {*}[inside_core $tail_point($chain)]
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
         set tie [[lindex [$tie_net getITerms] 0] getInst]

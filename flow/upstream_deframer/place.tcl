@@ -3,7 +3,7 @@
 source flow/load.tcl
 set_routing_layers -signal M2-M7
 
-# Every port gets its own buffer at the edge. The buffers and their port nets are kept by
+# Every port gets its own buffer at the edge. The buffers and their port signal nets are kept by
 # dont_touch, which the database holds for every later stage, so that no repair removes a buffer
 # or moves logic onto a port net: setup repair takes out buffers on late paths, port buffers too.
 set block [ord::get_db_block]
@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
             $net setDoNotTouch 1
         }
     }
