@@ -153,7 +153,8 @@ $(HANDOFF_WORK)/sdc/$(1)_$(2).sdc: $(call handoff_file,$(1),odb) $(call handoff_
 	@env -u TIMING_VIEW $(call handoff_env,$(1)) LIB_FILES='$(call kit_libs,$(call corner_kit,$(HANDOFF_SDC_CORNER)))' \
 	    ADDITIONAL_LIBS='$(call $(1)_handoff_libs,$(call corner_view,$(HANDOFF_SDC_CORNER)))' \
 	    VIEW_SPEF=$(call handoff_file,$(1),spef) VIEW_SDC=constraints/$(1)/$(2).sdc VIEW_CONSTRAINTS=$$@.new \
-	    $(LAYOUT) flow/handoff/constraints.tcl > $$(basename $$@).log 2>&1
+	    VIEW_REFERENCE=$$(basename $$@).reference.new $(LAYOUT) flow/handoff/constraints.tcl > $$(basename $$@).log 2>&1
+	@mv $$(basename $$@).reference.new $$(basename $$@).reference
 	@mv $$@.new $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
@@ -210,17 +211,18 @@ lane_view_match = sed '/^library (/d' $(HANDOFF_SOURCE)/lane_rx/lane_rx_$(call c
         >> $(HANDOFF_WORK)/check/$(2).txt
 
 # The constraints in the timer with the hand-off's netlist, SPEF and views at SS: (1) level,
-# (2) constraint files, one for each mode, (3) name of the check. Worst setup and hold must be
-# within HANDOFF_SDC_TOLERANCE ps of the flow's final report, whose scenes are named by corner
-# in the main mode (hi) and MODE_CORNER in the others.
+# (2) constraint files, one for each mode, (3) name of the check. Worst setup and hold of each
+# mode must be within HANDOFF_SDC_TOLERANCE ps of those of the flow's own constraints of that
+# mode, timed at SS alone on the routed database in the session that wrote the hand-off's file.
+# The flow's final report is no reference: it times both corners in one session, where the port
+# budgets may count from other registers than at one corner, as the chip's timer and sign-off do.
 HANDOFF_SDC_TOLERANCE := 5
-HANDOFF_FLOW_SCENES := hi slow shift shift_slow
 upstream_deframer_sdc_check_libs = $(MACRO_LIBS) $(HANDOFF_OUT)/lib/lane_rx_hi_lo_$(call corner_name,$(HANDOFF_SDC_CORNER)).lib
 lane_rx_sdc_check_libs =
 sdc_check = env CHECK_CELL=$(1) CHECK_SDCS='$(2)' CHECK_SUMMARY=$(HANDOFF_WORK)/check/$(3).txt \
     CHECK_LIBS='$(call kit_libs,$(call corner_kit,$(HANDOFF_SDC_CORNER))) $($(1)_sdc_check_libs)' \
     CHECK_NETLIST=$(HANDOFF_OUT)/verilog/$(1).v CHECK_SPEF=$(HANDOFF_OUT)/spef/$(1)_$(call corner_name,$(HANDOFF_SDC_CORNER)).spef \
-    CHECK_FLOW_REPORT=$(HANDOFF_SOURCE)/$(1)/final.timing.rpt CHECK_FLOW_SCENES='$(HANDOFF_FLOW_SCENES)' \
+    CHECK_REFERENCE_DIR=$(HANDOFF_WORK)/sdc \
     CHECK_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) $(HANDOFF_TIMER) -threads $(THREADS) flow/handoff/check_sdc.tcl
 
 handoff-check: $(handoff_files)

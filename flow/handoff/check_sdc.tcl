@@ -1,6 +1,6 @@
 # Reads the hand-off constraints of one level in the timer with the level's netlist, SPEF and
-# views, each mode in a scene of its own, and holds the worst setup and hold slack of the modes
-# that the flow reports to the flow's own figures for the same layout.
+# views, each mode in a scene of its own, and holds the worst setup and hold slack of each mode
+# to those of the flow's own constraints of that mode on the same layout at the same corner.
 
 # Everything runs inside a proc, because read_sdc runs a file at global level, where the
 # variables of a constraint source would overwrite the check's own.
@@ -62,23 +62,25 @@ proc check_constraints {} {
         return [list $lines $faults]
     }
 
-    # Flow's figures
-    # The last table of the flow's report: the main mode (hi) under the corner's name, each
-    # other mode under MODE_CORNER
+    # Flow's figures: the worst setup and hold of the flow's own constraints of each mode, timed
+    # on the routed database at this corner alone in the session that wrote the hand-off's file
     set flow {}
-    set handle [open $::env(CHECK_FLOW_REPORT)]
-    set table 0
-    foreach line [split [read $handle] \n] {
-        if {[string match "Setup and hold in each scene, extracted" $line]} {
-            set flow {}
-            set table 1
-        } elseif {$table && [regexp {^(\S+)\s+(setup|hold)\s+worst\s+(\S+) ps} $line -> scene check slack]} {
-            dict set flow $scene $check $slack
-        } else {
-            set table 0
+    foreach mode $modes {
+        set file [file join $::env(CHECK_REFERENCE_DIR) $::env(CHECK_CELL)_$mode.reference]
+        if {![file readable $file]} {
+            lappend faults "$mode: no reference figures in $file"
+            continue
         }
+        set handle [open $file]
+        foreach line [split [string trim [read $handle]] \n] {
+            if {![regexp {^(setup|hold) (-?[0-9.]+)$} $line -> check slack]} {
+                lappend faults "$mode: unparsed line in $file: $line"
+                continue
+            }
+            dict set flow $mode $check $slack
+        }
+        close $handle
     }
-    close $handle
 
     # Worst slack of each mode at this corner
     foreach mode $modes {
@@ -93,19 +95,14 @@ proc check_constraints {} {
                 continue
             }
             set slack [tcl::mathfunc::min {*}$worst]
-            if {![dict exists $::env(CHECK_FLOW_SCENES) $mode]} {
-                lappend figures [format "%s %+.1f ps (not in the flow's report)" $check $slack]
-                continue
-            }
-            set scene [dict get $::env(CHECK_FLOW_SCENES) $mode]
-            if {![dict exists $flow $scene $check]} {
-                lappend faults "$mode: no $check figure of scene $scene in $::env(CHECK_FLOW_REPORT)"
+            if {![dict exists $flow $mode $check]} {
+                lappend faults "$mode: no $check figure of the flow's constraints"
             } else {
-                set reported [dict get $flow $scene $check]
+                set reported [dict get $flow $mode $check]
                 lappend figures [format "%s %+.1f ps (flow %+.1f)" $check $slack $reported]
                 if {abs($slack - $reported) > $::env(CHECK_TOLERANCE)} {
-                    lappend faults [format "%s: worst %s %+.1f ps, %.1f ps from the flow's %+.1f ps in scene %s" \
-                        $mode $check $slack [expr {abs($slack - $reported)}] $reported $scene]
+                    lappend faults [format "%s: worst %s %+.1f ps, %.1f ps from the flow's %+.1f ps" \
+                        $mode $check $slack [expr {abs($slack - $reported)}] $reported]
                 }
             }
         }
