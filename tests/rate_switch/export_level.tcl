@@ -71,6 +71,7 @@ if {[llength $loaded]} {
 # wires from each input port (below, in the partition's session).
 set drop $::env(SWITCH_DROP_CELLS)
 set partitions [expr {[info exists ::env(SWITCH_PARTITIONS)] ? $::env(SWITCH_PARTITIONS) : {}}]
+source tests/rate_switch/scan_checks.tcl
 set raw $::env(SWITCH_SDF).raw
 write_sdf -divider . -compute_unused_arcs $raw
 set in [open $raw r]
@@ -82,6 +83,7 @@ set opening ""
 set skipping 0
 set dropped 0
 set set_aside 0
+set unguarded 0
 while {[gets $in line] >= 0} {
     if {$skipping} {
         if {$line eq " )"} {
@@ -98,6 +100,8 @@ while {[gets $in line] >= 0} {
             puts $out $line
         }
         set opening ""
+    } elseif {[unguarded_scan_check $line]} {
+        incr unguarded
     } elseif {[llength $partitions] && [regexp {^\s*\(INTERCONNECT \S+ ([^.\s]+)\.(\S+) (.*)\)$} $line -> instance port values]
               && $instance in $partitions} {
         puts $wires "$instance $port $values"
@@ -112,7 +116,7 @@ file delete $raw
 if {[llength $partitions]} {
     close $wires
 }
-set note "$design: SDF written"
+set note "$design: SDF written, $unguarded unguarded SI checks of scan flops left out"
 if {[llength $drop]} {
     append note ", $dropped cells of [join $drop {, }] left out, $set_aside wires into them set aside"
 }

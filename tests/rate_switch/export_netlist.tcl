@@ -34,5 +34,21 @@ if {[info exists ::env(SWITCH_SDF)] && $::env(SWITCH_SDF) ne ""} {
     } else {
         estimate_parasitics -placement
     }
-    write_sdf -divider . $::env(SWITCH_SDF)
+    source tests/rate_switch/scan_checks.tcl
+    set raw $::env(SWITCH_SDF).raw
+    write_sdf -divider . $raw
+    set in [open $raw r]
+    set out [open $::env(SWITCH_SDF) w]
+    set unguarded 0
+    while {[gets $in line] >= 0} {
+        if {[unguarded_scan_check $line]} {
+            incr unguarded
+        } else {
+            puts $out $line
+        }
+    }
+    close $in
+    close $out
+    file delete $raw
+    puts "rate switch SDF: $unguarded unguarded SI checks of scan flops left out"
 }
