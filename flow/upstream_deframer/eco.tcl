@@ -38,6 +38,13 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# Slew and capacitance on the extracted wires, ahead of the timing repair: the global route's
+# estimate, which the earlier repairs read, ran short on the long nets from the west edge's
+# scan inputs, and three of their buffers' inputs read up to 382 ps at SS against the limit
+# of 320 ps once extracted. Port buffers keep their do-not-touch mark, so the repair buffers
+# the nets behind them.
+repair_design -slew_margin 10
+
 repair_timing -setup -setup_margin 5
 source /opt/signoff/sdc.tcl
 source flow/upstream_deframer/hold_margins.tcl
