@@ -56,7 +56,9 @@ bench-reset-sweep-bad:
 	bash tests/unit/crossings/top_run.sh bad
 
 # Directed runs of the top bench beyond the twelve: dropped grants, a burst past its frame, a
-# silent ONU, PLI 0 with a high Port-ID and switches at the shortest lead
+# silent ONU, PLI 0 with a high Port-ID, switches at the shortest lead, a reset of everything in
+# traffic, a loss among another ONU's eight, losses of other ONUs between two fragments of an
+# SDU, and an XGEM header storm on lane 0 with and without traffic on the other lanes
 bench-directed:
 	THREADS=$(THREADS) bash tests/directed/run.sh
 

@@ -183,7 +183,9 @@ its global route failed there. Two floorplans were reviewed against the requirem
 and the plan by reviewers who had no part in them, working from the trial layouts of
 the run record 'Top outline for the banks' owner flops': the banks in the die's ends,
 and then the frozen floorplan with a wider strip over the partitions, which is the
-one kept.
+one kept. The figures of R28 and R29 are of that floorplan's layout at commit 3620c1c;
+the layout of commit cd87e03, with the port buffers kept, places the banks' logic east
+of their SRAMs instead (the specification's Floorplan section).
 
 .. list-table::
    :header-rows: 1

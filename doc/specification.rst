@@ -842,25 +842,23 @@ a derived one. It adds 12,700 um2 of rows where those routes run, and the outlin
 then misses the frozen outline's area (92,982 um2) by 13.7% (105,735 um2) and its
 aspect (2.4) with 2.11.
 
-In the placed top (figure below) the data make a loop. Each lane's words enter its
-partition from the PHY pins under it and leave its north edge at the FIFO pins,
-under the lane's codeword buffer, with the syndromes further east. The decoder
-fills the east end beside lane 3, with the codeword buffers' logic above lanes 2
-and 3, and reads the four codeword buffers and the syndrome pins along the row.
-Its corrected stream, one 64-bit item a cycle, runs through the top's two relay
-registers to the stream queue, the hold pool and the four parsers, which share that
-stream and fill the strip above lanes 1 and 2. The parsers' beats go over the
-crossbar to the banks, whose logic fills the west end and the room round the SRAMs
-of banks 0 to 2 (the figure below), and the egress arbiter sits under the egress pins at the north
-centre. The grant manager writes the four grant tables along the row from the strip
-above lanes 2 and 3. The ring enters on the west, and the register file's settings
-lie above the partition pins that they drive, with its counters among them. No bank's
-logic stands whole beside its SRAM: the owner flops of banks 0 and 1 lie about 90
-to 100 um west of their SRAMs' pins and those of banks 2 and 3 170 to 210 um west of
-theirs, and bank 0's output queue stands about 90 um east of its SRAM. So the
-longest connections are the buses of banks 2 and 3 and the paths to their SRAMs'
-addresses, which are the top's closest setup paths, then the decoder's reads of
-the codeword buffers of lanes 0 and 1 and the corrected stream.
+In the placed top of commit cd87e03 (figure below) the data make a loop. Each lane's
+words enter its partition from the PHY pins under it and leave its north edge at the
+FIFO pins, under the lane's codeword buffer, with the syndromes further east. The
+codeword buffers' logic lies in the west half, over lanes 0 and 1, up to 233 um from
+the SRAM of lane 3. The decoder fills the middle over lanes 1 to 3, under the SRAMs,
+and reads the four codeword buffers and the syndrome pins along the row. Its
+corrected stream, one 64-bit item a cycle, runs through the top's two relay registers
+to the stream queue, the hold pool and the four parsers, which share that stream and
+fill the west end. The parsers' beats go over the crossbar to the banks, whose logic
+fills the east end and the north strip round the SRAMs: the centre of the logic of
+banks 0 and 1 lies about 195 um east of its SRAM's pins, and that of banks 2 and 3
+about 105 um east of theirs. The egress arbiter sits under the egress pins at the north
+centre. The grant manager writes the four grant tables from the west end, up to
+244 um from the table of lane 3. The ring enters on the west, and the register file's
+settings lie along the strip over lanes 0 and 1. The distances are those of
+``units.rpt`` (``make upstream_deframer-placed-picture``), from each unit's centre of
+cells.
 
 .. figure:: images/upstream_deframer_placed.png
    :width: 100%
