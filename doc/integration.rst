@@ -12,14 +12,14 @@ engine and the core clock from the PLL on its north edge, and delivers SDUs to t
 packet buffer, also on the north edge. The configuration controller reaches it over
 the register ring on the west edge.
 
-The outline and pins above are those of the layouts of commit 3620c1c, from one
-``make signoff`` in a clean checkout (the run record 'Top outline for the banks' owner
-flops'), in which the partition passed the sign-off command and the top's run had not
-ended when these notes were written, so the block is not signed off. The hand-off
-views and the clock, power and timing figures below are still those of the layouts
-of commit f003b77, in the frozen outline (the run record 'Stream queue timing, the
-top's surviving mutants and the scan shift's models'), and ``make handoff`` has not
-run on the taller top.
+The outline, pins and hand-off views are those of the layouts of commit cd87e03, from
+the second of the two ``make signoff`` runs of the run record 'Port buffers kept
+through every repair'. The block is not signed off: the top's own cells, its die area
+and its aspect miss their targets, and the project's flat timing misses hold by 2.0 ps
+in ``shift`` at FF inside one partition (see the README's Status). The clock
+insertion and skew figures below are of these layouts; the figures of the mean clock
+arrival, ``scan_clk``, power and static drop that name commit f003b77 are of that
+commit's layouts in the frozen outline and have not been read again.
 
 Hand-off views
 --------------
@@ -110,9 +110,13 @@ SPEF and views at SS (for the top, the partition's ``hi_lo`` view, with which th
 was built), each mode in a scene of its own. A file fails if it sources another file
 or calls the sign-off command's procedures, if any message comes while it is read (an
 unknown command, or an object that matches nothing), or if the worst setup or hold
-slack at SS of ``hi`` or ``shift`` is more than 5 ps from the flow's final report of
-the same layout. The flow does not time ``lo``, so its figures are only shown. On the
-current layouts the check gave:
+slack at SS of any mode is more than 5 ps from that of the flow's own constraints of
+the mode, timed at SS alone on the routed database in the session that writes the
+file. The flow's final report is no reference, because it times both corners in one
+session, where the port budgets may count from other registers than at SS alone (on
+the layouts of commit a6e4997 the top's ``shift`` hold read +38.1 ps there, against
++33.8 ps at SS alone and +32.5 ps in the written file). On the current layouts the
+check gave:
 
 .. list-table::
    :header-rows: 1
@@ -121,45 +125,45 @@ current layouts the check gave:
    * - level
      - mode
      - setup at SS (ps)
-     - flow's report
+     - flow's constraints
      - hold at SS (ps)
-     - flow's report
+     - flow's constraints
    * - ``upstream_deframer``
      - ``hi``
-     - +25.0
-     - +24.7
-     - +39.9
-     - +39.9
+     - +34.3
+     - +34.4
+     - +38.1
+     - +38.0
    * - ``upstream_deframer``
      - ``lo``
-     - +25.0
-     -
-     - +39.9
-     -
+     - +34.3
+     - +34.4
+     - +38.1
+     - +38.0
    * - ``upstream_deframer``
      - ``shift``
-     - +55.2
-     - +55.1
-     - +39.9
-     - +38.8
+     - +128.0
+     - +128.0
+     - +32.7
+     - +34.0
    * - ``lane_rx``
      - ``hi``
-     - +112.8
-     - +113.9
-     - +41.7
-     - +40.1
+     - +182.1
+     - +181.7
+     - +29.6
+     - +29.0
    * - ``lane_rx``
      - ``lo``
-     - +112.8
-     -
-     - +41.7
-     -
+     - +182.1
+     - +181.7
+     - +29.6
+     - +29.0
    * - ``lane_rx``
      - ``shift``
-     - +750.5
-     - +750.5
-     - +47.6
-     - +47.8
+     - +751.0
+     - +751.0
+     - +37.3
+     - +37.3
 
 ``make handoff-check-bad`` runs the checks on eight bad inputs, each of which must
 fail: the router's own abstract of the top (M8 and M9 obstructed), the top's views
@@ -169,17 +173,15 @@ three sets of the partition's ``hi`` constraints. These are the project's own fi
 which call the sign-off command's procedure, the written file with one reference
 register renamed, as if it came from another layout, and the written file without its
 reference registers, so that every budget counts from the clock edge at the port (the
-partition's worst hold at SS then falls from +40.1 to -142.9 ps).
+partition's worst hold at SS then falls from +29.0 to -151.4 ps).
 
 On the current layouts (the MANIFEST gives the checksum of each routed DEF),
-``make handoff`` built and checked every view in 653 s (10 minutes 53 s) in the clean
-checkout of commit f003b77 (``THREADS=3``), beside the top's sign-off run, and wrote 35
-files. Its MANIFEST names that commit. The 18 timing view sessions took about 6 minutes
-(about 27 s each at the top and 12 s in the partition), the six constraint sessions
-28 s, and the constraint check 3.8 minutes at the top, where one timing update covers
-all three modes, and 30 s in the partition. ``make handoff-check-bad``, which repeats
-every check first, then saw all eight bad inputs fail in 364 s (``THREADS=2``, beside a
-CI run). The GDS files are the flow's own,
+``make handoff`` in a checkout of commit cd87e03, reading the second sign-off run's
+build folder (``HANDOFF_SOURCE``) beside that run, built and checked every view and
+wrote 35 files; its MANIFEST names commit cd87e03. ``make handoff-check-bad`` saw all
+eight bad inputs fail on the layouts of commit a6e4997, whose partition is the same
+and whose top differs by the ECO stage of commit cd87e03 (its slew repair resized
+four cells and added four buffers). The GDS files are the flow's own,
 and no DRC or LVS was run on them here. The SPEF files are the flow's extraction, not
 the sign-off command's, which adds its own via resistances.
 
@@ -264,22 +266,22 @@ each clock port, to every register and SRAM, partitions included:
      - chip tree may add at SS (ps)
    * - ``core_clk``
      - hi, lo
-     - 391.0
-     - 238.3 (top's registers and SRAMs)
+     - 393.2
+     - not read
      - 560
-     - 169.0
+     - 166.8
    * - ``lane_hi0`` to ``lane_hi3``
      - hi
-     - 296.1, 320.7, 329.6, 303.0
-     - 175.0, 191.1, 194.6, 178.7
-     - 400
-     - 103.9, 79.3, 70.4, 97.0
-   * - ``lane_lo0`` to ``lane_lo3``
-     - lo
-     - 296.3, 324.7, 325.5, 305.0
+     - 296.8, 322.6, 329.5, 298.9
      - not read
      - 400
-     - 103.7, 75.3, 74.5, 95.0
+     - 103.2, 77.4, 70.5, 101.1
+   * - ``lane_lo0`` to ``lane_lo3``
+     - lo
+     - 300.5, 327.2, 326.0, 301.6
+     - not read
+     - 400
+     - 99.5, 72.8, 74.0, 98.4
    * - ``ring_clk``
      - hi, lo
      - 165.6 (top's flow report)
@@ -294,13 +296,11 @@ each clock port, to every register and SRAM, partitions included:
      -
 
 The SS figures of ``core_clk`` and the lane clocks are from the project's flat check
-of insertion and skew (``make check-insertion``) in the ``make signoff`` named above.
-The FF figures, and ``ring_clk``, are from the routed levels' own clock reports
-(``final.clocks.rpt`` of the top and the partition, main mode ``hi``); a lane's figure
-at FF adds the top's wire to the partition (26.0 to 45.6 ps) to the partition's tree
-with its mux (149.0 ps), so it is not a flat figure. The ``scan_clk`` figures are the
-clock arrival at the register nearest the mean over all registers, from the top's
-sign-off run (284.2 ps at TT).
+of insertion and skew (``make check-insertion``) on the layouts of commit cd87e03.
+The FF figures of those clocks were not read on these layouts. The ``ring_clk`` and
+``scan_clk`` rows are of commit f003b77's layouts: ``ring_clk`` from the routed
+levels' own clock reports, ``scan_clk`` the clock arrival at the register nearest the
+mean over all registers, from that commit's top sign-off run (284.2 ps at TT).
 ``clock_tree_delays.txt`` in the hand-off gives the views' own clock tree arcs for
 every mode and corner, without a driving cell.
 
@@ -311,14 +311,15 @@ balance point (the PLL's distribution, or the PHY's clock output) to the block's
 at SS with the same derate and a drive at the pin no weaker than a BUFx4. A weaker
 drive at the pin adds its own delay inside that allowance.
 
-Skew inside the block is 39.0 ps on ``core_clk`` across the hierarchy (at most 100 ps)
-and 5.9 ps on each lane clock after its mux (at most 80 ps), from the same flat check.
-The port budgets count from the mean clock arrival at the block's registers, which is
-335.5 ps after the ``core_clk`` pin at SS (251.2 ps at TT, 205.2 ps at FF) and 157.5 ps
-after the ``ring_clk`` pin at SS, from the top's sign-off run. The chip should
+Skew inside the block is 39.9 ps on ``core_clk`` across the hierarchy (at most 100 ps)
+and 6.6 ps on each lane clock after its mux (at most 80 ps), from the same flat check.
+The port budgets count from the mean clock arrival at the block's registers, which on
+commit f003b77's layouts was 335.5 ps after the ``core_clk`` pin at SS (251.2 ps at TT,
+205.2 ps at FF) and 157.5 ps after the ``ring_clk`` pin at SS, from that commit's top
+sign-off run; ``clock_tree_delays.txt`` gives the views' figures of these layouts. The chip should
 clock the DBA engine's and the packet buffer's registers at that mean arrival, or the
 budgets below shift by the difference. The views carry the trees as clock tree arcs:
-``core_clk`` reads 308.1 to 354.9 ps at SS and zero input slew there, below the flat
+``core_clk`` reads 301.2 to 360.7 ps at SS and zero input slew there, below the flat
 figure because no BUFx4 drives the pin.
 
 Each lane's ``lane_clock_mux`` stands at the partition's south edge beside its clock
@@ -327,9 +328,9 @@ source's falling edge, and enables a source only after the other's enable has be
 seen low, so the output never shows a phase under 1.6 ns. A switch stops the lane
 clock for at most 50 ns (up to 33.5 ns in the rate-switch simulations of the
 partition and of the routed top). The HI half period is 1,607.5 ps, only 7.5 ps above
-that floor. The mux adds +5.0 ps of duty error at SS (+0.6 ps at FF), from the
-partition's clock report, and the rate-switch simulation of the routed top read a
-shortest phase of 1.6008 ns at SS with ideal clocks at the block's pins (run record
+that floor. The mux adds +4.9 ps of duty error at SS (+0.6 ps at FF), from the
+partition's clock report, and the rate-switch simulation of the routed top on commit
+f003b77's layouts read a shortest phase of 1.6008 ns at SS with ideal clocks at the block's pins (run record
 'Stream queue timing, the top's surviving mutants and the scan shift's models'). The
 chip therefore has about 0.8 ps left for the duty distortion of each ``lane_hiN`` at
 the pin, the PHY's and its own wire's together: the low phase at the pin must not be
@@ -423,8 +424,8 @@ These rules hold:
 - A lane at LO should have a ``THRESHOLD`` of 3 or less (interface document,
   Registers).
 
-The rate-switch simulation of the routed top, with the four partitions inside,
-switches each lane eight times under burst traffic, each window at the new rate 32 HI
+The rate-switch simulation of the routed top of commit f003b77, with the four
+partitions inside, switches each lane eight times under burst traffic, each window at the new rate 32 HI
 words after the previous window ends, in runs of 37,681 (SS) and 39,991 (FF) core
 cycles and passes at both corners: no mux phase under 1.6 ns (1.6008 ns at SS,
 1.6035 ns at FF) and all 32 first bursts after a switch exact (run record 'Stream queue
@@ -515,10 +516,10 @@ Power
 -----
 
 The block takes VDD and VSS on M9, through straps 1.6 um wide at a 12.5 um pitch,
-upright across the whole height (y = 2.151 to 195.759 um): VSS centred at x = 6.08 +
+upright across the whole height (y = 2.151 to 222.759 um): VSS centred at x = 6.08 +
 12.5k um (k = 0 to 37) and VDD at x = 9.28 + 12.5k um (k = 0 to 36). The M8 straps below
-them run across at the same pitch: VSS centred at y = 7.16 + 12.5k um (k = 0 to 15) and
-VDD at y = 10.36 + 12.5k um (k = 0 to 14). Both layers are power pins in the abstract,
+them run across at the same pitch: VSS centred at y = 7.16 + 12.5k um (k = 0 to 17) and
+VDD at y = 10.36 + 12.5k um (k = 0 to 16). Both layers are power pins in the abstract,
 and the abstract has no obstruction on either. The chip's mesh over the block must be
 these straps: a chip strap on M8 or M9 over the block must lie on one of the block's
 straps of the same net or stay off the block. The abstract leaves M8 and M9 free of
@@ -531,7 +532,7 @@ between the levels: 0.4% in the partition, measured from its M5 pins, and 1.6% a
 top. The drop of the package and bumps themselves is the chip's. The SRAM groups draw up
 to 3.4 W/mm2 (2, 3 and 5 mW for the 128x64, 256x64 and 256x128 SRAMs), so the chip's
 bumps over them should be no farther apart than 25 um on each rail. The SRAM groups
-occupy y = 107.5 to 191.5 um over x = 78.7 to 175.8 um and x = 239.5 to 336.6 um.
+occupy y = 134.5 to 218.5 um over x = 78.7 to 175.8 um and x = 239.5 to 336.6 um.
 
 .. list-table::
    :header-rows: 1
@@ -554,12 +555,13 @@ occupy y = 107.5 to 191.5 um over x = 78.7 to 175.8 um and x = 239.5 to 336.6 um
      - 1.01%
      - ``make check-ir-sum``
 
-The figures are estimates from the sign-off runs on the layouts named above, at 0.7 V with
+The figures are estimates from the sign-off runs on commit f003b77's layouts (the
+frozen outline), not read again on the current ones, at 0.7 V with
 the power of the sustained workload, and with every M9 strap held at the supply over its
 whole length, as the sign-off command feeds a grid by default. Bump points 25 um apart
 add the M9 straps' own drop between the bumps, which has not been analysed, so the top's
 share holds only for that ideal feed. The block's power in the sustained workload (four
-lanes at HI, mode ``hi``, TT) is 152.6 mW, from the top's sign-off run. Of it,
+lanes at HI, mode ``hi``, TT) was 152.6 mW in commit f003b77's top sign-off run. Of it,
 88.0 mW is counted as macros: the four partitions at 3.53 mW each from their own run,
 and the twelve SRAMs at 73.9 mW, which is the 33.9 mW that their typical views give
 for the workload plus the 40 mW that the specification's limits set for them for the

@@ -41,7 +41,10 @@ left no DRC violation at either level. The two layouts of 'Loss marks by owner i
 of the loss epoch' reached global route only, on the partition of commit f003b77, and
 neither was routed. The layouts of 'Top outline for the banks' owner flops' ran on the
 partition of their session; their overflow is the global route's first pass in
-tracks over the adjusted capacity, and only layout E was routed. The record of each run is the file named in the first column.
+tracks over the adjusted capacity, and only layout E was routed. For those of 'Port
+buffers kept through every repair', worst hold at FF is +11.0 ps (partition) and +14.4
+ps (top), the top's global route ended with 100 gcell edges over the adjusted capacity
+and none short of tracks, and the router left no DRC violation at either level. The record of each run is the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -419,4 +422,28 @@ tracks over the adjusted capacity, and only layout E was routed. The record of e
      - +17.3
      -
      -
+     -
+   * - ``r21_port_buffers``
+     - lane_rx
+     - detailed route (no violation), port buffers kept
+     - a6e4997
+     - +180.6
+     - 0
+     - 22,514
+     - 3,429
+   * - ``r21_port_buffers``
+     - upstream_deframer
+     - detailed route (no violation), port buffers kept
+     - a6e4997
+     - +34.4
+     - 0
+     -
+     -
+   * - ``r21_port_buffers``
+     - upstream_deframer
+     - ECO with slew repair on the extracted wires (no violation)
+     - cd87e03
+     - +34.4
+     - 0
+     - 209,725
      -

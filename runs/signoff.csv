@@ -1,18 +1,18 @@
 name,figure,value
 lane_rx,bench_sustained_gbps,39.813
-lane_rx,cell_area_um2,3446.35
+lane_rx,cell_area_um2,3429.04
 lane_rx,core_area_um2,6027.93
 lane_rx,die_area_um2,6368.4
 lane_rx,excepted_endpoints,15338
 lane_rx,exceptions,16
-lane_rx,hold_slack_ns,0.008731
+lane_rx,hold_slack_ns,0.008636
 lane_rx,max_delays_ns,7.215
 lane_rx,period_ns,1
-lane_rx,power_mw,3.52618
-lane_rx,setup_slack_ns,0.114553
+lane_rx,power_mw,3.52449
+lane_rx,setup_slack_ns,0.182586
 lane_rx,synth_cells,20271
 lane_rx,timed_endpoints,28047
-lane_rx,wire_length_um,113090
+lane_rx,wire_length_um,112249
 upstream_deframer,bench_sustained_gbps,39.813
 upstream_deframer,cell_area_um2,26097.2
 upstream_deframer,core_area_um2,91032.2

@@ -14,11 +14,13 @@ all in `doc/`.
 
 The top after detailed routing (supply nets hidden): the four partitions in a row
 on the south edge, the 48.6 um strip over them, and the codeword buffers, grant tables
-and context banks above it. The decoder fills the east end, the banks' logic the west
-end and the room round the SRAMs of banks 0 to 2, and the parsers the strip over lanes
-1 and 2. `doc/images/upstream_deframer_placed.png` shows the placed top with each unit
-in its own colour, and `doc/images/lane_rx_final.png` the routed partition. The
-pictures are of the layouts of commit 3620c1c.
+and context banks' SRAMs above it. The crossbar and the banks' logic fill the east end
+and the room round the SRAMs, the decoder the middle over lanes 1 to 3, and the parsers,
+the stream queue, the hold pool and the codeword buffers the west end.
+`doc/images/upstream_deframer_placed.png` shows the placed top with each unit in its own
+colour, and `doc/images/lane_rx_final.png` the routed partition. The pictures are of the
+layouts of commit cd87e03, whose placement of the top and whose partition are those of
+commit a6e4997.
 
 ## Status
 
@@ -27,37 +29,45 @@ after): a loss ends exactly the SDUs of its own ONU, or of its lane, however man
 of other ONUs lie between their fragments, and the parser never waits for the banks.
 Its owner and hit flops did not fit the top's frozen outline, so the top's die is now
 472.392 x 223.830 um, with a 48.6 um strip over the partitions (the specification's
-Floorplan section, run record 'Top outline for the banks' owner flops'). One `make
-signoff` from a clean checkout of commit 3620c1c, with an empty build folder, 4 layout
-threads and `--record`, ended:
+Floorplan section, run record 'Top outline for the banks' owner flops'). The placement
+stage of both levels marks each buffer that it puts at a port, and that buffer's port
+net, do-not-touch, so no later repair removes or bypasses it, and the top's
+ECO stage repairs slew and capacitance on the extracted wires (run record 'Port buffers
+kept through every repair').
+
+Two `make signoff` runs with 4 layout threads and `--record` made the figures below.
+The first, from a clean checkout of commit a6e4997 with an empty build folder, passed
+the partition (`SIGNOFF PASS lane_rx: 27 passed`) and failed the top's `electrical`
+item on slew at SS, and the partition's rate-switch run on two timing checks of a scan
+input that the flop does not read; it was stopped before the top's run ended. The
+second, in the same checkout moved to commit cd87e03, which mends both, kept the first
+run's stages whose inputs had not changed (the partition's layout and the top's up to
+the detailed route) and ran the top's ECO, final and GDS stages and every sign-off run,
+check and simulation again. Its partition step ended:
 
     SIGNOFF PASS lane_rx: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-The top's sign-off run had not ended when this commit landed. Of its items, lock,
-design, placement, structure, bench, grid, coverage, equiv, gatesim, lvs, rtl,
-crossings, power, macros, parasitics, slack (54 of 54) and corners had passed, size
-was open on its pending row, and electrical failed one item: a repair in the
-placement stage removed the port buffer of `dba_valid`, which then meets an AND2x4
-with no buffer between. That item was not on the pending list, so the top's run and
-`make signoff` fail on it; it now stands on the list with its cause, and its fix needs
-a new layout. The top's routing, drc, ir, clocks, constraint, mutants, levels and
-goals items, and the project's checks after it (flat timing, insertion, SLVT,
-utilization, IR sum, clock slew and the top's rate-switch runs), had not reported, so
-the top is not judged by them here.
+When this commit landed, the top's run had passed lock, design, placement, structure,
+bench (25 of 25), grid, coverage, equiv, gatesim, crossings, rtl, parasitics,
+electrical (19 of 19, the port buffers and slew among them), slack (54 of 54), corners,
+power, mutants (28 of 30 and 18 of 20) and drc, with size open on its pending row. Its
+macros, lvs, ir, clocks, constraint (sdc, constrained, exceptions), routing, levels and
+goals items had not reported, so the top is not judged by them here, and neither had
+the project's checks and the top's rate-switch runs that `make signoff` runs after it.
+The four-state reset, the latency, the partition's rate switch and the reset sweep
+passed beside it, and the scan shift passed at both levels.
 
-The checkout was moved to commit cefcde2 after the partition's layout and before the
-top's sign-off run. That commit adds only documents and the pending rows of the die
-area and the aspect, so the layouts are those of commit 3620c1c, and the figures
-below come from this run unless a row names another source; rows that it had not
-reached still give the figures of commit f003b77 and say so. The layouts took 2,174 s,
-and the partition's sign-off run beside the scan shift of both levels ended at 3,156 s,
-when the top's run started, beside the four-state reset, latency and partition
-rate-switch simulations and the reset sweep, which all passed. The top misses
-three targets and one item, each on `signoff/pending` with its figure (the port
-buffer of `dba_valid` above, and): its own cells (1.7808e+05 at
-sign-off against 60,000 by the sign-off command's rule), its die area (105,735 um2
-against the locked 92,982) and the requirements' aspect (2.11:1 against about 2.4:1).
-The check lines of both levels are in `runs/excerpts/`.
+The project's checks ran on the same layouts from a checkout of commit cd87e03 beside
+the sign-off run, reading its extraction: insertion and skew, SLVT share,
+utilization, channels and clock slew passed, and flat timing missed hold in `shift` at
+FF by 2.0 ps at five registers inside `u_lane3` (Open). The static drop sum needs the
+top's `ir` item and did not run, and the top's rate-switch runs had not ended.
+
+The top misses three targets, each on `signoff/pending` with its figure: its own cells
+(1.7858e+05 at sign-off against 60,000 by the sign-off command's rule), its die area
+(105,735 um2 against the locked 92,982) and the requirements' aspect (2.11:1 against
+about 2.4:1). The check lines of both levels are in `runs/excerpts/`, and the hand-off
+(`make handoff`, below) was built and checked from the layouts of this run.
 
 The design is release 1.0 (commit dbb9c38) with ten mends to its RTL, each but the
 reset crossings' with a test that fails before it (the run records 'Mends after
@@ -95,7 +105,9 @@ Closed work:
   the top-level testbench (no fault found)
 - constraints of both levels in `hi`, `lo` and `shift`
 - the flow of both levels to GDS, with the partition's views (both lane sources) from
-  its routed layout, and an ECO stage on the top's routed database
+  its routed layout, port buffers that no repair removes, and an ECO stage on the top's
+  routed database that repairs slew, capacitance and timing on the extracted wires
+- the hand-off of the layouts of commit cd87e03 (`make handoff`)
 - the project's own checks and simulations, each seen to fail on a bad input, the
   rate switch on the routed top and the scan shift of all 40 chains among them, at the
   32-word lead in both directions
@@ -109,15 +121,26 @@ Open:
   outline for the banks' owner flops'); the strip over the partitions grew from 21.6 to
   48.6 um, so the die (472.392 x 223.830 um, 105,735 um2) misses the locked outline goal
   of 92,982 um2 by 13.7% and the requirements' aspect of about 2.4:1 with 2.11:1
-- the top's size (pending): 1.7808e+05 own cells against 60,000 at the sign-off of
-  commit 3620c1c; the decoder and the reassembly follow from the function (run record
+- the top's size (pending): 1.7858e+05 own cells against 60,000 at the sign-off of
+  commit cd87e03; the decoder and the reassembly follow from the function (run record
   'First synthesis: cells by unit'), and the owner marks add about 47,000 cells
-- the hand-off views are those of commit f003b77, in the frozen outline: `make handoff`
-  has not run on the layouts of commit 3620c1c
-- the port buffer of `dba_valid` (pending), which a repair in the placement stage
-  removed, and a `make signoff` that ends without a failure
-- the top's sign-off items and the project's checks that had not reported when this
-  commit landed (Status)
+- a `make signoff` with an empty build folder at commit cd87e03: the run that signed
+  these layouts kept the first run's stages up to the top's detailed route, whose
+  inputs had not changed
+- the port buffers cannot be resized, so the top's placement repair has less room:
+  its setup after placement fell from +56.9 to +1.5 ps, and the routed top's from
+  +56.2 to +34.4 ps (run record 'Port buffers kept through every repair')
+- flat timing in `shift` at FF (a capture on `scan_clk`): hold -2.0 ps at five
+  grant-queue registers of `u_lane3`, whose data come from the descriptor crossing's
+  registers on the core side of the same partition; the partition's own run read
+  +10.2 ps there, and its hold repair keeps no margin for the 12 ps that the top's
+  clock feeds take off; the mend is a new layout of the partition with that margin, and
+  of the top on its views
+- the top's sign-off draw of mutants at commit cd87e03 left four survivors that no run
+  record explains and that have no test yet: `codeword_packer.sv` line 94
+  (`pending_refused` stuck at 0, lane 3), `context_crossbar.sv` line 74 (`last_lane[6]`
+  inverted), `burst_window.sv` line 168 (`~head_pop` stuck at 1, lane 3) and
+  `header_parser.sv` line 403 (`rows_done` stuck at 0, lane 0, control)
 - one surviving mutant has no test: the hold pool's sixth entry with its flag wait stuck
   at 1 (`hold_pool.sv` line 92) delays a beat that was placed without a flag wait until
   its codeword's flag; in every run that flag was already known, and the case that would
@@ -127,7 +150,8 @@ Open:
   parsers, and in this one beside them, and a region that held it there overflowed the
   global route; with the one-hot count the queue's loop met here with 19.6 ps to spare,
   but a layout with the queue beside the decoder was not tried on this RTL
-- the mux output's shortest phase on the routed top is 1.6008 ns at SS, as the HI
+- the mux output's shortest phase on the routed top was 1.6008 ns at SS on commit
+  f003b77's layouts, as the HI
   half period is only 7.5 ps above the 1.6 ns floor by design
 - the frame timer assumes that the lane clock has no frequency offset from 311.04 MHz,
   which is not checked
@@ -155,34 +179,34 @@ Open:
 | target | specification | measured | source |
 |---|---|---|---|
 | testbench, twelve runs | all pass | all pass at both levels, sustained 39.813 Gb/s | sign-off `bench` of both levels |
-| directed runs (dropped grants, a burst past its frame, a silent ONU, PLI 0, the switch lead, a reset of everything in traffic, a loss among another ONU's eight, losses of other ONUs between two fragments, an XGEM header storm with and without traffic on the other lanes) | all pass | all eleven pass on the mended RTL | `make bench-directed`, commit 52c3b61 |
-| reset sweep at every crossing | no word lost, duplicated or corrupted uncounted | the top run passes, and the bad partition is caught | `make bench-reset-sweep`, and the 13 unit sweeps in CI of commit f003b77 |
+| directed runs (dropped grants, a burst past its frame, a silent ONU, PLI 0, the switch lead, a reset of everything in traffic, a loss among another ONU's eight, losses of other ONUs between two fragments, an XGEM header storm with and without traffic on the other lanes) | all pass | all eleven pass | `make bench-directed`, in CI of commit cd87e03 |
+| reset sweep at every crossing | no word lost, duplicated or corrupted uncounted | the top run passes, and the bad partition is caught | `make bench-reset-sweep`, and the 13 unit sweeps in CI of commit cd87e03 |
 | line and branch coverage | 90% | passes at both levels (3 of 3 items each) | sign-off `coverage` |
-| mutants | 85% of 30 drawn, 70% of 20 in control | top 27 of 30 (90%) and 17 of 20; partition 28 of 30 and 15 of 20; the top on the mended RTL 28 of 30 and 19 of 20 | sign-off `mutants`; `make mutants-top` with the bench of commit a0fadd8 |
-| setup, hold in the flow (partition, extracted) | 0 ps | +113.9 ps at SS, +11.4 ps at FF, all scenes | `final.log` |
-| setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | +56.2 ps at SS, +14.8 ps at FF, all scenes | `final.log` |
-| setup, hold at sign-off (partition) | 0 ps | +114.6 ps, +8.7 ps, every mode and corner | sign-off `slack` |
-| setup, hold at sign-off (top), *est.* | 0 ps | passes, 54 of 54 items, in every mode and corner | sign-off `slack` |
-| flat timing across the hierarchy, *est.* | 0 ps | not run on this layout (commit f003b77: setup +23.0 ps at SS in `hi` and `lo`, hold +12.4 ps at FF, every mode) | `make check-flat-timing` |
-| core_clk insertion and skew across the hierarchy (SS, derate), *est.* | 560 ps, 100 ps | not run on this layout (commit f003b77: 391.0 ps, 39.0 ps) | `make check-insertion` |
-| lane clock insertion and skew with the mux | 400 ps, 80 ps | not run on this layout (commit f003b77: 296.1 to 329.6 ps, 5.9 ps) | `make check-insertion` |
-| mux output duty error (R13) | phases of 1.6 ns at least | +5.0 ps at SS, +0.6 ps at FF | `final.clocks.rpt` of the partition |
-| static drop, partition and top added (R12), *est.* | 2% per rail | not run on this layout (commit f003b77: VDD 1.069%, VSS 1.012%) | `make check-ir-sum` |
-| power, sustained workload, hi, TT, *est.* | no limit | the top's `power` passed (13 of 13); its figure line had not been printed when this commit landed; partition 3.53 mW | sign-off `power` |
-| block size | about 116,000 placed cells and 12 SRAMs (24,000 a partition, 20,000 of the top's own) | **missed**: not counted on this layout (`make check-slvt` had not run when this commit landed); the top's own cells alone are 1.7808e+05 at sign-off, against 192,184 placed at commit f003b77 | `make check-slvt` |
+| mutants | 85% of 30 drawn, 70% of 20 in control | top 28 of 30 and 18 of 20; partition 28 of 30 and 15 of 20 | sign-off `mutants` |
+| setup, hold in the flow (partition, extracted) | 0 ps | +180.6 ps at SS, +11.0 ps at FF, all scenes | `final.log` |
+| setup, hold in the flow (top, after ECO, extracted), *est.* | 0 ps | +34.4 ps at SS, +14.4 ps at FF, all scenes | `final.log` |
+| setup, hold at sign-off (partition) | 0 ps | +182.6 ps, +8.6 ps, every mode and corner | sign-off `slack` |
+| setup, hold at sign-off (top), *est.* | 0 ps | passes: +45.7 ps setup at SS in `hi` and `lo`, +14.3 ps hold at FF, 54 of 54 items, every mode and corner | sign-off `slack` |
+| flat timing across the hierarchy, *est.* | 0 ps | **missed** in `shift` at FF: hold -2.0 ps at five grant-queue registers of `u_lane3` (captured behind the lane mux 86.5 ps after their launch on the core side); setup +43.9 ps at SS in `hi` and `lo`, hold +14.0 ps at FF in `hi` and `lo`, +14.4 ps at SS in `shift` | `make check-flat-timing` |
+| core_clk insertion and skew across the hierarchy (SS, derate), *est.* | 560 ps, 100 ps | 393.2 ps, 39.9 ps | `make check-insertion` |
+| lane clock insertion and skew with the mux | 400 ps, 80 ps | 296.8 to 329.5 ps (`hi`), 300.5 to 327.2 ps (`lo`), 6.6 ps | `make check-insertion` |
+| mux output duty error (R13) | phases of 1.6 ns at least | +4.9 ps at SS, +0.6 ps at FF | `final.clocks.rpt` of the partition |
+| static drop, partition and top added (R12), *est.* | 2% per rail | not read on this layout: the top's sign-off `ir` item had not reported when this commit landed (commit f003b77: VDD 1.069%, VSS 1.012%) | `make check-ir-sum` |
+| power, sustained workload, hi, TT, *est.* | no limit | the top's `power` passed (13 of 13); its figure is written at the run's end, which had not come when this commit landed (commit f003b77: 152.6 mW); partition 3.52 mW | sign-off `power` |
+| block size | about 116,000 placed cells and 12 SRAMs (24,000 a partition, 20,000 of the top's own) | **missed**: 299,781 placed logic cells (the top's own 209,725 and 22,514 in each partition, taps, fill and decap aside) | `make check-slvt` |
 | partition cells | 48,000 at most | 20,271 at synthesis | sign-off `size` |
-| top's own cells | 40,000 at most (60,000 by the sign-off rule) | **missed**: 1.7808e+05 with 16 macros, buffers and ties aside (pending) | sign-off `size` |
-| die area | 6,369 um2 (partition), 92,982 um2 (top) | 6,368.4 um2; **missed** at the top: 105,735 um2 (472.392 x 223.830 um, pending) | sign-off `goals`; the top's had not reported when this commit landed |
-| top aspect | about 2.4:1 | **missed**: 2.110:1 (pending); the check's other 31 items pass | `make upstream_deframer-check-floorplan` on the placed top |
-| partition utilization | 55% to 58% | 57.2% routed at commit f003b77; the partition's RTL and flow have not changed since, and its sign-off figures here are the same | `make check-utilization` |
-| channels between partitions | 10 um at most | 4.27 to 4.41 um, no rows | `make upstream_deframer-check-floorplan` on the placed top of commit 3620c1c |
-| SLVT share | 28% at most | not counted on this layout (commit f003b77: 0.1% partition, 14.3% top, 9.8% block) | `make check-slvt` |
+| top's own cells | 40,000 at most (60,000 by the sign-off rule) | **missed**: 1.7858e+05 with 16 macros, buffers and ties aside (pending) | sign-off `size` |
+| die area | 6,369 um2 (partition), 92,982 um2 (top) | 6,368.4 um2; **missed** at the top: 105,735 um2 (472.392 x 223.830 um, pending) | sign-off `goals` of the partition; the top's had not reported when this commit landed |
+| top aspect | about 2.4:1 | **missed**: 2.110:1 (pending); the check's other 31 items pass | `make upstream_deframer-check-floorplan` on the placed top of commit cd87e03 |
+| partition utilization | 55% to 58% | 56.9% routed | `make check-utilization` |
+| channels between partitions | 10 um at most | 4.27 to 4.41 um, no rows | `make check-channels` |
+| SLVT share | 28% at most | 2.4% partition, 6.3% top, 5.1% block | `make check-slvt` |
 | latency, last FIFO entry to egress | 120 cycles at most | 120 at t = 16 with short SDUs on one bank, 116 short, 114 mixed; 95 at t = 8 | `make sim-latency` |
 | four-state reset | no unknown control output | passes on RTL and both final netlists | `make sim-reset` |
-| rate switch on the routed partition, window at the 32-word lead | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6064 ns at FF, 32 of 32 first bursts exact at each corner | `make sim-rate-switch` |
-| rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | not run on this layout when this commit landed (commit f003b77: 8 switches a lane; 1.6008 ns at SS, 1.6035 ns at FF; 32 of 32 first bursts exact at each corner) | `make sim-rate-switch-top-ss`, `-ff` |
-| scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles), and the top's 40 (4,647 cycles, 14 s on one thread) | `make scan-shift` |
-| CI | about 20 minutes | passes: 31.1 minutes on 8 threads (`CI_CORES=8`) in a fresh clone of commit a1f3485 with an empty HOME, and 50.0 minutes on 4 threads for commit c812352; not run here for the commits after a1f3485 | `.ci/run` |
+| rate switch on the routed partition, window at the 32-word lead | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6063 ns at FF, 32 of 32 first bursts exact at each corner | `make sim-rate-switch` |
+| rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | not reported when this commit landed (commit f003b77: 8 switches a lane; 1.6008 ns at SS, 1.6035 ns at FF; 32 of 32 first bursts exact at each corner) | `make sim-rate-switch-top-ss`, `-ff` |
+| scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles), and the top's 40 (4,647 cycles, 13 s on one thread) | `make scan-shift` |
+| CI | about 20 minutes | passes: 79.2 minutes on 4 threads (`CI_CORES=4`) in a fresh clone of commit cd87e03 with an empty HOME, beside the second sign-off run | `.ci/run` |
 
 ## Release 1.0
 
@@ -212,9 +236,15 @@ The hand-off (`make handoff`, into `build/handoff/`):
 `build/LEVEL/` and checks each as it goes: the abstracts against the routed die and
 its pin layers, the timing views against the abstracts' pins and against each other
 by corner, the GDS cells, and the constraints read back with the hand-off's own
-netlist and SPEF against the flow's slack. It writes `MANIFEST` only when every check
-passes. The integration notes in `doc/` describe the views and how the two copies of
-the block sit on the chip.
+netlist and SPEF against the slack of the flow's own constraints at SS on the same
+layout. It writes `MANIFEST` only when every check passes. The integration notes in
+`doc/` describe the views and how the two copies of the block sit on the chip.
+
+The current hand-off is that of the layouts of commit cd87e03: `make handoff` in a
+checkout of that commit, reading the second sign-off run's build folder
+(`HANDOFF_SOURCE`), built and checked its 35 files, and `make handoff-check-bad` saw all
+eight bad inputs fail (on the layouts of commit a6e4997, whose partition is the same).
+Its MANIFEST names commit cd87e03 and the checksum of each routed DEF.
 
 ## Changes after release
 
@@ -270,7 +300,7 @@ placed one and merges the GDS, and Python 3 with pytest runs the reference model
 tests.
 
     make test                      # the landing checks (what CI runs)
-    make bench-directed            # the eight directed runs of the top bench beyond the sign-off command's twelve
+    make bench-directed            # the eleven directed runs of the top bench beyond the sign-off command's twelve
     make lane_rx-gds               # the partition to GDS, and lane_rx-abstract its views
     make upstream_deframer-gds     # the top to GDS, after the partition's views
     make signoff                   # both levels to GDS, the sign-off command, own checks and simulations
@@ -282,7 +312,7 @@ tests.
 
 `make test` (CI, through `.ci/run`, which runs its parts side by side on up to 15
 threads) runs the model's self-tests, the unit benches, the sign-off command's
-lock, design, bench, coverage and mutants checks on both levels, the eight directed runs
+lock, design, bench, coverage and mutants checks on both levels, the eleven directed runs
 of the top bench, the partition's
 flow through chain stitching with the floorplan check and the equivalence proof,
 the top's synthesis on the routed partition's views, the early sign-off of both
