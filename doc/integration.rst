@@ -329,10 +329,10 @@ seen low, so the output never shows a phase under 1.6 ns. A switch stops the lan
 clock for at most 50 ns (up to 33.5 ns in the rate-switch simulations of the
 partition and of the routed top). The HI half period is 1,607.5 ps, only 7.5 ps above
 that floor. The mux adds +4.9 ps of duty error at SS (+0.6 ps at FF), from the
-partition's clock report, and the rate-switch simulation of the routed top on commit
-f003b77's layouts read a shortest phase of 1.6008 ns at SS with ideal clocks at the block's pins (run record
-'Stream queue timing, the top's surviving mutants and the scan shift's models'). The
-chip therefore has about 0.8 ps left for the duty distortion of each ``lane_hiN`` at
+partition's clock report, and the rate-switch simulation of the routed top read a
+shortest phase of 1.6007 ns at SS with ideal clocks at the block's pins (run record
+'Port buffers kept through every repair'). The chip therefore has about 0.7 ps left
+for the duty distortion of each ``lane_hiN`` at
 the pin, the PHY's and its own wire's together: the low phase at the pin must not be
 shorter than the high phase by more than that. The route from the PHY to ``lane_hiN``
 should use buffers with matched rise and fall and be checked for duty distortion at SS
@@ -424,12 +424,12 @@ These rules hold:
 - A lane at LO should have a ``THRESHOLD`` of 3 or less (interface document,
   Registers).
 
-The rate-switch simulation of the routed top of commit f003b77, with the four
-partitions inside, switches each lane eight times under burst traffic, each window at the new rate 32 HI
-words after the previous window ends, in runs of 37,681 (SS) and 39,991 (FF) core
-cycles and passes at both corners: no mux phase under 1.6 ns (1.6008 ns at SS,
-1.6035 ns at FF) and all 32 first bursts after a switch exact (run record 'Stream queue
-timing, the top's surviving mutants and the scan shift's models').
+The rate-switch simulation of the routed top, with the four partitions inside,
+switches each lane eight times under burst traffic, each window at the new rate 32 HI
+words after the previous window ends, in runs of 37,691 ns (SS) and 39,991 ns (FF) and
+passes at both corners: no mux phase under 1.6 ns (1.6007 ns at SS, 1.6034 ns at FF)
+and all 32 first bursts after a switch exact (run record 'Port buffers kept through
+every repair').
 
 DBA and egress
 --------------

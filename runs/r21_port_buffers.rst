@@ -182,8 +182,12 @@ check-clock-slew check-flat-timing`` with its own ``CHECKS_BUILD``), gave:
        mode and corner passes: setup +43.9 ps at SS and hold +14.0 ps at FF in ``hi``
        and ``lo``; in ``shift`` setup +754.2 ps and hold +14.4 ps at SS.
 
-The static drop sum needs the top's ``ir`` item and was not run, and the top's
-rate-switch runs had not ended.
+The static drop sum needs the top's ``ir`` item and was not run. The top's rate-switch
+runs (``make sim-rate-switch-top-ss sim-rate-switch-top-ff``, the same way, with their
+own ``SIMS_BUILD``) passed: 8 switches a lane, shortest mux phase 1.6007 ns at SS and
+1.6034 ns at FF, 32 of 32 first bursts after a switch exact at each corner, and 1,558
+(SS) and 125 (FF) timing-check violations, all at synchronizer first stages and the
+syndrome registers.
 
 ``make upstream_deframer-check-floorplan`` on the placed top (the placement of commit
 a6e4997) failed only its aspect item (2.110:1 against 2.2 to 2.6); the channels between
@@ -240,8 +244,8 @@ read hold -151.4 ps there, 180.4 ps from the flow's +29.0 ps.
 Not done
 --------
 
-- The top's sign-off items that had not reported, the checks step of ``make signoff``,
-  the static drop sum and the top's rate-switch runs on these layouts.
+- The top's sign-off items that had not reported, the checks step of ``make signoff``
+  and the static drop sum on these layouts.
 - Flat hold in ``shift`` at FF inside ``u_lane3`` (-2.0 ps): a new layout of the
   partition with a hold margin in its shift scenes for the top's clock feeds, then of
   the top on its views.

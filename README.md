@@ -61,7 +61,9 @@ The project's checks ran on the same layouts from a checkout of commit cd87e03 b
 the sign-off run, reading its extraction: insertion and skew, SLVT share,
 utilization, channels and clock slew passed, and flat timing missed hold in `shift` at
 FF by 2.0 ps at five registers inside `u_lane3` (Open). The static drop sum needs the
-top's `ir` item and did not run, and the top's rate-switch runs had not ended.
+top's `ir` item and did not run. The top's rate-switch runs, run the same way, passed
+at SS and FF (shortest mux phase 1.6007 ns at SS, 32 of 32 first bursts exact at each
+corner).
 
 The top misses three targets, each on `signoff/pending` with its figure: its own cells
 (1.7858e+05 at sign-off against 60,000 by the sign-off command's rule), its die area
@@ -150,8 +152,7 @@ Open:
   parsers, and in this one beside them, and a region that held it there overflowed the
   global route; with the one-hot count the queue's loop met here with 19.6 ps to spare,
   but a layout with the queue beside the decoder was not tried on this RTL
-- the mux output's shortest phase on the routed top was 1.6008 ns at SS on commit
-  f003b77's layouts, as the HI
+- the mux output's shortest phase on the routed top is 1.6007 ns at SS, as the HI
   half period is only 7.5 ps above the 1.6 ns floor by design
 - the frame timer assumes that the lane clock has no frequency offset from 311.04 MHz,
   which is not checked
@@ -204,7 +205,7 @@ Open:
 | latency, last FIFO entry to egress | 120 cycles at most | 120 at t = 16 with short SDUs on one bank, 116 short, 114 mixed; 95 at t = 8 | `make sim-latency` |
 | four-state reset | no unknown control output | passes on RTL and both final netlists | `make sim-reset` |
 | rate switch on the routed partition, window at the 32-word lead | no phase under 1.6 ns, no error | 1.6014 ns at SS, 1.6063 ns at FF, 32 of 32 first bursts exact at each corner | `make sim-rate-switch` |
-| rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | not reported when this commit landed (commit f003b77: 8 switches a lane; 1.6008 ns at SS, 1.6035 ns at FF; 32 of 32 first bursts exact at each corner) | `make sim-rate-switch-top-ss`, `-ff` |
+| rate switch on the routed top, window at the 32-word lead, *est.* | no phase under 1.6 ns, no error in the first burst after a switch | 8 switches a lane; 1.6007 ns at SS, 1.6034 ns at FF; 32 of 32 first bursts exact at each corner (run beside the sign-off run, reading its extraction) | `make sim-rate-switch-top-ss`, `-ff` |
 | scan shift, 40 chains, final netlists | every chain shifts | partition's 8 chains pass (642 cycles), and the top's 40 (4,647 cycles, 13 s on one thread) | `make scan-shift` |
 | CI | about 20 minutes | passes: 79.2 minutes on 4 threads (`CI_CORES=4`) in a fresh clone of commit cd87e03 with an empty HOME, beside the second sign-off run | `.ci/run` |
 
